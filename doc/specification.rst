@@ -1,0 +1,633 @@
+Rosella-MFE specification
+=========================
+
+Rosella-MFE is the mesh backhaul forwarding engine of a tri-band Wi-Fi 7 access point SoC. It takes 802.11 mesh data frames from the 2.4 GHz and 5 GHz access radios, the 6 GHz backhaul radio and the host processor, splits each A-MSDU into subframes, looks up the next hop of each, buffers it and sends it on, re-aggregated towards its next hop. The block is one hardened level named ``mfe`` in ASAP7, with one 1.0 GHz clock, about 50,000 cells and 23 SRAMs. What is seen at its ports and registers is specified in the Rosella-MFE interface document. This document gives the implementation.
+
+Clocking, reset and modes
+-------------------------
+
+There is one clock, ``clk``, at 1.0 GHz from the fabric PLL. Two timing modes are signed off: ``func`` at 1.0 ns with ``scan_en`` at 0, and ``scan`` (shift) at 10 ns with ``scan_en`` at 1. Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 30 ps of setup and 8 ps of hold uncertainty, 5% OCV on cells and nets and 10% on the SRAMs, which have only a typical view. Port delays count from the mean clock arrival at the registers.
+
+Every flip-flop is a mux-D scan cell without asynchronous reset, so every reset is synchronous. ``rst_n`` is registered at the north edge (``u_reset``) and fanned out through one more register stage, one register for each unit, so that a unit sees reset 2 cycles after the pin. Scan uses 16 chains of about 1,100 flops, stitched by placement. Clock gates are ICG cells behind ``mfe_clock_gate``, with their test enable on ``scan_en``. The SRAMs are not in the chains, and each wrapper holds its macro's enable low while ``scan_en`` is 1, so that shifting writes no table.
+
+After reset the table walk (``u_lookup`` and ``u_seq``) writes zero to all 256 words of every path, neighbor and sequence table in 256 cycles and then raises ``init_done``. Every ingress ``tready`` and the register port stay low until then.
+
+Data path
+---------
+
+An MPDU enters at its port's ingress parser. The parser holds the first ``HEADER_WINDOW_BYTES`` of the MPDU in its header window, checks the fast-path rules, and splits the body into items (subframes, a whole MSDU, or for the host a whole MPDU). A 4-byte realigner turns each item into cell words that start at byte 0 of a cell, two words a cycle at most, into a 16-word ingress FIFO. For each item the parser asks the lookup for the next hop, waits for the MPDU's duplicate verdict, and asks the buffer manager for admission. The FIFO holds the item's words until the answer. Admitted words then go to the port's write stream at the array, which allocates cells and writes the banks through the bank crossbar. Refused words are read out of the FIFO and dropped.
+
+When an item's storing ends, the write stream reports it to the buffer manager, which appends it to its queue. An item that is admitted while its egress is idle and all of that egress's queues are empty is handed to the egress at once (cut-through), and its reader follows the write stream word by word. An egress takes items from its queues by strict priority, reads them through its read stream and the read hub, builds the MAC header, decrements each TTL, realigns the subframes to 4-byte padding and sends the frame through a two-word skid and the output register.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Organisation
+   * - packet banks
+     - ``fakeram_256x64``
+     - 16
+     - 256 cells of 128 bytes, word j of a cell in bank (b + j) mod 16, address = cell
+   * - link memory
+     - ``fakeram_256x64``
+     - 1
+     - one word per cell: bits 63:56 next cell, bits 55:0 descriptor
+   * - path table
+     - ``fakeram_256x64``
+     - 2
+     - one way each, 256 sets: bit 63 valid, bits 61:56 neighbor, bits 47:0 DA
+   * - neighbor table
+     - ``fakeram7_64x28``
+     - 2
+     - one 56-bit entry per neighbor, bits 27:0 in the low macro and bits 55:28 in the high one
+   * - received sequence
+     - ``fakeram7_256x32``
+     - 1
+     - address {neighbor, TID[2:1]}, TID[0] selects bits 15:0 or 31:16; entry bit 15 valid, bits 11:0 sequence
+   * - send sequence
+     - ``fakeram7_256x32``
+     - 1
+     - same organisation; entry bits 11:0 next sequence
+
+A neighbor entry has 56 bits: the 48-bit receiver address, 2 bits of egress port, a valid bit and 5 unused bits. Bits 27:0 go to the low macro and bits 55:28 to the high one, with the address in bits 47:0, the port in bits 49:48 and valid in bit 50.
+
+Each macro sits behind a wrapper (``mfe_sram_256x64``, ``mfe_sram_256x32``, ``mfe_sram_64x28``) with ports ``clk``, ``scan_en``, ``enable``, ``write``, ``address``, ``write_data`` and ``read_data``. A read presented in cycle t returns its word in cycle t+1. A write in the same access returns the old word. The testbench uses its own macro models, because the kit's models are empty or OR their writes.
+
+Items and descriptors
+---------------------
+
+A stored item starts at byte 0 of a cell and fills consecutive cell bytes. A subframe is stored from its header to its last MSDU byte, without padding. An MSDU without A-MSDU is stored as the mesh DA, the mesh SA, four zero bytes and the MSDU, so its TTL is cell byte 17. A whole MPDU for the host is stored from byte 0. A subframe's TTL is cell byte 15.
+
+Every cell of one item has the same first bank b, the bank under the write stream's pointer when the item opened, so word w of an item is in bank (b + w) mod 16 and in the item's cell w / 16. An item holds at most 19 cells (2,432 bytes).
+
+The descriptor is 56 bits, in this order from bit 55 down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``first_cell``
+     - 8
+     - first cell of the item
+   * - ``first_bank``
+     - 4
+     - bank of word 0
+   * - ``last_cell``
+     - 8
+     - last cell of the item
+   * - ``length``
+     - 12
+     - bytes stored
+   * - ``kind``
+     - 2
+     - 0 subframe, 1 MSDU without A-MSDU, 2 whole MPDU
+   * - ``pool``
+     - 1
+     - 1 when admitted on the reserve
+   * - ``ingress_port``
+     - 2
+     - port the item entered on
+   * - ``neighbor``
+     - 6
+     - next hop neighbor index (radio egress)
+   * - ``tid``
+     - 3
+     - TID
+   * - ``reason``
+     - 2
+     - host reason
+   * - ``station``
+     - 8
+     - transmitter's station index (0 for the host port)
+
+The queue (egress port and AC) is not in the descriptor, since it is known wherever a descriptor is used.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Function
+   * - ``mfe_reset``
+     - ``u_reset``
+     - reset port register and tree
+   * - ``mfe_ingress``
+     - ``u_ingress0`` to ``u_ingress3``
+     - port register, header window, fast-path checks, realigner, 16-word FIFO, item split, lookup, duplicate and admission requests
+   * - ``mfe_write_stream``
+     - ``u_write0`` to ``u_write3``
+     - write station at the array: cell allocation, bank pointer, bank requests, link writes, writer report, item completion
+   * - ``mfe_lookup``
+     - ``u_lookup``
+     - request arbiter, hash, path table, neighbor table, decision, receiver address for egress headers, table walk and register access to its tables
+   * - ``mfe_seq_remap``
+     - ``u_seq``
+     - duplicate check, next sequence number, register merges, table walk
+   * - ``mfe_buffer_manager``
+     - ``u_bufmgr``
+     - admission, free-cell map, link memory, 16 queues, hand-over
+   * - ``mfe_bank_xbar``
+     - ``u_xbar``
+     - 16 banks, per-bank arbiters, write muxes, read hub
+   * - ``mfe_read_stream``
+     - ``u_read0`` to ``u_read3``
+     - read station at the array: cell walk, bank requests, cut-through tracking, cell freeing
+   * - ``mfe_egress``
+     - ``u_egress0`` to ``u_egress3``
+     - queue scheduler, aggregation, header request, MAC header, TTL, realigner, skid, output register
+   * - ``mfe_reg_port``
+     - ``u_regs``
+     - decode, registers, counters, table access through the lookup and sequence units
+
+The package ``mfe_pkg`` holds the shared sizes, ``HEADER_WINDOW_BYTES`` and the descriptor layout. Vectors of per-port signals are packed, port 0 in the lowest bits.
+
+Unit interfaces
+---------------
+
+All signals below are registered at their source unless marked combinational. A valid/ready pair transfers in a cycle in which both are high. Every unit resets on its own ``reset`` input and holds every valid output low during reset.
+
+Ingress parser to lookup
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``lookup_request_valid``
+     - 1
+     - parser to lookup
+     - one request for each item that is not a whole MPDU
+   * - ``lookup_request_ready``
+     - 1
+     - lookup to parser, combinational
+     - the arbiter takes the request this cycle
+   * - ``lookup_request_da``
+     - 48
+     - parser to lookup
+     - mesh DA, byte 0 in bits 7:0
+   * - ``lookup_response_valid``
+     - 1
+     - lookup to parser
+     - answer, 3 cycles after the request was taken
+   * - ``lookup_response_hit``
+     - 1
+     - lookup to parser
+     - a way hit and the neighbor entry is valid
+   * - ``lookup_response_port``
+     - 2
+     - lookup to parser
+     - egress port of the neighbor
+   * - ``lookup_response_neighbor``
+     - 6
+     - lookup to parser
+     - neighbor index
+
+A parser has at most one lookup outstanding. The arbiter takes at most one request a cycle from the four parsers, the egress header requests and the register port, by rotating priority. The pipeline is: request taken in cycle t (both path ways read at the edge ending t), tags compared in t+1 (neighbor table read at the edge ending t+1), answer registered at the edge ending t+2 and valid in t+3.
+
+Ingress parser to sequence remap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``duplicate_request_valid``
+     - 1
+     - parser to sequence remap
+     - one request for each fast-path MPDU from a radio port
+   * - ``duplicate_request_ready``
+     - 1
+     - sequence remap to parser, combinational
+     - taken this cycle
+   * - ``duplicate_request_neighbor``, ``_tid``, ``_sequence``, ``_retry``
+     - 6, 3, 12, 1
+     - parser to sequence remap
+     - station index, TID, sequence number, Retry bit
+   * - ``duplicate_response_valid``
+     - 1
+     - sequence remap to parser
+     - verdict
+   * - ``duplicate_response_duplicate``
+     - 1
+     - sequence remap to parser
+     - 1 when the MPDU is a duplicate
+
+Each sequence table serves one request every two cycles: a request taken in cycle t reads its word at the edge ending t, the unit forms the new word in t+1 and writes it at the edge ending t+1, and the next request can be taken in t+2, so it reads the written word. The verdict is valid in t+2. The received table's arbiter rotates among ports 0, 1, 2 and the register port. The send table's arbiter rotates among the header requests of egress 0, 1, 2 and the register port.
+
+Ingress parser to buffer manager
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``admit_request_valid``
+     - 1
+     - parser to buffer manager
+     - one request for each item, once its lookup answer and its MPDU's verdict are in
+   * - ``admit_request_ready``
+     - 1
+     - buffer manager to parser, combinational
+     - taken this cycle
+   * - ``admit_request_queue``
+     - 4
+     - parser to buffer manager
+     - queue index
+   * - ``admit_request_cells``
+     - 5
+     - parser to buffer manager
+     - cells needed (1 to 19)
+   * - ``admit_request_descriptor``
+     - 56
+     - parser to buffer manager
+     - descriptor with ``first_cell``, ``first_bank``, ``last_cell``, ``length`` and ``pool`` 0; ``length`` holds the expected bytes of a subframe and 0 for an item without a Length
+   * - ``admit_request_tag``
+     - 2
+     - parser to buffer manager
+     - the item's tag: a count of this port's admission requests
+   * - ``admit_response_valid``
+     - 1
+     - buffer manager to parser
+     - answer, in the cycle after the request was taken
+   * - ``admit_response_admitted``, ``_pool``, ``_handover``
+     - 1, 1, 1
+     - buffer manager to parser
+     - admitted, on the reserve, handed to the egress
+
+The buffer manager takes one admission a cycle, by rotating priority among the ports. A duplicate MPDU's items are dropped by the parser without an admission request. A parser has at most two items admitted whose storing has not ended. The parser passes ``pool``, ``handover``, the queue, the tag, the descriptor fields and the number of cells reserved to the write stream with the item's first word.
+
+Ingress parser to write stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each cycle the parser may send up to two words of admitted items, in order. The write stream has an 8-word station buffer, and returns one credit for each word that leaves it. The parser keeps a credit count (8 after reset) and sends only words it has credits for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``stream_count``
+     - 2
+     - parser to write stream
+     - words sent this cycle (0 to 2), word 0 first
+   * - ``stream_data``
+     - 2 x 64
+     - parser to write stream
+     - cell words
+   * - ``stream_first``, ``stream_last``
+     - 2 x 1, 2 x 1
+     - parser to write stream
+     - first and last word of an item
+   * - ``stream_bytes``
+     - 2 x 4
+     - parser to write stream
+     - valid bytes of a last word (1 to 8)
+   * - ``stream_truncated``
+     - 2 x 1
+     - parser to write stream
+     - with a last word: the item was truncated
+   * - ``stream_item``
+     - 2 x 68
+     - parser to write stream
+     - with a first word: queue (4), cells reserved (5), tag (2), handover (1) and the descriptor (56) as sent for admission, with ``pool`` filled in
+   * - ``stream_credit``
+     - 2
+     - write stream to parser
+     - words that left the station buffer this cycle
+
+Write stream to bank crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``write_request_count``
+     - 2
+     - write stream to crossbar
+     - words requested this cycle (0 to 2)
+   * - ``write_request_bank``
+     - 4
+     - write stream to crossbar
+     - bank of word 0; word 1 goes to the next bank
+   * - ``write_request_cell``
+     - 2 x 8
+     - write stream to crossbar
+     - cell (bank address) of each word
+   * - ``write_request_data``
+     - 2 x 64
+     - write stream to crossbar
+     - data
+   * - ``write_grant_count``
+     - 2
+     - crossbar to write stream, combinational
+     - words written at the end of this cycle (0 to the count requested), word 0 first
+
+Read stream to bank crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``read_request_count``
+     - 2
+     - read stream to crossbar
+     - words requested this cycle (0 to 2)
+   * - ``read_request_bank``
+     - 4
+     - read stream to crossbar
+     - bank of word 0; word 1 comes from the next bank
+   * - ``read_request_cell``
+     - 2 x 8
+     - read stream to crossbar
+     - cell of each word
+   * - ``read_grant_count``
+     - 2
+     - crossbar to read stream, combinational
+     - words read at the end of this cycle
+   * - ``read_data_count``
+     - 2
+     - crossbar to read stream
+     - words returned this cycle: the grant count of two cycles before
+   * - ``read_data``
+     - 2 x 64
+     - crossbar to read stream
+     - the words from the hub register
+
+Bank arbitration. Each bank grants one request a cycle. Requests are ranked by class, first every read stream's word 0, then every read stream's word 1, then every write stream's word 0, then every write stream's word 1. Within a class the streams rotate: in cycle n stream (n + k) mod 4 has rank k. A stream's word 1 can be granted only if its word 0 is granted, and a word 1 that is refused leaves its bank to the next class. The grant counts are 0, 1 or 2 accordingly.
+
+Write stream to buffer manager
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``allocate_request``
+     - 1
+     - write stream to buffer manager
+     - the write stream wants a spare cell
+   * - ``allocate_grant``
+     - 1
+     - buffer manager to write stream
+     - a cell is given this cycle
+   * - ``allocate_cell``
+     - 8
+     - buffer manager to write stream
+     - the cell
+   * - ``link_write_valid``, ``link_write_ready``
+     - 1, 1
+     - write stream to buffer manager, ready combinational
+     - the next-cell link of a cell that is not its item's last
+   * - ``link_write_cell``, ``link_write_next``
+     - 8, 8
+     - write stream to buffer manager
+     - cell and its successor
+   * - ``done_valid``, ``done_ready``
+     - 1, 1
+     - write stream to buffer manager, ready combinational
+     - an item's storing has ended
+   * - ``done_queue``, ``done_descriptor``, ``done_cells_reserved``, ``done_handover``, ``done_truncated``
+     - 4, 56, 5, 1, 1
+     - write stream to buffer manager
+     - the final descriptor with cells and length, and the item's admission facts
+   * - ``free_valid``, ``free_cell``
+     - 1, 8
+     - write stream to buffer manager
+     - a cell of a truncated item that was not handed over is returned
+
+A write stream holds one spare cell, which it takes from the free map in advance, so opening a cell costs no cycle. It requests a new spare as soon as it uses one. Admission counts at most 252 reserved cells, which leaves one spare for each write stream. The write stream keeps the cells of its current item, and returns them itself when the item is truncated and was not handed over. It sends an item's link writes before its ``done`` and the buffer manager serves them in that order. ``done`` is sent only after the item's last word is written.
+
+Writer report
+~~~~~~~~~~~~~
+
+Each write stream p broadcasts its progress to the read streams (all registered):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``writer_tag``
+     - 2
+     - tag of the item being written, or of the last one written
+   * - ``writer_words``
+     - 9
+     - words of that item written so far
+   * - ``writer_cell_valid``, ``writer_cell``, ``writer_bank``
+     - 1, 8, 4
+     - pulse: the first word of this cell of item ``writer_tag`` was written in the cycle before; with the first cell of an item, ``writer_bank`` is its first bank
+   * - ``writer_done_valid``, ``writer_done_length``, ``writer_done_truncated``
+     - 1, 12, 1
+     - pulse: the last word of item ``writer_tag`` was written in the cycle before
+
+A read stream that follows a handed-over item keeps its own list of the item's cells from the pulses. It reads a word only when ``writer_tag`` is its item's tag and ``writer_words`` is above the word's index, or once ``writer_done_valid`` has been seen for its item. The buffer manager hands an item over in the cycle in which it answers the parser, so a read stream is listening before the write stream writes the item's first word.
+
+Buffer manager to egress
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``head_valid``
+     - 4
+     - buffer manager to egress
+     - queue AC of this egress holds an item whose descriptor is ready
+   * - ``head_descriptor``
+     - 4 x 56
+     - buffer manager to egress
+     - descriptor of each queue's first item
+   * - ``pop_valid``, ``pop_ac``
+     - 1, 2
+     - egress to buffer manager
+     - the egress takes the first item of that queue; the head then stays not valid for a few cycles while the next descriptor is read
+   * - ``egress_idle``
+     - 1
+     - egress to buffer manager
+     - the egress is between frames and takes no item this cycle
+   * - ``handover_valid``, ``handover_descriptor``, ``handover_tag``, ``handover_ac``
+     - 1, 56, 2, 2
+     - buffer manager to egress
+     - an admitted item for an idle egress with empty queues; ``first_cell``, ``first_bank`` and ``last_cell`` are not yet known
+   * - ``release_valid``, ``release_queue``, ``release_pool``, ``release_cells``
+     - 1, 4, 1, 5
+     - egress to buffer manager
+     - an item has been sent; its cells leave their pool
+   * - ``free_valid``, ``free_cell``
+     - 1, 8
+     - read stream to buffer manager
+     - a cell whose last word has been read is returned
+   * - ``link_read_valid``, ``link_read_ready``, ``link_read_cell``
+     - 1, 1, 8
+     - read stream to buffer manager, ready combinational
+     - the successor of a cell of a queued item
+   * - ``link_read_response_valid``, ``link_read_next``
+     - 1, 8
+     - buffer manager to read stream
+     - the successor
+
+The buffer manager does not hand over to an egress in the cycle after it handed over to it, because ``egress_idle`` lags the hand-over by a cycle. The link memory is written in even cycles and read in odd ones. Queue linking uses the link word of the previous item's last cell: appending item Y behind tail X writes {Y's first cell, Y's descriptor} to X's last cell, and taking X reads that word to find the next head. Each queue keeps its head descriptor, its tail's last cell and a count in registers.
+
+Egress to lookup and sequence remap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``header_request_valid``, ``header_request_ready``
+     - 1, 1
+     - egress to sequence remap, ready combinational
+     - one request for each outgoing frame of a radio egress
+   * - ``header_request_neighbor``, ``header_request_tid``
+     - 6, 3
+     - egress to sequence remap
+     - next hop and TID
+   * - ``header_response_valid``
+     - 1
+     - sequence remap to egress
+     - answer
+   * - ``header_response_address``, ``header_response_sequence``
+     - 48, 12
+     - sequence remap to egress
+     - receiver address and sequence number
+
+The sequence remap takes the sequence number from the send table and the receiver address from the lookup, which reads the neighbor table for it in a lookup slot. The answer is valid 4 to 6 cycles after the request was taken when nothing competes.
+
+Register port and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_regs`` drives ``own_address`` (48), ``max_amsdu`` (12), ``queue_reserve`` (16 x 8), ``queue_limit`` (16 x 9) and ``shared_pool`` (9) to the units that use them, and counts the pulses ``count_refused``, ``count_duplicate``, ``count_truncated`` and ``count_malformed`` (4 bits each, one for each ingress port). It reads ``free_cells`` (9) from the buffer manager and ``init_done`` from the table walk. Table accesses are requests to ``u_lookup`` (path and neighbor entries, whole-entry writes from the staging registers, reads) and to ``u_seq`` (sequence entries, merged writes, reads), each answered when its slot has run.
+
+Bank schedule
+-------------
+
+Four write streams and four read streams move about one word a cycle each against 16 banks. Each stream keeps a bank pointer that advances by one for each word it moves. A write stream opens a cell at the bank under its pointer and records it as the item's first bank, so one ingress stream fills consecutive banks across cells and items. Each cycle a stream asks for the bank under its pointer, and for the next bank too when it has a second word ready (write) or room for one (read), because a 68-byte subframe takes 9 cell words for 8.5 port words. Two streams that collide are one bank apart afterwards and stay apart while both stream. A read stream that follows a write stream in cut-through asks only for words reported written, so it can neither pass the writer nor block it.
+
+Bus plan
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Between
+     - Width
+     - Stations
+   * - ingress write 0 to 3
+     - ingress parser at the port edge to write stream at the array
+     - 2 x 64 data, control and item facts
+     - 1 (the station buffer of the write stream)
+   * - bank write
+     - write streams to each bank
+     - 64 data, 8 address, enables
+     - 0, the mux is at the bank
+   * - bank read
+     - each bank to the read hub
+     - 16 x 64
+     - 0, the hub register
+   * - egress read 0 to 3
+     - read stream at the array to egress at the port edge
+     - 2 x 64
+     - 1 (the egress input register)
+   * - lookup request
+     - parsers to lookup
+     - 48 and control each
+     - 0
+   * - table read
+     - path and neighbor tables to lookup
+     - 128, 56
+     - 0
+
+Routed lengths and layers are recorded with the routed design.
+
+Cut-through latency
+-------------------
+
+Cycle 0 is the transfer of the first ingress word of an MPDU whose first subframe is relayed to an idle egress with no other traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1
+     - word 0 in the port register
+   * - 5
+     - word 4 (subframe DA) in the port register, lookup request raised
+   * - 6
+     - lookup request taken, path ways read
+   * - 7
+     - tags compared, neighbor table read
+   * - 9
+     - lookup answer at the parser, admission request raised (verdict in since cycle 7)
+   * - 10
+     - admission taken
+   * - 11
+     - answer at the parser and hand-over at the egress, header request raised
+   * - 12
+     - header request taken
+   * - 16
+     - header answer at the egress
+   * - 17
+     - first egress word (MAC header word 0) on the port
+   * - 21
+     - first stored word on the port
+
+The design gives 17 cycles against the bound of 18. Under contention each competing port can add up to 2 cycles at the duplicate check and 1 at each of the lookup, admission and header arbiters, so with all four ports starting MPDUs together the latency can reach 26 cycles. The bound is required only without contention.
+
+Throughput
+----------
+
+All four ports move one word a cycle in each direction at once for subframes of 64 bytes or more. The lookup takes one request a cycle, twice the one decision every two cycles that the ports need. Each sequence table serves one request every two cycles, against one request each 12 cycles or more from each port. A write or read stream may move two words a cycle, which covers the 9 cell words of a 68-byte subframe against its 8.5 port words. The link memory serves one write and one read every two cycles, against at most one of each for each item on each port. An egress that falls behind aggregates more subframes a frame, up to ``MAX_AMSDU``, so its header overhead never exceeds the ingress's.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle at 50% utilization, counting cells and macros. The macros take 14,218 um2 (nineteen 256x64 at 16.72 x 42.0 um, two 256x32 at 8.36 x 42.0 and two 64x28 at 14.63 x 6.0). The plan's estimate of about 17,600 scan flops at 0.36 um2 and 36,400 other cells at about 0.09 um2 gives about 9,600 um2 of cells, so the die is about (14,218 + 9,600) / 0.5 = 47,600 um2, or 267 x 178 um at 3:2. The outline is fixed at RTL freeze from the synthesized area with scan flops in.
+
+The 42 um tall macros form two rows about a horizontal spine. Each bank's pins lie on one edge, so the banks are placed in facing pairs, one of each pair mirrored, around a pin channel that opens onto the spine. The spine holds the write and read streams, the crossbar and the buffer manager. The access ports' logic sits at the west edge, the backhaul's at the east and the host's at the south, each with its port registers next to its pins. Pins are placed by interface: ports 0 and 1 on the west edge, port 2 on the east edge, on M4 and M6; port 3 on the south edge and ``clk``, ``rst_n``, ``reg_*`` and ``scan_*`` on the north edge, on M5 and M7. Signals route on M1 to M7. M8 and M9 carry the power grid, with M9 straps as the block's supply pins and M5 and M6 straps over the macros. Static IR drop is at most 3% on each rail, with the SRAMs at 4 mW for each 256x64, 2.5 mW for each 256x32 and 1 mW for each 64x28 (83 mW in all).
+
+Sizing
+------
+
+``HEADER_WINDOW_BYTES`` sets how many bytes of each MPDU a parser holds in registers. It is accepted from 48 to 64 in steps of 8, and set after the first synthesis to bring the block nearest 50,000 cells. At 48 only A-MSDUs with HT Control go to the host, at 56 and above none do.
