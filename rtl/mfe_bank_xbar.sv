@@ -1,0 +1,181 @@
+module mfe_bank_xbar (
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_en,
+
+  // write streams
+  input  logic [3:0][1:0]       write_request_count,
+  input  logic [3:0][3:0]       write_request_bank,
+  input  logic [3:0][1:0][7:0]  write_request_cell,
+  input  logic [3:0][1:0][63:0] write_request_data,
+  output logic [3:0][1:0]       write_grant_count,
+
+  // read streams
+  input  logic [3:0][1:0]       read_request_count,
+  input  logic [3:0][3:0]       read_request_bank,
+  input  logic [3:0][1:0][7:0]  read_request_cell,
+  output logic [3:0][1:0]       read_grant_count,
+  output logic [3:0][1:0]       read_data_count,
+  output logic [3:0][1:0][63:0] read_data
+);
+
+  localparam int BANKS = mfe_pkg::BANKS;
+
+  // rotation
+  logic [1:0] cycle_count;
+  logic [3:0][3:0] ahead;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cycle_count <= '0;
+    end else begin
+      cycle_count <= cycle_count + 2'd1;
+    end
+  end
+
+  // stream t outranks stream s when its rank (t - n) mod 4 is lower
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 0; t < 4; t++) begin
+        ahead[s][t] = (2'(t - cycle_count) < 2'(s - cycle_count));
+      end
+    end
+  end
+
+  // request decode to bank masks
+  logic [3:0][BANKS-1:0] read_first_mask;
+  logic [3:0][BANKS-1:0] write_first_mask;
+  logic [3:0] read_two;
+  logic [3:0] write_two;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      read_two[s] = read_request_count[s][1];
+      write_two[s] = write_request_count[s][1];
+      for (int b = 0; b < BANKS; b++) begin
+        read_first_mask[s][b] = (|read_request_count[s]) & (read_request_bank[s] == 4'(b));
+        write_first_mask[s][b] = (|write_request_count[s]) & (write_request_bank[s] == 4'(b));
+      end
+    end
+  end
+
+  // per-bank grants
+  logic [BANKS-1:0][3:0] grant_read_first;
+  logic [BANKS-1:0][3:0] grant_read_second;
+  logic [BANKS-1:0][3:0] grant_write_first;
+  logic [BANKS-1:0][3:0] grant_write_second;
+  logic [BANKS-1:0][63:0] bank_read_data;
+
+  for (genvar i = 0; i < BANKS; i++) begin : g_bank
+    localparam int PREVIOUS = (i + BANKS - 1) % BANKS;
+
+    logic [3:0] read_first;
+    logic [3:0] read_second;
+    logic [3:0] write_first;
+    logic [3:0] write_second;
+    logic enable;
+    logic write;
+    logic [7:0] address;
+    logic [63:0] write_data;
+
+    always_comb begin
+      for (int s = 0; s < 4; s++) begin
+        read_first[s] = read_first_mask[s][i];
+        write_first[s] = write_first_mask[s][i];
+        read_second[s] = grant_read_first[PREVIOUS][s] & read_two[s];
+        write_second[s] = grant_write_first[PREVIOUS][s] & write_two[s];
+      end
+    end
+
+    mfe_bank_arbiter u_arbiter (
+      .read_first         (read_first),
+      .read_second        (read_second),
+      .write_first        (write_first),
+      .write_second       (write_second),
+      .ahead              (ahead),
+      .grant_read_first   (grant_read_first[i]),
+      .grant_read_second  (grant_read_second[i]),
+      .grant_write_first  (grant_write_first[i]),
+      .grant_write_second (grant_write_second[i])
+    );
+
+    // bank pins: enable from the requests, address and data from the grants
+    always_comb begin
+      enable = |{read_first, read_second, write_first, write_second};
+      write = ~|{read_first, read_second} & (|{write_first, write_second});
+      address = '0;
+      write_data = '0;
+      for (int s = 0; s < 4; s++) begin
+        address = address | ({8{grant_read_first[i][s]}} & read_request_cell[s][0]);
+        address = address | ({8{grant_read_second[i][s]}} & read_request_cell[s][1]);
+        address = address | ({8{grant_write_first[i][s]}} & write_request_cell[s][0]);
+        address = address | ({8{grant_write_second[i][s]}} & write_request_cell[s][1]);
+        write_data = write_data | ({64{grant_write_first[i][s]}} & write_request_data[s][0]);
+        write_data = write_data | ({64{grant_write_second[i][s]}} & write_request_data[s][1]);
+      end
+    end
+
+    mfe_sram_256x64 u_bank (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (enable),
+      .write      (write),
+      .address    (address),
+      .write_data (write_data),
+      .read_data  (bank_read_data[i])
+    );
+  end
+
+  // grant counts back to the streams
+  logic [3:0] read_first_granted;
+  logic [3:0] read_second_granted;
+  logic [3:0] write_first_granted;
+  logic [3:0] write_second_granted;
+
+  always_comb begin
+    read_first_granted = '0;
+    read_second_granted = '0;
+    write_first_granted = '0;
+    write_second_granted = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      read_first_granted = read_first_granted | grant_read_first[b];
+      read_second_granted = read_second_granted | grant_read_second[b];
+      write_first_granted = write_first_granted | grant_write_first[b];
+      write_second_granted = write_second_granted | grant_write_second[b];
+    end
+    for (int s = 0; s < 4; s++) begin
+      read_grant_count[s] = {read_second_granted[s], read_first_granted[s] & ~read_second_granted[s]};
+      write_grant_count[s] = {write_second_granted[s], write_first_granted[s] & ~write_second_granted[s]};
+    end
+  end
+
+  // read hub: bank of each granted word, then the word two cycles after the grant
+  logic [3:0][1:0] returning_count;
+  logic [3:0][3:0] returning_first_bank;
+  logic [3:0][3:0] returning_second_bank;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      returning_count <= '0;
+      read_data_count <= '0;
+    end else begin
+      returning_count <= read_grant_count;
+      read_data_count <= returning_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      returning_first_bank[s] <= read_request_bank[s];
+      returning_second_bank[s] <= read_request_bank[s] + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      read_data[s][0] <= bank_read_data[returning_first_bank[s]];
+      read_data[s][1] <= bank_read_data[returning_second_bank[s]];
+    end
+  end
+
+endmodule
