@@ -1,0 +1,170 @@
+BUILD ?= build/mfe
+THREADS ?= 4
+LAYOUT_NETLIST ?= $(BUILD)/synth/mfe_synth.v
+LAYOUT_SDC ?= constraints/mfe_func.sdc
+
+# floorplan
+CORE_UTILIZATION ?= 50
+CORE_ASPECT ?= 1.5
+CORE_MARGIN ?= 2.16
+SPINE_SHARE ?= 0.4
+EAST_SHARE ?= 0.45
+PIN_CHANNEL ?= 10
+LINK_CHANNEL ?= 6
+MACRO_GAP ?= 2.16
+MACRO_HALO ?= 1.08
+TAP_DISTANCE ?= 25
+SCAN_CHAINS ?= 16
+
+# placement
+PLACE_DENSITY ?= 0.6
+SCAN_ENABLE_FANOUT ?= 32
+SCAN_ENABLE_BRANCHING ?= 8
+SCAN_ENABLE_BUFFERS ?= BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+MIN_ROUTING_LAYER ?= M2
+MAX_ROUTING_LAYER ?= M7
+MIN_CLOCK_LAYER ?= M4
+STATION_GUIDES ?= write ingress2
+STATION_REGION_TYPE ?= INCLUSIVE
+STATION_DENSITY ?= 0.5
+PORT_STRIP_LENGTH ?= 40
+
+# clock tree
+CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_L
+CTS_BUFFERS ?= BUFx12_ASAP7_75t_L
+CTS_MAX_SKEW ?= 30
+HOLD_MARGIN ?= 10
+MACRO_CLOCK_PIN ?= clk
+MACRO_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_L
+
+# routing
+ROUTING_ADJUSTMENT ?= 0.25
+ROUTE_ITERATIONS ?= 64
+
+# final
+FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ABSTRACT = fakeram_256x64 fakeram7_256x32 fakeram7_64x28
+
+FLOORPLAN_DIR = $(BUILD)/floorplan
+PLACE_DIR = $(BUILD)/place
+PLACED_NETLIST ?= $(PLACE_DIR)/mfe_placed.v
+CTS_DIR = $(BUILD)/cts
+ROUTE_DIR = $(BUILD)/route
+FINAL_DIR = $(BUILD)/final
+
+FLOORPLAN_ENV = NETLIST=$(LAYOUT_NETLIST) RESULTS_DIR=$(FLOORPLAN_DIR) \
+  CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) CORE_MARGIN=$(CORE_MARGIN) \
+  SPINE_SHARE=$(SPINE_SHARE) EAST_SHARE=$(EAST_SHARE) PIN_CHANNEL=$(PIN_CHANNEL) \
+  LINK_CHANNEL=$(LINK_CHANNEL) MACRO_GAP=$(MACRO_GAP) MACRO_HALO=$(MACRO_HALO) \
+  TAP_DISTANCE=$(TAP_DISTANCE) SCAN_CHAINS=$(SCAN_CHAINS)
+PLACE_ENV = FLOORPLAN_ODB=$(FLOORPLAN_DIR)/floorplan.odb SDC=$(LAYOUT_SDC) THREADS=$(THREADS) \
+  RESULTS_DIR=$(PLACE_DIR) REPORTS_DIR=$(PLACE_DIR)/reports PLACED_NETLIST=$(PLACED_NETLIST) \
+  MACRO_HALO=$(MACRO_HALO) SCAN_CHAINS=$(SCAN_CHAINS) PLACE_DENSITY=$(PLACE_DENSITY) \
+  SCAN_ENABLE_FANOUT=$(SCAN_ENABLE_FANOUT) SCAN_ENABLE_BRANCHING=$(SCAN_ENABLE_BRANCHING) \
+  SCAN_ENABLE_BUFFERS="$(SCAN_ENABLE_BUFFERS)" \
+  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+  MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) STATION_GUIDES="$(STATION_GUIDES)" \
+  STATION_REGION_TYPE=$(STATION_REGION_TYPE) STATION_DENSITY=$(STATION_DENSITY) \
+  PORT_STRIP_LENGTH=$(PORT_STRIP_LENGTH)
+CTS_ENV = PLACED_ODB=$(PLACE_DIR)/mfe_placed.odb SDC=$(LAYOUT_SDC) THREADS=$(THREADS) \
+  RESULTS_DIR=$(CTS_DIR) REPORTS_DIR=$(CTS_DIR)/reports \
+  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+  MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) MACRO_CLOCK_PIN=$(MACRO_CLOCK_PIN) MACRO_CLOCK_BUFFER=$(MACRO_CLOCK_BUFFER) \
+  CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
+  HOLD_MARGIN=$(HOLD_MARGIN)
+ROUTE_ENV = CTS_ODB=$(CTS_DIR)/mfe_cts.odb SDC=$(LAYOUT_SDC) THREADS=$(THREADS) \
+  RESULTS_DIR=$(ROUTE_DIR) REPORTS_DIR=$(ROUTE_DIR)/reports \
+  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+  MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) \
+  HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+FINAL_ENV = ROUTED_ODB=$(ROUTE_DIR)/mfe_routed.odb RESULTS_DIR=$(FINAL_DIR) FILL_CELLS="$(FILL_CELLS)"
+GDS_ARGUMENTS = --top mfe --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) \
+  --cells $(GDS_CELLS) --abstract $(GDS_ABSTRACT)
+
+# a stage runs again only when the content of its inputs or its settings
+# changes: each stamp holds their hash and is rewritten only when it differs.
+define layout_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.files
+	@{ cat $@.files; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: floorplan place cts route final picture route-picture check-place FORCE
+FORCE:
+
+floorplan: $(FLOORPLAN_DIR)/floorplan.odb
+
+$(FLOORPLAN_DIR)/inputs.sha256: FORCE
+	$(call layout_stamp,$(LAYOUT_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/checks.tcl,$(FLOORPLAN_ENV) $(PNR))
+
+$(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
+	env $(FLOORPLAN_ENV) $(PNR) -exit flow/floorplan.tcl < /dev/null > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
+	  || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+
+place: $(PLACE_DIR)/mfe_placed.odb
+
+$(PLACED_NETLIST): $(PLACE_DIR)/mfe_placed.odb
+
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/floorplan.odb FORCE
+	$(call layout_stamp,$(FLOORPLAN_DIR)/floorplan.odb $(LAYOUT_SDC) flow/place.tcl flow/checks.tcl,$(PLACE_ENV) $(PNR))
+
+$(PLACE_DIR)/mfe_placed.odb: $(PLACE_DIR)/inputs.sha256
+	env $(PLACE_ENV) $(PNR) -exit flow/place.tcl < /dev/null > $(PLACE_DIR)/place.log 2>&1 \
+	  || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
+
+cts: $(CTS_DIR)/mfe_cts.odb
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/mfe_placed.odb FORCE
+	$(call layout_stamp,$(PLACE_DIR)/mfe_placed.odb $(LAYOUT_SDC) flow/cts.tcl flow/checks.tcl flow/corners.tcl,$(CTS_ENV) $(PNR))
+
+$(CTS_DIR)/mfe_cts.odb: $(CTS_DIR)/inputs.sha256
+	env $(CTS_ENV) $(PNR) -exit flow/cts.tcl < /dev/null > $(CTS_DIR)/cts.log 2>&1 \
+	  || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+
+route: $(ROUTE_DIR)/mfe_routed.odb
+
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/mfe_cts.odb FORCE
+	$(call layout_stamp,$(CTS_DIR)/mfe_cts.odb $(LAYOUT_SDC) flow/route.tcl flow/checks.tcl flow/corners.tcl,$(ROUTE_ENV) $(PNR))
+
+$(ROUTE_DIR)/mfe_routed.odb: $(ROUTE_DIR)/inputs.sha256
+	env $(ROUTE_ENV) $(PNR) -exit flow/route.tcl < /dev/null > $(ROUTE_DIR)/route.log 2>&1 \
+	  || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+
+final: $(FINAL_DIR)/mfe.gds
+
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/mfe_routed.odb FORCE
+	$(call layout_stamp,$(ROUTE_DIR)/mfe_routed.odb flow/final.tcl flow/checks.tcl flow/gds.py,$(FINAL_ENV) $(GDS_ARGUMENTS) $(PNR))
+
+$(FINAL_DIR)/mfe.def: $(FINAL_DIR)/inputs.sha256
+	env $(FINAL_ENV) $(PNR) -exit flow/final.tcl < /dev/null > $(FINAL_DIR)/final.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
+
+$(FINAL_DIR)/mfe.gds: $(FINAL_DIR)/mfe.def
+	@test -n "$(PYTHON_EXE)" || { echo "gds: PYTHON_EXE names no Python with KLayout's module" >&2; exit 1; }
+	$(PYTHON_EXE) flow/gds.py $< $(FINAL_DIR)/mfe.partial.gds $(GDS_ARGUMENTS) > $(FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/gds.log; rm -f $(FINAL_DIR)/mfe.partial.gds; exit 1; }
+	mv $(FINAL_DIR)/mfe.partial.gds $@
+	@tail -1 $(FINAL_DIR)/gds.log
+
+route-picture: $(ROUTE_DIR)/route_all.png
+
+$(ROUTE_DIR)/route_all.png: $(ROUTE_DIR)/mfe_routed.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ROUTE_DIR)/mfe_routed.def) \
+	  PICTURE_PREFIX=$(abspath $(ROUTE_DIR)/route) $(OPENROAD) -exit flow/picture.tcl < /dev/null > $(ROUTE_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ROUTE_DIR)/picture.log; exit 1; }
+
+picture: $(PLACE_DIR)/place_all.png
+
+$(PLACE_DIR)/place_all.png: $(PLACE_DIR)/mfe_placed.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(PLACE_DIR)/mfe_placed.def) \
+	  PICTURE_PREFIX=$(abspath $(PLACE_DIR)/place) $(OPENROAD) flow/picture.tcl < /dev/null > $(PLACE_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+
+check-place: $(PLACE_DIR)/mfe_placed.odb
+	python3 scripts/check_floorplan.py $(PLACE_DIR)/mfe_placed.def --settings flow/layout.mk
