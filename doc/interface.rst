@@ -170,16 +170,18 @@ A frame from a radio port takes the fast path when all of the following hold. Ot
 * The station index is below 64. An index of 64 or more marks a station that is not a mesh neighbor.
 * The fast-path bytes fit the header window (``HEADER_WINDOW_BYTES``, 56 in this design). The fast-path bytes are the MAC header, and with A-MSDU Present the first subframe header and the mesh control up to its TTL (48 bytes, or 52 with HT Control). Without A-MSDU Present they are the MAC header and the first two body bytes (34 or 38).
 
-Frames from the host port follow the same rules, except that the station index is ignored and the duplicate check is skipped.
+Frames from the host port follow the same rules, except that the station index is ignored and the duplicate check is skipped. The decision is taken when byte 31 has arrived, so a frame of 32 bytes or less goes to the host whole. A whole MPDU for the host carries TID 0 in ``tuser``, and the station index of a radio port (0 for the host port).
 
-A fast-path frame is split into items, one for each subframe (or one for the whole MSDU without A-MSDU), and each item is looked up and queued on its own. An item that carries a Mesh TTL of 0 or 1 is not forwarded and goes to the host (reason 1). A subframe whose Length is below 2 or above 2304 is dropped and counted as malformed, and parsing goes on after it. Bytes after the last subframe that cannot hold a subframe header are ignored.
+A fast-path frame is split into items, one for each subframe (or one for the whole MSDU without A-MSDU), and each item is looked up and queued on its own. An item that carries a Mesh TTL of 0 or 1 is not forwarded and goes to the host (reason 1), and so does an item too short to hold its TTL (a subframe with fewer than 16 bytes before ``tlast``, an MSDU whose body is shorter than 2 bytes). A TTL of 0 or 1 takes precedence over local delivery. A subframe whose Length is below 2 or above 2304 is dropped and counted as malformed, and parsing goes on after it. Bytes after the last subframe that cannot hold a subframe header are ignored.
 
-A subframe that reaches ``tlast`` before its Length is complete is truncated. A truncated item that is still being stored is dropped and counted. If it is already being sent (cut-through), the egress ends the frame at its last stored byte with the abort bit set (`Egress tuser`_). An item without a Length (an MSDU without A-MSDU, or a whole MPDU for the host) is stored up to 2,432 bytes. A longer one is truncated at that size and handled in the same way.
+A subframe that reaches ``tlast`` before its Length is complete is truncated, and every truncated item is counted, including items of a duplicate MPDU. A truncated item that is still being stored is dropped and counted. If it is already being sent (cut-through), the egress ends the frame at its last stored byte with the abort bit set (`Egress tuser`_). An item without a Length (an MSDU without A-MSDU, or a whole MPDU for the host) is stored up to 2,432 bytes. A longer one is truncated at that size and handled in the same way.
 
 Duplicate detection
 -------------------
 
 Every fast-path MPDU from a radio port is checked against the received-sequence entry of its station index and TID. The MPDU is a duplicate when its Retry bit is 1, the entry is valid and the entry's sequence number equals the MPDU's. A duplicate is dropped whole and counted, and the entry is left unchanged. Otherwise the entry is set to the MPDU's sequence number and marked valid. No item of an MPDU is sent or queued before its verdict. Frames from the host port neither read nor write the received-sequence table.
+
+The host must write a neighbor's received-sequence entries as not valid before it gives that neighbor index to a new station, because the block cannot tell a stale entry from a current one.
 
 Forwarding decision
 -------------------
@@ -253,7 +255,7 @@ A radio egress sends each queued item inside a new MPDU. Consecutive subframes o
    * - 30 to 31
      - QoS Control: TID in bits 3:0, A-MSDU Present in bit 7, Mesh Control Present (bit 8) 1, all other bits 0
 
-The subframes follow, each with its Mesh TTL decremented by one and all other bytes unchanged, padded to a multiple of 4 bytes when another subframe follows. Without A-MSDU the MSDU follows the header with its TTL decremented. Every outgoing frame to one (next hop, TID) takes the next sequence number of that pair, which then advances by one modulo 4096.
+The subframes follow, each with its Mesh TTL decremented by one and all other bytes unchanged, padded with zero bytes to a multiple of 4 bytes when another subframe follows. Bytes beyond ``tkeep`` on a last beat are 0. Without A-MSDU the MSDU follows the header with its TTL decremented. Every outgoing frame to one (next hop, TID) takes the next sequence number of that pair, which then advances by one modulo 4096.
 
 The host egress sends no MAC header. It aggregates host items of one queue that share reason, ingress port, TID and station index, under the same rules and limit, and sends them as the bytes of an A-MSDU body (subframes with padding between them). An MSDU without A-MSDU goes to the host alone, as its stored form: the mesh DA, the mesh SA, four zero bytes (a Length of 0 marks this form) and the MSDU. A whole MPDU (reason 2) goes alone and unchanged. The host egress changes no byte of what it sends.
 
@@ -338,7 +340,7 @@ A request is presented by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and 
      - ``STATUS``
      - R
      - 
-     - bit 0 ``READY`` (table walk done), bits 24:16 free cells (0 to 256)
+     - bit 0 ``READY`` (table walk done), bits 24:16 free cells: cells held neither by an item nor as a write stream's spare (252 when the buffer is empty)
    * - 0x002
      - ``OWN_ADDRESS_LOW``
      - RW

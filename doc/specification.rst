@@ -278,7 +278,7 @@ The buffer manager takes one admission a cycle, by rotating priority among the p
 Ingress parser to write stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each cycle the parser may send up to two words of admitted items, in order. The write stream has an 8-word station buffer, and returns one credit for each word that leaves it. The parser keeps a credit count (8 after reset) and sends only words it has credits for.
+Each cycle the parser may send up to two words of admitted items, in order. The write stream has an 8-word station buffer and two request slots, and returns one credit for each word written to its bank, so the parser also knows when an item's storing has ended. The parser keeps a credit count (8 after reset) and sends only words it has credits for. The two words of one cycle never belong to two items.
 
 .. list-table::
    :header-rows: 1
@@ -453,10 +453,12 @@ Each write stream p broadcasts its progress to the read streams (all registered)
      - 1, 12, 1
      - pulse: the last word of item ``writer_tag`` was written in the cycle before
 
-A read stream that follows a handed-over item keeps its own list of the item's cells from the pulses. It reads a word only when ``writer_tag`` is its item's tag and ``writer_words`` is above the word's index, or once ``writer_done_valid`` has been seen for its item. The buffer manager hands an item over in the cycle in which it answers the parser, so a read stream is listening before the write stream writes the item's first word.
+A read stream that follows a handed-over item keeps its own list of the item's cells from the pulses. It reads a word only when ``writer_tag`` is its item's tag and ``writer_words`` is above the word's index, or once ``writer_done_valid`` has been seen for its item. The buffer manager hands an item over in the cycle in which it answers the parser, so a read stream is listening before the write stream writes the item's first word. Tags count admission requests, refused ones too, so an older item with the same tag can still be storing when the hand-over arrives. The read stream therefore starts following only at a cell pulse of its tag that comes with ``writer_words`` below 16, which only an item's first cell can give.
 
 Buffer manager to egress
 ~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell returns of the write streams and read streams are ``write_free_valid``, ``write_free_cell`` and ``read_free_valid``, ``read_free_cell`` at the buffer manager. Link reads are taken in even cycles and answered 3 cycles later. A new head is ready 4 to 5 cycles after a pop when nothing competes.
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +504,56 @@ Buffer manager to egress
      - buffer manager to read stream
      - the successor
 
-The buffer manager does not hand over to an egress in the cycle after it handed over to it, because ``egress_idle`` lags the hand-over by a cycle. The link memory is written in even cycles and read in odd ones. Queue linking uses the link word of the previous item's last cell: appending item Y behind tail X writes {Y's first cell, Y's descriptor} to X's last cell, and taking X reads that word to find the next head. Each queue keeps its head descriptor, its tail's last cell and a count in registers.
+The buffer manager hands an item over only when the egress is idle, its four queues are empty, it was not handed an item in the cycle before (``egress_idle`` lags the hand-over by a cycle), and no admitted item for it is still being stored. The last condition keeps the items of one MPDU in order. The egress releases an item's cells when the read stream has been granted its last word. A freed cell that is the last cell of a taken item is held out of the free map until the next head has been read from it, so it cannot be relinked first. Cells returned to a pool count for admissions 3 cycles later, and a change of a threshold register 1 cycle later. The link memory is written in even cycles and read in odd ones. Queue linking uses the link word of the previous item's last cell: appending item Y behind tail X writes {Y's first cell, Y's descriptor} to X's last cell, and taking X reads that word to find the next head. Each queue keeps its head descriptor, its tail's last cell and a count in registers.
+
+Read stream to egress
+~~~~~~~~~~~~~~~~~~~~~
+
+The egress tells its read stream which item to read next, and the read stream returns the words with their marks through the egress input buffer of 8 words, which is the station of the egress read bus. The egress returns a credit for each word that leaves the buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``read_item_valid``
+     - 1
+     - egress to read stream
+     - a new item to read; the read stream holds at most two (current and next)
+   * - ``read_item_handover``, ``read_item_tag``, ``read_item_port``
+     - 1, 2, 2
+     - egress to read stream
+     - a cut-through item, its tag and the ingress port whose writer report it follows
+   * - ``read_item_kind``, ``read_item_first_cell``, ``read_item_first_bank``, ``read_item_last_cell``, ``read_item_length``
+     - 2, 8, 4, 8, 12
+     - egress to read stream
+     - descriptor fields of a queued item
+   * - ``read_done_valid``, ``read_done_cells``
+     - 1, 5
+     - read stream to egress
+     - the item's last word was granted and all its cells are freed
+   * - ``read_final_valid``, ``read_final_length``, ``read_final_truncated``
+     - 1, 12, 1
+     - read stream to egress
+     - storing of the followed cut-through item has ended
+   * - ``egress_credit``
+     - 2
+     - egress to read stream
+     - words that left the egress input buffer (8 credits after reset)
+   * - ``egress_word_count``, ``egress_word_data``
+     - 2, 2 x 64
+     - read stream to egress
+     - the read hub's words, passed through
+   * - ``egress_word_last``, ``egress_word_bytes``, ``egress_word_abort``
+     - 2 x 1, 2 x 4, 2 x 1
+     - read stream to egress
+     - last word of its item, valid bytes, truncated item
+   * - ``egress_word_ttl_high``, ``egress_word_ttl_low``
+     - 2 x 1, 2 x 1
+     - read stream to egress
+     - decrement byte 7 or byte 1 of this word (radio ports only)
 
 Egress to lookup and sequence remap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. Findings R1 to R13 came from that review, and S1 to S5 from a second reading of the plan and the requirements. Every fix below is in the specification. The test column names the testbench run (``+test=NAME``) or the flow run that shows the case. The runs and what they check are listed in the test plan of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A window that counted the whole mesh control (52 bytes or more) sent every frame to the host at 48, and at 56 every subframe with an address extension.
+     - serious
+     - The window counts only the fast-path bytes up to the mesh TTL (48, or 52 with HT Control). Mesh sequence and address extension are payload.
+     - ``parser``: every header form at the chosen window, and one over the window that reaches the host
+   * - R2
+     - A 1,500-byte subframe cut through to an idle queue had no next-cell pointer at the end of its first cell, so the reader hung or followed a stale pointer.
+     - serious
+     - Every cell's next pointer is written when the next cell opens, and a cut-through reader takes the cells from its writer's report.
+     - ``backpressure``: 1,500-byte cut-through subframes with random egress ``tready``
+   * - R3
+     - A cut-through reader that lost fewer bank collisions than its writer caught up and then read stale words or held the writer off.
+     - serious
+     - A cut-through reader asks only for words that its writer has reported written.
+     - ``backpressure``: long cut-through subframes while two other egress ports drain queues of 64-byte subframes, every word checked
+   * - R4
+     - A 68-byte subframe takes 9 cell words for 8.5 port words, so a stream limited to one word a cycle ran at about 95% of line rate.
+     - serious
+     - A stream may move two words a cycle, to adjacent banks.
+     - ``workload``: 64- and 68-byte subframes, ``line_rate_pct`` must reach 100
+   * - R5
+     - A metadata word ahead of each host-bound subframe made the host port send more words than it received.
+     - serious
+     - Host metadata travels in ``tuser`` bits 14 to 8, and host items of one key are sent as one A-MSDU body.
+     - ``workload``: one ingress port routed to the host at line rate
+   * - R6
+     - A cut-through subframe whose ``tlast`` came before its Length left the reader waiting for words never written, so the egress hung and its cells leaked.
+     - serious
+     - The writer marks the early end. Egress ends the frame there with the abort bit, and a truncated item that was not handed over is never queued, and its cells are returned.
+     - ``truncated``: truncated subframes cut through and queued, free cells back to 256
+   * - R7
+     - Table valid bits in uncleared SRAM stayed valid after reset, and scan shift wrote random table words.
+     - serious
+     - A 256-cycle walk clears the tables after reset with every port not ready, and the SRAM enables are held off while ``scan_en`` is 1.
+     - ``reset``, ``reset_traffic``, the four-state reset simulation and the scan shift simulation
+   * - R8
+     - A 32-bit register write to a sequence word replaced both TID entries, and half a path entry was visible to lookups.
+     - serious
+     - Each 16-bit sequence entry has its own address and is merged in a read-modify-write slot. Path and neighbor entries are staged and written whole.
+     - ``registers``: writes to one sequence entry while traffic advances the other, path writes under lookup traffic
+   * - R9
+     - The mesh TTL was decremented without a check, so 1 went out as 0 and 0 as 255.
+     - moderate
+     - An item arriving with TTL 0 or 1 goes to the host and is not forwarded.
+     - ``parser``: TTL 0, 1 and 2
+   * - R10
+     - The outline counted 17 of the nineteen 256x64 macros and too little cell area, so the die ran at 56%.
+     - serious
+     - Macro area 14,218 um2 and the synthesized cell area with scan flops set the outline.
+     - first synthesis area and the floorplan check
+   * - R11
+     - With the first bank read at cycle 10 and stored data due at 15, no cycle absorbed a bank collision, and the hand-over path came to about 990 ps.
+     - serious
+     - The hand-over is registered, the header request and answer come between it and the first word, and the stored data is due 4 words after the header starts.
+     - ``latency`` (``cut_through_cycles``) and placed timing at SS
+   * - R12
+     - With three ports starting MPDUs together, a retried duplicate could be handed over and numbered before its verdict.
+     - moderate
+     - No item is admitted before its MPDU's verdict.
+     - ``duplicates``: three ports start MPDUs in one cycle, with a retried duplicate on the port served last
+   * - R13
+     - An egress ``tready`` drop had to stop the whole egress pipe and an in-flight bank read in one cycle.
+     - moderate
+     - Egress registers ``tready`` and stalls from that copy, with a two-word skid before the output register.
+     - random egress ``tready`` in every run but ``workload``, and placed timing at SS
+   * - S1
+     - Reserved cells were per queue, and a backhaul queue's reserve was shared by access traffic, so two access radios sending to port 2 kept a 1,500-byte relay out for good.
+     - serious
+     - A queue of port 2 lets only items that entered on port 2 use its reserve. Access traffic takes shared cells only.
+     - ``admission``: ports 0 and 1 congest the port 2 best-effort queue while a 1,500-byte relay arrives on port 2
+   * - S2
+     - A frame without the A-MSDU bit has no Length, yet egress sent everything as an A-MSDU and had to send a Length before the frame's end was known.
+     - serious
+     - Such an MSDU is stored with its mesh DA and SA ahead of its body, admitted at the largest item size, and sent alone with the A-MSDU bit clear.
+     - ``parser`` and ``latency``: an MSDU without A-MSDU relayed cut-through
+   * - S3
+     - One truncated subframe appended and cut through aborted a whole A-MSDU whose earlier subframes were good and already freed.
+     - serious
+     - Only the first subframe of an outgoing frame can be cut through. A further one is appended only when completely stored.
+     - ``truncated``: a truncated subframe arriving while an A-MSDU to the same next hop is being sent
+   * - S4
+     - Admission was not defined at its limit, and a cell-by-cell reading let a full access queue stall port 2 and the relays behind it.
+     - serious
+     - Admission is decided once for each item for all its cells, and a refused item is dropped whole while its port keeps accepting words.
+     - ``admission``: a full access queue with its radio not ready, and a relay behind it on port 2
+   * - S5
+     - Host frames used the received-sequence table with the host's station index and overwrote a neighbor's entry, so that neighbor's retry was forwarded twice.
+     - moderate
+     - The host port skips the duplicate check and never reads or writes the received-sequence table.
+     - ``duplicates``: neighbor 0, TID 0 at sequence 57, a host frame with sequence 900, then a retry of 57 that must be dropped

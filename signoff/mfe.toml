@@ -1,0 +1,33 @@
+include = "signoff/mfe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mfe/synth/mfe_synth.v"
+def = "build/mfe/final/mfe.def"
+gds = "build/mfe/final/mfe.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mfe_func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/mfe_scan.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement, so the RTL only declares their ports"
