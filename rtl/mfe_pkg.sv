@@ -1,7 +1,7 @@
 package mfe_pkg;
 
   // sizing
-  localparam int HEADER_WINDOW_BYTES = 56;
+  localparam int HEADER_WINDOW_BYTES = 48;
   localparam int PORTS = 4;
   localparam int BANKS = 16;
   localparam int CELLS = 256;

@@ -1,0 +1,1977 @@
+`timescale 1ns / 1ps
+
+module mfe_tb;
+
+  import mfe_pkg::*;
+  import mfe_model::*;
+  import mfe_stimulus::*;
+
+  class ingress_job;
+    byte unsigned bytes[$];
+    int station;
+    int gap;
+    bit wait_barrier;
+    int first_item;
+    int item_count;
+    longint start_cycle;
+    bit started;
+    bit finished;
+    int refusal;
+
+    function new();
+      refusal = -1;
+      station = 0;
+      gap = 0;
+      wait_barrier = 1'b0;
+      first_item = -1;
+      item_count = 0;
+      start_cycle = -1;
+      started = 1'b0;
+      finished = 1'b0;
+    endfunction
+  endclass
+
+  class register_request;
+    bit write;
+    int address;
+    logic [31:0] write_data;
+    logic [31:0] read_data;
+    bit done;
+    longint start_cycle;
+    bit timed;
+  endclass
+
+  // clock and reset
+  real period_ns;
+  logic clk;
+  logic rst_n;
+  longint cycle;
+
+  // ports
+  logic [3:0][63:0] s_tdata;
+  logic [3:0][7:0] s_tkeep;
+  logic [3:0][15:0] s_tuser;
+  logic [3:0] s_tlast;
+  logic [3:0] s_tvalid;
+  wire [3:0] s_tready;
+  wire [3:0][63:0] m_tdata;
+  wire [3:0][7:0] m_tkeep;
+  wire [3:0][15:0] m_tuser;
+  wire [3:0] m_tlast;
+  wire [3:0] m_tvalid;
+  logic [3:0] m_tready;
+  logic reg_req;
+  logic reg_we;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic scan_en;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  mfe dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s0_axis_tdata (s_tdata[0]),
+    .s0_axis_tkeep (s_tkeep[0]),
+    .s0_axis_tuser (s_tuser[0]),
+    .s0_axis_tlast (s_tlast[0]),
+    .s0_axis_tvalid(s_tvalid[0]),
+    .s0_axis_tready(s_tready[0]),
+    .s1_axis_tdata (s_tdata[1]),
+    .s1_axis_tkeep (s_tkeep[1]),
+    .s1_axis_tuser (s_tuser[1]),
+    .s1_axis_tlast (s_tlast[1]),
+    .s1_axis_tvalid(s_tvalid[1]),
+    .s1_axis_tready(s_tready[1]),
+    .s2_axis_tdata (s_tdata[2]),
+    .s2_axis_tkeep (s_tkeep[2]),
+    .s2_axis_tuser (s_tuser[2]),
+    .s2_axis_tlast (s_tlast[2]),
+    .s2_axis_tvalid(s_tvalid[2]),
+    .s2_axis_tready(s_tready[2]),
+    .s3_axis_tdata (s_tdata[3]),
+    .s3_axis_tkeep (s_tkeep[3]),
+    .s3_axis_tuser (s_tuser[3]),
+    .s3_axis_tlast (s_tlast[3]),
+    .s3_axis_tvalid(s_tvalid[3]),
+    .s3_axis_tready(s_tready[3]),
+    .m0_axis_tdata (m_tdata[0]),
+    .m0_axis_tkeep (m_tkeep[0]),
+    .m0_axis_tuser (m_tuser[0]),
+    .m0_axis_tlast (m_tlast[0]),
+    .m0_axis_tvalid(m_tvalid[0]),
+    .m0_axis_tready(m_tready[0]),
+    .m1_axis_tdata (m_tdata[1]),
+    .m1_axis_tkeep (m_tkeep[1]),
+    .m1_axis_tuser (m_tuser[1]),
+    .m1_axis_tlast (m_tlast[1]),
+    .m1_axis_tvalid(m_tvalid[1]),
+    .m1_axis_tready(m_tready[1]),
+    .m2_axis_tdata (m_tdata[2]),
+    .m2_axis_tkeep (m_tkeep[2]),
+    .m2_axis_tuser (m_tuser[2]),
+    .m2_axis_tlast (m_tlast[2]),
+    .m2_axis_tvalid(m_tvalid[2]),
+    .m2_axis_tready(m_tready[2]),
+    .m3_axis_tdata (m_tdata[3]),
+    .m3_axis_tkeep (m_tkeep[3]),
+    .m3_axis_tuser (m_tuser[3]),
+    .m3_axis_tlast (m_tlast[3]),
+    .m3_axis_tvalid(m_tvalid[3]),
+    .m3_axis_tready(m_tready[3]),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // reference model and checker
+  mfe_reference model;
+  mfe_checker scoreboard;
+
+  string test_name;
+  int seed;
+  longint watchdog_cycles;
+  bit monitors_on;
+
+  // ingress drivers
+  ingress_job jobs[PORTS][$];
+  ingress_job current[PORTS];
+  int beat[PORTS];
+  int gap_count[PORTS];
+  int idle_pct[PORTS];
+  bit barrier_open;
+  bit flush_ingress;
+  longint words_accepted[PORTS];
+  int mpdus_started[PORTS];
+  int stall_run[PORTS];
+  int stall_max[PORTS];
+
+  // egress monitors
+  int ready_pct[PORTS];
+  bit ready_hold[PORTS];
+  byte_queue_t egress_data[PORTS];
+  logic [15:0] egress_user[PORTS];
+  bit egress_busy[PORTS];
+  bit egress_held[PORTS];
+  logic [88:0] egress_held_beat[PORTS];
+  longint egress_first_beat[PORTS];
+  longint egress_last_activity;
+  int egress_frames[PORTS];
+  int frame_access_category[PORTS][$];
+
+  // register port
+  register_request register_queue[$];
+  register_request register_current;
+  int register_gap;
+  int register_idle;
+  int register_latency_max;
+
+  // reset observation
+  int reset_low_cycles;
+  int rise_edges;
+  bit reset_seen;
+  int first_ready_edge[PORTS];
+  int first_ack_edge;
+  bit block_ready;
+  int initial_free;
+
+  // topology
+  int tag_counter;
+  int next_sequence[256][8];
+
+  function automatic void fail(input string text);
+    scoreboard.fail(text);
+  endfunction
+
+  // clock
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // watchdog
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      $display("watchdog: test %s still running after %0d cycles", test_name, cycle);
+      $display("BENCH FAIL");
+      $error("watchdog expired");
+      $finish;
+    end
+  end
+
+  // ingress drivers
+  function automatic void drive_beat(input int p);
+    logic [63:0] data;
+    logic [7:0] keep;
+    int base;
+    base = 8 * beat[p];
+    data = '0;
+    keep = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (base + k < current[p].bytes.size()) begin
+        data[8*k +: 8] = current[p].bytes[base + k];
+        keep[k] = 1'b1;
+      end
+    end
+    s_tdata[p] <= data;
+    s_tkeep[p] <= keep;
+    s_tlast[p] <= base + 8 >= current[p].bytes.size();
+    s_tuser[p] <= {8'($urandom), 8'(current[p].station)};
+    s_tvalid[p] <= 1'b1;
+  endfunction
+
+  always @(posedge clk) begin
+    bit saved_refusal;
+    byte_queue_t mpdu_bytes;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!rst_n || flush_ingress) begin
+        s_tvalid[p] <= 1'b0;
+        current[p] = null;
+        beat[p] = 0;
+        stall_run[p] = 0;
+      end else begin
+        if (s_tvalid[p] && !s_tready[p] && block_ready) begin
+          stall_run[p]++;
+          if (stall_run[p] > stall_max[p]) stall_max[p] = stall_run[p];
+          if (stall_run[p] == 2000) fail($sformatf("ingress %0d: tready low for 2000 cycles at beat %0d of an MPDU of %0d bytes", p,
+                                                   beat[p], current[p].bytes.size()));
+        end else begin
+          stall_run[p] = 0;
+        end
+        if (s_tvalid[p] && s_tready[p]) begin
+          words_accepted[p]++;
+          if (beat[p] == 0) begin
+            current[p].start_cycle = cycle;
+            current[p].started = 1'b1;
+            current[p].first_item = scoreboard.items.size();
+            saved_refusal = model.allow_refusal;
+            if (current[p].refusal >= 0) model.allow_refusal = current[p].refusal[0];
+            mpdu_bytes = current[p].bytes;
+            scoreboard.expect_mpdu(p, mpdu_bytes, current[p].station);
+            model.allow_refusal = saved_refusal;
+            current[p].item_count = scoreboard.items.size() - current[p].first_item;
+            mpdus_started[p]++;
+          end
+          beat[p]++;
+          if (8 * beat[p] >= current[p].bytes.size()) begin
+            current[p].finished = 1'b1;
+            current[p] = null;
+            beat[p] = 0;
+            gap_count[p] = 0;
+          end
+        end
+        if (!(s_tvalid[p] && !s_tready[p])) begin
+          if (current[p] == null && jobs[p].size() > 0) begin
+            if (gap_count[p] >= jobs[p][0].gap && (!jobs[p][0].wait_barrier || barrier_open)) begin
+              current[p] = jobs[p].pop_front();
+              beat[p] = 0;
+            end else begin
+              gap_count[p]++;
+            end
+          end
+          if (current[p] != null && (beat[p] == 0 || $urandom_range(99) >= idle_pct[p])) begin
+            drive_beat(p);
+          end else begin
+            s_tvalid[p] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // egress monitors
+  function automatic void collect_beat(input int e);
+    logic [63:0] data;
+    logic [7:0] keep;
+    data = m_tdata[e];
+    keep = m_tkeep[e];
+    for (int k = 0; k < 8; k++) begin
+      if (keep[k]) begin
+        if ($isunknown(data[8*k +: 8])) fail($sformatf("egress %0d: unknown data byte", e));
+        egress_data[e].push_back(data[8*k +: 8]);
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    byte_queue_t frame_bytes;
+    for (int e = 0; e < PORTS; e++) begin
+      if (!rst_n || !monitors_on) begin
+        egress_data[e].delete();
+        egress_busy[e] = 1'b0;
+        egress_held[e] = 1'b0;
+      end else begin
+        if ($isunknown(m_tvalid[e])) fail($sformatf("egress %0d: tvalid unknown", e));
+        if (egress_held[e] && (m_tvalid[e] !== 1'b1 || {m_tdata[e], m_tkeep[e], m_tuser[e], m_tlast[e]} !== egress_held_beat[e])) begin
+          fail($sformatf("egress %0d: beat changed or withdrawn before it transferred", e));
+        end
+        if (m_tvalid[e] === 1'b1 && m_tready[e]) begin
+          egress_last_activity = cycle;
+          if ($isunknown({m_tkeep[e], m_tuser[e], m_tlast[e]})) fail($sformatf("egress %0d: unknown tkeep, tuser or tlast", e));
+          if (!egress_busy[e]) begin
+            egress_busy[e] = 1'b1;
+            egress_user[e] = m_tuser[e];
+            if (egress_first_beat[e] < 0) egress_first_beat[e] = cycle;
+          end else if (m_tuser[e][14:0] !== egress_user[e][14:0]) begin
+            fail($sformatf("egress %0d: tuser changed within a frame (%04x, then %04x)", e, egress_user[e], m_tuser[e]));
+          end
+          if (!m_tlast[e] && m_tkeep[e] !== 8'hff) fail($sformatf("egress %0d: tkeep %02x on a beat before the last", e, m_tkeep[e]));
+          if (!m_tlast[e] && m_tuser[e][15]) fail($sformatf("egress %0d: abort bit before the last beat", e));
+          if (m_tlast[e] && !(m_tkeep[e] inside {8'h01, 8'h03, 8'h07, 8'h0f, 8'h1f, 8'h3f, 8'h7f, 8'hff})) begin
+            fail($sformatf("egress %0d: last tkeep %02x", e, m_tkeep[e]));
+          end
+          collect_beat(e);
+          if (m_tlast[e]) begin
+            frame_bytes = egress_data[e];
+            scoreboard.check_frame(e, frame_bytes, {m_tuser[e][15], egress_user[e][14:0]}, m_tuser[e][15]);
+            frame_access_category[e].push_back(scoreboard.last_access_category[e]);
+            egress_frames[e]++;
+            egress_data[e].delete();
+            egress_busy[e] = 1'b0;
+          end
+        end
+        egress_held[e] = m_tvalid[e] === 1'b1 && !m_tready[e];
+        egress_held_beat[e] = {m_tdata[e], m_tkeep[e], m_tuser[e], m_tlast[e]};
+      end
+      m_tready[e] <= !ready_hold[e] && ($urandom_range(99) < ready_pct[e]);
+    end
+    if (monitors_on && rst_n && scan_out !== 16'h0) fail($sformatf("scan_out %04x is not tied low", scan_out));
+  end
+
+  // reset behaviour
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_low_cycles++;
+      rise_edges = 0;
+      reset_seen = 1'b1;
+      block_ready = 1'b0;
+      for (int p = 0; p < PORTS; p++) first_ready_edge[p] = -1;
+      first_ack_edge = -1;
+      if (reset_low_cycles > 4 && (s_tready !== 4'h0 || m_tvalid !== 4'h0 || reg_ack !== 1'b0)) begin
+        fail($sformatf("outputs not low in reset: tready %b, tvalid %b, reg_ack %b", s_tready, m_tvalid, reg_ack));
+      end
+    end else if (reset_seen) begin
+      reset_low_cycles = 0;
+      rise_edges++;
+      if (rise_edges <= 3 && (s_tready !== 4'h0 || m_tvalid !== 4'h0 || reg_ack !== 1'b0)) begin
+        fail($sformatf("outputs not low %0d cycles after reset: tready %b, tvalid %b, reg_ack %b", rise_edges - 1,
+                       s_tready, m_tvalid, reg_ack));
+      end
+      if ($isunknown({s_tready, m_tvalid, reg_ack})) fail("unknown control output after reset");
+      for (int p = 0; p < PORTS; p++) begin
+        if (s_tready[p] === 1'b1 && first_ready_edge[p] < 0) begin
+          first_ready_edge[p] = rise_edges - 1;
+          if (rise_edges - 1 < 258) fail($sformatf("ingress %0d ready %0d cycles after reset, before the table walk ends", p, rise_edges - 1));
+          if (rise_edges - 1 > 270) fail($sformatf("ingress %0d ready only %0d cycles after reset", p, rise_edges - 1));
+        end
+      end
+      if (reg_ack === 1'b1 && first_ack_edge < 0) begin
+        first_ack_edge = rise_edges - 1;
+        if (rise_edges - 1 < 258) fail($sformatf("register port answered %0d cycles after reset, before the table walk ends", rise_edges - 1));
+      end
+      if (first_ready_edge[0] >= 0 && first_ready_edge[1] >= 0 && first_ready_edge[2] >= 0 && first_ready_edge[3] >= 0) begin
+        block_ready = 1'b1;
+      end
+    end
+  end
+
+  // register port
+  always @(posedge clk) begin
+    if (register_current != null && reg_req && reg_ack === 1'b1) begin
+      register_current.read_data = reg_rdata;
+      if (register_current.write) model.write_register(register_current.address, register_current.write_data);
+      if (register_current.timed) begin
+        if (cycle - register_current.start_cycle < 2 || cycle - register_current.start_cycle > 12) begin
+          fail($sformatf("register access to %03x took %0d cycles", register_current.address,
+                         cycle - register_current.start_cycle));
+        end
+        if (cycle - register_current.start_cycle > register_latency_max) begin
+          register_latency_max = cycle - register_current.start_cycle;
+        end
+      end
+      register_current.done = 1'b1;
+      register_current = null;
+      reg_req <= 1'b0;
+      register_idle = 0;
+    end else if (reg_ack === 1'b1 && monitors_on && rst_n) begin
+      fail("reg_ack without a request");
+    end else if (register_current == null) begin
+      register_idle++;
+    end
+    if (register_current == null && register_queue.size() > 0 && register_idle >= register_gap) begin
+      register_current = register_queue.pop_front();
+      register_current.start_cycle = cycle;
+      register_current.timed = block_ready && rst_n;
+      reg_req <= 1'b1;
+      reg_we <= register_current.write;
+      reg_addr <= 12'(register_current.address);
+      reg_wdata <= register_current.write_data;
+    end
+  end
+
+  task automatic register_access(input bit write, input int address, input logic [31:0] data,
+                                 output logic [31:0] read_data);
+    register_request request;
+    request = new();
+    request.write = write;
+    request.address = address;
+    request.write_data = data;
+    request.done = 1'b0;
+    register_queue.push_back(request);
+    while (!request.done) @(posedge clk);
+    read_data = request.read_data;
+  endtask
+
+  task automatic reg_write(input int address, input logic [31:0] data);
+    logic [31:0] ignored;
+    register_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic reg_read(input int address, output logic [31:0] data);
+    register_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic reg_expect(input int address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) fail($sformatf("%s (register %03x) reads %08x, expected %08x", what, address, data, expected));
+  endtask
+
+  task automatic reg_expect_model(input int address);
+    reg_expect(address, model.read_register(address), "register");
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // addresses
+  function automatic logic [47:0] make_address(input byte unsigned b0, input byte unsigned b1, input byte unsigned b2,
+                                               input byte unsigned b3, input byte unsigned b4, input int set);
+    byte unsigned b5;
+    b5 = 8'(set) ^ b0 ^ b1 ^ b2 ^ b3 ^ b4;
+    return {b5, b4, b3, b2, b1, b0};
+  endfunction
+
+  function automatic logic [47:0] receiver_of(input int n);
+    return {8'h5a, 8'(n), 8'h33, 8'h22, 8'h11, 8'h02};
+  endfunction
+
+  // mesh DA k of neighbor n, alone in its set
+  function automatic logic [47:0] da_of(input int n, input int k);
+    return make_address(8'h0a, 8'(k), 8'(n), 8'h4d, 8'h30, (n * 2 + k) * 3 + 1);
+  endfunction
+
+  function automatic logic [47:0] unknown_da(input int i);
+    return make_address(8'h0e, 8'(i), 8'h77, 8'h01, 8'h02, (i * 5 + 2) % 256);
+  endfunction
+
+  function automatic logic [47:0] source_of(input int port, input int i);
+    return {8'(i), 8'(port), 8'h44, 8'h33, 8'h22, 8'h06};
+  endfunction
+
+  localparam int LOCAL_NEIGHBOR = 13;
+  localparam int INVALID_NEIGHBOR = 14;
+  localparam int SPECIAL_SET = 200;
+
+  function automatic int neighbor_port_of(input int n);
+    if (n == 0) return 2;
+    if (n <= 4) return 0;
+    if (n <= 8) return 1;
+    if (n <= 12) return 2;
+    if (n == INVALID_NEIGHBOR) return 1;
+    return 3;
+  endfunction
+
+  function automatic logic [47:0] both_ways_da();
+    return make_address(8'h0b, 8'h01, 8'h02, 8'h03, 8'h04, SPECIAL_SET);
+  endfunction
+
+  function automatic logic [47:0] way1_da();
+    return make_address(8'h0b, 8'h05, 8'h06, 8'h07, 8'h08, SPECIAL_SET + 1);
+  endfunction
+
+  function automatic logic [47:0] way0_other_da();
+    return make_address(8'h0b, 8'h09, 8'h0a, 8'h0b, 8'h0c, SPECIAL_SET + 1);
+  endfunction
+
+  function automatic logic [47:0] invalid_path_da();
+    return make_address(8'h0b, 8'h0d, 8'h0e, 8'h0f, 8'h10, SPECIAL_SET + 2);
+  endfunction
+
+  task automatic set_neighbor(input int n, input int port, input bit valid, input logic [47:0] receiver);
+    reg_write(16'h200 + 2 * n, receiver[31:0]);
+    reg_write(16'h201 + 2 * n, {valid, 13'h0, 2'(port), receiver[47:32]});
+  endtask
+
+  task automatic set_path(input int way, input logic [47:0] da, input int neighbor, input bit valid);
+    int set;
+    set = da[7:0] ^ da[15:8] ^ da[23:16] ^ da[31:24] ^ da[39:32] ^ da[47:40];
+    reg_write(16'h400 + 512 * way + 2 * set, da[31:0]);
+    reg_write(16'h401 + 512 * way + 2 * set, {valid, 9'h0, 6'(neighbor), da[47:32]});
+  endtask
+
+  task automatic program_topology();
+    reg_write(16'h002, 32'h454d_4d02);
+    reg_write(16'h003, 32'h0000_0100);
+    for (int n = 0; n < 16; n++) begin
+      set_neighbor(n, neighbor_port_of(n), n != INVALID_NEIGHBOR, receiver_of(n));
+      set_path(0, da_of(n, 0), n, 1'b1);
+      set_path(1, da_of(n, 1), n, 1'b1);
+    end
+    set_path(0, both_ways_da(), 2, 1'b1);
+    set_path(1, both_ways_da(), 6, 1'b1);
+    set_path(0, way0_other_da(), 3, 1'b1);
+    set_path(1, way1_da(), 7, 1'b1);
+    set_path(0, invalid_path_da(), 4, 1'b0);
+  endtask
+
+  // stimulus
+  function automatic int new_tag();
+    tag_counter++;
+    return tag_counter;
+  endfunction
+
+  function automatic int take_sequence(input int station, input int tid);
+    int value;
+    value = next_sequence[station][tid];
+    next_sequence[station][tid] = (value + 1) % 4096;
+    return value;
+  endfunction
+
+  function automatic int random_station(input int port);
+    if (port == 0) return $urandom_range(19, 0);
+    if (port == 1) return $urandom_range(39, 20);
+    if (port == 2) return $urandom_range(63, 40);
+    return $urandom_range(255, 0);
+  endfunction
+
+  function automatic logic [47:0] random_da();
+    int choice;
+    choice = $urandom_range(99);
+    if (choice < 70) return da_of($urandom_range(12, 0), $urandom_range(1, 0));
+    if (choice < 80) return da_of(LOCAL_NEIGHBOR + 2 * $urandom_range(1, 0), $urandom_range(1, 0));
+    if (choice < 84) return da_of(INVALID_NEIGHBOR, 0);
+    if (choice < 88) return both_ways_da();
+    if (choice < 91) return way1_da();
+    if (choice < 93) return invalid_path_da();
+    return unknown_da($urandom_range(255, 0));
+  endfunction
+
+  function automatic int random_length(input int largest);
+    int choice;
+    int length;
+    choice = $urandom_range(99);
+    if (choice < 35) length = $urandom_range(64, 6);
+    else if (choice < 80) length = $urandom_range(300, 65);
+    else if (choice < 95) length = $urandom_range(1500, 301);
+    else length = $urandom_range(2304, 1501);
+    if (length > largest) length = largest;
+    return length;
+  endfunction
+
+  function automatic int random_ttl();
+    int choice;
+    choice = $urandom_range(99);
+    if (choice < 3) return 0;
+    if (choice < 6) return 1;
+    if (choice < 10) return 2;
+    return $urandom_range(255, 3);
+  endfunction
+
+  function automatic ingress_job new_job(input int station);
+    ingress_job job;
+    job = new();
+    job.station = station;
+    return job;
+  endfunction
+
+  // a mixed MPDU of every kind the fast path and the host path see
+  function automatic ingress_job random_mpdu(input int port, input bit with_truncation, input int gap);
+    ingress_job job;
+    mac_header_t header;
+    int choice;
+    int station;
+    int tid;
+    int count;
+    int length;
+    int budget;
+    int sequence_number;
+    logic [15:0] length_bits;
+
+    station = random_station(port);
+    tid = $urandom_range(7, 0);
+    job = new_job(station);
+    job.gap = gap;
+    choice = $urandom_range(99);
+    sequence_number = (port == HOST_PORT) ? $urandom_range(4095, 0) : take_sequence(station, tid);
+    header = qos_header(choice < 75, tid, sequence_number);
+    header.ht_control = $urandom_range(99) < 15;
+    header.retry = $urandom_range(99) < 10;
+    if (port != HOST_PORT && choice >= 96 && next_sequence[station][tid] > 1) begin
+      header.retry = 1'b1;
+      header.sequence_number = (next_sequence[station][tid] + 4094) % 4096;
+    end
+    if (choice >= 90 && choice < 96) begin
+      case ($urandom_range(6, 0))
+        0: header.frame_control_0 = 8'h08;
+        1: header.frame_control_1 = 8'h01;
+        2: header.frame_control_1 = 8'h07;
+        3: header.fragment = 1;
+        4: header.mesh_control = 1'b0;
+        5: header.tid = 8 + $urandom_range(7, 0);
+        default: job.station = (port == HOST_PORT) ? station : 64 + $urandom_range(191, 0);
+      endcase
+    end
+    header.mesh_da = random_da();
+    header.mesh_sa = source_of(port, $urandom_range(255, 0));
+    put_header(job.bytes, header);
+    if (header.amsdu) begin
+      count = $urandom_range(6, 1);
+      budget = 3839;
+      for (int i = 0; i < count && budget > 20; i++) begin
+        length = random_length(budget - 14);
+        if (i > 0 && $urandom_range(99) < 4) begin
+          put_raw_subframe_header(job.bytes, random_da(), source_of(port, i), $urandom_range(1, 0) ? $urandom_range(1, 0) : 2305 + $urandom_range(99, 0));
+          break;
+        end
+        put_subframe(job.bytes, random_da(), source_of(port, i), length, random_ttl(), $urandom_range(2, 0), new_tag(),
+                     i + 1 < count);
+        budget -= round_up4(14 + length);
+      end
+      if (with_truncation && $urandom_range(99) < 10) begin
+        length = job.bytes.size() - $urandom_range(40, 1);
+        while (job.bytes.size() > length && job.bytes.size() > 60) void'(job.bytes.pop_back());
+      end else if ($urandom_range(99) < 5) begin
+        repeat ($urandom_range(13, 1)) job.bytes.push_back(8'h5c);
+      end
+    end else begin
+      length = $urandom_range(99) < 5 ? $urandom_range(2416, 1500) : $urandom_range(700, 6);
+      put_msdu(job.bytes, length, random_ttl(), $urandom_range(2, 0), new_tag());
+    end
+    return job;
+  endfunction
+
+  function automatic ingress_job amsdu_job(input int station, input int tid, input int sequence_number,
+                                           input logic [47:0] da, input int count, input int length);
+    ingress_job job;
+    mac_header_t header;
+    job = new_job(station);
+    header = qos_header(1'b1, tid, sequence_number);
+    put_header(job.bytes, header);
+    for (int i = 0; i < count; i++) begin
+      put_subframe(job.bytes, da, source_of(station % 4, i), length, 32, 0, new_tag(), i + 1 < count);
+    end
+    return job;
+  endfunction
+
+  function automatic ingress_job msdu_job(input int station, input int tid, input int sequence_number,
+                                          input logic [47:0] da, input int length);
+    ingress_job job;
+    mac_header_t header;
+    job = new_job(station);
+    header = qos_header(1'b0, tid, sequence_number);
+    header.mesh_da = da;
+    header.mesh_sa = source_of(station % 4, 99);
+    put_header(job.bytes, header);
+    put_msdu(job.bytes, length, 32, 0, new_tag());
+    return job;
+  endfunction
+
+  function automatic void set_retry(ingress_job job);
+    byte unsigned control;
+    control = job.bytes[1];
+    control[3] = 1'b1;
+    job.bytes[1] = control;
+  endfunction
+
+  task automatic send(input int port, input ingress_job job);
+    jobs[port].push_back(job);
+  endtask
+
+  task automatic send_and_wait(input int port, input ingress_job job);
+    jobs[port].push_back(job);
+    while (!job.finished) @(posedge clk);
+  endtask
+
+  function automatic bit ingress_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      if (jobs[p].size() > 0 || current[p] != null) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit egress_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      if (egress_busy[p]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int free_cells(input logic [31:0] status);
+    return status[24:16];
+  endfunction
+
+  // wait until every expected item has left and the buffer is empty again
+  task automatic drain(input int limit);
+    longint deadline;
+    logic [31:0] status;
+    int shown;
+    deadline = cycle + limit;
+    forever begin
+      wait_cycles(16);
+      if (scoreboard.errors > 0 && deadline > cycle + 3000) deadline = cycle + 3000;
+      if (ingress_idle() && egress_idle() && scoreboard.pending_count() == 0 && cycle - egress_last_activity > 200) begin
+        reg_read(16'h001, status);
+        if (free_cells(status) == initial_free) break;
+      end
+      if (cycle > deadline) begin
+        reg_read(16'h001, status);
+        fail($sformatf("drain: %0d items still expected, %0d free cells of %0d after %0d cycles", scoreboard.pending_count(),
+                       free_cells(status), initial_free, limit));
+        shown = 0;
+        foreach (scoreboard.items[i]) begin
+          if (!scoreboard.items[i].received && !scoreboard.items[i].truncated && !scoreboard.items[i].may_refuse && shown < 16) begin
+            $display("  pending item %0d: port %0d kind %0d queue %0d neighbor %0d reason %0d bytes %0d", scoreboard.items[i].id,
+                     scoreboard.items[i].ingress_port, scoreboard.items[i].kind, scoreboard.items[i].queue[0],
+                     scoreboard.items[i].neighbor[0], scoreboard.items[i].reason[0], scoreboard.items[i].stored.size());
+            shown++;
+          end
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          reg_read(16'h030 + p, status);
+          $display("  port %0d: REFUSED %0d, %0d jobs waiting, %s, egress %s, ready %0d%%%s", p, status, jobs[p].size(),
+                   current[p] == null ? "ingress idle" : $sformatf("ingress at beat %0d of %0d", beat[p], (current[p].bytes.size() + 7) / 8),
+                   egress_busy[p] ? $sformatf("inside a frame of %0d bytes so far", egress_data[p].size()) : "between frames",
+                   ready_pct[p], ready_hold[p] ? ", held" : "");
+        end
+        $display("  last egress beat at cycle %0d, now %0d", egress_last_activity, cycle);
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(input int cycles);
+    while (!(ingress_idle() && egress_idle() && cycle - egress_last_activity > cycles)) @(posedge clk);
+  endtask
+
+  // counters against the model, then clear them
+  task automatic check_counters(input bit refused_known);
+    logic [31:0] value;
+    int refused[PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(16'h030 + p, value);
+      refused[p] = value;
+      reg_expect(16'h034 + p, model.duplicates[p], $sformatf("DUPLICATES[%0d]", p));
+      reg_expect(16'h038 + p, model.truncated[p], $sformatf("TRUNCATED[%0d]", p));
+      reg_expect(16'h03c + p, model.malformed[p], $sformatf("MALFORMED[%0d]", p));
+    end
+    scoreboard.final_check(refused, refused_known);
+  endtask
+
+  task automatic apply_reset(input int cycles);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    wait_cycles(cycles);
+    scoreboard.clear();
+    model.reset();
+    for (int p = 0; p < PORTS; p++) jobs[p].delete();
+    for (int n = 0; n < 256; n++) begin
+      for (int t = 0; t < 8; t++) next_sequence[n][t] = 0;
+    end
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] status;
+    longint deadline;
+    deadline = cycle + 1000;
+    while (!block_ready) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        fail("block never became ready after reset");
+        finish_bench();
+      end
+    end
+    reg_read(16'h001, status);
+    if (status[0] !== 1'b1) fail($sformatf("STATUS.READY is 0 after the ports became ready (%08x)", status));
+    if (!(free_cells(status) inside {252, 256})) fail($sformatf("STATUS free cells %0d after reset", free_cells(status)));
+    initial_free = free_cells(status);
+  endtask
+
+  task automatic finish_bench();
+    if (scoreboard.errors == 0) begin
+      $display("test %s: %0d frames, %0d items checked, %0d overtakes", test_name,
+               egress_frames[0] + egress_frames[1] + egress_frames[2] + egress_frames[3],
+               scoreboard.items_received[0] + scoreboard.items_received[1] + scoreboard.items_received[2] + scoreboard.items_received[3],
+               scoreboard.overtakes);
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("test %s: %0d errors", test_name, scoreboard.errors);
+      $display("BENCH FAIL");
+      $error("test %s failed", test_name);
+      $finish;
+    end
+    forever @(posedge clk);
+  endtask
+
+  task automatic end_test(input bit refused_known);
+    drain(20000);
+    check_counters(refused_known);
+    finish_bench();
+  endtask
+
+  task automatic set_ready_all(input int pct);
+    for (int e = 0; e < PORTS; e++) begin
+      ready_pct[e] = pct;
+      ready_hold[e] = 1'b0;
+    end
+  endtask
+
+  task automatic start_block();
+    apply_reset(16);
+    wait_ready();
+    program_topology();
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    localparam int WINDOW = 5000;
+    int destination[PORTS];
+    int mpdu_index[PORTS];
+    longint start;
+    longint window_start;
+    longint window_end;
+    longint count_start[PORTS];
+    longint count_end[PORTS];
+    real lowest;
+    real rate;
+    ingress_job job;
+    int station;
+    int tid;
+    int length;
+    logic [47:0] da;
+    mac_header_t header;
+    int body;
+
+    watchdog_cycles = 40000;
+    set_ready_all(100);
+    start_block();
+    destination[0] = 5;
+    destination[1] = 9;
+    destination[2] = LOCAL_NEIGHBOR;
+    destination[3] = 1;
+    for (int p = 0; p < PORTS; p++) mpdu_index[p] = 0;
+    start = -1;
+    window_start = -1;
+    window_end = -1;
+    forever begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (jobs[p].size() < 2 && (window_end < 0 || cycle < window_end)) begin
+          station = 20 * p + 3;
+          tid = (3 * mpdu_index[p] + p) % 8;
+          da = da_of(destination[p] + (mpdu_index[p] % 2 == 1 && p != 2 ? 1 : 0), mpdu_index[p] % 2);
+          job = new_job(station);
+          header = qos_header(1'b1, tid, take_sequence(station, tid));
+          put_header(job.bytes, header);
+          body = 0;
+          for (int i = 0; body + 64 <= 3839; i++) begin
+            length = (i % 2 == 0) ? 50 : 54;
+            if (body + 14 + length > 3839) break;
+            put_subframe(job.bytes, da, source_of(p, i), length, 20, i % 3, new_tag(), 1'b1);
+            body += 14 + length;
+          end
+          send(p, job);
+          mpdu_index[p]++;
+        end
+      end
+      @(posedge clk);
+      if (start < 0 && mpdus_started[0] + mpdus_started[1] + mpdus_started[2] + mpdus_started[3] > 0) begin
+        start = cycle;
+        window_start = start + 1000;
+        window_end = window_start + WINDOW;
+      end
+      if (cycle == window_start) begin
+        for (int p = 0; p < PORTS; p++) count_start[p] = words_accepted[p];
+      end
+      if (cycle == window_end) begin
+        for (int p = 0; p < PORTS; p++) count_end[p] = words_accepted[p];
+        break;
+      end
+    end
+    lowest = 100.0;
+    for (int p = 0; p < PORTS; p++) begin
+      rate = 100.0 * real'(count_end[p] - count_start[p]) / real'(WINDOW);
+      $display("ingress %0d: %0d words in %0d cycles, %0.1f%%, longest stall %0d cycles", p,
+               count_end[p] - count_start[p], WINDOW, rate, stall_max[p]);
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE line_rate_pct %0.1f", lowest);
+    end_test(1'b0);
+  endtask
+
+  task automatic test_latency();
+    int destination[PORTS];
+    int worst;
+    int latency;
+    int station;
+    ingress_job job;
+    mac_header_t header;
+    string form;
+
+    watchdog_cycles = 60000;
+    set_ready_all(100);
+    start_block();
+    destination[0] = 1;
+    destination[1] = 5;
+    destination[2] = 9;
+    destination[3] = LOCAL_NEIGHBOR;
+    worst = 0;
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int e = 0; e < PORTS; e++) begin
+          drain(4000);
+          wait_cycles(20);
+          station = 20 * p + e;
+          egress_first_beat[e] = -1;
+          if (variant == 1) begin
+            job = msdu_job(station, 0, take_sequence(station, 0), da_of(destination[e], 0), 300);
+            form = "MSDU";
+          end else begin
+            job = new_job(station);
+            header = qos_header(1'b1, 6, take_sequence(station, 6));
+            header.ht_control = variant == 2;
+            put_header(job.bytes, header);
+            put_subframe(job.bytes, da_of(destination[e], 1), source_of(p, e), 1200, 9, 2, new_tag(), 1'b1);
+            put_subframe(job.bytes, da_of(destination[e], 0), source_of(p, e), 100, 9, 0, new_tag(), 1'b0);
+            form = variant == 2 ? "A-MSDU with HT Control" : "A-MSDU";
+          end
+          send_and_wait(p, job);
+          while (egress_first_beat[e] < 0 && cycle - job.start_cycle < 2000) @(posedge clk);
+          latency = egress_first_beat[e] - job.start_cycle;
+          $display("latency %s ingress %0d to egress %0d: %0d cycles", form, p, e, latency);
+          if (egress_first_beat[e] < 0) fail($sformatf("no frame on egress %0d", e));
+          else if (variant < 2 && latency > worst) worst = latency;
+        end
+      end
+    end
+    drain(4000);
+    $display("FIGURE cut_through_cycles %0d", worst);
+    if (worst > 18) fail($sformatf("cut-through latency %0d cycles exceeds 18", worst));
+    end_test(1'b0);
+  endtask
+
+  task automatic check_reset_values();
+    logic [31:0] value;
+    reg_expect(16'h000, 32'h4d46_4501, "ID");
+    for (int a = 16'h002; a <= 16'h005; a++) reg_expect_model(a);
+    for (int q = 0; q < QUEUES; q++) begin
+      reg_expect(16'h010 + q, (q >= 8 && q <= 11) ? 8 : 4, $sformatf("QUEUE_RESERVE[%0d]", q));
+      reg_expect(16'h020 + q, 96, $sformatf("QUEUE_LIMIT[%0d]", q));
+    end
+    for (int a = 16'h030; a <= 16'h03f; a++) reg_expect(a, 0, "counter");
+    for (int n = 0; n < 64; n += 9) begin
+      reg_expect(16'h200 + 2 * n, 0, "NEIGHBOR_LOW");
+      reg_expect(16'h201 + 2 * n, 0, "NEIGHBOR_HIGH");
+    end
+    for (int n = 0; n < 16; n++) begin
+      reg_expect(16'h201 + 2 * n, 0, "NEIGHBOR_HIGH");
+      for (int k = 0; k < 2; k++) begin
+        int set;
+        logic [47:0] da;
+        da = da_of(n, k);
+        set = da[7:0] ^ da[15:8] ^ da[23:16] ^ da[31:24] ^ da[39:32] ^ da[47:40];
+        reg_expect(16'h400 + 512 * k + 2 * set, 0, "PATH_LOW");
+        reg_expect(16'h401 + 512 * k + 2 * set, 0, "PATH_HIGH");
+      end
+    end
+    for (int i = 0; i < 24; i++) begin
+      reg_expect(16'h800 + 37 * i, 0, "RECEIVED");
+      reg_expect(16'ha00 + 37 * i, 0, "SEND");
+    end
+    reg_expect(16'h800 + 8 * 42 + 3, 0, "RECEIVED");
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] value;
+    ingress_job job;
+    register_request request;
+    int count;
+
+    watchdog_cycles = 40000;
+    set_ready_all(80);
+
+    // first reset, with a register read and a beat on every port offered from the rise
+    @(posedge clk);
+    rst_n <= 1'b0;
+    wait_cycles(16);
+    scoreboard.clear();
+    model.reset();
+    request = new();
+    request.write = 1'b0;
+    request.address = 16'h000;
+    request.done = 1'b0;
+    register_gap = 0;
+    register_queue.push_back(request);
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, msdu_job(20 * p, 5, 7, da_of(p + 1, 0), 60 + p));
+    end
+    rst_n <= 1'b1;
+    while (!request.done) @(posedge clk);
+    if (request.read_data !== 32'h4d46_4501) fail($sformatf("first access after reset read ID %08x", request.read_data));
+    for (int p = 0; p < PORTS; p++) begin
+      if (first_ready_edge[p] != first_ack_edge) begin
+        $display("ingress %0d ready after %0d cycles, register port after %0d", p, first_ready_edge[p], first_ack_edge);
+      end
+    end
+    $display("table walk: ingress ready %0d cycles after reset", first_ready_edge[0]);
+    wait_ready();
+    for (int p = 0; p < PORTS; p++) begin
+      if (words_accepted[p] == 0 || mpdus_started[p] != 1) fail($sformatf("ingress %0d: beat offered at the rise not taken", p));
+    end
+
+    // reset values, undefined addresses, read-only registers
+    check_reset_values();
+    for (int i = 0; i < 8; i++) begin
+      int address;
+      address = (i == 0) ? 16'h006 : (i == 1) ? 16'h00f : (i == 2) ? 16'h040 : (i == 3) ? 16'h1ff
+              : (i == 4) ? 16'h280 : (i == 5) ? 16'h3ff : (i == 6) ? 16'hc00 : 16'hfff;
+      reg_write(address, 32'hffff_ffff);
+      reg_expect(address, 0, "undefined address");
+    end
+    reg_write(16'h000, 32'h1234_5678);
+    reg_expect(16'h000, 32'h4d46_4501, "ID after a write");
+    reg_write(16'h001, 32'hffff_ffff);
+    reg_read(16'h001, value);
+    if (value[15:1] != 0 || value[31:25] != 0 || !value[0]) fail($sformatf("STATUS reads %08x", value));
+    check_reset_values();
+
+    // every configuration register holds exactly its bits
+    register_gap = 1;
+    reg_write(16'h002, 32'hdead_beef);
+    reg_write(16'h003, 32'hffff_1234);
+    reg_write(16'h004, 32'hffff_f5a5);
+    reg_write(16'h005, 32'hffff_fe77);
+    for (int q = 0; q < QUEUES; q++) begin
+      reg_write(16'h010 + q, 32'hffff_ff00 | (q * 7 + 1));
+      reg_write(16'h020 + q, 32'hffff_fe00 | (q * 29 + 3));
+    end
+    for (int a = 16'h002; a <= 16'h005; a++) reg_expect_model(a);
+    for (int q = 0; q < QUEUES; q++) begin
+      reg_expect_model(16'h010 + q);
+      reg_expect_model(16'h020 + q);
+    end
+
+    // table writes: staging, whole entries, sequence_number entries merged into their word
+    reg_write(16'h200 + 2 * 17, 32'h1122_3344);
+    reg_expect(16'h200 + 2 * 17, 0, "NEIGHBOR_LOW before its HIGH write");
+    reg_write(16'h201 + 2 * 17, 32'hffff_ffff);
+    reg_expect_model(16'h200 + 2 * 17);
+    reg_expect_model(16'h201 + 2 * 17);
+    reg_write(16'h400 + 512 + 2 * 99, 32'haabb_ccdd);
+    reg_write(16'h401 + 512 + 2 * 99, 32'hffff_ffff);
+    reg_expect_model(16'h400 + 512 + 2 * 99);
+    reg_expect_model(16'h401 + 512 + 2 * 99);
+    reg_expect(16'h400 + 2 * 99, 0, "PATH_LOW of the other way");
+    reg_write(16'h800 + 8 * 33 + 4, 32'hffff_ffff);
+    reg_write(16'h800 + 8 * 33 + 5, 32'h0000_0abc);
+    reg_write(16'ha00 + 8 * 33 + 4, 32'hffff_f123);
+    reg_write(16'ha00 + 8 * 33 + 5, 32'h0000_0456);
+    for (int t = 3; t < 7; t++) begin
+      reg_expect_model(16'h800 + 8 * 33 + t);
+      reg_expect_model(16'ha00 + 8 * 33 + t);
+    end
+    reg_write(16'h800 + 8 * 33 + 4, 32'h0000_8001);
+    reg_expect_model(16'h800 + 8 * 33 + 4);
+    reg_expect_model(16'h800 + 8 * 33 + 5);
+
+    // back-to-back requests
+    register_gap = 0;
+    for (int i = 0; i < 6; i++) begin
+      reg_write(16'h010 + i, i + 40);
+      reg_expect_model(16'h010 + i);
+    end
+    register_gap = 1;
+
+    // traffic works
+    program_topology();
+    reg_write(16'h004, 3839);
+    reg_write(16'h005, 172);
+    for (int q = 0; q < QUEUES; q++) begin
+      reg_write(16'h010 + q, (q >= 8 && q <= 11) ? 8 : 4);
+      reg_write(16'h020 + q, 96);
+    end
+    for (int i = 0; i < 12; i++) send(i % 4, random_mpdu(i % 4, 1'b0, 5));
+    send(2, amsdu_job(45, 2, 100, da_of(6, 0), 3, 90));
+    drain(20000);
+    check_counters(1'b1);
+
+    // second reset with the block idle: tables and registers return to their reset values
+    apply_reset(8);
+    wait_ready();
+    check_reset_values();
+    reg_expect(16'h800 + 8 * 45 + 2, 0, "RECEIVED after reset");
+
+    // a departed neighbor's path no longer forwards, and the old sequence_number is not a duplicate
+    job = amsdu_job(45, 2, 100, da_of(6, 0), 3, 90);
+    set_retry(job);
+    send(2, job);
+    drain(4000);
+    if (scoreboard.items_received[3] != 3) fail($sformatf("%0d items reached the host after reset, expected 3", scoreboard.items_received[3]));
+    program_topology();
+    for (int i = 0; i < 12; i++) send(i % 4, random_mpdu(i % 4, 1'b0, 3));
+    end_test(1'b1);
+  endtask
+
+  task automatic random_traffic(input int cycles, input bit with_truncation, input int mpdu_gap);
+    longint stop;
+    stop = cycle + cycles;
+    while (cycle < stop) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (jobs[p].size() < 2) send(p, random_mpdu(p, with_truncation, $urandom_range(99) < 70 ? 0 : $urandom_range(mpdu_gap, 0)));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic randomize_ready();
+    for (int e = 0; e < PORTS; e++) begin
+      ready_pct[e] = $urandom_range(99) < 30 ? 100 : $urandom_range(95, 30);
+      ready_hold[e] = 1'b0;
+    end
+  endtask
+
+  task automatic test_reset_traffic();
+    register_request request;
+    bit mid_frame;
+
+    watchdog_cycles = 40000;
+    set_ready_all(90);
+    start_block();
+    model.allow_refusal = 1'b1;
+    scoreboard.allow_overtake = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      randomize_ready();
+      for (int p = 0; p < PORTS; p++) idle_pct[p] = $urandom_range(10, 0);
+      random_traffic(1200 + 300 * round, 1'b0, 20);
+      mid_frame = 1'b0;
+      for (int i = 0; i < 500 && !mid_frame; i++) begin
+        @(posedge clk);
+        mid_frame = egress_busy[0] || egress_busy[1] || egress_busy[2] || egress_busy[3];
+        for (int p = 0; p < PORTS; p++) begin
+          if (jobs[p].size() < 2) send(p, random_mpdu(p, 1'b0, 0));
+        end
+      end
+      if (!mid_frame) fail("no egress frame under way when the reset came");
+      $display("reset %0d at cycle %0d: egress busy %b%b%b%b", round, cycle, egress_busy[3], egress_busy[2], egress_busy[1],
+               egress_busy[0]);
+
+      // reset; a request and a beat on every port wait for the first ready cycle
+      @(posedge clk);
+      rst_n <= 1'b0;
+      wait_cycles(6 + round);
+      scoreboard.clear();
+      model.reset();
+      model.allow_refusal = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        jobs[p].delete();
+        words_accepted[p] = 0;
+        mpdus_started[p] = 0;
+      end
+      request = new();
+      request.write = 1'b1;
+      request.address = 16'h002;
+      request.write_data = 32'h0102_0304;
+      request.done = 1'b0;
+      register_queue.push_back(request);
+      for (int p = 0; p < PORTS; p++) send(p, random_mpdu(p, 1'b0, 0));
+      rst_n <= 1'b1;
+      while (!block_ready) @(posedge clk);
+      @(posedge clk);
+      for (int p = 0; p < PORTS; p++) begin
+        if (mpdus_started[p] != 1) fail($sformatf("ingress %0d: beat offered in the first ready cycle not taken", p));
+      end
+      while (!request.done) @(posedge clk);
+      if (first_ack_edge != first_ready_edge[0]) $display("register port ready %0d cycles after reset, ingress %0d", first_ack_edge, first_ready_edge[0]);
+      wait_ready();
+      reg_expect(16'h002, 32'h0102_0304, "OWN_ADDRESS_LOW written in the first ready cycle");
+      drain(20000);
+      check_counters(1'b1);
+      scoreboard.clear();
+      program_topology();
+    end
+    randomize_ready();
+    random_traffic(1500, 1'b0, 10);
+    end_test(1'b1);
+  endtask
+
+  task automatic send_frame(input int port, input int station, input mac_header_t header, input int length,
+                            input int ttl, input int extension);
+    ingress_job job;
+    job = new_job(station);
+    put_header(job.bytes, header);
+    if (header.amsdu) put_subframe(job.bytes, header.mesh_da, header.mesh_sa, length, ttl, extension, new_tag(), 1'b0);
+    else put_msdu(job.bytes, length, ttl, extension, new_tag());
+    send(port, job);
+  endtask
+
+  task automatic test_parser();
+    mac_header_t header;
+    ingress_job job;
+    int station;
+    int lengths[8];
+    logic [31:0] value;
+
+    watchdog_cycles = 60000;
+    set_ready_all(70);
+    start_block();
+    scoreboard.allow_overtake = 1'b0;
+
+    // every header form and address extension mode, A-MSDU and single MSDU, all TTL cases
+    for (int p = 0; p < PORTS; p++) begin
+      for (int form = 0; form < 4; form++) begin
+        for (int extension = 0; extension < 3; extension++) begin
+          station = 20 * p + extension;
+          header = qos_header(form < 2, 4 * (form % 2) + extension, 0);
+          header.sequence_number = take_sequence(station, header.tid);
+          header.ht_control = form % 2 == 1;
+          header.mesh_da = da_of(1 + 4 * extension, form % 2);
+          header.mesh_sa = source_of(p, form);
+          send_frame(p, station, header, 40 + 17 * extension + form, 2 + extension, extension);
+        end
+      end
+      foreach (lengths[i]) lengths[i] = 0;
+      for (int ttl = 0; ttl < 4; ttl++) begin
+        header = qos_header(1'b1, 1, take_sequence(20 * p + 5, 1));
+        header.mesh_da = da_of(2, 0);
+        send_frame(p, 20 * p + 5, header, 100, ttl == 3 ? 255 : ttl, 0);
+        header = qos_header(1'b0, 1, take_sequence(20 * p + 5, 1));
+        header.mesh_da = da_of(6, 0);
+        header.mesh_sa = source_of(p, 3);
+        send_frame(p, 20 * p + 5, header, 100, ttl == 3 ? 255 : ttl, 1);
+      end
+    end
+    drain(20000);
+
+    // frames that leave the fast path
+    for (int p = 0; p < PORTS; p++) begin
+      for (int fault = 0; fault < 9; fault++) begin
+        station = 20 * p + 7;
+        header = qos_header(fault % 2 == 0, 3, take_sequence(station, 3));
+        header.mesh_da = da_of(9, 0);
+        case (fault)
+          0: header.frame_control_0 = 8'h08;
+          1: header.frame_control_0 = 8'h84;
+          2: header.frame_control_1 = 8'h01;
+          3: header.frame_control_1 = 8'h02;
+          4: header.frame_control_1 = 8'h07;
+          5: header.fragment = 3;
+          6: header.mesh_control = 1'b0;
+          7: header.tid = 9 + p;
+          default: station = 64 + 40 * p;
+        endcase
+        send_frame(p, station, header, 80 + fault, 9, 0);
+      end
+
+      // each whole MPDU reserves 19 cells until it is stored, so one port at a time stays within queue 13
+      drain(20000);
+    end
+
+    // lookup outcomes
+    for (int p = 0; p < PORTS; p++) begin
+      job = new_job(20 * p + 9);
+      header = qos_header(1'b1, 5, take_sequence(20 * p + 9, 5));
+      put_header(job.bytes, header);
+      put_subframe(job.bytes, both_ways_da(), source_of(p, 1), 33, 7, 0, new_tag(), 1'b1);
+      put_subframe(job.bytes, way1_da(), source_of(p, 2), 34, 7, 0, new_tag(), 1'b1);
+      put_subframe(job.bytes, way0_other_da(), source_of(p, 3), 35, 7, 0, new_tag(), 1'b1);
+      put_subframe(job.bytes, invalid_path_da(), source_of(p, 4), 36, 7, 0, new_tag(), 1'b1);
+      put_subframe(job.bytes, da_of(INVALID_NEIGHBOR, 0), source_of(p, 5), 37, 7, 0, new_tag(), 1'b1);
+      put_subframe(job.bytes, da_of(LOCAL_NEIGHBOR, 1), source_of(p, 6), 38, 7, 0, new_tag(), 1'b1);
+      put_subframe(job.bytes, unknown_da(p), source_of(p, 7), 39, 7, 0, new_tag(), 1'b1);
+      put_subframe(job.bytes, da_of(11, 1), source_of(p, 8), 40, 7, 0, new_tag(), 1'b0);
+      send(p, job);
+    end
+    drain(20000);
+
+    // malformed lengths, padding of every size, trailing bytes
+    for (int p = 0; p < PORTS; p++) begin
+      job = new_job(20 * p + 10);
+      header = qos_header(1'b1, 0, take_sequence(20 * p + 10, 0));
+      put_header(job.bytes, header);
+      put_subframe(job.bytes, da_of(3, 0), source_of(p, 1), 41, 5, 0, new_tag(), 1'b1);
+      put_raw_subframe_header(job.bytes, da_of(3, 0), source_of(p, 2), 0);
+      job.bytes.push_back(8'h00);
+      job.bytes.push_back(8'h00);
+      put_subframe(job.bytes, da_of(3, 0), source_of(p, 3), 42, 5, 0, new_tag(), 1'b1);
+      put_raw_subframe_header(job.bytes, da_of(3, 0), source_of(p, 4), 1);
+      job.bytes.push_back(8'h00);
+      job.bytes.push_back(8'h00);
+      put_subframe(job.bytes, da_of(3, 0), source_of(p, 5), 43, 5, 0, new_tag(), 1'b1);
+      put_subframe(job.bytes, da_of(3, 0), source_of(p, 6), 2, 5, 0, new_tag(), 1'b1);
+      put_subframe(job.bytes, da_of(3, 0), source_of(p, 7), 2304, 5, 0, new_tag(), 1'b1);
+      put_subframe(job.bytes, da_of(3, 0), source_of(p, 8), 44, 5, 0, new_tag(), 1'b0);
+      repeat (p * 4 + 1) job.bytes.push_back(8'h5c);
+      send(p, job);
+      job = new_job(20 * p + 10);
+      header = qos_header(1'b1, 0, take_sequence(20 * p + 10, 0));
+      put_header(job.bytes, header);
+      put_subframe(job.bytes, da_of(3, 1), source_of(p, 1), 45, 5, 0, new_tag(), 1'b1);
+      put_raw_subframe_header(job.bytes, da_of(3, 1), source_of(p, 2), 2305 + 1000 * p);
+      repeat (30) job.bytes.push_back(8'h11);
+      send(p, job);
+    end
+    drain(20000);
+
+    // single MSDUs to one next hop are never aggregated
+    for (int p = 0; p < PORTS; p++) begin
+      ready_hold[1] = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        send(p, msdu_job(20 * p + 11, 4, take_sequence(20 * p + 11, 4), da_of(7, i % 2), 50 + 40 * i));
+      end
+      wait_quiet(10);
+      wait_cycles(100);
+      ready_hold[1] = 1'b0;
+      drain(20000);
+    end
+
+    // duplicates: a retry of the last sequence_number is dropped, anything else passes
+    job = amsdu_job(42, 4, 300, da_of(1, 0), 2, 60);
+    send(2, job);
+    job = amsdu_job(42, 4, 300, da_of(1, 0), 2, 61);
+    set_retry(job);
+    send(2, job);
+    job = amsdu_job(42, 5, 300, da_of(1, 0), 1, 62);
+    set_retry(job);
+    send(2, job);
+    job = amsdu_job(43, 4, 300, da_of(1, 0), 1, 63);
+    set_retry(job);
+    send(2, job);
+    job = amsdu_job(42, 4, 300, da_of(1, 0), 1, 64);
+    send(2, job);
+    job = amsdu_job(42, 4, 300, da_of(1, 0), 1, 65);
+    set_retry(job);
+    send(2, job);
+    job = amsdu_job(42, 4, 301, da_of(1, 0), 1, 66);
+    set_retry(job);
+    send(2, job);
+    job = msdu_job(42, 4, 301, da_of(1, 0), 67);
+    set_retry(job);
+    send(2, job);
+    drain(20000);
+    reg_expect_model(16'h800 + 8 * 42 + 4);
+    reg_expect_model(16'h800 + 8 * 42 + 5);
+    reg_expect_model(16'h800 + 8 * 43 + 4);
+
+    // host frames neither read nor write the received sequence_number entries
+    job = amsdu_job(0, 0, 57, da_of(5, 0), 1, 70);
+    send(2, job);
+    drain(20000);
+    reg_expect(16'h800, 32'h0000_8039, "RECEIVED[0][0] after sequence 57");
+    job = amsdu_job(0, 0, 900, da_of(5, 0), 1, 71);
+    send(3, job);
+    job = amsdu_job(0, 0, 57, da_of(5, 0), 1, 72);
+    set_retry(job);
+    send(3, job);
+    drain(20000);
+    reg_expect(16'h800, 32'h0000_8039, "RECEIVED[0][0] after host frames");
+    job = amsdu_job(0, 0, 57, da_of(5, 0), 1, 73);
+    set_retry(job);
+    send(2, job);
+    drain(20000);
+    if (model.duplicates[2] != 4) fail($sformatf("model counts %0d duplicates on port 2, expected 4", model.duplicates[2]));
+
+    // host egress forms
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, amsdu_job(20 * p + 12, 6, take_sequence(20 * p + 12, 6), da_of(LOCAL_NEIGHBOR, 0), 5, 21 + p));
+      send(p, msdu_job(20 * p + 12, 6, take_sequence(20 * p + 12, 6), da_of(LOCAL_NEIGHBOR, 1), 333));
+      send(p, amsdu_job(20 * p + 12, 2, take_sequence(20 * p + 12, 2), unknown_da(9), 3, 100));
+    end
+    end_test(1'b1);
+  endtask
+
+  task automatic truncated_job(input int port, input int station, input int tid, input logic [47:0] da,
+                               input int good, input int length, input int keep, output ingress_job job);
+    mac_header_t header;
+    job = new_job(station);
+    header = qos_header(1'b1, tid, take_sequence(station, tid));
+    put_header(job.bytes, header);
+    for (int i = 0; i < good; i++) put_subframe(job.bytes, da, source_of(port, i), 100 + 8 * i, 40, 1, new_tag(), 1'b1);
+    put_subframe(job.bytes, da, source_of(port, 9), length, 40, 2, new_tag(), 1'b0);
+    while (job.bytes.size() > keep) void'(job.bytes.pop_back());
+  endtask
+
+  task automatic test_truncation();
+    ingress_job job;
+    int destination[PORTS];
+    int aborts_before;
+    int expected_aborts;
+    mac_header_t header;
+
+    watchdog_cycles = 80000;
+    set_ready_all(100);
+    start_block();
+    destination[0] = 5;
+    destination[1] = 9;
+    destination[2] = LOCAL_NEIGHBOR;
+    destination[3] = 2;
+    expected_aborts = 0;
+
+    // cut through to an idle egress, then cut short: the frame must end with the abort bit
+    for (int p = 0; p < PORTS; p++) begin
+      for (int pace = 0; pace < 2; pace++) begin
+        set_ready_all(pace == 0 ? 100 : 60);
+        truncated_job(p, 20 * p, 0, da_of(destination[p], pace), 0, 1500, 36 + 800 + 8 * p + pace * 3, job);
+        send_and_wait(p, job);
+        drain(10000);
+        expected_aborts++;
+      end
+    end
+    aborts_before = scoreboard.aborts[0] + scoreboard.aborts[1] + scoreboard.aborts[2] + scoreboard.aborts[3];
+    if (aborts_before != expected_aborts) fail($sformatf("%0d aborted frames, expected %0d", aborts_before, expected_aborts));
+
+    // good subframes ahead of a truncated one in the same A-MSDU all arrive intact
+    set_ready_all(100);
+    for (int p = 0; p < PORTS; p++) begin
+      truncated_job(p, 20 * p + 1, 0, da_of(destination[p], 0), 3, 900, 32 + 100 + 108 + 116 + 12 + 400, job);
+      send_and_wait(p, job);
+      drain(10000);
+      truncated_job(p, 20 * p + 1, 6, da_of(destination[p], 1), 1, 300, 32 + 116 + 14 + 150, job);
+      send_and_wait(p, job);
+      drain(10000);
+    end
+
+    // queued behind a busy egress: the truncated subframe is dropped and its cells return
+    aborts_before = scoreboard.aborts[0] + scoreboard.aborts[1] + scoreboard.aborts[2] + scoreboard.aborts[3];
+    for (int p = 0; p < PORTS; p++) begin
+      ready_hold[(p + 1) % 4] = 1'b1;
+      send(p, amsdu_job(20 * p + 2, 7, take_sequence(20 * p + 2, 7), da_of(destination[p], 0), 2, 500));
+      truncated_job(p, 20 * p + 2, 7, da_of(destination[p], 1), 0, 1000, 32 + 600, job);
+      send(p, job);
+      truncated_job(p, 20 * p + 2, 1, da_of(destination[p], 1), 2, 700, 32 + 100 + 108 + 300, job);
+      send(p, job);
+      wait_quiet(10);
+      wait_cycles(200);
+      ready_hold[(p + 1) % 4] = 1'b0;
+      drain(10000);
+    end
+    if (scoreboard.aborts[0] + scoreboard.aborts[1] + scoreboard.aborts[2] + scoreboard.aborts[3] != aborts_before) begin
+      fail("a truncated subframe queued behind a busy egress went out as an aborted frame");
+    end
+
+    // the size limit of items without a Length
+    set_ready_all(85);
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, msdu_job(20 * p + 3, 5, take_sequence(20 * p + 3, 5), da_of(destination[p], 0), 2416));
+      drain(10000);
+      send(p, msdu_job(20 * p + 3, 5, take_sequence(20 * p + 3, 5), da_of(destination[p], 1), 2417 + 200 * p));
+      drain(10000);
+      job = new_job(20 * p + 3);
+      header = qos_header(1'b1, 5, 0);
+      header.frame_control_0 = 8'h08;
+      put_header(job.bytes, header);
+      put_msdu(job.bytes, 2432 - 32 + 8 * p, 9, 0, new_tag());
+      send(p, job);
+      drain(10000);
+    end
+    end_test(1'b1);
+  endtask
+
+  task automatic test_cut_through();
+    ingress_job job;
+    int frames_before;
+
+    watchdog_cycles = 60000;
+    set_ready_all(100);
+    start_block();
+    scoreboard.allow_overtake = 1'b0;
+    for (int phase = 0; phase < 3; phase++) begin
+      ready_pct[0] = phase == 0 ? 95 : phase == 1 ? 55 : 100;
+      ready_pct[1] = 100;
+      ready_pct[2] = 100;
+      ready_pct[3] = 70;
+      for (int i = 0; i < 6; i++) begin
+        while (jobs[0].size() < 2) send(0, amsdu_job(3, i % 8, take_sequence(3, i % 8), da_of(5 + i % 2, 0), 40, 50));
+        while (jobs[1].size() < 2) send(1, amsdu_job(23, i % 8, take_sequence(23, i % 8), da_of(9, i % 2), 40, 50));
+        while (egress_busy[0]) @(posedge clk);
+        frames_before = egress_frames[0];
+        if (i % 3 == 2) begin
+          job = msdu_job(44, 0, take_sequence(44, 0), da_of(1, i % 2), 2000);
+        end else begin
+          job = amsdu_job(44, 0, take_sequence(44, 0), da_of(1, i % 2), 1, 1500 + 100 * i);
+        end
+        send(2, job);
+        if (i == 5) send(3, amsdu_job(0, 6, 0, da_of(2, 0), 2, 1500));
+        while (!job.finished) begin
+          @(posedge clk);
+          if (jobs[0].size() < 2) send(0, amsdu_job(3, 1, take_sequence(3, 1), da_of(5, 1), 40, 50));
+          if (jobs[1].size() < 2) send(1, amsdu_job(23, 2, take_sequence(23, 2), da_of(10, 0), 40, 50));
+        end
+      end
+    end
+    end_test(1'b1);
+  endtask
+
+  task automatic expect_range(input int first, input int count, input bit received, input string what);
+    for (int i = first; i < first + count; i++) begin
+      if (i >= scoreboard.items.size()) begin
+        fail($sformatf("%s: item %0d never predicted", what, i));
+        break;
+      end
+      if (scoreboard.items[i].received != received) begin
+        fail($sformatf("%s: item %0d %s", what, i, received ? "did not arrive" : "arrived but should have been refused"));
+      end
+    end
+  endtask
+
+  task automatic test_admission();
+    ingress_job job;
+    ingress_job relay;
+    int first;
+    logic [31:0] value;
+    int refused_before;
+    mac_header_t header;
+
+    watchdog_cycles = 80000;
+    set_ready_all(100);
+    start_block();
+
+    // queue 1 full with its MAC not ready: the refused subframes are dropped whole and a relay behind them passes
+    model.allow_refusal = 1'b1;
+    ready_hold[0] = 1'b1;
+    first = scoreboard.items.size();
+    for (int m = 0; m < 4; m++) begin
+      job = amsdu_job(41, 0, take_sequence(41, 0), da_of(2, m % 2), 14, 242);
+      send(2, job);
+    end
+    job = amsdu_job(42, 0, take_sequence(42, 0), da_of(10, 0), 2, 242);
+    send(2, job);
+    while (!job.finished) @(posedge clk);
+    wait_cycles(300);
+    if (stall_max[2] > 16) fail($sformatf("ingress 2 held tready low for %0d cycles while items were refused", stall_max[2]));
+    reg_expect(16'h032, 6, "REFUSED[2] with queue 1 full");
+    expect_range(first + 56, 2, 1'b1, "relay behind a full queue");
+    ready_hold[0] = 1'b0;
+    drain(20000);
+    expect_range(first, 50, 1'b1, "admitted subframes of queue 1");
+    expect_range(first + 50, 6, 1'b0, "refused subframes of queue 1");
+    check_counters(1'b1);
+    reg_write(16'h032, 0);
+    reg_expect(16'h032, 0, "REFUSED[2] after a write");
+    scoreboard.clear();
+
+    // access traffic towards the backhaul cannot take the reserve of a relay
+    model.allow_refusal = 1'b1;
+    for (int size = 0; size < 2; size++) begin
+      if (size == 1) reg_write(16'h019, 16);
+      ready_pct[2] = 100;
+      first = -1;
+      for (int i = 0; i < 400; i++) begin
+        for (int p = 0; p < 2; p++) begin
+          if (jobs[p].size() < 2) send(p, amsdu_job(4 + 20 * p, 0, take_sequence(4 + 20 * p, 0), da_of(9 + p, 0), 30, 50));
+        end
+        @(posedge clk);
+      end
+      refused_before = 0;
+      for (int i = 0; i < 3000 && refused_before == 0; i++) begin
+        for (int p = 0; p < 2; p++) begin
+          if (jobs[p].size() < 2) send(p, amsdu_job(4 + 20 * p, 0, take_sequence(4 + 20 * p, 0), da_of(9 + p, 0), 30, 50));
+        end
+        if (i % 50 == 0) begin
+          reg_read(16'h030, value);
+          refused_before = value;
+        end
+        @(posedge clk);
+      end
+      if (refused_before == 0) fail("access traffic into queue 9 was never refused");
+      relay = amsdu_job(50, 3, take_sequence(50, 3), da_of(11, size), 1, size == 0 ? 1000 : 1500);
+      relay.refusal = 0;
+      send(2, relay);
+      while (!relay.started) @(posedge clk);
+      first = relay.first_item;
+      for (int i = 0; i < 600; i++) begin
+        for (int p = 0; p < 2; p++) begin
+          if (jobs[p].size() < 2) send(p, amsdu_job(4 + 20 * p, 0, take_sequence(4 + 20 * p, 0), da_of(9 + p, 0), 30, 50));
+        end
+        @(posedge clk);
+      end
+      drain(20000);
+      expect_range(first, 1, 1'b1, "relay from port 2 to port 2");
+      reg_expect(16'h032, 0, "REFUSED[2] for the relay");
+      check_counters(1'b1);
+      for (int p = 0; p < PORTS; p++) reg_write(16'h030 + p, 0);
+      scoreboard.clear();
+    end
+
+    // misprogrammed reserves: admission stops at 252 cells
+    for (int q = 0; q < QUEUES; q++) reg_write(16'h010 + q, 200);
+    model.allow_refusal = 1'b1;
+    ready_hold[1] = 1'b1;
+    first = scoreboard.items.size();
+    for (int m = 0; m < 10; m++) send(0, amsdu_job(6, 3, take_sequence(6, 3), da_of(7, m % 2), 26, 50));
+    while (!ingress_idle()) @(posedge clk);
+    wait_cycles(100);
+    reg_expect(16'h030, 8, "REFUSED[0] at 252 reserved cells");
+    reg_read(16'h001, value);
+    $display("free cells with 252 reserved: %0d", free_cells(value));
+    ready_hold[1] = 1'b0;
+    drain(20000);
+    expect_range(first, 252, 1'b1, "items within 252 cells");
+    expect_range(first + 252, 8, 1'b0, "items beyond 252 cells");
+    check_counters(1'b1);
+    for (int p = 0; p < PORTS; p++) reg_write(16'h030 + p, 0);
+    scoreboard.clear();
+
+    // shared pool and queue limit
+    for (int q = 0; q < QUEUES; q++) reg_write(16'h010 + q, 4);
+    reg_write(16'h005, 20);
+    reg_write(16'h025, 12);
+    ready_hold[1] = 1'b1;
+    ready_hold[0] = 1'b1;
+    first = scoreboard.items.size();
+    send(0, amsdu_job(7, 0, take_sequence(7, 0), da_of(5, 0), 20, 50));
+    send(0, amsdu_job(7, 6, take_sequence(7, 6), da_of(5, 1), 20, 50));
+    send(0, amsdu_job(7, 0, take_sequence(7, 0), da_of(1, 0), 3, 50));
+    send(0, amsdu_job(7, 5, take_sequence(7, 5), da_of(1, 1), 30, 50));
+    while (!ingress_idle()) @(posedge clk);
+    wait_cycles(100);
+    reg_expect(16'h030, 4 + 8 + 26, "REFUSED[0] with a small pool and limit");
+    ready_hold[1] = 1'b0;
+    ready_hold[0] = 1'b0;
+    drain(20000);
+    expect_range(first, 16, 1'b1, "queue 5 within reserve and limit");
+    expect_range(first + 16, 4, 1'b0, "queue 5 beyond its limit");
+    expect_range(first + 20, 12, 1'b1, "queue 7 reserve and the rest of the pool");
+    expect_range(first + 32, 8, 1'b0, "queue 7 with the pool full");
+    expect_range(first + 40, 3, 1'b1, "queue 1 reserve");
+    expect_range(first + 43, 4, 1'b1, "queue 2 reserve");
+    expect_range(first + 47, 26, 1'b0, "queue 2 with the pool full");
+    end_test(1'b1);
+  endtask
+
+  task automatic test_sequence();
+    ingress_job job;
+    ingress_job held[3];
+    logic [31:0] value;
+    int dup_port;
+    int count;
+    int tid;
+    logic [47:0] new_da;
+
+    watchdog_cycles = 80000;
+    set_ready_all(90);
+    start_block();
+
+    // sequence_number numbers wrap at 4096
+    reg_write(16'ha00 + 8 * 3 + 2, 4094);
+    reg_expect_model(16'ha00 + 8 * 3 + 2);
+    for (int i = 0; i < 5; i++) send_and_wait(1, msdu_job(21, 2, take_sequence(21, 2), da_of(3, i % 2), 80));
+    drain(10000);
+    reg_expect(16'ha00 + 8 * 3 + 2, 3, "SEND[3][2] after the wrap");
+
+    // writes to one sequence_number entry while traffic advances the other entry of its word
+    reg_write(16'h800 + 8 * 44 + 4, 32'h0000_8123);
+    fork
+      begin
+        for (int i = 0; i < 40; i++) send(2, amsdu_job(44, 5, take_sequence(44, 5), da_of(9, i % 2), 1 + i % 3, 70));
+        while (!ingress_idle()) @(posedge clk);
+      end
+      begin
+        for (int i = 0; i < 60; i++) begin
+          reg_write(16'ha00 + 8 * 9 + 4, 100 + i);
+          reg_write(16'h800 + 8 * 44 + 4, 32'h0000_8000 | (200 + i));
+          reg_expect_model(16'ha00 + 8 * 9 + 4);
+          reg_expect_model(16'h800 + 8 * 44 + 4);
+          wait_cycles($urandom_range(20, 0));
+        end
+      end
+    join
+    drain(20000);
+    reg_expect_model(16'ha00 + 8 * 9 + 5);
+    reg_expect_model(16'h800 + 8 * 44 + 5);
+    reg_expect_model(16'ha00 + 8 * 9 + 4);
+    reg_expect_model(16'h800 + 8 * 44 + 4);
+    job = amsdu_job(44, 4, 200 + 59, da_of(9, 0), 1, 71);
+    set_retry(job);
+    send(2, job);
+    for (int i = 0; i < 3; i++) send(2, amsdu_job(44, 4, 200 + 60 + i, da_of(9, 0), 1, 70));
+    drain(20000);
+
+    // a path entry rewritten under lookup traffic: each item sees the old or the new entry whole
+    new_da = unknown_da(5);
+    for (int step = 0; step < 3; step++) begin
+      for (int i = 0; i < 150; i++) begin
+        if (jobs[0].size() < 2) send(0, amsdu_job(8, 1, take_sequence(8, 1), da_of(6, 0), 1, 60));
+        @(posedge clk);
+      end
+      if (step == 0) begin
+        reg_write(16'h400 + 2 * 37, new_da[31:0]);
+      end else begin
+        if (step == 1) model.begin_path_change(0, 37, new_da, 1, 1'b1);
+        else model.begin_path_change(0, 37, da_of(6, 0), 6, 1'b1);
+        wait_cycles(20);
+        if (step == 1) reg_write(16'h401 + 2 * 37, {1'b1, 9'h0, 6'd1, new_da[47:32]});
+        else set_path(0, da_of(6, 0), 6, 1'b1);
+        for (int i = 0; i < 30; i++) begin
+          if (jobs[0].size() < 2) send(0, amsdu_job(8, 1, take_sequence(8, 1), da_of(6, 0), 1, 60));
+          @(posedge clk);
+        end
+        model.end_path_change();
+      end
+    end
+    while (!ingress_idle()) @(posedge clk);
+    drain(20000);
+    count = 0;
+    foreach (scoreboard.items[i]) begin
+      if (scoreboard.items[i].destinations == 2) count++;
+    end
+    $display("path change: %0d items could take either entry", count);
+
+    // three ports start together, one of them with a retried duplicate
+    for (int round = 0; round < 6; round++) begin
+      dup_port = round % 3;
+      tid = round % 8;
+      for (int p = 0; p < 3; p++) send(p, amsdu_job(20 * p + 15, tid, take_sequence(20 * p + 15, tid), da_of(5 * p + 1, 0), 1, 200));
+      drain(10000);
+      barrier_open = 1'b0;
+      for (int p = 0; p < 3; p++) begin
+        if (p == dup_port) begin
+          held[p] = amsdu_job(20 * p + 15, tid, next_sequence[20 * p + 15][tid] - 1, da_of(LOCAL_NEIGHBOR, p % 2), 1, 200);
+        end else begin
+          held[p] = amsdu_job(20 * p + 15, tid, take_sequence(20 * p + 15, tid), da_of(4 * p + 2, 1), 1, 200);
+        end
+        set_retry(held[p]);
+        held[p].wait_barrier = 1'b1;
+        send(p, held[p]);
+      end
+      wait_cycles(4 + round % 4);
+      barrier_open = 1'b1;
+      while (!(held[0].started && held[1].started && held[2].started)) @(posedge clk);
+      if (held[0].start_cycle != held[1].start_cycle || held[1].start_cycle != held[2].start_cycle) begin
+        fail($sformatf("MPDUs did not start together (%0d, %0d, %0d)", held[0].start_cycle, held[1].start_cycle, held[2].start_cycle));
+      end
+      if (held[dup_port].item_count != 0) fail("the model forwarded a duplicate");
+      drain(10000);
+    end
+    barrier_open = 1'b0;
+    for (int p = 0; p < 3; p++) begin
+      if (model.duplicates[p] != 2 + (p == 2)) fail($sformatf("model counts %0d duplicates on port %0d", model.duplicates[p], p));
+    end
+    end_test(1'b1);
+  endtask
+
+  task automatic test_aggregation();
+    ingress_job job;
+    mac_header_t header;
+    int frames_before;
+    int items;
+    int first;
+
+    watchdog_cycles = 60000;
+    set_ready_all(100);
+    start_block();
+
+    // greedy packing up to MAX_AMSDU once every subframe is stored
+    for (int limit = 0; limit < 3; limit++) begin
+      reg_write(16'h004, limit == 0 ? 600 : limit == 1 ? 1000 : 3839);
+      ready_hold[0] = 1'b1;
+      frames_before = egress_frames[0];
+      job = amsdu_job(41, 0, take_sequence(41, 0), da_of(1, 0), 30, 86);
+      send(2, job);
+      while (!job.finished) @(posedge clk);
+      wait_cycles(100);
+      ready_hold[0] = 1'b0;
+      drain(10000);
+      items = limit == 0 ? 6 : limit == 1 ? 10 : 30;
+      if (egress_frames[0] - frames_before > (30 + items - 1) / items + 1) begin
+        fail($sformatf("30 stored subframes of 100 bytes left in %0d frames with MAX_AMSDU %0d", egress_frames[0] - frames_before,
+                       model.max_amsdu));
+      end
+    end
+
+    // the limit counts padding; a first subframe beyond it is sent alone
+    reg_write(16'h004, 2 * 104 + 102);
+    ready_hold[0] = 1'b1;
+    job = new_job(41);
+    header = qos_header(1'b1, 3, take_sequence(41, 3));
+    put_header(job.bytes, header);
+    put_subframe(job.bytes, da_of(2, 0), source_of(2, 0), 1500, 8, 0, new_tag(), 1'b1);
+    for (int i = 0; i < 7; i++) put_subframe(job.bytes, da_of(2, 0), source_of(2, i), 90, 8, 0, new_tag(), 1'b1);
+    put_subframe(job.bytes, da_of(2, 0), source_of(2, 7), 88, 8, 0, new_tag(), 1'b0);
+    send(2, job);
+    while (!job.finished) @(posedge clk);
+    wait_cycles(100);
+    ready_hold[0] = 1'b0;
+    drain(10000);
+    reg_write(16'h004, 3839);
+
+    // next hop, TID and kind changes split frames
+    ready_hold[1] = 1'b1;
+    job = new_job(42);
+    header = qos_header(1'b1, 0, take_sequence(42, 0));
+    put_header(job.bytes, header);
+    for (int i = 0; i < 12; i++) put_subframe(job.bytes, da_of(5 + (i / 3) % 2, i % 2), source_of(2, i), 60 + i, 8, 0, new_tag(), i < 11);
+    send(2, job);
+    send(2, amsdu_job(42, 3, take_sequence(42, 3), da_of(5, 0), 3, 70));
+    send(2, msdu_job(42, 0, take_sequence(42, 0), da_of(5, 0), 71));
+    send(2, amsdu_job(42, 0, take_sequence(42, 0), da_of(5, 0), 3, 72));
+    while (!ingress_idle()) @(posedge clk);
+    wait_cycles(100);
+    ready_hold[1] = 1'b0;
+    drain(10000);
+
+    // strict priority once the egress is free
+    ready_hold[2] = 1'b1;
+    frame_access_category[2].delete();
+    for (int tid = 1; tid < 8; tid += 2) send_and_wait(1, amsdu_job(22, tid, take_sequence(22, tid), da_of(9, 0), 2, 300));
+    send_and_wait(1, amsdu_job(22, 2, take_sequence(22, 2), da_of(9, 0), 2, 300));
+    wait_cycles(100);
+    ready_hold[2] = 1'b0;
+    drain(10000);
+    for (int i = 2; i < frame_access_category[2].size(); i++) begin
+      if (frame_access_category[2][i] > frame_access_category[2][i - 1]) begin
+        fail($sformatf("egress 2 sent access category %0d after %0d with both queued", frame_access_category[2][i],
+                       frame_access_category[2][i - 1]));
+      end
+    end
+
+    // host items share a frame only with the same reason, ingress port, TID and station
+    ready_hold[3] = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      job = new_job(20 * p + 1);
+      header = qos_header(1'b1, 4, take_sequence(20 * p + 1, 4));
+      put_header(job.bytes, header);
+      put_subframe(job.bytes, da_of(LOCAL_NEIGHBOR, 0), source_of(p, 0), 80, 8, 0, new_tag(), 1'b1);
+      put_subframe(job.bytes, da_of(LOCAL_NEIGHBOR, 1), source_of(p, 1), 81, 8, 0, new_tag(), 1'b1);
+      put_subframe(job.bytes, unknown_da(3), source_of(p, 2), 82, 8, 0, new_tag(), 1'b1);
+      put_subframe(job.bytes, da_of(LOCAL_NEIGHBOR, 0), source_of(p, 3), 83, 1, 0, new_tag(), 1'b1);
+      put_subframe(job.bytes, da_of(LOCAL_NEIGHBOR, 0), source_of(p, 4), 84, 8, 0, new_tag(), 1'b0);
+      send(p, job);
+      send(p, amsdu_job(20 * p + 2, 4, take_sequence(20 * p + 2, 4), da_of(LOCAL_NEIGHBOR, 0), 2, 85));
+      send(p, amsdu_job(20 * p + 2, 5, take_sequence(20 * p + 2, 5), da_of(LOCAL_NEIGHBOR, 0), 2, 86));
+    end
+    while (!ingress_idle()) @(posedge clk);
+    wait_cycles(100);
+    ready_hold[3] = 1'b0;
+    end_test(1'b1);
+  endtask
+
+  task automatic test_random(input int variant);
+    watchdog_cycles = 60000;
+    set_ready_all(100);
+    start_block();
+    model.allow_refusal = 1'b1;
+    scoreboard.allow_overtake = 1'b1;
+    if (variant == 1) begin
+      reg_write(16'h004, 700 + $urandom_range(900, 0));
+      reg_write(16'h005, 120);
+      reg_write(16'h02d, 40);
+    end
+    for (int phase = 0; phase < 5; phase++) begin
+      randomize_ready();
+      for (int p = 0; p < PORTS; p++) idle_pct[p] = $urandom_range(99) < 50 ? 0 : $urandom_range(20, 1);
+      random_traffic(1500, 1'b0, 40);
+    end
+    end_test(1'b1);
+  endtask
+
+  initial begin
+    cycle = 0;
+    rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    s_tdata = '0;
+    s_tkeep = '0;
+    s_tuser = '0;
+    s_tlast = '0;
+    s_tvalid = '0;
+    m_tready = '0;
+    model = new();
+    scoreboard = new(model);
+    monitors_on = 1'b0;
+    watchdog_cycles = 100000;
+    barrier_open = 1'b0;
+    flush_ingress = 1'b0;
+    register_current = null;
+    register_gap = 1;
+    register_idle = 0;
+    register_latency_max = 0;
+    reset_low_cycles = 0;
+    rise_edges = 0;
+    reset_seen = 1'b0;
+    first_ack_edge = -1;
+    block_ready = 1'b0;
+    initial_free = 0;
+    tag_counter = 0;
+    egress_last_activity = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      current[p] = null;
+      beat[p] = 0;
+      gap_count[p] = 0;
+      idle_pct[p] = 0;
+      words_accepted[p] = 0;
+      mpdus_started[p] = 0;
+      stall_run[p] = 0;
+      stall_max[p] = 0;
+      ready_pct[p] = 100;
+      ready_hold[p] = 1'b0;
+      egress_busy[p] = 1'b0;
+      egress_held[p] = 1'b0;
+      egress_first_beat[p] = -1;
+      egress_frames[p] = 0;
+      first_ready_edge[p] = -1;
+    end
+    for (int n = 0; n < 256; n++) begin
+      for (int t = 0; t < 8; t++) next_sequence[n][t] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    if ($test$plusargs("verbose")) scoreboard.verbose = 1;
+    if ($test$plusargs("debug")) scoreboard.verbose = 2;
+    $display("test %s, seed %0d, clock %0.3f ns, header window %0d bytes", test_name, seed, period_ns, HEADER_WINDOW_BYTES);
+
+    // outputs are judged only once the reset has reached them
+    repeat (6) @(posedge clk);
+    monitors_on = 1'b1;
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "reset": test_reset();
+      "reset_traffic": test_reset_traffic();
+      "parser": test_parser();
+      "truncation": test_truncation();
+      "cut_through": test_cut_through();
+      "admission": test_admission();
+      "sequence": test_sequence();
+      "aggregation": test_aggregation();
+      "random": test_random(0);
+      "random_limits": test_random(1);
+      default: begin
+        $display("unknown test %s", test_name);
+        $display("BENCH FAIL");
+        $error("unknown test");
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
