@@ -165,16 +165,16 @@ Fast-path rules
 
 A frame from a radio port takes the fast path when all of the following hold. Otherwise the whole MPDU goes to the host unchanged (reason 2).
 
-* Frame Control has type Data, subtype QoS Data, To DS 1, From DS 1, More Fragments 0, and the fragment number is 0.
+* Frame Control has type Data, subtype QoS Data, To DS 1, From DS 1, More Fragments 0, and the fragment number is 0. The protocol version bits are not checked.
 * Mesh Control Present is 1 and the TID is below 8.
 * The station index is below 64. An index of 64 or more marks a station that is not a mesh neighbor.
 * The fast-path bytes fit the header window (``HEADER_WINDOW_BYTES``, 56 in this design). The fast-path bytes are the MAC header, and with A-MSDU Present the first subframe header and the mesh control up to its TTL (48 bytes, or 52 with HT Control). Without A-MSDU Present they are the MAC header and the first two body bytes (34 or 38).
 
 Frames from the host port follow the same rules, except that the station index is ignored and the duplicate check is skipped. The decision is taken when byte 31 has arrived, so a frame of 32 bytes or less goes to the host whole. A whole MPDU for the host carries TID 0 in ``tuser``, and the station index of a radio port (0 for the host port).
 
-A fast-path frame is split into items, one for each subframe (or one for the whole MSDU without A-MSDU), and each item is looked up and queued on its own. An item that carries a Mesh TTL of 0 or 1 is not forwarded and goes to the host (reason 1), and so does an item too short to hold its TTL (a subframe with fewer than 16 bytes before ``tlast``, an MSDU whose body is shorter than 2 bytes). A TTL of 0 or 1 takes precedence over local delivery. A subframe whose Length is below 2 or above 2304 is dropped and counted as malformed, and parsing goes on after it. Bytes after the last subframe that cannot hold a subframe header are ignored.
+A fast-path frame is split into items, one for each subframe (or one for the whole MSDU without A-MSDU), and each item is looked up and queued on its own. An item that carries a Mesh TTL of 0 or 1 is not forwarded and goes to the host (reason 1), and so does an item too short to hold its TTL (a subframe with fewer than 16 bytes before ``tlast``, an MSDU whose body is shorter than 2 bytes). A TTL of 0 or 1 takes precedence over every lookup outcome. A subframe whose Length is below 2 or above 2304 is dropped and counted as malformed, and parsing goes on after its 14 + Length bytes and their padding. Bytes after the last subframe that cannot hold a subframe header are ignored.
 
-A subframe that reaches ``tlast`` before its Length is complete is truncated, and every truncated item is counted, including items of a duplicate MPDU. A truncated item that is still being stored is dropped and counted. If it is already being sent (cut-through), the egress ends the frame at its last stored byte with the abort bit set (`Egress tuser`_). An item without a Length (an MSDU without A-MSDU, or a whole MPDU for the host) is stored up to 2,432 bytes. A longer one is truncated at that size and handled in the same way.
+A subframe that reaches ``tlast`` before its Length is complete is truncated, and every truncated item is counted, including items of a duplicate MPDU. A truncated item that is still being stored is dropped and counted. If it is already being sent (cut-through), the egress ends the frame at its last stored byte with the abort bit set (`Egress tuser`_). An item without a Length (an MSDU without A-MSDU, or a whole MPDU for the host) is stored up to 2,432 bytes, which for an MSDU includes its 16 stored bytes of addresses, so its body can be 2,416 bytes long. A longer one is truncated at that size and handled in the same way. ``TRUNCATED`` counts every item cut short, whether it was refused, belonged to a duplicate MPDU or was stored.
 
 Duplicate detection
 -------------------
@@ -226,7 +226,7 @@ The buffer holds 256 cells of 128 bytes. An item needs ceil(bytes / 128) cells, 
 2. Otherwise it is admitted on the shared pool if the queue's shared cells in use plus the item's cells do not exceed ``QUEUE_LIMIT[q]`` and all shared cells in use plus the item's cells do not exceed ``SHARED_POOL``.
 3. Otherwise it is dropped whole and counted on its ingress port, and the port goes on accepting words.
 
-In every case the block also refuses an item when all cells reserved for items would exceed 252, so that a misprogrammed set of thresholds can never overrun the buffer. When an item's storing ends, the cells that it reserved but did not use are returned to its pool. Its other cells are returned as the egress sends them. Note that relays from port 2 to port 2 therefore always find their queue's reserve, whatever the access ports send to the backhaul.
+In every case the block also refuses an item when all cells reserved by admitted items and not yet returned would exceed 252, so that a misprogrammed set of thresholds can never overrun the buffer. When an item's storing ends, the cells that it reserved but did not use are returned to its pool. Its other cells are returned once the egress has read the item from the buffer into its own pipeline, which holds up to 11 words ahead of the port (an 8-word input buffer, the two-word skid and the output register). Note that relays from port 2 to port 2 therefore always find their queue's reserve, whatever the access ports send to the backhaul, as long as the reserve holds at least the relay's cells (a 1,500-byte subframe takes 12).
 
 Egress frames
 -------------
@@ -316,12 +316,12 @@ Where requests meet on one resource, the outcome is as follows.
 Reset
 -----
 
-The block has one clock domain, so a reset is always of the whole block. While ``rst_n`` is low, and for 2 cycles after it rises, every ``tready``, ``tvalid`` and ``reg_ack`` output is low. After reset a walk of 256 cycles writes every path, neighbor and sequence table word to zero (not valid). Every ``sP_axis_tready`` and ``reg_ack`` stays low until it ends. ``STATUS.READY`` then reads 1, the buffer is empty, and every register holds its reset value. The packet banks and the link memory are not cleared, since every word is written before it is read. A reset in the middle of traffic discards every stored and partly transferred frame, and a frame that was partly sent on an egress is not completed, so the receiver sees it end without ``tlast``. The first beat or register request offered in the first cycle in which ``tready`` or the register port is ready again is accepted normally.
+The block has one clock domain, so a reset is always of the whole block. Reset reaches the logic 2 cycles after ``rst_n`` falls, and leaves it 2 cycles after ``rst_n`` rises. In between, every ``tready``, ``tvalid`` and ``reg_ack`` output is low. In the first 2 cycles after ``rst_n`` falls the logic behind each port still runs, so a transfer in those cycles completes before the reset acts. After reset a walk of 256 cycles writes every path, neighbor and sequence table word to zero (not valid). Every ``sP_axis_tready`` and ``reg_ack`` stays low until it ends, and the ports are ready at most 262 cycles after ``rst_n`` rises. ``STATUS.READY`` then reads 1, the buffer is empty, and every register holds its reset value. The packet banks and the link memory are not cleared, since every word is written before it is read. A reset in the middle of traffic discards every stored and partly transferred frame, and a frame that was partly sent on an egress is not completed, so the receiver sees it end without ``tlast``. The first beat or register request offered in the first cycle in which ``tready`` or the register port is ready again is accepted normally.
 
 Register port
 -------------
 
-A request is presented by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holding them until a cycle in which ``reg_ack`` is high. It completes at that clock edge, and for a read ``reg_rdata`` is valid in that cycle. The block raises ``reg_ack`` for one cycle a request. A request to an undefined address completes with read data 0 and no effect. A register port access takes 2 to 12 cycles, depending on the table slot it needs.
+A request is presented by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holding them until a cycle in which ``reg_ack`` is high. It completes at that clock edge, and for a read ``reg_rdata`` is valid in that cycle. The block raises ``reg_ack`` for one cycle a request. If ``reg_req`` is still high in the next cycle, that is the next request. The access time counts from the first cycle of ``reg_req`` to the cycle of ``reg_ack``, both included. A request to an undefined address completes with read data 0 and no effect. A register port access takes 2 to 12 cycles, depending on the table slot it needs.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +375,7 @@ A request is presented by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and 
      - ``REFUSED[p]``
      - RW
      - 0
-     - bits 15:0, items of ingress port p refused by admission; a write clears
+     - bits 15:0, items of ingress port p refused by admission; a write clears, and every counter wraps
    * - 0x034 + p
      - ``DUPLICATES[p]``
      - RW
@@ -422,4 +422,4 @@ A request is presented by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and 
      - 0
      - neighbor n, TID t: bits 11:0 next sequence number to send
 
-A write to a ``LOW`` register only stages its value. A write to the matching ``HIGH`` register then stores the staged value and its own as one entry, so that a lookup never sees half an entry. The neighbor and path tables have one staging register each. A read of either half reads the table. Each sequence entry has its own address, and a write to one is merged into its table word so that the other entry of that word is never changed. Bits that the table does not hold read as 0.
+Addresses are stored with byte 0 in bits 7:0 of the ``LOW`` register, as for ``OWN_ADDRESS``. A write to a ``LOW`` register only stages its value. A write to the matching ``HIGH`` register then stores the staged value and its own as one entry, so that a lookup never sees half an entry. The neighbor and path tables have one staging register each. A read of either half reads the table. Each sequence entry has its own address, and a write to one is merged into its table word so that the other entry of that word is never changed. Bits that the table does not hold read as 0.
