@@ -374,6 +374,8 @@ module mfe_egress
   logic [2:0]                    fifo_read;
   logic [3:0]                    fifo_count;
   logic [1:0]                    consume;
+  logic                          bypass;
+  logic [1:0]                    consume_total;
 
   logic [1:0][63:0] bus_word;
 
@@ -382,10 +384,10 @@ module mfe_egress
     for (int j = 0; j < 2; j++) begin
       logic [7:0] keep;
       bus_word[j] = egress_word_data[j*64 +: 64];
-      if (egress_word_ttl_high[j]) begin
+      if (!HOST && egress_word_ttl_high[j]) begin
         bus_word[j][63:56] = bus_word[j][63:56] - 8'd1;
       end
-      if (egress_word_ttl_low[j]) begin
+      if (!HOST && egress_word_ttl_low[j]) begin
         bus_word[j][15:8] = bus_word[j][15:8] - 8'd1;
       end
       keep = egress_word_last[j] ? keep_of(egress_word_bytes[j*4 +: 4]) : 8'hff;
@@ -405,9 +407,9 @@ module mfe_egress
       egress_credit <= 2'd0;
     end else begin
       fifo_write <= fifo_write + {1'b0, egress_word_count};
-      fifo_read <= fifo_read + {1'b0, consume};
-      fifo_count <= fifo_count + {2'b00, egress_word_count} - {2'b00, consume};
-      egress_credit <= consume;
+      fifo_read <= fifo_read + {1'b0, consume_total};
+      fifo_count <= fifo_count + {2'b00, egress_word_count} - {2'b00, consume_total};
+      egress_credit <= consume_total;
     end
   end
 
@@ -484,6 +486,7 @@ module mfe_egress
   logic        pending_valid_next;
   logic [31:0] pending_next;
   logic        flush_start;
+  logic        skid_empty;
 
   always_comb begin
     emit = 1'b0;
@@ -643,6 +646,12 @@ module mfe_egress
 
     // the frame ends at this item unless a subframe was appended in time
     close_now = item_end && !continues && info_count == 4'd1;
+
+    // a host word that is not an item's last and finds the buffer, the
+    // realigner and the skid empty goes from the bus to the output register
+    bypass = HOST && state == STATE_BODY && !pending_valid && record_count != 2'd0 && fifo_count == 4'd0
+             && skid_empty && egress_word_count != 2'd0 && !egress_word_last[0];
+    consume_total = consume | {1'b0, bypass};
   end
 
   always_ff @(posedge clk) begin
@@ -668,6 +677,9 @@ module mfe_egress
     .reset         (reset),
     .push          (emit),
     .push_data     (emit_data),
+    .bypass        (bypass),
+    .bypass_data   (egress_word_data[63:0]),
+    .empty         (skid_empty),
     .push_keep     (emit_keep),
     .push_user     ({emit_last && emit_abort, user}),
     .push_last     (emit_last),

@@ -7,7 +7,10 @@ module mfe_egress_skid (
   input  logic [7:0]  push_keep,
   input  logic [15:0] push_user,
   input  logic        push_last,
+  input  logic        bypass,
+  input  logic [63:0] bypass_data,
   output logic        go,
+  output logic        empty,
 
   output logic [63:0] m_axis_tdata,
   output logic [7:0]  m_axis_tkeep,
@@ -34,6 +37,7 @@ module mfe_egress_skid (
   // the stages behind stop on the registered tready, so up to two words
   // already under way land in the skid
   assign go = ready_q || count <= 2'd1;
+  assign empty = count == 2'd0;
 
   always_comb begin
     word = '{data: push_data, keep: push_keep, user: push_user, last: push_last};
@@ -49,16 +53,23 @@ module mfe_egress_skid (
   beat_t      skid1_hold;
   logic [1:0] count_pop;
   logic [1:0] count_hold;
+  beat_t      entry;
 
   always_comb begin
     out_pop = (count >= 2'd2) ? skid0 : word;
-    out_hold = (count >= 2'd1) ? out : word;
+    // a bypass word comes with no push, whose keep, user and last are then
+    // those of a full word inside a frame
+    entry = word;
+    if (bypass) begin
+      entry.data = bypass_data;
+    end
+    out_hold = (count >= 2'd1) ? out : entry;
     skid0_pop = (count == 2'd3) ? skid1 : word;
     skid0_hold = (count >= 2'd2) ? skid0 : word;
     skid1_pop = word;
     skid1_hold = (count == 2'd3) ? skid1 : word;
     count_pop = count - 2'd1 + {1'b0, push};
-    count_hold = count + {1'b0, push};
+    count_hold = count + {1'b0, push || bypass};
     pop = m_axis_tvalid && m_axis_tready;
   end
 

@@ -527,7 +527,8 @@ module mfe_ingress
                 if (n_item_owns_entry & assign_entry) begin
                   assign_entry = 1'b0;
                 end else begin
-                  entry_discard = n_item_owns_entry;
+                  // keep a discard of the first half (a malformed subframe before the tail)
+                  entry_discard = entry_discard | n_item_owns_entry;
                 end
                 n_item_owns_entry = 1'b0;
                 n_item_open = 1'b0;
@@ -604,11 +605,22 @@ module mfe_ingress
   assign need_entry = assign_entry | decision;
 
   // stall
-  logic fifo_room;
-  logic stall;
+  logic        entry_lookup_ok;
+  logic        entry_fields_ok;
+  logic        entry_complete;
+  logic        entry_duplicate;
+  logic        entry_to_admit;
+  logic        entry_to_drop;
+  logic        entry_release;
+  logic        entry_busy;
+  logic [1:0]  returned_last;
+  logic        fifo_room;
+  logic        stall;
 
+  // the entry can take the next item in the cycle that it hands its own on
+  assign entry_busy = entry_valid & ~(entry_to_admit | entry_to_drop | entry_release);
   assign fifo_room = fifo_used <= 5'(FIFO_WORDS - 2);
-  assign stall = ~fifo_room | (need_entry & entry_valid) | (decision & (duplicate_request_valid | duplicate_wait));
+  assign stall = ~fifo_room | (need_entry & entry_busy) | (decision & (duplicate_request_valid | duplicate_wait));
   assign consume = head_valid & ~stall;
 
   assign fifo_write_count = consume ? words : 2'd0;
@@ -653,13 +665,6 @@ module mfe_ingress
   end
 
   // entry
-  logic        entry_lookup_ok;
-  logic        entry_fields_ok;
-  logic        entry_complete;
-  logic        entry_duplicate;
-  logic        entry_to_admit;
-  logic        entry_to_drop;
-  logic        entry_release;
   logic        lookup_hit;
   logic [1:0]  lookup_port;
   logic [5:0]  lookup_neighbor;
@@ -680,7 +685,7 @@ module mfe_ingress
     endcase
     entry_complete = entry_valid & ~entry_discarded & entry_lookup_ok & entry_fields_ok & ((entry_kind == KIND_MPDU) | verdict_valid);
     entry_duplicate = (entry_kind != KIND_MPDU) & verdict_duplicate;
-    entry_to_admit = entry_complete & ~entry_duplicate & (~admit_busy | admit_response_valid) & (busy != 2'd2) & ((ready_count + {1'b0, admit_busy}) <= 2'd1);
+    entry_to_admit = entry_complete & ~entry_duplicate & (~admit_busy | admit_response_valid) & ((busy != 2'd2) | (returned_last != 2'd0)) & ((ready_count + {1'b0, admit_busy}) <= 2'd1);
     entry_to_drop = entry_complete & entry_duplicate & ~admit_busy & (ready_count != 2'd2);
     entry_release = entry_valid & entry_discarded & ~lookup_request_valid & (~entry_lookup_wait | lookup_response_valid);
   end
@@ -944,7 +949,6 @@ module mfe_ingress
   logic [1:0]  read_limit;
   logic [1:0]  read_count;
   logic        read_last;
-  logic [1:0]  returned_last;
 
   assign in_flight = send_pointer - return_pointer;
   assign credits = 4'(STATION_WORDS) - in_flight + {2'd0, stream_credit};

@@ -224,6 +224,22 @@ module mfe_read_stream
     first_bank = follow_armed ? follow_bank : report_bank;
   end
 
+  // followed item as reported this cycle, so a word is asked for in the
+  // cycle its report arrives rather than a cycle after it was registered here
+  logic [8:0] live_words;
+  logic       live_done;
+  logic [2:0] live_length;
+  logic       live_truncated;
+  logic [3:0] live_bytes;
+
+  always_comb begin
+    live_words = tracking ? report_words : follow_words;
+    live_done = follow_done || (tracking && report_done_valid);
+    live_length = follow_done ? follow_length : report_done_length[2:0];
+    live_truncated = follow_done ? follow_truncated : report_done_truncated;
+    live_bytes = (live_length == 3'd0) ? 4'd8 : {1'b0, live_length};
+  end
+
   // current item facts
   logic [8:0] available;
   logic       complete;
@@ -232,19 +248,24 @@ module mfe_read_stream
   logic [8:0] left;
   logic [3:0] credit_sum;
   logic [4:0] item_cells;
+  logic       open_now;
+  logic [3:0] plan_bank;
+  logic [7:0] plan_cell_a;
+  logic       plan_a_valid;
 
   always_comb begin
-    available = item_handover ? follow_words : item_total;
-    complete = item_handover ? follow_done : 1'b1;
-    item_last_bytes = item_bytes;
-    item_truncated = 1'b0;
-    if (item_handover) begin
-      item_last_bytes = (follow_length[2:0] == 3'd0) ? 4'd8 : {1'b0, follow_length[2:0]};
-      item_truncated = follow_truncated;
-    end
+    available = item_handover ? live_words : item_total;
+    complete = item_handover ? live_done : 1'b1;
+    item_last_bytes = item_handover ? live_bytes : item_bytes;
+    item_truncated = item_handover && live_truncated;
     left = available - word;
     credit_sum = credits + {2'b00, egress_credit};
     item_cells = 5'((available + 9'd15) >> 4);
+    // first cell of a cut-through item, reported this cycle
+    open_now = item_handover && !a_valid && word == 9'd0 && first_ok;
+    plan_bank = open_now ? first_bank : bank;
+    plan_cell_a = open_now ? first_cell : cell_a;
+    plan_a_valid = a_valid || open_now;
   end
 
   // next request for each grant count
@@ -262,15 +283,21 @@ module mfe_read_stream
       offset_sum = {1'b0, word[3:0]} + 5'(g);
       word_next = word + 9'(g);
       crossing[g] = offset_sum[4];
-      a_ok = crossing[g] ? b_valid : a_valid;
+      a_ok = crossing[g] ? b_valid : plan_a_valid;
       b_ok = crossing[g] ? 1'b0 : b_valid;
-      cell_now = crossing[g] ? cell_b : cell_a;
-      next_item[g] = plan(bank + 4'(g), offset_sum[3:0], saturate(word_next), a_ok, cell_now, b_ok,
+      cell_now = crossing[g] ? cell_b : plan_cell_a;
+      next_item[g] = plan(plan_bank + 4'(g), offset_sum[3:0], saturate(word_next), a_ok, cell_now, b_ok,
                           cell_b, saturate(left - 9'(g)), complete, credit_sum - 4'(g), item_kind,
                           item_last_bytes, item_truncated);
-      next_start[g] = plan(pending_first_bank, 4'd0, 3'd0, !pending_handover, pending_first_cell, 1'b0,
-                           pending_first_cell, saturate(pending_total), 1'b1, credit_sum - 4'(g),
-                           pending_kind, pending_bytes, 1'b0);
+      if (pending_handover) begin
+        next_start[g] = plan(first_bank, 4'd0, 3'd0, first_ok, first_cell, 1'b0, first_cell,
+                             saturate(live_words), live_done, credit_sum - 4'(g), pending_kind,
+                             live_bytes, live_truncated);
+      end else begin
+        next_start[g] = plan(pending_first_bank, 4'd0, 3'd0, 1'b1, pending_first_cell, 1'b0,
+                             pending_first_cell, saturate(pending_total), 1'b1, credit_sum - 4'(g),
+                             pending_kind, pending_bytes, 1'b0);
+      end
     end
   end
 

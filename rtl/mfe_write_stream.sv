@@ -85,6 +85,7 @@ module mfe_write_stream
   word_t       slot [2];
   logic [1:0]  slot_cell_first;
   logic [1:0]  held;
+  logic [1:0]  request_count;
   logic [3:0]  bank;
   logic [7:0]  slot_cell [2];
 
@@ -115,17 +116,6 @@ module mfe_write_stream
   assign grant = write_grant_count;
   assign held_after = held - grant;
 
-  always_comb begin
-    kept_word = slot[0];
-    kept_cell = slot_cell[0];
-    kept_cell_first = slot_cell_first[0];
-    if (grant == 2'd1) begin
-      kept_word = slot[1];
-      kept_cell = slot_cell[1];
-      kept_cell_first = slot_cell_first[1];
-    end
-  end
-
   // load candidates, from the buffer or straight from the bus
   logic        from_station;
   logic [1:0]  offered;
@@ -136,6 +126,11 @@ module mfe_write_stream
   logic        need1;
   logic        load0;
   logic        load1;
+  logic        bypass;
+  logic        bypass_load0;
+  logic        bypass_load1;
+  logic        slot_load0;
+  logic        slot_load1;
   logic [1:0]  loaded;
   logic [8:0]  index1;
   logic [7:0]  cell0;
@@ -161,25 +156,78 @@ module mfe_write_stream
     index1_new = index1[3:0] == 4'd0;
 
     need0 = 1'b1;
-    if (candidate[0].first) begin
-      need0 = (held_after == 2'd0) & spare_valid;
-    end else if (index0_new) begin
-      need0 = spare_valid & ~link_write_valid;
+    if (index0_new) begin
+      need0 = spare_valid & (candidate[0].first | ~link_write_valid);
     end
-    load0 = (offered != 2'd0) & (held_after != 2'd2) & ~load_block & need0;
 
     need1 = ~candidate[1].first & ~candidate[0].last;
     if (index1_new) begin
       need1 = need1 & spare_valid & ~index0_new & ~link_write_valid;
     end
-    load1 = load0 & (offered == 2'd2) & (held_after == 2'd0) & need1;
-    loaded = {1'b0, load0} + {1'b0, load1};
+
+    // words that reach an empty station and empty slots request their banks
+    // at once; this load is formed without the grant, which it feeds
+    bypass = (held == 2'd0) & ~from_station;
+    bypass_load0 = (offered != 2'd0) & ~load_block & need0;
+    bypass_load1 = bypass_load0 & (offered == 2'd2) & need1;
 
     cell0 = index0_new ? spare_cell : load_cell;
     cell1 = (index1_new | index0_new) ? spare_cell : load_cell;
+    link_from = load_cell;
+  end
+
+  // loads into the slots behind the words still held after the grant
+  always_comb begin
+    slot_load0 = (offered != 2'd0) & (held_after != 2'd2) & ~load_block & need0 & (~candidate[0].first | (held_after == 2'd0));
+    slot_load1 = slot_load0 & (offered == 2'd2) & (held_after == 2'd0) & need1;
+    load0 = bypass ? bypass_load0 : slot_load0;
+    load1 = bypass ? bypass_load1 : slot_load1;
+    loaded = {1'b0, load0} + {1'b0, load1};
     spare_used = (load0 & index0_new) | (load1 & index1_new);
     link_new = (load0 & index0_new & ~candidate[0].first) | (load1 & index1_new);
-    link_from = load_cell;
+  end
+
+  // words requested this cycle: the slots, or the bypassed words
+  word_t       request_word [2];
+  logic [7:0]  request_cell [2];
+  logic [1:0]  request_cell_first;
+  logic [1:0]  bypass_count;
+  item_t       item_now;
+
+  always_comb begin
+    bypass_count = 2'd0;
+    if (bypass_load0) begin
+      bypass_count = bypass_load1 ? 2'd2 : 2'd1;
+    end
+    // a last word waits while the previous report is still out
+    if (done_have) begin
+      if (candidate[0].last) begin
+        bypass_count = 2'd0;
+      end else if (candidate[1].last & (bypass_count == 2'd2)) begin
+        bypass_count = 2'd1;
+      end
+    end
+    if (~bypass) begin
+      bypass_count = 2'd0;
+    end
+    request_word[0] = bypass ? candidate[0] : slot[0];
+    request_word[1] = bypass ? candidate[1] : slot[1];
+    request_cell[0] = bypass ? cell0 : slot_cell[0];
+    request_cell[1] = bypass ? cell1 : slot_cell[1];
+    request_cell_first = bypass ? {index1_new, index0_new} : slot_cell_first;
+    // the facts of an item whose first word is bypassed are still on the bus
+    item_now = (bypass & candidate[0].first) ? stream_item[67:0] : items[item_read];
+  end
+
+  always_comb begin
+    kept_word = request_word[0];
+    kept_cell = request_cell[0];
+    kept_cell_first = request_cell_first[0];
+    if (grant == 2'd1) begin
+      kept_word = request_word[1];
+      kept_cell = request_cell[1];
+      kept_cell_first = request_cell_first[1];
+    end
   end
 
   // slots after the load
@@ -199,28 +247,39 @@ module mfe_write_stream
     slot_cell_next[0] = slot_cell[0];
     slot_cell_next[1] = slot_cell[1];
     slot_cell_first_next = slot_cell_first;
-    if (grant != 2'd0) begin
+    if (bypass) begin
+      // bypassed words that were not granted stay in the slots
       slot_next[0] = kept_word;
       slot_cell_next[0] = kept_cell;
       slot_cell_first_next[0] = kept_cell_first;
-    end
-    if (load0) begin
-      if (held_after == 2'd0) begin
-        slot_next[0] = candidate[0];
-        slot_cell_next[0] = cell0;
-        slot_cell_first_next[0] = index0_new;
-      end else begin
-        slot_next[1] = candidate[0];
-        slot_cell_next[1] = cell0;
-        slot_cell_first_next[1] = index0_new;
-      end
-    end
-    if (load1) begin
       slot_next[1] = candidate[1];
       slot_cell_next[1] = cell1;
       slot_cell_first_next[1] = index1_new;
+      held_next = loaded - grant;
+    end else begin
+      if (grant != 2'd0) begin
+        slot_next[0] = kept_word;
+        slot_cell_next[0] = kept_cell;
+        slot_cell_first_next[0] = kept_cell_first;
+      end
+      if (load0) begin
+        if (held_after == 2'd0) begin
+          slot_next[0] = candidate[0];
+          slot_cell_next[0] = cell0;
+          slot_cell_first_next[0] = index0_new;
+        end else begin
+          slot_next[1] = candidate[0];
+          slot_cell_next[1] = cell0;
+          slot_cell_first_next[1] = index0_new;
+        end
+      end
+      if (load1) begin
+        slot_next[1] = candidate[1];
+        slot_cell_next[1] = cell1;
+        slot_cell_first_next[1] = index1_new;
+      end
+      held_next = held_after + loaded;
     end
-    held_next = held_after + loaded;
 
     // a last word waits while the previous report is still out
     count_next = held_next;
@@ -247,15 +306,15 @@ module mfe_write_stream
   logic [8:0]  stored_words;
 
   always_comb begin
-    grant_first = (grant != 2'd0) & slot[0].first;
+    grant_first = (grant != 2'd0) & request_word[0].first;
     written_next = (grant_first ? 9'd0 : written) + {7'd0, grant};
-    grant_last = ((grant == 2'd1) & slot[0].last) | ((grant == 2'd2) & slot[1].last);
-    last_bytes = (grant == 2'd2) ? slot[1].bytes : slot[0].bytes;
-    last_truncated = (grant == 2'd2) ? slot[1].truncated : slot[0].truncated;
-    last_cell = (grant == 2'd2) ? slot_cell[1] : slot_cell[0];
-    pulse_cell = ((grant != 2'd0) & slot_cell_first[0]) | ((grant == 2'd2) & slot_cell_first[1]);
-    pulse_cell_value = slot_cell_first[0] ? slot_cell[0] : slot_cell[1];
-    pulse_bank = slot_cell_first[0] ? bank : bank + 4'd1;
+    grant_last = ((grant == 2'd1) & request_word[0].last) | ((grant == 2'd2) & request_word[1].last);
+    last_bytes = (grant == 2'd2) ? request_word[1].bytes : request_word[0].bytes;
+    last_truncated = (grant == 2'd2) ? request_word[1].truncated : request_word[0].truncated;
+    last_cell = (grant == 2'd2) ? request_cell[1] : request_cell[0];
+    pulse_cell = ((grant != 2'd0) & request_cell_first[0]) | ((grant == 2'd2) & request_cell_first[1]);
+    pulse_cell_value = request_cell_first[0] ? request_cell[0] : request_cell[1];
+    pulse_bank = request_cell_first[0] ? bank : bank + 4'd1;
     stored_words = written_next - 9'd1;
     stored_length = {stored_words, 3'd0} + {8'd0, last_bytes};
     done_capture = grant_last;
@@ -313,11 +372,11 @@ module mfe_write_stream
   always_ff @(posedge clk) begin
     if (reset) begin
       held <= 2'd0;
-      write_request_count <= 2'd0;
+      request_count <= 2'd0;
       bank <= 4'd0;
     end else begin
       held <= held_next;
-      write_request_count <= count_next;
+      request_count <= count_next;
       bank <= bank + {2'd0, grant};
     end
   end
@@ -330,9 +389,10 @@ module mfe_write_stream
     slot_cell_first <= slot_cell_first_next;
   end
 
+  assign write_request_count = bypass ? bypass_count : request_count;
   assign write_request_bank = bank;
-  assign write_request_cell = {slot_cell[1], slot_cell[0]};
-  assign write_request_data = {slot[1].data, slot[0].data};
+  assign write_request_cell = {request_cell[1], request_cell[0]};
+  assign write_request_data = {request_word[1].data, request_word[0].data};
 
   // cells of the item being loaded
   logic truncated_loaded;
@@ -357,7 +417,7 @@ module mfe_write_stream
       if (truncated_loaded) begin
         load_block <= 1'b1;
       end
-      if (grant_last & last_truncated & items[item_read].handover) begin
+      if (grant_last & last_truncated & item_now.handover) begin
         load_block <= 1'b0;
       end
       if (freeing & (free_index == load_cells - 5'd1)) begin
@@ -404,12 +464,12 @@ module mfe_write_stream
         writer_words <= written_next;
       end
       if (grant_first) begin
-        writer_tag <= items[item_read].tag;
+        writer_tag <= item_now.tag;
       end
       done_have <= done_have_next;
       done_valid <= done_have_next & ((done_valid & ~done_ready) | ~link_valid_next);
       free_valid <= freeing;
-      if (grant_last & last_truncated & ~items[item_read].handover) begin
+      if (grant_last & last_truncated & ~item_now.handover) begin
         freeing <= 1'b1;
       end else if (freeing & (free_index == load_cells - 5'd1)) begin
         freeing <= 1'b0;
@@ -419,7 +479,7 @@ module mfe_write_stream
 
   always_ff @(posedge clk) begin
     if (grant_first) begin
-      first_cell <= slot_cell[0];
+      first_cell <= request_cell[0];
       first_bank <= bank;
     end
     if (pulse_cell) begin
@@ -429,12 +489,12 @@ module mfe_write_stream
     if (grant_last) begin
       writer_done_length <= stored_length;
       writer_done_truncated <= last_truncated;
-      done_queue <= items[item_read].queue;
-      done_cells_reserved <= items[item_read].cells_reserved;
-      done_handover <= items[item_read].handover;
+      done_queue <= item_now.queue;
+      done_cells_reserved <= item_now.cells_reserved;
+      done_handover <= item_now.handover;
       done_truncated <= last_truncated;
-      done_descriptor <= items[item_read].descriptor;
-      done_descriptor.first_cell <= grant_first ? slot_cell[0] : first_cell;
+      done_descriptor <= item_now.descriptor;
+      done_descriptor.first_cell <= grant_first ? request_cell[0] : first_cell;
       done_descriptor.first_bank <= grant_first ? bank : first_bank;
       done_descriptor.last_cell <= last_cell;
       done_descriptor.length <= stored_length;
