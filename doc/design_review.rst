@@ -21,12 +21,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A 1,500-byte subframe cut through to an idle queue had no next-cell pointer at the end of its first cell, so the reader hung or followed a stale pointer.
      - serious
      - Every cell's next pointer is written when the next cell opens, and a cut-through reader takes the cells from its writer's report.
-     - ``backpressure``: 1,500-byte cut-through subframes with random egress ``tready``
+     - ``cut_through``: 1,500-byte cut-through subframes with random egress ``tready``
    * - R3
      - A cut-through reader that lost fewer bank collisions than its writer caught up and then read stale words or held the writer off.
      - serious
      - A cut-through reader asks only for words that its writer has reported written.
-     - ``backpressure``: long cut-through subframes while two other egress ports drain queues of 64-byte subframes, every word checked
+     - ``cut_through``: long cut-through subframes while two other egress ports drain queues of 64-byte subframes, every word checked
    * - R4
      - A 68-byte subframe takes 9 cell words for 8.5 port words, so a stream limited to one word a cycle ran at about 95% of line rate.
      - serious
@@ -41,7 +41,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A cut-through subframe whose ``tlast`` came before its Length left the reader waiting for words never written, so the egress hung and its cells leaked.
      - serious
      - The writer marks the early end. Egress ends the frame there with the abort bit, and a truncated item that was not handed over is never queued, and its cells are returned.
-     - ``truncated``: truncated subframes cut through and queued, free cells back to 256
+     - ``truncation``: truncated subframes cut through and queued, free cells back to their value after reset
    * - R7
      - Table valid bits in uncleared SRAM stayed valid after reset, and scan shift wrote random table words.
      - serious
@@ -51,7 +51,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A 32-bit register write to a sequence word replaced both TID entries, and half a path entry was visible to lookups.
      - serious
      - Each 16-bit sequence entry has its own address and is merged in a read-modify-write slot. Path and neighbor entries are staged and written whole.
-     - ``registers``: writes to one sequence entry while traffic advances the other, path writes under lookup traffic
+     - ``sequence``: writes to one sequence entry while traffic advances the other, path writes under lookup traffic
    * - R9
      - The mesh TTL was decremented without a check, so 1 went out as 0 and 0 as 255.
      - moderate
@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With three ports starting MPDUs together, a retried duplicate could be handed over and numbered before its verdict.
      - moderate
      - No item is admitted before its MPDU's verdict.
-     - ``duplicates``: three ports start MPDUs in one cycle, with a retried duplicate on the port served last
+     - ``sequence``: three ports start MPDUs in one cycle, with a retried duplicate on the port served last
    * - R13
      - An egress ``tready`` drop had to stop the whole egress pipe and an in-flight bank read in one cycle.
      - moderate
@@ -91,7 +91,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - One truncated subframe appended and cut through aborted a whole A-MSDU whose earlier subframes were good and already freed.
      - serious
      - Only the first subframe of an outgoing frame can be cut through. A further one is appended only when completely stored.
-     - ``truncated``: a truncated subframe arriving while an A-MSDU to the same next hop is being sent
+     - ``truncation``: a truncated subframe arriving while an A-MSDU to the same next hop is being sent
    * - S4
      - Admission was not defined at its limit, and a cell-by-cell reading let a full access queue stall port 2 and the relays behind it.
      - serious
@@ -101,4 +101,4 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Host frames used the received-sequence table with the host's station index and overwrote a neighbor's entry, so that neighbor's retry was forwarded twice.
      - moderate
      - The host port skips the duplicate check and never reads or writes the received-sequence table.
-     - ``duplicates``: neighbor 0, TID 0 at sequence 57, a host frame with sequence 900, then a retry of 57 that must be dropped
+     - ``parser``: neighbor 0, TID 0 at sequence 57, a host frame with sequence 900, then a retry of 57 that must be dropped

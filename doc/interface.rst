@@ -168,7 +168,7 @@ A frame from a radio port takes the fast path when all of the following hold. Ot
 * Frame Control has type Data, subtype QoS Data, To DS 1, From DS 1, More Fragments 0, and the fragment number is 0. The protocol version bits are not checked.
 * Mesh Control Present is 1 and the TID is below 8.
 * The station index is below 64. An index of 64 or more marks a station that is not a mesh neighbor.
-* The fast-path bytes fit the header window (``HEADER_WINDOW_BYTES``, 56 in this design). The fast-path bytes are the MAC header, and with A-MSDU Present the first subframe header and the mesh control up to its TTL (48 bytes, or 52 with HT Control). Without A-MSDU Present they are the MAC header and the first two body bytes (34 or 38).
+* The fast-path bytes fit the header window (``HEADER_WINDOW_BYTES``, 48 in this design). The fast-path bytes are the MAC header, and with A-MSDU Present the first subframe header and the mesh control up to its TTL (48 bytes, or 52 with HT Control). Without A-MSDU Present they are the MAC header and the first two body bytes (34 or 38).
 
 Frames from the host port follow the same rules, except that the station index is ignored and the duplicate check is skipped. The decision is taken when byte 31 has arrived, so a frame of 32 bytes or less goes to the host whole. A whole MPDU for the host carries TID 0 in ``tuser``, and the station index of a radio port (0 for the host port).
 
@@ -316,7 +316,7 @@ Where requests meet on one resource, the outcome is as follows.
 Reset
 -----
 
-The block has one clock domain, so a reset is always of the whole block. Reset reaches the logic 2 cycles after ``rst_n`` falls, and leaves it 2 cycles after ``rst_n`` rises. In between, every ``tready``, ``tvalid`` and ``reg_ack`` output is low. In the first 2 cycles after ``rst_n`` falls the logic behind each port still runs, so a transfer in those cycles completes before the reset acts. After reset a walk of 256 cycles writes every path, neighbor and sequence table word to zero (not valid). Every ``sP_axis_tready`` and ``reg_ack`` stays low until it ends, and the ports are ready at most 262 cycles after ``rst_n`` rises. ``STATUS.READY`` then reads 1, the buffer is empty, and every register holds its reset value. The packet banks and the link memory are not cleared, since every word is written before it is read. A reset in the middle of traffic discards every stored and partly transferred frame, and a frame that was partly sent on an egress is not completed, so the receiver sees it end without ``tlast``. The first beat or register request offered in the first cycle in which ``tready`` or the register port is ready again is accepted normally.
+The block has one clock domain, so a reset is always of the whole block. ``rst_n`` passes through two registers, so the logic takes its reset state at the third clock edge at which ``rst_n`` is sampled low, and leaves reset at the third edge at which it is sampled high again. Every ``tready``, ``tvalid`` and ``reg_ack`` output is a register, so it is low from that third edge after ``rst_n`` falls until the table walk ends. A transfer at the first two edges after ``rst_n`` falls completes its handshake, and its data is then discarded with the rest. After reset a walk of 256 cycles writes every path, neighbor and sequence table word to zero (not valid). Every ``sP_axis_tready`` and ``reg_ack`` stays low until it ends, and the ports are ready at most 262 cycles after ``rst_n`` rises. ``STATUS.READY`` then reads 1, the buffer is empty, and every register holds its reset value. The packet banks and the link memory are not cleared, since every word is written before it is read. A reset in the middle of traffic discards every stored and partly transferred frame, and a frame that was partly sent on an egress is not completed, so the receiver sees it end without ``tlast``. The first beat or register request offered in the first cycle in which ``tready`` or the register port is ready again is accepted normally.
 
 Register port
 -------------

@@ -664,7 +664,7 @@ Cycle 0 is the transfer of the first ingress word of an MPDU whose first subfram
    * - 21
      - first stored word on the port
 
-The design gives 17 cycles against the bound of 18. Under contention each competing port can add up to 2 cycles at the duplicate check and 1 at each of the lookup, admission and header arbiters, so with all four ports starting MPDUs together the latency can reach 26 cycles. The bound is required only without contention.
+The design gives 17 cycles against the bound of 18, and 16 for an MSDU without A-MSDU, whose mesh DA comes earlier. The host egress sends no MAC header, so its first word is the first stored word. Three things bring that word to the host port by cycle 17 as well: the write stream sends a word that reaches an empty station to its bank in the same cycle, the read stream plans its requests from the live writer report, and a first word that reaches an empty host egress goes straight to the output register. Under contention each competing port can add up to 2 cycles at the duplicate check and 1 at each of the lookup, admission and header arbiters, so with all four ports starting MPDUs together the latency can reach 26 cycles. The bound is required only without contention.
 
 Throughput
 ----------

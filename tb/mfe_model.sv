@@ -5,6 +5,8 @@ package mfe_model;
   typedef byte unsigned byte_queue_t[$];
 
   localparam int RECEIVER_ABSENT = -1;
+  localparam int ADMISSION_CEILING = 252;
+  localparam int EGRESS_PIPELINE_WORDS = 11;
 
   function automatic int round_up4(input int value);
     return (value + 3) / 4 * 4;
@@ -339,6 +341,7 @@ package mfe_model;
       logic [15:0] qos;
       bit retry;
       bit amsdu;
+      bit duplicate;
       int tid;
       int sequence_number;
       int station;
@@ -351,7 +354,9 @@ package mfe_model;
       length = frame.size();
       mpdu_count++;
       station = (port == HOST_PORT) ? 0 : station_index;
-      fast = (length >= 32);
+
+      // the decision is taken at byte 31, so the frame must be longer than 32 bytes
+      fast = (length > 32);
       if (fast) begin
         sequence_control = {frame[23], frame[22]};
         qos = {frame[31], frame[30]};
@@ -362,8 +367,7 @@ package mfe_model;
         body = frame[1][7] ? 36 : 32;
         fast_bytes = amsdu ? body + 16 : body + 2;
         fast = frame[0][3:2] == 2'd2 && frame[0][7:4] == 4'd8 && frame[1][0] && frame[1][1] && !frame[1][2]
-            && sequence_control[3:0] == 4'd0 && qos[8] && tid < 8 && fast_bytes <= HEADER_WINDOW_BYTES
-            && length >= fast_bytes;
+            && sequence_control[3:0] == 4'd0 && qos[8] && tid < 8 && fast_bytes <= HEADER_WINDOW_BYTES;
         if (port != HOST_PORT && station_index >= 64) fast = 1'b0;
       end
 
@@ -384,16 +388,18 @@ package mfe_model;
         return;
       end
 
-      // duplicate check
+      // duplicate check; the items of a duplicate are still parsed, because its truncated items are counted
+      duplicate = 1'b0;
       if (port != HOST_PORT) begin
         if (retry && received[station][tid][15] && received[station][tid][11:0] == sequence_number) begin
           duplicates[port]++;
-          return;
+          duplicate = 1'b1;
+        end else begin
+          received[station][tid] = {1'b1, 3'b000, 12'(sequence_number)};
         end
-        received[station][tid] = {1'b1, 3'b000, 12'(sequence_number)};
       end
 
-      // one MSDU
+      // one MSDU; a body too short to hold the TTL sends it to the host as expired
       if (!amsdu) begin
         item = new_item(port, KIND_MSDU, tid, station);
         item.da = address_at(frame, 16);
@@ -404,18 +410,18 @@ package mfe_model;
         for (int k = body; k < length && item.stored.size() < MAX_ITEM_BYTES; k++) item.stored.push_back(frame[k]);
         item.truncated = (length - body + 16) > MAX_ITEM_BYTES;
         item.cells = MAX_ITEM_CELLS;
-        route(item, frame[body + 1]);
+        route(item, length > body + 1 ? frame[body + 1] : 0);
         if (item.truncated) truncated[port]++;
-        items.push_back(item);
+        if (!duplicate) items.push_back(item);
         return;
       end
 
-      // subframes
+      // subframes; one cut short before its TTL byte goes to the host as expired
       offset = body;
       while (length - offset >= 14) begin
         subframe_length = {frame[offset + 12], frame[offset + 13]};
         if (subframe_length < 2 || subframe_length > MAX_MSDU_BYTES) begin
-          malformed[port]++;
+          if (!duplicate) malformed[port]++;
           offset = round_up4(offset + 14 + subframe_length);
           continue;
         end
@@ -430,11 +436,83 @@ package mfe_model;
         item.da = address_at(frame, offset);
         item.sa = address_at(frame, offset + 6);
         item.cells = (14 + subframe_length + CELL_BYTES - 1) / CELL_BYTES;
-        ttl = (offset + 15 < length) ? frame[offset + 15] : 255;
+        ttl = (offset + 15 < length) ? frame[offset + 15] : 0;
         route(item, ttl);
-        items.push_back(item);
+        if (!duplicate) items.push_back(item);
         offset = round_up4(offset + 14 + subframe_length);
       end
+    endfunction
+
+    // admission of a burst in arrival order while no egress sends, for the runs that count refusals exactly;
+    // an admitted item gives back its unused cells at once (its storing ends before the next item of its port),
+    // and all its cells after the decision on item return_after[i], or never when that is -1
+    function string admit_burst(ref expected_item burst[$], ref int return_after[$]);
+      int reserve_used[QUEUES];
+      int shared_used[QUEUES];
+      int shared_total;
+      int outstanding;
+      bit on_reserve[$];
+      int held[$];
+      string outcome;
+      int queue;
+      int need;
+      bit admitted;
+      bit reserve;
+      int returning[$];
+
+      foreach (return_after[j]) begin
+        if (return_after[j] >= 0) returning.push_back(j);
+      end
+      for (int q = 0; q < QUEUES; q++) begin
+        reserve_used[q] = 0;
+        shared_used[q] = 0;
+      end
+      shared_total = 0;
+      outstanding = 0;
+      outcome = "";
+      foreach (burst[i]) begin
+        queue = burst[i].queue[0];
+        need = burst[i].cells;
+        admitted = 1'b0;
+        reserve = 1'b0;
+        if (outstanding + need <= ADMISSION_CEILING) begin
+          if (!(queue / 4 == BACKHAUL_PORT && burst[i].ingress_port != BACKHAUL_PORT)
+              && reserve_used[queue] + need <= queue_reserve[queue]) begin
+            admitted = 1'b1;
+            reserve = 1'b1;
+          end else if (shared_used[queue] + need <= queue_limit[queue] && shared_total + need <= shared_pool) begin
+            admitted = 1'b1;
+          end
+        end
+        on_reserve.push_back(reserve);
+        held.push_back(0);
+        outcome = {outcome, admitted ? "1" : "0"};
+        if (admitted) begin
+          held[i] = (burst[i].stored.size() + CELL_BYTES - 1) / CELL_BYTES;
+          if (held[i] > need) held[i] = need;
+          if (reserve) begin
+            reserve_used[queue] += held[i];
+          end else begin
+            shared_used[queue] += held[i];
+            shared_total += held[i];
+          end
+          outstanding += held[i];
+        end
+        foreach (returning[r]) begin
+          int j;
+          j = returning[r];
+          if (j > i || return_after[j] != i || held[j] == 0) continue;
+          if (on_reserve[j]) begin
+            reserve_used[burst[j].queue[0]] -= held[j];
+          end else begin
+            shared_used[burst[j].queue[0]] -= held[j];
+            shared_total -= held[j];
+          end
+          outstanding -= held[j];
+          held[j] = 0;
+        end
+      end
+      return outcome;
     endfunction
 
     // bytes that an egress must send for an item
@@ -806,14 +884,22 @@ package mfe_model;
       last_access_category[egress] = queue % 4;
     endfunction
 
-    // items that never left
+    // items that never left; a truncated item that is missing may have been refused or dropped at its end
     function void final_check(input int refused_read[PORTS], input bit refused_known);
       int refused[PORTS];
+      int refused_or_dropped[PORTS];
       int missing;
-      for (int p = 0; p < PORTS; p++) refused[p] = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        refused[p] = 0;
+        refused_or_dropped[p] = 0;
+      end
       missing = 0;
       foreach (items[i]) begin
-        if (items[i].received || items[i].truncated) continue;
+        if (items[i].received) continue;
+        if (items[i].truncated) begin
+          if (items[i].may_refuse) refused_or_dropped[items[i].ingress_port]++;
+          continue;
+        end
         if (items[i].may_refuse) begin
           refused[items[i].ingress_port]++;
           continue;
@@ -827,8 +913,9 @@ package mfe_model;
       if (missing > 8) fail($sformatf("%0d items in all never left", missing));
       if (refused_known) begin
         for (int p = 0; p < PORTS; p++) begin
-          if (refused[p] != refused_read[p]) begin
-            fail($sformatf("port %0d: %0d items missing but REFUSED reads %0d", p, refused[p], refused_read[p]));
+          if (refused_read[p] < refused[p] || refused_read[p] > refused[p] + refused_or_dropped[p]) begin
+            fail($sformatf("port %0d: %0d items missing and %0d truncated items missing, but REFUSED reads %0d", p,
+                           refused[p], refused_or_dropped[p], refused_read[p]));
           end
         end
       end

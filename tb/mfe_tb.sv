@@ -38,6 +38,7 @@ module mfe_tb;
     logic [31:0] read_data;
     bit done;
     longint start_cycle;
+    longint end_cycle;
     bit timed;
   endclass
 
@@ -175,7 +176,14 @@ module mfe_tb;
   int register_latency_max;
 
   // reset observation
+  localparam int RESET_LAG = 2;
+  // outputs are registers behind two reset stages, so they fall at the third edge sampled low
+  localparam int FALL_LAG = 3;
+  localparam int TABLE_WALK = 256;
+  localparam int READY_BOUND = 262;
+  localparam int REGISTER_CYCLES_MAX = 12;
   int reset_low_cycles;
+  bit reset_seen_high;
   int rise_edges;
   bit reset_seen;
   int first_ready_edge[PORTS];
@@ -359,10 +367,11 @@ module mfe_tb;
       block_ready = 1'b0;
       for (int p = 0; p < PORTS; p++) first_ready_edge[p] = -1;
       first_ack_edge = -1;
-      if (reset_low_cycles > 4 && (s_tready !== 4'h0 || m_tvalid !== 4'h0 || reg_ack !== 1'b0)) begin
+      if ((reset_seen_high ? reset_low_cycles > FALL_LAG : monitors_on) && (s_tready !== 4'h0 || m_tvalid !== 4'h0 || reg_ack !== 1'b0)) begin
         fail($sformatf("outputs not low in reset: tready %b, tvalid %b, reg_ack %b", s_tready, m_tvalid, reg_ack));
       end
     end else if (reset_seen) begin
+      reset_seen_high = 1'b1;
       reset_low_cycles = 0;
       rise_edges++;
       if (rise_edges <= 3 && (s_tready !== 4'h0 || m_tvalid !== 4'h0 || reg_ack !== 1'b0)) begin
@@ -373,13 +382,17 @@ module mfe_tb;
       for (int p = 0; p < PORTS; p++) begin
         if (s_tready[p] === 1'b1 && first_ready_edge[p] < 0) begin
           first_ready_edge[p] = rise_edges - 1;
-          if (rise_edges - 1 < 258) fail($sformatf("ingress %0d ready %0d cycles after reset, before the table walk ends", p, rise_edges - 1));
-          if (rise_edges - 1 > 270) fail($sformatf("ingress %0d ready only %0d cycles after reset", p, rise_edges - 1));
+          if (rise_edges - 1 < RESET_LAG + TABLE_WALK) begin
+            fail($sformatf("ingress %0d ready %0d cycles after reset, before the table walk ends", p, rise_edges - 1));
+          end
+          if (rise_edges - 1 > READY_BOUND) fail($sformatf("ingress %0d ready only %0d cycles after reset", p, rise_edges - 1));
         end
       end
       if (reg_ack === 1'b1 && first_ack_edge < 0) begin
         first_ack_edge = rise_edges - 1;
-        if (rise_edges - 1 < 258) fail($sformatf("register port answered %0d cycles after reset, before the table walk ends", rise_edges - 1));
+        if (rise_edges - 1 < RESET_LAG + TABLE_WALK) begin
+          fail($sformatf("register port answered %0d cycles after reset, before the table walk ends", rise_edges - 1));
+        end
       end
       if (first_ready_edge[0] >= 0 && first_ready_edge[1] >= 0 && first_ready_edge[2] >= 0 && first_ready_edge[3] >= 0) begin
         block_ready = 1'b1;
@@ -393,7 +406,7 @@ module mfe_tb;
       register_current.read_data = reg_rdata;
       if (register_current.write) model.write_register(register_current.address, register_current.write_data);
       if (register_current.timed) begin
-        if (cycle - register_current.start_cycle < 2 || cycle - register_current.start_cycle > 12) begin
+        if (cycle - register_current.start_cycle < 2 || cycle - register_current.start_cycle > REGISTER_CYCLES_MAX) begin
           fail($sformatf("register access to %03x took %0d cycles", register_current.address,
                          cycle - register_current.start_cycle));
         end
@@ -402,6 +415,7 @@ module mfe_tb;
         end
       end
       register_current.done = 1'b1;
+      register_current.end_cycle = cycle;
       register_current = null;
       reg_req <= 1'b0;
       register_idle = 0;
@@ -421,8 +435,7 @@ module mfe_tb;
     end
   end
 
-  task automatic register_access(input bit write, input int address, input logic [31:0] data,
-                                 output logic [31:0] read_data);
+  function automatic register_request queue_request(input bit write, input int address, input logic [31:0] data);
     register_request request;
     request = new();
     request.write = write;
@@ -430,6 +443,13 @@ module mfe_tb;
     request.write_data = data;
     request.done = 1'b0;
     register_queue.push_back(request);
+    return request;
+  endfunction
+
+  task automatic register_access(input bit write, input int address, input logic [31:0] data,
+                                 output logic [31:0] read_data);
+    register_request request;
+    request = queue_request(write, address, data);
     while (!request.done) @(posedge clk);
     read_data = request.read_data;
   endtask
@@ -774,9 +794,9 @@ module mfe_tb;
     for (int p = 0; p < PORTS; p++) begin
       reg_read(16'h030 + p, value);
       refused[p] = value;
-      reg_expect(16'h034 + p, model.duplicates[p], $sformatf("DUPLICATES[%0d]", p));
-      reg_expect(16'h038 + p, model.truncated[p], $sformatf("TRUNCATED[%0d]", p));
-      reg_expect(16'h03c + p, model.malformed[p], $sformatf("MALFORMED[%0d]", p));
+      reg_expect(16'h034 + p, 16'(model.duplicates[p]), $sformatf("DUPLICATES[%0d]", p));
+      reg_expect(16'h038 + p, 16'(model.truncated[p]), $sformatf("TRUNCATED[%0d]", p));
+      reg_expect(16'h03c + p, 16'(model.malformed[p]), $sformatf("MALFORMED[%0d]", p));
     end
     scoreboard.final_check(refused, refused_known);
   endtask
@@ -932,6 +952,8 @@ module mfe_tb;
     ingress_job job;
     mac_header_t header;
     string form;
+    bit over_window;
+    int egress;
 
     watchdog_cycles = 60000;
     set_ready_all(100);
@@ -942,12 +964,15 @@ module mfe_tb;
     destination[3] = LOCAL_NEIGHBOR;
     worst = 0;
     for (int variant = 0; variant < 3; variant++) begin
+      over_window = variant == 2 && fast_path_bytes(1'b1, 1'b1) > HEADER_WINDOW_BYTES;
       for (int p = 0; p < PORTS; p++) begin
         for (int e = 0; e < PORTS; e++) begin
+          if (over_window && e > 0) continue;
+          egress = over_window ? HOST_PORT : e;
           drain(4000);
           wait_cycles(20);
           station = 20 * p + e;
-          egress_first_beat[e] = -1;
+          egress_first_beat[egress] = -1;
           if (variant == 1) begin
             job = msdu_job(station, 0, take_sequence(station, 0), da_of(destination[e], 0), 300);
             form = "MSDU";
@@ -961,10 +986,11 @@ module mfe_tb;
             form = variant == 2 ? "A-MSDU with HT Control" : "A-MSDU";
           end
           send_and_wait(p, job);
-          while (egress_first_beat[e] < 0 && cycle - job.start_cycle < 2000) @(posedge clk);
-          latency = egress_first_beat[e] - job.start_cycle;
-          $display("latency %s ingress %0d to egress %0d: %0d cycles", form, p, e, latency);
-          if (egress_first_beat[e] < 0) fail($sformatf("no frame on egress %0d", e));
+          while (egress_first_beat[egress] < 0 && cycle - job.start_cycle < 2000) @(posedge clk);
+          latency = egress_first_beat[egress] - job.start_cycle;
+          if (over_window) $display("latency %s ingress %0d, whole MPDU to the host: %0d cycles", form, p, latency);
+          else $display("latency %s ingress %0d to egress %0d: %0d cycles", form, p, e, latency);
+          if (egress_first_beat[egress] < 0) fail($sformatf("no frame on egress %0d", egress));
           else if (variant < 2 && latency > worst) worst = latency;
         end
       end
@@ -1010,6 +1036,7 @@ module mfe_tb;
     logic [31:0] value;
     ingress_job job;
     register_request request;
+    register_request batch[$];
     int count;
 
     watchdog_cycles = 40000;
@@ -1033,6 +1060,7 @@ module mfe_tb;
     rst_n <= 1'b1;
     while (!request.done) @(posedge clk);
     if (request.read_data !== 32'h4d46_4501) fail($sformatf("first access after reset read ID %08x", request.read_data));
+    if (first_ack_edge > READY_BOUND + REGISTER_CYCLES_MAX - 1) fail($sformatf("register request pending from the rise answered only %0d cycles after reset", first_ack_edge));
     for (int p = 0; p < PORTS; p++) begin
       if (first_ready_edge[p] != first_ack_edge) begin
         $display("ingress %0d ready after %0d cycles, register port after %0d", p, first_ready_edge[p], first_ack_edge);
@@ -1099,11 +1127,26 @@ module mfe_tb;
     reg_expect_model(16'h800 + 8 * 33 + 4);
     reg_expect_model(16'h800 + 8 * 33 + 5);
 
-    // back-to-back requests
+    // back-to-back requests: reg_req stays high and each acknowledge ends one request
     register_gap = 0;
+    batch.delete();
     for (int i = 0; i < 6; i++) begin
-      reg_write(16'h010 + i, i + 40);
-      reg_expect_model(16'h010 + i);
+      batch.push_back(queue_request(1'b1, 16'h010 + i, i + 40));
+      batch.push_back(queue_request(1'b0, 16'h010 + i, 0));
+      batch.push_back(queue_request(1'b0, 16'ha00 + 8 * 33 + 4 + i % 2, 0));
+    end
+    while (!batch[batch.size() - 1].done) @(posedge clk);
+    for (int i = 1; i < batch.size(); i++) begin
+      if (batch[i].start_cycle != batch[i - 1].end_cycle) begin
+        fail($sformatf("back-to-back request %0d started %0d cycles after the previous acknowledge", i,
+                       batch[i].start_cycle - batch[i - 1].end_cycle));
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (batch[3 * i + 1].read_data !== i + 40) fail($sformatf("back-to-back read of QUEUE_RESERVE[%0d] gave %08x", i, batch[3 * i + 1].read_data));
+      if (batch[3 * i + 2].read_data !== model.read_register(16'ha00 + 8 * 33 + 4 + i % 2)) begin
+        fail($sformatf("back-to-back read of SEND[33][%0d] gave %08x", 4 + i % 2, batch[3 * i + 2].read_data));
+      end
     end
     register_gap = 1;
 
@@ -1219,27 +1262,46 @@ module mfe_tb;
     end_test(1'b1);
   endtask
 
-  task automatic send_frame(input int port, input int station, input mac_header_t header, input int length,
-                            input int ttl, input int extension);
+  function automatic ingress_job frame_job(input int station, input mac_header_t header, input int length,
+                                          input int ttl, input int extension);
     ingress_job job;
     job = new_job(station);
     put_header(job.bytes, header);
     if (header.amsdu) put_subframe(job.bytes, header.mesh_da, header.mesh_sa, length, ttl, extension, new_tag(), 1'b0);
     else put_msdu(job.bytes, length, ttl, extension, new_tag());
-    send(port, job);
+    return job;
+  endfunction
+
+  task automatic send_frame(input int port, input int station, input mac_header_t header, input int length,
+                            input int ttl, input int extension);
+    send(port, frame_job(station, header, length, ttl, extension));
   endtask
+
+  function automatic int fast_path_bytes(input bit amsdu, input bit ht_control);
+    return (ht_control ? 36 : 32) + (amsdu ? 16 : 2);
+  endfunction
 
   task automatic test_parser();
     mac_header_t header;
     ingress_job job;
     int station;
-    int lengths[8];
     logic [31:0] value;
+    ingress_job form_jobs[$];
+    int form_bytes[$];
+    expected_item item;
+    int over;
+    bit whole;
+    ingress_job deferred[PORTS][$];
 
     watchdog_cycles = 60000;
     set_ready_all(70);
     start_block();
     scoreboard.allow_overtake = 1'b0;
+
+    // items without a Length reserve 19 cells while stored, and the storing of one frame may overlap the admission
+    // of the next, so only the 252-cell ceiling is left to refuse an item in this run
+    reg_write(16'h005, 252);
+    for (int q = 0; q < QUEUES; q++) reg_write(16'h020 + q, 252);
 
     // every header form and address extension mode, A-MSDU and single MSDU, all TTL cases
     for (int p = 0; p < PORTS; p++) begin
@@ -1251,10 +1313,19 @@ module mfe_tb;
           header.ht_control = form % 2 == 1;
           header.mesh_da = da_of(1 + 4 * extension, form % 2);
           header.mesh_sa = source_of(p, form);
-          send_frame(p, station, header, 40 + 17 * extension + form, 2 + extension, extension);
+          job = frame_job(station, header, 40 + 17 * extension + form, 2 + extension, extension);
+          if (fast_path_bytes(header.amsdu, header.ht_control) > HEADER_WINDOW_BYTES) deferred[p].push_back(job);
+          else send(p, job);
+          form_jobs.push_back(job);
+          form_bytes.push_back(fast_path_bytes(header.amsdu, header.ht_control));
         end
       end
-      foreach (lengths[i]) lengths[i] = 0;
+      for (int version = 1; version < 4; version++) begin
+        header = qos_header(1'b1, 3, take_sequence(20 * p + 6, 3));
+        header.frame_control_0 = 8'h88 | version;
+        header.mesh_da = da_of(9, version % 2);
+        send_frame(p, 20 * p + 6, header, 60 + version, 7, 0);
+      end
       for (int ttl = 0; ttl < 4; ttl++) begin
         header = qos_header(1'b1, 1, take_sequence(20 * p + 5, 1));
         header.mesh_da = da_of(2, 0);
@@ -1267,8 +1338,9 @@ module mfe_tb;
     end
     drain(20000);
 
-    // frames that leave the fast path
+    // frames that leave the fast path, with the header forms over the window
     for (int p = 0; p < PORTS; p++) begin
+      foreach (deferred[p][i]) send(p, deferred[p][i]);
       for (int fault = 0; fault < 9; fault++) begin
         station = 20 * p + 7;
         header = qos_header(fault % 2 == 0, 3, take_sequence(station, 3));
@@ -1287,9 +1359,52 @@ module mfe_tb;
         send_frame(p, station, header, 80 + fault, 9, 0);
       end
 
-      // each whole MPDU reserves 19 cells until it is stored, so one port at a time stays within queue 13
+      // frames of 32 bytes or less go whole; longer ones are parsed however short they are
+      station = 20 * p + 8;
+      for (int length = 20; length <= 34; length++) begin
+        if (!(length inside {20, 32, 33, 34})) continue;
+        header = qos_header(1'b0, 2, take_sequence(station, 2));
+        header.mesh_da = da_of(9, 1);
+        header.mesh_sa = source_of(p, length);
+        job = new_job(station);
+        put_header(job.bytes, header);
+        put_msdu(job.bytes, 2, 9, 0, new_tag());
+        while (job.bytes.size() > length) void'(job.bytes.pop_back());
+        send(p, job);
+      end
+      header = qos_header(1'b1, 2, take_sequence(station, 2));
+      job = new_job(station);
+      put_header(job.bytes, header);
+      repeat (13) job.bytes.push_back(8'h5c);
+      send(p, job);
+      header = qos_header(1'b1, 2, take_sequence(station, 2));
+      job = new_job(station);
+      put_header(job.bytes, header);
+      put_subframe(job.bytes, da_of(9, 0), source_of(p, 40), 100, 9, 0, new_tag(), 1'b0);
+      while (job.bytes.size() > 32 + 15) void'(job.bytes.pop_back());
+      send(p, job);
+
       drain(20000);
     end
+
+    // at the chosen window every form whose fast-path bytes fit is parsed, and every other goes to the host whole
+    over = 0;
+    foreach (form_jobs[i]) begin
+      whole = form_bytes[i] > HEADER_WINDOW_BYTES;
+      if (whole) over++;
+      if (form_jobs[i].item_count != 1) begin
+        fail($sformatf("header form of %0d fast-path bytes gave %0d items", form_bytes[i], form_jobs[i].item_count));
+        continue;
+      end
+      item = scoreboard.items[form_jobs[i].first_item];
+      if ((item.kind == KIND_MPDU) != whole || !item.received) begin
+        fail($sformatf("header form of %0d fast-path bytes at a window of %0d bytes: %s", form_bytes[i],
+                       HEADER_WINDOW_BYTES, whole ? "not received whole by the host" : "not received from the fast path"));
+      end
+    end
+    if (over == 0 && HEADER_WINDOW_BYTES < fast_path_bytes(1'b1, 1'b1)) fail("bench: no header form over the window");
+    $display("header window %0d bytes: %0d of %0d frames over it reached the host whole", HEADER_WINDOW_BYTES, over,
+             form_jobs.size());
 
     // lookup outcomes
     for (int p = 0; p < PORTS; p++) begin
@@ -1421,6 +1536,7 @@ module mfe_tb;
     int aborts_before;
     int expected_aborts;
     mac_header_t header;
+    int sequence_number;
 
     watchdog_cycles = 80000;
     set_ready_all(100);
@@ -1452,6 +1568,21 @@ module mfe_tb;
       drain(10000);
       truncated_job(p, 20 * p + 1, 6, da_of(destination[p], 1), 1, 300, 32 + 116 + 14 + 150, job);
       send_and_wait(p, job);
+      drain(10000);
+    end
+
+    // a duplicate MPDU is dropped whole, and its truncated subframe is still counted
+    for (int p = 0; p < 3; p++) begin
+      sequence_number = take_sequence(20 * p + 4, 2);
+      send(p, amsdu_job(20 * p + 4, 2, sequence_number, da_of(destination[p], 0), 1, 120));
+      job = new_job(20 * p + 4);
+      header = qos_header(1'b1, 2, sequence_number);
+      header.retry = 1'b1;
+      put_header(job.bytes, header);
+      put_subframe(job.bytes, da_of(destination[p], 0), source_of(p, 1), 100, 40, 0, new_tag(), 1'b1);
+      put_subframe(job.bytes, da_of(destination[p], 1), source_of(p, 2), 400, 40, 0, new_tag(), 1'b0);
+      repeat (150) void'(job.bytes.pop_back());
+      send(p, job);
       drain(10000);
     end
 
@@ -1538,10 +1669,148 @@ module mfe_tb;
     end
   endtask
 
+  // admission outcomes with stalled egress ports
+  bit admission_possible[string];
+
+  function automatic bit same_frame_key(expected_item head, expected_item item);
+    if (head.queue[0] / 4 == HOST_PORT) begin
+      return head.reason[0] == item.reason[0] && head.ingress_port == item.ingress_port && head.tid == item.tid
+          && head.station == item.station;
+    end
+    return head.neighbor[0] == item.neighbor[0] && head.tid == item.tid;
+  endfunction
+
+  // burst items that a stalled egress can read into its pipeline, so that their cells return: the first item
+  // routed to it and the subframes that may join its first frame, as long as their words fit the pipeline
+  function automatic void pipeline_items(input int first, input int count, input int egress, ref int readable[$]);
+    expected_item head;
+    expected_item item;
+    int words;
+    int bytes;
+    head = null;
+    words = 0;
+    bytes = 0;
+    for (int i = first; i < first + count; i++) begin
+      item = scoreboard.items[i];
+      if (item.queue[0] / 4 != egress) continue;
+      if (head == null) begin
+        head = item;
+      end else begin
+        if (item.queue[0] != head.queue[0]) continue;
+        if (head.kind != KIND_SUBFRAME || item.kind != KIND_SUBFRAME || !same_frame_key(head, item)) break;
+        bytes = round_up4(bytes);
+      end
+      bytes += item.stored.size();
+      if (head != item && bytes > model.max_amsdu) break;
+      words += (item.stored.size() + 7) / 8;
+      if (words > EGRESS_PIPELINE_WORDS) break;
+      readable.push_back(i - first);
+    end
+  endfunction
+
+  // every admitted set that the burst can give when each readable item returns its cells after any later
+  // decision or not at all; returns the admitted count without any return
+  function automatic int admission_outcomes(input int first, input int count, input int stalled[$]);
+    expected_item burst[$];
+    int return_after[$];
+    int readable[$];
+    int point[$];
+    int combinations;
+    int position;
+    int base;
+    string outcome;
+
+    admission_possible.delete();
+    for (int i = first; i < first + count; i++) begin
+      burst.push_back(scoreboard.items[i]);
+      return_after.push_back(-1);
+    end
+    foreach (stalled[s]) pipeline_items(first, count, stalled[s], readable);
+    combinations = 1;
+    foreach (readable[j]) begin
+      point.push_back(readable[j]);
+      if (combinations <= 40000) combinations *= count - readable[j] + 1;
+    end
+    if (combinations > 40000) begin
+      fail($sformatf("admission: %0d readable items give %0d return orders, too many to replay", readable.size(), combinations));
+      return -1;
+    end
+    outcome = model.admit_burst(burst, return_after);
+    base = 0;
+    for (int i = 0; i < count; i++) if (outcome[i] == "1") base++;
+    forever begin
+      foreach (point[j]) return_after[readable[j]] = point[j] < count ? point[j] : -1;
+      admission_possible[model.admit_burst(burst, return_after)] = 1'b1;
+      position = point.size() - 1;
+      while (position >= 0) begin
+        point[position]++;
+        if (point[position] <= count) break;
+        point[position] = readable[position];
+        position--;
+      end
+      if (position < 0) break;
+    end
+    $display("admission: %0d items, %0d read into stalled pipelines, %0d admitted without returns, %0d outcomes",
+             count, readable.size(), base, admission_possible.size());
+    return base;
+  endfunction
+
+  function automatic bit refusal_possible(input int first, input int count, input int port, input int refused);
+    string outcome;
+    int number;
+    if (admission_possible.first(outcome)) begin
+      do begin
+        number = 0;
+        for (int i = 0; i < count; i++) begin
+          if (outcome[i] == "0" && scoreboard.items[first + i].ingress_port == port) number++;
+        end
+        if (number == refused) return 1'b1;
+      end while (admission_possible.next(outcome));
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic expect_refused(input int first, input int count, input int port, input string what);
+    logic [31:0] value;
+    reg_read(16'h030 + port, value);
+    if (!refusal_possible(first, count, port, value)) begin
+      fail($sformatf("%s: REFUSED[%0d] reads %0d, which no admission order gives", what, port, value));
+    end
+  endtask
+
+  // a truncated item is missing whether it was refused or dropped, so its place matches either way
+  task automatic expect_admitted(input int first, input int count, input string what);
+    string outcome;
+    string observed;
+    int admitted;
+    bit found;
+    observed = "";
+    admitted = 0;
+    for (int i = first; i < first + count; i++) begin
+      observed = {observed, scoreboard.items[i].received ? "1" : "0"};
+      if (scoreboard.items[i].received) admitted++;
+    end
+    found = 1'b0;
+    if (admission_possible.first(outcome)) begin
+      do begin
+        found = 1'b1;
+        for (int i = 0; i < count && found; i++) begin
+          if (outcome[i] != observed[i] && !scoreboard.items[first + i].truncated) found = 1'b0;
+        end
+      end while (!found && admission_possible.next(outcome));
+    end
+    if (!found) begin
+      fail($sformatf("%s: %0d of %0d items admitted in a pattern that no admission order gives (%s)", what, admitted,
+                     count, observed));
+    end
+  endtask
+
   task automatic test_admission();
     ingress_job job;
     ingress_job relay;
     int first;
+    int count;
+    int stalled[$];
     logic [31:0] value;
     int refused_before;
     mac_header_t header;
@@ -1550,12 +1819,14 @@ module mfe_tb;
     set_ready_all(100);
     start_block();
 
-    // queue 1 full with its MAC not ready: the refused subframes are dropped whole and a relay behind them passes
+    // queue 1 full with its MAC not ready: the refused subframes are dropped whole and a relay behind them passes;
+    // the last subframe is cut short, so TRUNCATED counts it although admission refused it
     model.allow_refusal = 1'b1;
     ready_hold[0] = 1'b1;
     first = scoreboard.items.size();
     for (int m = 0; m < 4; m++) begin
       job = amsdu_job(41, 0, take_sequence(41, 0), da_of(2, m % 2), 14, 242);
+      if (m == 3) repeat (100) void'(job.bytes.pop_back());
       send(2, job);
     end
     job = amsdu_job(42, 0, take_sequence(42, 0), da_of(10, 0), 2, 242);
@@ -1563,12 +1834,13 @@ module mfe_tb;
     while (!job.finished) @(posedge clk);
     wait_cycles(300);
     if (stall_max[2] > 16) fail($sformatf("ingress 2 held tready low for %0d cycles while items were refused", stall_max[2]));
-    reg_expect(16'h032, 6, "REFUSED[2] with queue 1 full");
+    stalled = '{0};
+    if (admission_outcomes(first, 58, stalled) != 52) fail("bench: queue 1 should admit 50 subframes and the relay 2");
+    expect_refused(first, 58, 2, "queue 1 full");
     expect_range(first + 56, 2, 1'b1, "relay behind a full queue");
     ready_hold[0] = 1'b0;
     drain(20000);
-    expect_range(first, 50, 1'b1, "admitted subframes of queue 1");
-    expect_range(first + 50, 6, 1'b0, "refused subframes of queue 1");
+    expect_admitted(first, 58, "queue 1 with its MAC not ready");
     check_counters(1'b1);
     reg_write(16'h032, 0);
     reg_expect(16'h032, 0, "REFUSED[2] after a write");
@@ -1617,7 +1889,7 @@ module mfe_tb;
       scoreboard.clear();
     end
 
-    // misprogrammed reserves: admission stops at 252 cells
+    // misprogrammed reserves: admission stops at 252 cells held
     for (int q = 0; q < QUEUES; q++) reg_write(16'h010 + q, 200);
     model.allow_refusal = 1'b1;
     ready_hold[1] = 1'b1;
@@ -1625,18 +1897,20 @@ module mfe_tb;
     for (int m = 0; m < 10; m++) send(0, amsdu_job(6, 3, take_sequence(6, 3), da_of(7, m % 2), 26, 50));
     while (!ingress_idle()) @(posedge clk);
     wait_cycles(100);
-    reg_expect(16'h030, 8, "REFUSED[0] at 252 reserved cells");
+    stalled = '{1};
+    if (admission_outcomes(first, 260, stalled) != 252) fail("bench: 252 items of one cell should be admitted");
+    expect_refused(first, 260, 0, "252 cells held");
     reg_read(16'h001, value);
     $display("free cells with 252 reserved: %0d", free_cells(value));
     ready_hold[1] = 1'b0;
     drain(20000);
-    expect_range(first, 252, 1'b1, "items within 252 cells");
-    expect_range(first + 252, 8, 1'b0, "items beyond 252 cells");
+    expect_admitted(first, 260, "252 cells held");
     check_counters(1'b1);
     for (int p = 0; p < PORTS; p++) reg_write(16'h030 + p, 0);
     scoreboard.clear();
 
-    // shared pool and queue limit
+    // shared pool and queue limit: queue 5 within reserve and limit (16), queue 7 on its reserve and the rest of
+    // the pool (12), queue 1 and queue 2 on their reserves (3 and 4)
     for (int q = 0; q < QUEUES; q++) reg_write(16'h010 + q, 4);
     reg_write(16'h005, 20);
     reg_write(16'h025, 12);
@@ -1649,18 +1923,44 @@ module mfe_tb;
     send(0, amsdu_job(7, 5, take_sequence(7, 5), da_of(1, 1), 30, 50));
     while (!ingress_idle()) @(posedge clk);
     wait_cycles(100);
-    reg_expect(16'h030, 4 + 8 + 26, "REFUSED[0] with a small pool and limit");
+    stalled = '{0, 1};
+    if (admission_outcomes(first, 73, stalled) != 16 + 12 + 3 + 4) fail("bench: the small pool should admit 35 items");
+    expect_refused(first, 73, 0, "small pool and limit");
     ready_hold[1] = 1'b0;
     ready_hold[0] = 1'b0;
     drain(20000);
-    expect_range(first, 16, 1'b1, "queue 5 within reserve and limit");
-    expect_range(first + 16, 4, 1'b0, "queue 5 beyond its limit");
-    expect_range(first + 20, 12, 1'b1, "queue 7 reserve and the rest of the pool");
-    expect_range(first + 32, 8, 1'b0, "queue 7 with the pool full");
-    expect_range(first + 40, 3, 1'b1, "queue 1 reserve");
-    expect_range(first + 43, 4, 1'b1, "queue 2 reserve");
-    expect_range(first + 47, 26, 1'b0, "queue 2 with the pool full");
-    end_test(1'b1);
+    expect_admitted(first, 73, "small pool and limit");
+    check_counters(1'b1);
+    for (int p = 0; p < PORTS; p++) reg_write(16'h030 + p, 0);
+    scoreboard.clear();
+
+    // items without a Length reserve 19 cells, and give back all but the cell they use once stored
+    reg_write(16'h005, 172);
+    reg_write(16'h025, 96);
+    ready_hold[1] = 1'b1;
+    ready_hold[3] = 1'b1;
+    first = scoreboard.items.size();
+    count = 24;
+    for (int i = 0; i < count / 2; i++) begin
+      send(0, msdu_job(8, 0, take_sequence(8, 0), da_of(5, 0), 60 + i));
+      header = qos_header(1'b1, 0, i);
+      header.frame_control_0 = 8'h08;
+      job = new_job(8);
+      put_header(job.bytes, header);
+      put_msdu(job.bytes, 40 + i, 9, 0, new_tag());
+      send(0, job);
+    end
+    while (!ingress_idle()) @(posedge clk);
+    wait_cycles(100);
+    stalled = '{1, 3};
+    if (admission_outcomes(first, count, stalled) != count) fail("bench: every stored item without a Length should hold one cell");
+    expect_refused(first, count, 0, "items without a Length behind stalled egress ports");
+    ready_hold[1] = 1'b0;
+    ready_hold[3] = 1'b0;
+    drain(20000);
+    expect_admitted(first, count, "items without a Length behind stalled egress ports");
+    check_counters(1'b1);
+    finish_bench();
   endtask
 
   task automatic test_sequence();
@@ -1917,6 +2217,7 @@ module mfe_tb;
     reset_low_cycles = 0;
     rise_edges = 0;
     reset_seen = 1'b0;
+    reset_seen_high = 1'b0;
     first_ack_edge = -1;
     block_ready = 1'b0;
     initial_free = 0;
