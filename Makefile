@@ -4,6 +4,7 @@ export THREADS
 DESIGN ?= design.json
 TOP := mfe
 SIGNOFF_CONFIG ?= signoff/mfe.toml
+SIGNOFF_CORES ?= 8
 PLACED_DEF ?= $(BUILD)/place/mfe_placed.def
 PLACED_NETLIST ?= $(BUILD)/place/mfe_placed.v
 
@@ -18,7 +19,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth equiv equiv-synth equiv-placed early bench model signoff signoff-sources FORCE
+.PHONY: all synth equiv equiv-synth equiv-placed early bench model signoff signoff-sources check check-floorplan check-floorplan-negative doc-picture FORCE
 all: synth
 
 include tools/tools.mk
@@ -34,7 +35,7 @@ equiv-synth: $(BUILD)/equiv/synth/passed
 equiv-placed: $(BUILD)/equiv/placed/passed
 
 early:
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 bench:
 	@echo "bench: no testbench target yet" >&2
@@ -46,7 +47,24 @@ model:
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
 
+# the sign-off groups that need only the sources
+SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
+
 signoff-sources:
-	signoff run $(SIGNOFF_CONFIG) --only design,bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SOURCE_CHECKS) --out $(BUILD)/signoff/sources
+
+check:
+	bash scripts/run_checks.sh
+
+# the small picture in the README, scaled from the placed block's picture
+doc-picture: $(PLACE_DIR)/place_all.png
+	mkdir -p doc/images
+	convert $< -resize 900x doc/images/mfe_placed.png
+
+check-floorplan: check-place
+
+# the floorplan check must fail on a placed design with one bank pair member turned the wrong way
+check-floorplan-negative: $(PLACE_DIR)/mfe_placed.odb
+	bash tests/cases/floorplan_turned_bank.sh $(PLACE_DIR)/mfe_placed.def $(BUILD)/negative
 
 FORCE:
