@@ -309,7 +309,7 @@ Where requests meet on one resource, the outcome is as follows.
    * - packet bank, a read and a write in one cycle
      - the read is served first, the write waits; the order among readers, and among writers, rotates
    * - admission, several ports in one cycle
-     - one admission a cycle in rotating order, each sees the pools as left by the one before
+     - one admission a cycle, each seeing the pools as left by the one before; ports that ask in the same cycle are taken starting with the first port after the one taken last, in the order 0, 1, 2, 3, 0, and a refused item counts as taken
    * - egress queue, an item arriving as the egress starts a frame
      - the item either starts the frame or waits; order within the queue is kept either way
 

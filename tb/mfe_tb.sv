@@ -167,6 +167,7 @@ module mfe_tb;
   longint egress_last_activity;
   int egress_frames[PORTS];
   int frame_access_category[PORTS][$];
+  int host_frame_ports[$];
 
   // register port
   register_request register_queue[$];
@@ -345,6 +346,7 @@ module mfe_tb;
             frame_bytes = egress_data[e];
             scoreboard.check_frame(e, frame_bytes, {m_tuser[e][15], egress_user[e][14:0]}, m_tuser[e][15]);
             frame_access_category[e].push_back(scoreboard.last_access_category[e]);
+            if (e == HOST_PORT) host_frame_ports.push_back(egress_user[e][12:11]);
             egress_frames[e]++;
             egress_data[e].delete();
             egress_busy[e] = 1'b0;
@@ -801,6 +803,17 @@ module mfe_tb;
     scoreboard.final_check(refused, refused_known);
   endtask
 
+  // a write clears a counter whatever its data
+  task automatic clear_counters();
+    for (int a = 16'h030; a <= 16'h03f; a++) reg_write(a, 32'h0001_0001 << (a % 16));
+    for (int a = 16'h030; a <= 16'h03f; a++) reg_expect(a, 0, "counter after a write");
+    for (int p = 0; p < PORTS; p++) begin
+      model.duplicates[p] = 0;
+      model.truncated[p] = 0;
+      model.malformed[p] = 0;
+    end
+  endtask
+
   task automatic apply_reset(input int cycles);
     @(posedge clk);
     rst_n <= 1'b0;
@@ -851,6 +864,7 @@ module mfe_tb;
   task automatic end_test(input bit refused_known);
     drain(20000);
     check_counters(refused_known);
+    clear_counters();
     finish_bench();
   endtask
 
@@ -1291,6 +1305,7 @@ module mfe_tb;
     expected_item item;
     int over;
     bit whole;
+    int subject;
     ingress_job deferred[PORTS][$];
 
     watchdog_cycles = 60000;
@@ -1423,6 +1438,33 @@ module mfe_tb;
     end
     drain(20000);
 
+    // a 32-byte frame goes whole to the host and an MSDU follows at once, while the other ports start MSDUs in
+    // the same cycle. A lookup of the port alone just before puts it last in the lookup arbitration, so a lookup
+    // raised for the whole frame would still be in flight when the MSDU asks for its own.
+    for (int round = 0; round < 8; round++) begin
+      subject = round % 4;
+      station = 20 * subject + 16;
+      send_and_wait(subject, msdu_job(station, 1, take_sequence(station, 1), da_of(LOCAL_NEIGHBOR, 0), 40));
+      wait_cycles(30);
+      barrier_open = 1'b0;
+      job = new_job(station);
+      put_header(job.bytes, qos_header(1'b0, 2, take_sequence(station, 2)));
+      job.wait_barrier = 1'b1;
+      send(subject, job);
+      send(subject, msdu_job(station, 2, take_sequence(station, 2), da_of(5, round / 4), 100));
+      for (int p = 0; p < PORTS; p++) begin
+        if (p == subject) continue;
+        job = msdu_job(20 * p + 17, 0, take_sequence(20 * p + 17, 0), da_of(LOCAL_NEIGHBOR, 1), 60);
+        job.wait_barrier = 1'b1;
+        send(p, job);
+      end
+      wait_cycles(4);
+      barrier_open = 1'b1;
+      while (!ingress_idle()) @(posedge clk);
+      barrier_open = 1'b0;
+      drain(4000);
+    end
+
     // malformed lengths, padding of every size, trailing bytes
     for (int p = 0; p < PORTS; p++) begin
       job = new_job(20 * p + 10);
@@ -1515,6 +1557,11 @@ module mfe_tb;
       send(p, amsdu_job(20 * p + 12, 6, take_sequence(20 * p + 12, 6), da_of(LOCAL_NEIGHBOR, 0), 5, 21 + p));
       send(p, msdu_job(20 * p + 12, 6, take_sequence(20 * p + 12, 6), da_of(LOCAL_NEIGHBOR, 1), 333));
       send(p, amsdu_job(20 * p + 12, 2, take_sequence(20 * p + 12, 2), unknown_da(9), 3, 100));
+    end
+
+    // the counters cleared at the end must hold counts, or their clearing goes unchecked
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.malformed[p] == 0 || model.truncated[p] == 0) fail($sformatf("bench: no malformed or no truncated item on port %0d", p));
     end
     end_test(1'b1);
   endtask
@@ -1656,6 +1703,18 @@ module mfe_tb;
     end
     end_test(1'b1);
   endtask
+
+  // a non-QoS frame, which goes whole to the host without a lookup or a duplicate check
+  function automatic ingress_job whole_job(input int station, input int length);
+    ingress_job job;
+    mac_header_t header;
+    job = new_job(station);
+    header = qos_header(1'b0, 0, 0);
+    header.frame_control_0 = 8'h08;
+    put_header(job.bytes, header);
+    put_msdu(job.bytes, length - 32, 9, 0, new_tag());
+    return job;
+  endfunction
 
   task automatic expect_range(input int first, input int count, input bit received, input string what);
     for (int i = first; i < first + count; i++) begin
@@ -1814,6 +1873,10 @@ module mfe_tb;
     logic [31:0] value;
     int refused_before;
     mac_header_t header;
+    int last_port[$];
+    int first_port[$];
+    int second_port[$];
+    int expected;
 
     watchdog_cycles = 80000;
     set_ready_all(100);
@@ -1960,7 +2023,41 @@ module mfe_tb;
     drain(20000);
     expect_admitted(first, count, "items without a Length behind stalled egress ports");
     check_counters(1'b1);
-    finish_bench();
+    for (int p = 0; p < PORTS; p++) reg_write(16'h030 + p, 0);
+    scoreboard.clear();
+
+    // rotating admission, where two ports ask together after a third was taken alone and the first of the two
+    // after that port takes the idle host egress
+    model.allow_refusal = 1'b0;
+    last_port = '{1, 2, 2, 3, 0, 1};
+    first_port = '{0, 0, 1, 0, 1, 0};
+    second_port = '{2, 3, 3, 2, 3, 3};
+    foreach (last_port[i]) begin
+      send_and_wait(last_port[i], whole_job(20 * last_port[i] + 18, 100));
+      drain(4000);
+      host_frame_ports.delete();
+      barrier_open = 1'b0;
+      job = whole_job(20 * first_port[i] + 18, 300);
+      job.wait_barrier = 1'b1;
+      send(first_port[i], job);
+      job = whole_job(20 * second_port[i] + 18, 300);
+      job.wait_barrier = 1'b1;
+      send(second_port[i], job);
+      wait_cycles(4);
+      barrier_open = 1'b1;
+      while (!ingress_idle()) @(posedge clk);
+      barrier_open = 1'b0;
+      drain(4000);
+      expected = -1;
+      for (int k = 1; k <= PORTS && expected < 0; k++) begin
+        if ((last_port[i] + k) % PORTS inside {first_port[i], second_port[i]}) expected = (last_port[i] + k) % PORTS;
+      end
+      if (host_frame_ports.size() != 2 || host_frame_ports[0] != expected) begin
+        fail($sformatf("admission after port %0d alone, ports %0d and %0d together: host frames from ports %p, expected port %0d first",
+                       last_port[i], first_port[i], second_port[i], host_frame_ports, expected));
+      end
+    end
+    end_test(1'b1);
   endtask
 
   task automatic test_sequence();
