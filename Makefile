@@ -24,6 +24,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/layout.mk
+include tools/sim.mk
 
 synth: $(SYNTH_NETLIST)
 
