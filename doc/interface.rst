@@ -104,7 +104,7 @@ Ports
    * - ``scan_out``
      - out
      - 16
-     - scan chain outputs
+     - scan chain outputs; each is the last flop of its chain, which can be a data register without reset, so its value is defined only while shifting
 
 Port 0 is the 2.4 GHz access radio, port 1 the 5 GHz access radio, port 2 the 6 GHz backhaul radio and port 3 the host. Ports 0, 1 and 2 are the radio ports.
 
