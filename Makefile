@@ -36,7 +36,7 @@ equiv-synth: $(BUILD)/equiv/synth/passed
 equiv-placed: $(BUILD)/equiv/placed/passed
 
 early:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 bench:
 	@echo "bench: no testbench target yet" >&2
@@ -52,7 +52,7 @@ signoff:
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-sources:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SOURCE_CHECKS) --out $(BUILD)/signoff/sources
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --only $(SOURCE_CHECKS) --out $(BUILD)/signoff/sources
 
 check:
 	bash scripts/run_checks.sh

@@ -1,10 +1,13 @@
 include = "signoff/mfe.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/mfe"
+
 [files]
-synth = "build/mfe/synth/mfe_synth.v"
-def = "build/mfe/final/mfe.def"
-gds = "build/mfe/final/mfe.gds"
+synth = "$build/synth/mfe_synth.v"
+def = "$build/final/mfe.def"
+gds = "$build/final/mfe.gds"
 
 [[mode]]
 name = "func"

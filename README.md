@@ -38,8 +38,12 @@ The project needs the sign-off command `signoff` and the tools named in `tools/R
 | `make equiv` | equivalence of the synthesized and placed netlists with the RTL |
 | `make early` | `signoff run signoff/mfe.toml --early` on the placed DEF |
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
+| `make scan-sim` | shifts patterns through the 16 scan chains of the placed netlist (`SCAN_NETLIST` picks another) |
+| `make xcheck-sim` | resets the RTL from an unknown start and requires every control output known (`XCHECK_NETLIST` runs a netlist) |
 | `make cts route final` | clock tree, routing and GDS (not yet run on this design) |
 | `make signoff` | the whole sign-off run |
+
+The scan shift simulation traces each chain in the netlist from `scan_out` back to `scan_in`, then shifts a walking one, an alternating run and a pseudo-random run through every chain at the 10 ns shift period. Each bit must appear one chain length later, inverted once for each scan flop (whose only output is QN), and no SRAM may be enabled while `scan_en` is 1. The reset simulation runs in the simulator's four-state mode: from the third edge after `rst_n` falls, through the table walk, every `tready`, `tvalid`, `tlast` and `reg_ack` must be known.
 
 Each stage is redone only when the content of its inputs changes. `build/` may be a symbolic link to a cache folder.
 
