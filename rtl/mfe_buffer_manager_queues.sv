@@ -344,10 +344,8 @@ module mfe_buffer_manager_queues
         end else if (answer_hot[q]) begin
           held[q] <= 1'b0;
         end
-        if (append[q] & ~pop[q]) begin
-          count[q] <= count_up[q];
-        end else if (pop[q] & ~append[q]) begin
-          count[q] <= count_down[q];
+        if (append[q] ^ pop[q]) begin
+          count[q] <= append[q] ? count_up[q] : count_down[q];
         end
         if (append_head[q] | answer_hot[q]) begin
           head_ready[q] <= 1'b1;

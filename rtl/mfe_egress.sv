@@ -212,10 +212,8 @@ module mfe_egress
       frame_reason <= chosen.reason;
       frame_port <= chosen.ingress_port;
       frame_station <= chosen.station;
-    end else if (append) begin
-      frame_bytes <= round_up4(frame_bytes) + {1'b0, tail_head.length};
-    end else if (frame_waiting && read_final_valid) begin
-      frame_bytes <= {1'b0, read_final_length};
+    end else if (append || (frame_waiting && read_final_valid)) begin
+      frame_bytes <= append ? round_up4(frame_bytes) + {1'b0, tail_head.length} : {1'b0, read_final_length};
     end
   end
 

@@ -77,16 +77,20 @@ module mfe_egress_skid (
     if (reset) begin
       count <= 2'd0;
       m_axis_tvalid <= 1'b0;
+      out.last <= 1'b0;
       ready_q <= 1'b0;
     end else begin
       count <= pop ? count_pop : count_hold;
       m_axis_tvalid <= pop ? (count_pop != 2'd0) : (count_hold != 2'd0);
+      out.last <= pop ? out_pop.last : out_hold.last;
       ready_q <= m_axis_tready;
     end
   end
 
   always_ff @(posedge clk) begin
-    out <= pop ? out_pop : out_hold;
+    out.data <= pop ? out_pop.data : out_hold.data;
+    out.keep <= pop ? out_pop.keep : out_hold.keep;
+    out.user <= pop ? out_pop.user : out_hold.user;
     skid0 <= pop ? skid0_pop : skid0_hold;
     skid1 <= pop ? skid1_pop : skid1_hold;
   end

@@ -109,17 +109,18 @@ module mfe_ingress
     end
   end
 
+  logic        head_from_skid;
+  logic        head_from_input;
+
+  assign head_from_skid = consume & (input_count == 2'd2);
+  assign head_from_input = accept & ((input_count == 2'd0) | (consume & (input_count == 2'd1)));
+
   always_ff @(posedge clk) begin
-    if (consume & (input_count == 2'd2)) begin
-      head_data <= skid_data;
-      head_keep <= skid_keep;
-      head_user <= skid_user;
-      head_last <= skid_last;
-    end else if (accept & ((input_count == 2'd0) | (consume & (input_count == 2'd1)))) begin
-      head_data <= s_axis_tdata;
-      head_keep <= s_axis_tkeep;
-      head_user <= s_axis_tuser[7:0];
-      head_last <= s_axis_tlast;
+    if (head_from_skid | head_from_input) begin
+      head_data <= head_from_skid ? skid_data : s_axis_tdata;
+      head_keep <= head_from_skid ? skid_keep : s_axis_tkeep;
+      head_user <= head_from_skid ? skid_user : s_axis_tuser[7:0];
+      head_last <= head_from_skid ? skid_last : s_axis_tlast;
     end
     if (accept & ((input_count == 2'd1 & ~consume) | (input_count == 2'd2))) begin
       skid_data <= s_axis_tdata;
@@ -284,8 +285,11 @@ module mfe_ingress
   logic        event_malformed;
   logic        start_duplicate;
   logic        host_verdict;
+  // not read on the host port
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [11:0] header_sequence;
   logic        header_retry;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // header checks
   // whole header bytes, not every flag is read
@@ -790,11 +794,22 @@ module mfe_ingress
     if (consume & host_verdict) begin
       verdict_duplicate <= 1'b0;
     end
-    if (consume & start_duplicate) begin
-      duplicate_request_neighbor <= frame_station[5:0];
-      duplicate_request_tid <= qos0[2:0];
-      duplicate_request_sequence <= header_sequence;
-      duplicate_request_retry <= header_retry;
+  end
+
+  // the host port never asks, so its request fields are tied off
+  if (HOST) begin : g_host_request
+    assign duplicate_request_neighbor = 6'd0;
+    assign duplicate_request_tid = 3'd0;
+    assign duplicate_request_sequence = 12'd0;
+    assign duplicate_request_retry = 1'b0;
+  end else begin : g_mesh_request
+    always_ff @(posedge clk) begin
+      if (consume & start_duplicate) begin
+        duplicate_request_neighbor <= frame_station[5:0];
+        duplicate_request_tid <= qos0[2:0];
+        duplicate_request_sequence <= header_sequence;
+        duplicate_request_retry <= header_retry;
+      end
     end
   end
 

@@ -477,6 +477,18 @@ module mfe_write_stream
     end
   end
 
+  // cell to free, zero past the end of the list
+  logic [7:0]  free_cell_next;
+
+  always_comb begin
+    free_cell_next = 8'd0;
+    for (int i = 0; i < MAX_ITEM_CELLS; i++) begin
+      if (free_index == 5'(i)) begin
+        free_cell_next = cell_list[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (grant_first) begin
       first_cell <= request_cell[0];
@@ -505,7 +517,7 @@ module mfe_write_stream
       free_index <= free_index + 5'd1;
     end
     if (freeing) begin
-      free_cell <= cell_list[free_index];
+      free_cell <= free_cell_next;
     end
   end
 
