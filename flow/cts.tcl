@@ -158,7 +158,10 @@ timing_summary tree
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
+# the enable's inverted copy to the memory wrappers was constant when
+# placement repaired slew and load, so it is repaired here.
 set start [clock seconds]
+repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts "time: timing repair [expr {[clock seconds] - $start}] s"

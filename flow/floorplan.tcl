@@ -185,11 +185,16 @@ proc ports {args} {
   return $names
 }
 
-set die_middle [expr {$die_height / 2}]
-set_io_pin_constraint -pin_names [ports s0_axis_* m0_axis_*] -region left:$die_middle-$die_height
-set_io_pin_constraint -pin_names [ports s1_axis_* m1_axis_*] -region left:0-$die_middle
-set_io_pin_constraint -pin_names [ports s2_axis_* m2_axis_*] -region right:*
-set_io_pin_constraint -pin_names [ports s3_axis_* m3_axis_*] -region bottom:*
+# each port keeps to the middle of its stretch of edge, so that its pins lie
+# in the middle of its strip of logic and two ports' pins do not meet.
+proc segment {edge from to} {
+  set length [expr {$edge in {left right} ? $::die_height : $::die_width}]
+  return $edge:[expr {$from * $length}]-[expr {$to * $length}]
+}
+set_io_pin_constraint -pin_names [ports s0_axis_* m0_axis_*] -region [segment left 0.6 0.9]
+set_io_pin_constraint -pin_names [ports s1_axis_* m1_axis_*] -region [segment left 0.1 0.4]
+set_io_pin_constraint -pin_names [ports s2_axis_* m2_axis_*] -region [segment right 0.25 0.75]
+set_io_pin_constraint -pin_names [ports s3_axis_* m3_axis_*] -region [segment bottom 0.1 0.9]
 set_io_pin_constraint -pin_names [ports clk rst_n reg_* scan_en] -region top:*
 
 # one slot a chain, west to east, so that each chain runs in its own column

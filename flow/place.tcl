@@ -67,19 +67,27 @@ proc box_of {insts} {
   return [list $x0 $y0 $x1 $y1]
 }
 
-proc guide {name pattern box} {
-  if {[lsearch -exact $::env(STATION_GUIDES) $name] < 0} {
+# patterns are matched against names without the escapes of the netlist
+proc guide {setting name patterns box} {
+  if {[lsearch -exact $::env(STATION_GUIDES) $setting] < 0} {
     return
   }
   set block [ord::get_db_block]
   set members {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-      lappend members $inst
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set plain [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $plain]} {
+        lappend members $inst
+        break
+      }
     }
   }
   if {[llength $members] == 0} {
-    puts "stations: no instance matches $pattern"
+    puts "stations: no instance matches $patterns"
     return
   }
   set region [odb::dbRegion_create $block $name]
@@ -90,6 +98,23 @@ proc guide {name pattern box} {
     $group addInst $inst
   }
   puts "stations: $name holds [llength $members] cells in [lmap value $box {expr {$value / 1000.0}}]"
+}
+
+proc cell_area {patterns} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+        set box [$inst getBBox]
+        set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+        break
+      }
+    }
+  }
+  return $area
 }
 
 set banks {}
@@ -113,64 +138,89 @@ set halo [um $::env(MACRO_HALO)]
 set spine_y0 [expr {$spine_y0 + $halo}]
 set spine_y1 [expr {$spine_y1 - $halo}]
 set spine_middle [expr {($spine_y0 + $spine_y1) / 2}]
-guide write u_write* [list $array_x0 $spine_middle $array_x1 $spine_y1]
-guide read u_read* [list $array_x0 $spine_y0 $array_x1 $spine_middle]
+guide write write {u_write*} [list $array_x0 $spine_middle $array_x1 $spine_y1]
+guide read read {u_read*} [list $array_x0 $spine_y0 $array_x1 $spine_middle]
 
-# a strip is centred on its pins, and long and deep enough to hold its cells
-# at the station density.
-proc cell_area {pattern} {
-  set area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      set box [$inst getBBox]
-      set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+# port strips
+# a port's ingress and egress share one strip along its pins, at least
+# PORT_STRIP_LENGTH long and deep enough to hold both at the station
+# density. Two ports on one edge split it half-way between their pins, so
+# that no two strips overlap, which the legalizer cannot resolve.
+set core [$block getCoreArea]
+set strips {}
+for {set port 0} {$port < 4} {incr port} {
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[string match "\[sm\]${port}_axis_*" [$bterm getName]]} {
+      lappend pins $bterm
     }
   }
-  return $area
+  lassign [box_of $pins] x0 y0 x1 y1
+  if {$x1 <= [$core xMin]} {
+    set edge west
+  } elseif {$x0 >= [$core xMax]} {
+    set edge east
+  } elseif {$y1 <= [$core yMin]} {
+    set edge south
+  } else {
+    set edge north
+  }
+  if {$edge in {west east}} {
+    lappend strips [list $port $edge $y0 $y1]
+  } else {
+    lappend strips [list $port $edge $x0 $x1]
+  }
 }
 
-set core [$block getCoreArea]
 set least_length [um $::env(PORT_STRIP_LENGTH)]
-for {set port 0} {$port < 4} {incr port} {
-  foreach {unit side} [list u_ingress$port s u_egress$port m] {
-    set pins {}
-    foreach bterm [$block getBTerms] {
-      if {[string match ${side}${port}_axis_* [$bterm getName]]} {
-        lappend pins $bterm
-      }
-    }
-    lassign [box_of $pins] x0 y0 x1 y1
-    set area [expr {[cell_area $unit*] / $::env(STATION_DENSITY)}]
-    if {$x1 <= [$core xMin] || $x0 >= [$core xMax]} {
-      set length [expr {max($y1 - $y0, $least_length)}]
-      set middle [expr {($y0 + $y1) / 2}]
-      set y0 [expr {max([$core yMin], round($middle - $length / 2))}]
-      set y1 [expr {min([$core yMax], round($middle + $length / 2))}]
-      set depth [expr {round($area / ($y1 - $y0))}]
-      if {$x1 <= [$core xMin]} {
-        set box [list [$core xMin] $y0 [expr {[$core xMin] + $depth}] $y1]
-      } else {
-        set box [list [expr {[$core xMax] - $depth}] $y0 [$core xMax] $y1]
-      }
-    } else {
-      set length [expr {max($x1 - $x0, $least_length)}]
-      set middle [expr {($x0 + $x1) / 2}]
-      set x0 [expr {max([$core xMin], round($middle - $length / 2))}]
-      set x1 [expr {min([$core xMax], round($middle + $length / 2))}]
-      set depth [expr {round($area / ($x1 - $x0))}]
-      if {$y1 <= [$core yMin]} {
-        set box [list $x0 [$core yMin] $x1 [expr {[$core yMin] + $depth}]]
-      } else {
-        set box [list $x0 [expr {[$core yMax] - $depth}] $x1 [$core yMax]]
-      }
-    }
-    guide [string range $unit 2 end] $unit* $box
+foreach strip $strips {
+  lassign $strip port edge low high
+  if {$edge in {west east}} {
+    set lower [$core yMin]
+    set upper [$core yMax]
+  } else {
+    set lower [$core xMin]
+    set upper [$core xMax]
   }
+  foreach other $strips {
+    lassign $other other_port other_edge other_low other_high
+    if {$other_port == $port || $other_edge ne $edge} {
+      continue
+    }
+    if {$other_low + $other_high < $low + $high} {
+      set lower [expr {max($lower, ($other_high + $low) / 2)}]
+    } else {
+      set upper [expr {min($upper, ($high + $other_low) / 2)}]
+    }
+  }
+  set length [expr {max($high - $low, $least_length)}]
+  set middle [expr {($low + $high) / 2}]
+  set low [expr {max($lower, round($middle - $length / 2))}]
+  set high [expr {min($upper, round($middle + $length / 2))}]
+  set units [list u_ingress$port* u_egress$port*]
+  set depth [expr {round([cell_area $units] / $::env(STATION_DENSITY) / ($high - $low))}]
+  switch $edge {
+    west {set box [list [$core xMin] $low [expr {[$core xMin] + $depth}] $high]}
+    east {set box [list [expr {[$core xMax] - $depth}] $low [$core xMax] $high]}
+    south {set box [list $low [$core yMin] $high [expr {[$core yMin] + $depth}]]}
+    north {set box [list $low [expr {[$core yMax] - $depth}] $high [$core yMax]]}
+  }
+  guide ports port$port $units $box
 }
 
 # the enable gets its own tree after placement, so the repairs inside
 # placement leave its net alone.
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
+
+# crossbar padding
+# the placer packs the bank muxes of the whole array at its middle, near
+# their common inputs, and their outputs leave that spot side by side along
+# the spine. Free sites beside each crossbar cell thin that spot out.
+set crossbar [get_cells -quiet u_xbar.*]
+if {$::env(CROSSBAR_PADDING) > 0 && [llength $crossbar] > 0} {
+  set_placement_padding -instances $crossbar -left $::env(CROSSBAR_PADDING) -right $::env(CROSSBAR_PADDING)
+  puts "crossbar: [llength $crossbar] cells padded by $::env(CROSSBAR_PADDING) sites each side"
+}
 
 set start [clock seconds]
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
@@ -350,7 +400,8 @@ while {1} {
     lassign $child members x y
     set name scan_enable_${level}_$index
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    # a net named as its driver is refused by some simulators
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $net
     foreach member $members {
       set iterm [lindex $member 0]
@@ -377,7 +428,7 @@ while {1} {
 if {$level != $levels} {
   error "scan enable tree has $level levels, $levels planned"
 }
-set tree_nets [lsearch -all -inline -glob [lmap net [$block getNets] {$net getName}] scan_enable_*]
+set tree_nets [lsearch -all -inline -glob [lmap net [$block getNets] {$net getName}] scan_enable_*_net]
 set_dont_touch [get_nets $tree_nets]
 set_dont_touch [get_cells scan_enable_*]
 puts "scan: enable tree of $level levels over [llength $loads] loads, clusters of [llength [lindex $clusters 0]] or fewer"
