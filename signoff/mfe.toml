@@ -1,5 +1,7 @@
 include = "signoff/mfe.limits.toml"
 design = "design.json"
+# about 140,000 cells with fill: every tool gets twice its time
+patience = 2
 
 [vars]
 build = "build/mfe"
