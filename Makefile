@@ -19,7 +19,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth equiv equiv-synth equiv-placed early bench model signoff signoff-sources check check-floorplan check-floorplan-negative doc-picture FORCE
+.PHONY: own-checks $(OWN_CHECKS) all synth equiv equiv-synth equiv-placed early bench model signoff signoff-sources check check-floorplan check-floorplan-negative doc-picture FORCE
 all: synth
 
 include tools/tools.mk
@@ -45,8 +45,40 @@ bench:
 model:
 	$(MAKE) -C model
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# the whole sign-off on the final layout, in every mode and at every corner,
+# then the project's own checks on it; memory allows about three sign-off jobs
+SIGNOFF_JOBS ?= 3
+OWN_CHECKS := scan-sim-final xcheck-sim xcheck-sim-final check-targets check-targets-negative \
+  check-bus-plan check-bus-plan-negative
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full
+	$(MAKE) -k own-checks
+
+own-checks: $(OWN_CHECKS)
+
+scan-sim-final: final
+	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/mfe.v SCAN_SIM_DIR=$(BUILD)/scan_sim_final
+
+xcheck-sim-final: final
+	$(MAKE) xcheck-sim XCHECK_NETLIST=$(FINAL_DIR)/mfe.v XCHECK_SIM_DIR=$(BUILD)/xcheck_sim_final
+
+# SLVT share, utilization, clock skew and insertion delay of the final layout
+check-targets: final
+	python3 scripts/check_targets.py --def $(FINAL_DIR)/mfe.def --spef $(ROUTE_DIR)/mfe_routed.spef \
+	  --sdc constraints/mfe_func.sdc --work $(BUILD)/targets
+
+# the targets check must fail on a final DEF with every RVT cell turned SLVT
+check-targets-negative: final
+	bash tests/cases/targets_slvt_swap.sh $(FINAL_DIR)/mfe.def $(ROUTE_DIR)/mfe_routed.spef $(BUILD)/negative
+
+# the routed buses against the bus plan
+check-bus-plan: route
+	python3 scripts/check_bus_plan.py $(ROUTE_DIR)/mfe_routed.def
+
+# the bus plan check must fail on a routed DEF with port 0's write station moved to the south edge
+check-bus-plan-negative: route
+	bash tests/cases/bus_plan_moved_station.sh $(ROUTE_DIR)/mfe_routed.def $(BUILD)/negative
 
 # the sign-off groups that need only the sources
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
