@@ -2,32 +2,38 @@
 
 Rosella-MFE is the mesh backhaul forwarding engine of a tri-band Wi-Fi 7 access point SoC. It takes 802.11 mesh data frames from the 2.4 GHz and 5 GHz access radios, the 6 GHz backhaul radio and the host processor, splits each A-MSDU into subframes, looks up each subframe's next hop, buffers it in 32 KB of packet banks and sends it on re-aggregated towards that hop. The block `mfe` is one hardened ASAP7 level at 1.0 GHz with 23 SRAMs.
 
-![Placed block](doc/images/mfe_placed.png)
+![Routed block](doc/images/mfe_routed.png)
 
-The picture shows the placed block of run 002: two rows of SRAMs about the spine, the 16 packet banks in facing pairs, and the standard cells around them.
+The picture shows the routed block of run 005: two rows of SRAMs about the spine, the 16 packet banks in facing pairs, each port's logic in a strip along its pins (ports 0 and 1 west, port 2 east, port 3 south), and the signal wiring on M2 to M7 under the M8 and M9 grid. `doc/images/mfe_placed.png` is the placed block of run 002.
 
 ## Targets and results
 
-Figures come from commit `94f6e99` unless a row names another run. Nothing is signed off yet: the block has been placed but not routed.
+Figures come from the layout of commit `dbb8f54` (run 005, RTL of commit `f81d2fb`) unless a row names another run. Nothing is signed off: the first whole sign-off run on the routed layout lists its misses in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | placed WNS 0 ps, TNS 0 ps, worst slack +51 ps (ideal clock) | 002 |
-| Cells | about 50,000 (lock: 108,000 planned) | 119,541 cells, 22,541 flops after synthesis (118,168 at the first synthesis) | 002 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | routed setup WNS +18.6 ps, TNS 0 at SS (the flow's extraction); sign-off's figures in `signoff/pending` | 005 |
+| Hold at SS and FF | 8 ps uncertainty | routed hold WNS +15.3 ps at SS, +1.9 ps at FF (the flow's extraction) | 005 |
+| Cells | about 50,000 (lock: 108,000 planned) | 118,452 cells, 22,541 flops after synthesis (118,168 at the first synthesis, window 56); 139,117 in the final layout | 001, 005 |
 | Header window | 48 to 64 bytes, nearest 50,000 cells | 48 bytes (116,736 cells; 118,168 at 56, 117,784 at 64) | 001 |
-| Utilization | 50% at the floorplan, 3:2 | 51.7% after placement, die 318.3 x 212.2 um | 002 |
-| Line rate | 100% on every port | 100.0 (`line_rate_pct`) | sign-off bench at 94f6e99 |
-| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`) | sign-off bench at 94f6e99 |
-| SLVT share | at most 35% of cells | 6.8% after synthesis | 002 |
-| Hold at SS and FF | 8 ps uncertainty | not run (no clock tree yet) | |
-| IR drop | at most 3% per rail | not run | |
-| DRC and LVS | no error class beyond a stock block's | not run | |
+| Utilization | 50% at the floorplan, 3:2 | 52.0% placed, 53.3% final; die 317.6 x 211.7 um | 005 |
+| Routing | no overflow, no violations, signals on M1 to M7 | global route 0 tracks of overflow, detailed route 0 violations | 005 |
+| Clock tree | skew and insertion delay measured at every corner | SS 296 to 351 ps (skew 55 ps), FF 180 to 219 ps (skew 38 ps) over 22,564 clock pins | 005 |
+| Line rate | 100% on every port | 100.0 (`line_rate_pct`), RTL | sign-off bench at 94f6e99 |
+| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`), RTL; the final netlist's runs are a listed miss | sign-off bench at 94f6e99 |
+| SLVT share | at most 35% of cells | 7.3% of the final layout's cells | 005 |
+| IR drop | at most 3% per rail | not measured: a listed miss | |
+| DRC and LVS | no error class beyond a stock block's | see `signoff/pending` | |
 
-Closed: the specification, the Murphi models of the sequence remap, the RTL of every unit, the testbench and reference model, the constraints in both modes, synthesis, floorplan and placement with 16 stitched scan chains, and equivalence of the placed netlist with the RTL. Open: the clock tree, routing and the rest of sign-off, coverage and mutants, and the items in `signoff/pending`.
+Closed: the specification, the Murphi models of the sequence remap, the RTL of every unit, the testbench and reference model, the constraints in both modes, synthesis, floorplan and placement with 16 stitched and balanced scan chains and a scan enable buffer tree, the clock tree with the SRAM clock pins on the register tree and the constraints read again after it, global and detailed routing, the GDS, equivalence of the placed netlist with the RTL, and coverage of 98.7% of lines and 99.1% of branches in CI. Open: the items in `signoff/pending`, among them the gate-level runs, whose bench demands a `scan_out` that the interface defines only while shifting.
+
+RTL freeze: the RTL is frozen at commit `f81d2fb`. Its synthesis has 16,622 um2 of cells and 13,910 um2 of macros; at 50% utilization and 3:2 the floorplan gives a die of 317.6 x 211.7 um (67,236 um2), core 64,968 um2 (run 005).
+
+The block has one level, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
-The project needs the sign-off command `signoff` and the tools named in `tools/README.rst`, which also says which tool runs each step. `make check` runs what CI runs: the sign-off groups on the sources (lock, design, bench), synthesis, the floorplan and placement, the floorplan check and its negative case, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed design.
+The project needs the sign-off command `signoff` and the tools named in `tools/README.rst`, which also says which tool runs each step. `make check` runs what CI runs: the sign-off groups on the sources (lock, design, bench, coverage, mutants), synthesis, the floorplan and placement, the floorplan check and its negative case, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed design.
 
 | Command | Result |
 |---|---|
@@ -40,8 +46,10 @@ The project needs the sign-off command `signoff` and the tools named in `tools/R
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make scan-sim` | shifts patterns through the 16 scan chains of the placed netlist (`SCAN_NETLIST` picks another) |
 | `make xcheck-sim` | resets the RTL from an unknown start and requires every control output known (`XCHECK_NETLIST` runs a netlist) |
-| `make cts route final` | clock tree, routing and GDS (not yet run on this design) |
-| `make signoff` | the whole sign-off run |
+| `make cts route final` | clock tree, routing, fill, the final DEF, netlist and GDS in `build/mfe/final` |
+| `make route-picture` | pictures of the routed block |
+| `make signoff` | rebuilds to the GDS, runs `signoff run signoff/mfe.toml` in both modes at every corner, then the project's own checks |
+| `make own-checks` | the scan shift simulation of the final netlist, the four-state reset simulation of the RTL and of the final netlist, the targets check (SLVT share, utilization, clock skew and insertion delay at SS and FF) and the bus plan check of `doc/bus_plan.rst`, each with its case on a bad input |
 
 The scan shift simulation traces each chain in the netlist from `scan_out` back to `scan_in`, then shifts a walking one, an alternating run and a pseudo-random run through every chain at the 10 ns shift period. Each bit must appear one chain length later, inverted once for each scan flop (whose only output is QN), and no SRAM may be enabled while `scan_en` is 1. The reset simulation runs in the simulator's four-state mode: from the third edge after `rst_n` falls, through the table walk, every `tready`, `tvalid`, `tlast` and `reg_ack` must be known.
 
@@ -54,4 +62,5 @@ Each stage is redone only when the content of its inputs changes. `build/` may b
 - `doc/design_review.rst`: the review findings and the test or run of each.
 - `doc/sequence_model.rst`: the Murphi models and what they found.
 - `tb/test_plan.rst`: the testbench runs.
+- `doc/bus_plan.rst`: the wide buses, their stations, layers and routed lengths.
 - `runs/`: the run table (`runs.csv`) and a record of each run that decided something.
