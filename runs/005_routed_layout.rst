@@ -114,4 +114,6 @@ The first whole sign-off run on this layout (``signoff run signoff/mfe.toml -j 3
            note: the deck ran on 141 of the die's 704 windows; --seed draws others
            note: 101981 markers lie in 15 rules that stock blocks break too, and are not judged
 
+The mutant check then passed (2 of 2 items, three survivors listed in the test plan). The timing checks had not finished when this record was written.
+
 The gatesim items fail alike for all twelve tests (``CHECK ERROR at 23000: scan_out e858 is not tied low``). Rows marked 'nothing fails under the pending row' are checks that passed while ``signoff/pending`` still listed them; those rows are removed.
