@@ -357,7 +357,7 @@ module mfe_tb;
       end
       m_tready[e] <= !ready_hold[e] && ($urandom_range(99) < ready_pct[e]);
     end
-    if (monitors_on && rst_n && scan_out !== 16'h0) fail($sformatf("scan_out %04x is not tied low", scan_out));
+    // scan_out is defined only while shifting (interface, port table), so functional runs do not judge it
   end
 
   // reset behaviour

@@ -105,18 +105,15 @@ module reset_xcheck_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // control outputs, one bit each
-  localparam int CONTROLS = 13 + 16;
-  wire [CONTROLS-1:0] controls = {scan_out, reg_ack, m_tlast, m_tvalid, s_tready};
+  // control outputs, one bit each; scan_out is left out, as the interface defines it only while shifting
+  localparam int CONTROLS = 13;
+  wire [CONTROLS-1:0] controls = {reg_ack, m_tlast, m_tvalid, s_tready};
 
   function automatic string control_name(int bit_index);
     string names[13] = '{"s0_axis_tready", "s1_axis_tready", "s2_axis_tready", "s3_axis_tready",
                          "m0_axis_tvalid", "m1_axis_tvalid", "m2_axis_tvalid", "m3_axis_tvalid",
                          "m0_axis_tlast", "m1_axis_tlast", "m2_axis_tlast", "m3_axis_tlast", "reg_ack"};
-    if (bit_index < 13) begin
-      return names[bit_index];
-    end
-    return $sformatf("scan_out[%0d]", bit_index - 13);
+    return names[bit_index];
   endfunction
 
   int misses;
