@@ -225,6 +225,20 @@ if {$::env(CROSSBAR_PADDING) > 0 && [llength $crossbar] > 0} {
 set start [clock seconds]
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 puts "time: global placement [expr {[clock seconds] - $start}] s"
+
+# the strips guide global placement only. Once their members stand at their
+# ports, the groups and regions are removed, so that the scan, repair and
+# tree buffers added later may stand anywhere, and legalization moves the
+# members no further than any other cell.
+set groups [$block getGroups]
+set regions [$block getRegions]
+foreach group $groups {
+  odb::dbGroup_destroy $group
+}
+foreach region $regions {
+  odb::dbRegion_destroy $region
+}
+puts "stations: [llength $groups] groups and [llength $regions] regions removed after global placement"
 save_stage 1_global
 
 # scan chains
