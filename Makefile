@@ -1,5 +1,5 @@
 BUILD ?= build/mfe
-THREADS ?= 4
+THREADS ?= 8
 export THREADS
 DESIGN ?= design.json
 TOP := mfe
@@ -48,11 +48,13 @@ model:
 # the whole sign-off on the final layout, in every mode and at every corner,
 # then the project's own checks on it; memory allows about three sign-off jobs
 SIGNOFF_JOBS ?= 3
+# --record renews runs/signoff.csv from this run
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-sim-final xcheck-sim xcheck-sim-final check-targets check-targets-negative \
   check-bus-plan check-bus-plan-negative
 
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	$(MAKE) -k own-checks
 
 own-checks: $(OWN_CHECKS)

@@ -39,7 +39,7 @@ MACRO_CLOCK_PIN ?= clk
 MACRO_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_L
 
 # routing
-ROUTING_ADJUSTMENT ?= 0.1
+ROUTING_ADJUSTMENT ?= 0.05
 ROUTE_ITERATIONS ?= 64
 # percent of the slew and load limits kept free by the repair on global routes
 ROUTE_SLEW_MARGIN ?= 20
