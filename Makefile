@@ -50,8 +50,8 @@ model:
 SIGNOFF_JOBS ?= 3
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := scan-sim-final xcheck-sim xcheck-sim-final check-targets check-targets-negative \
-  check-bus-plan check-bus-plan-negative
+OWN_CHECKS := scan-sim-final scan-sim-negative xcheck-sim xcheck-sim-final xcheck-sim-negative \
+  check-targets check-targets-negative check-bus-plan check-bus-plan-negative
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
@@ -64,6 +64,14 @@ scan-sim-final: final
 
 xcheck-sim-final: final
 	$(MAKE) xcheck-sim XCHECK_NETLIST=$(FINAL_DIR)/mfe.v XCHECK_SIM_DIR=$(BUILD)/xcheck_sim_final
+
+# the scan shift must fail on a final netlist with one flop's scan enable tied low
+scan-sim-negative: final
+	bash tests/cases/scan_stuck_enable.sh $(FINAL_DIR)/mfe.v $(BUILD)/negative
+
+# the reset simulation must fail on a final netlist whose reg_ack has lost its driver
+xcheck-sim-negative: final
+	bash tests/cases/xcheck_cut_ack.sh $(FINAL_DIR)/mfe.v $(BUILD)/negative
 
 # SLVT share, utilization, clock skew and insertion delay of the final layout
 check-targets: final
@@ -78,9 +86,9 @@ check-targets-negative: final
 check-bus-plan: route
 	python3 scripts/check_bus_plan.py $(ROUTE_DIR)/mfe_routed.def
 
-# the bus plan check must fail on a routed DEF with port 0's write station moved to the south edge
+# the bus plan check must fail on a routed DEF with port 0's egress station moved to the east edge
 check-bus-plan-negative: route
-	bash tests/cases/bus_plan_moved_station.sh $(ROUTE_DIR)/mfe_routed.def $(BUILD)/negative
+	bash tests/cases/bus_plan_moved_egress_station.sh $(ROUTE_DIR)/mfe_routed.def $(BUILD)/negative
 
 # the sign-off groups that need only the sources
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
@@ -92,9 +100,11 @@ check:
 	bash scripts/run_checks.sh
 
 # the small picture in the README, scaled from the placed block's picture
-doc-picture: $(PLACE_DIR)/place_all.png
+# the pictures in the documents, from the placed and the routed database
+doc-picture: $(PLACE_DIR)/place_all.png $(ROUTE_DIR)/route_all.png
 	mkdir -p doc/images
-	convert $< -resize 900x doc/images/mfe_placed.png
+	convert $(PLACE_DIR)/place_all.png -resize 900x doc/images/mfe_placed.png
+	convert $(ROUTE_DIR)/route_all.png -resize 900x doc/images/mfe_routed.png
 
 check-floorplan: check-place
 
