@@ -64,7 +64,7 @@ Width counts data bits; the check also counts the control bits that travel with 
 Routed result
 -------------
 
-Run 005 (routed layout of commit dbb8f54) against the plan; the figures are the check's output on ``build/mfe/route/mfe_routed.def``. Five buses pass and ten fail.
+Run 006 (routed layout of commit 31b123e) against the plan. The figures are the check's output on the routed DEF. Eight buses pass and seven fail.
 
 .. list-table::
    :header-rows: 1
@@ -74,57 +74,45 @@ Run 005 (routed layout of commit dbb8f54) against the plan; the figures are the 
      - Layers (share of wire)
      - Result
    * - ingress write 0
-     - 22.7 / 132.4
-     - M4 42%, M2 30%, M3 17%, M6 6%
-     - fails: detours (132 um routed for a reach of 41 um)
+     - 22 / 85
+     - M4 46%, M2 29%, M3 18%
+     - fails: all 568 station registers at the west edge, outside the spine
    * - ingress write 1
-     - 45.8 / 160.0
-     - M4 31%, M5 21%, M6 16%, M2 15%, M3 15%
-     - fails: detours
+     - 43 / 120
+     - M4 31%, M5 22%, M3 16%, M6 15%, M2 15%
+     - fails: all 568 station registers outside the spine, and detours (116 um routed for a reach of 55 um)
    * - ingress write 2
-     - 38.2 / 202.9
-     - M4 44%, M2 28%, M6 15%, M3 9%
-     - fails: detours; station registers of port 2 outside the spine
+     - 37 / 155
+     - M4 41%, M2 28%, M6 18%, M3 8%
+     - fails: 8 station registers just above the spine, and detours (155 um routed for a reach of 69 um)
    * - ingress write 3
-     - 36.9 / 218.0
-     - M3 28%, M4 23%, M5 21%, M2 14%, M6 12%
-     - fails: detours
+     - 35 / 143
+     - M3 27%, M4 22%, M5 22%, M6 14%, M2 13%
+     - fails: 567 station registers outside the spine, and detours
    * - bank write
-     - 35.3 / 93.3
-     - M6 45%, M7 32%, M5 14%, M4 7%
-     - fails: bank multiplexers up to 68 um from their bank
+     - 35 / 93
+     - M6 46%, M7 27%, M5 18%, M4 6%
+     - fails: bank multiplexers up to 74 um from their bank
    * - bank read
-     - 121.1 / 214.3
-     - M5 34%, M6 23%, M3 18%, M4 12%, M2 7%, M7 6%
-     - fails: read registers of the south row below the spine
-   * - egress read 0
-     - 182.7 / 297.2
-     - M4 50%, M6 23%, M2 19%
-     - fails: detours
-   * - egress read 1
-     - 170.0 / 292.8
-     - M4 46%, M2 25%, M6 22%
-     - fails: detours
-   * - egress read 2
-     - 69.3 / 95.9
-     - M4 48%, M2 27%, M3 16%, M6 7%
-     - passes
-   * - egress read 3
-     - 142.7 / 358.3
-     - M5 31%, M2 26%, M4 15%, M3 14%, M6 9%, M7 5%
-     - fails: detours
+     - 121 / 212
+     - M5 34%, M6 24%, M3 16%, M4 12%, M7 8%, M2 7%
+     - fails: read registers of the south row below the spine (y 51 to 56 um)
+   * - egress read 0 to 3
+     - 69 to 182 / 96 to 238
+     - mostly M4, then M6 and M2
+     - pass
    * - lookup request 0 to 3
-     - 69.8 to 140.3 / 96.8 to 238.6
+     - 67 to 138 / 99 to 240
      - mostly M4 and M5
      - pass
    * - table read
-     - 25.9 / 106.0
-     - M5 45%, M3 27%, M4 15%, M7 9%
+     - 26 / 108
+     - M5 41%, M3 27%, M4 15%, M7 13%
      - fails: 23 read bits of the tables drive nothing
 
 Open points
 -----------
 
-- The table read misses name memory bits that the RTL never reads (the upper bits of the neighbor table and of each path-table way); the plan's width of 184 bits counts them. Whether the plan or the check is wrong there is not settled.
-- The detours on the ingress and egress buses come from the crossbar padding and port strips of run 005; no placement was tried against them yet.
-- The negative case fails on a moved station, but the routed design already fails the same bus, so the case does not yet show that the check tells a good station from a moved one.
+- The write stations of ports 0, 1 and 3 follow their ingress logic into the port strips, since only the port strips guide placement (``STATION_GUIDES = ports``). Holding the write and read streams in halves of the spine cost 141 ps of setup after the tree in run 004, and no other placement was tried.
+- The table read misses name memory bits that the RTL never reads (the upper bits of the neighbor table and of each path-table way), and the plan's width of 184 bits counts them. Whether the plan or the check is wrong there is not settled.
+- The negative case moves port 0's egress station to the east edge, on a bus that the routed design passes, and the check then fails on it.
