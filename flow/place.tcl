@@ -222,6 +222,14 @@ if {$::env(CROSSBAR_PADDING) > 0 && [llength $crossbar] > 0} {
   puts "crossbar: [llength $crossbar] cells padded by $::env(CROSSBAR_PADDING) sites each side"
 }
 
+# port buffers
+# every switching port meets a buffer, so that its load and drive are known
+# to the integrator. The clock and the scan enable, which have trees of
+# their own, are left out.
+set_dont_touch [get_nets -of_objects [get_ports clk]]
+buffer_ports -inputs -outputs
+unset_dont_touch [get_nets -of_objects [get_ports clk]]
+
 set start [clock seconds]
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 puts "time: global placement [expr {[clock seconds] - $start}] s"
@@ -314,8 +322,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [lsort -real -decreasing -index 2 [lrange $column 0 [expr {$half - 1}]]] \
     [lsort -real -increasing -index 2 [lrange $column $half end]]]
 
+  # a buffer at the pin drives the first flop, as on every other input
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set link [net_of $scan_in scan_chain_${chain}_in]
+  set in_buffer [odb::dbInst_create $block $scan_buffer scan_chain_${chain}_in_buffer]
+  [$in_buffer findITerm A] connect [net_of $scan_in scan_chain_${chain}_port]
+  set link [odb::dbNet_create $block scan_chain_${chain}_in]
+  [$in_buffer findITerm Y] connect $link
+  set box [$scan_in getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$scan_buffer getWidth])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$scan_buffer getHeight])}]
+  $in_buffer setLocation $x $y
+  $in_buffer setPlacementStatus PLACED
   foreach entry $order {
     set flop [lindex $entry 0]
     set input [$flop findITerm SI]

@@ -74,7 +74,7 @@ global_route -start_incremental
 # slew and load on global routes: long nets of the first route exceed the
 # 320 ps slew limit once extracted, so the limits are met with a margin
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
