@@ -64,7 +64,7 @@ Width counts data bits; the check also counts the control bits that travel with 
 Routed result
 -------------
 
-Run 006 (routed layout of commit 31b123e) against the plan. The figures are the check's output on the routed DEF. Eight buses pass and seven fail.
+Run 007 (routed layout of commit 839ef28) against the plan. The figures are the check's output on the routed DEF. Eight buses pass and seven fail.
 
 .. list-table::
    :header-rows: 1
@@ -74,40 +74,40 @@ Run 006 (routed layout of commit 31b123e) against the plan. The figures are the 
      - Layers (share of wire)
      - Result
    * - ingress write 0
-     - 22 / 85
-     - M4 46%, M2 29%, M3 18%
-     - fails: all 568 station registers at the west edge, outside the spine
+     - 23 / 95
+     - M4 43%, M2 27%, M3 17%, M6 10%
+     - fails: all 568 station registers at the west edge, outside the spine, and detours (95 um routed for a reach of 41 um)
    * - ingress write 1
-     - 43 / 120
-     - M4 31%, M5 22%, M3 16%, M6 15%, M2 15%
-     - fails: all 568 station registers outside the spine, and detours (116 um routed for a reach of 55 um)
+     - 40 / 118
+     - M4 31%, M5 23%, M2 18%, M3 14%, M6 13%
+     - fails: all 568 station registers outside the spine, and detours (118 um routed for a reach of 41 um)
    * - ingress write 2
-     - 37 / 155
+     - 36 / 141
      - M4 41%, M2 28%, M6 18%, M3 8%
-     - fails: 8 station registers just above the spine, and detours (155 um routed for a reach of 69 um)
+     - fails: 17 station registers just above the spine, and detours (141 um routed for a reach of 69 um)
    * - ingress write 3
-     - 35 / 143
-     - M3 27%, M4 22%, M5 22%, M6 14%, M2 13%
-     - fails: 567 station registers outside the spine, and detours
+     - 33 / 110
+     - M5 24%, M3 24%, M4 21%, M6 15%, M2 13%
+     - fails: all 568 station registers outside the spine, and detours
    * - bank write
-     - 35 / 93
-     - M6 46%, M7 27%, M5 18%, M4 6%
-     - fails: bank multiplexers up to 74 um from their bank
+     - 32 / 92
+     - M6 46%, M7 27%, M5 18%, M4 5%
+     - fails: 680 bank multiplexer outputs more than 15 um from their bank, up to 56 um among those listed
    * - bank read
-     - 121 / 212
-     - M5 34%, M6 24%, M3 16%, M4 12%, M7 8%, M2 7%
-     - fails: read registers of the south row below the spine (y 51 to 56 um)
+     - 118 / 205
+     - M5 36%, M6 24%, M4 13%, M3 13%, M7 8%, M2 7%
+     - fails: 5 read registers of the south row below the spine
    * - egress read 0 to 3
-     - 69 to 182 / 96 to 238
+     - 69 to 177 / 100 to 229
      - mostly M4, then M6 and M2
      - pass
    * - lookup request 0 to 3
-     - 67 to 138 / 99 to 240
+     - 64 to 131 / 104 to 232
      - mostly M4 and M5
      - pass
    * - table read
-     - 26 / 108
-     - M5 41%, M3 27%, M4 15%, M7 13%
+     - 26 / 111
+     - M5 39%, M3 28%, M4 16%, M7 12%
      - fails: 23 read bits of the tables drive nothing
 
 Open points

@@ -75,3 +75,32 @@ Own checks
    8 passed, 7 failed
 
 The write stations of ports 0 and 1 follow their ingress logic to the west strip, since nothing holds them in the spine once only the port strips guide placement.
+
+Sign-off
+--------
+
+A whole sign-off run on this layout (``make signoff``) was stopped after 1 hour 55 minutes, once a separate run of the parasitics, slack and electrical checks had found ports without buffers (run 007). Before it was stopped it gave:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 112 s
+   PASS  size         2 of 2 items passed, 129 s
+   PASS  structure    7 of 7 items passed, 187 s
+           note: unread inputs that are listed: 44
+   PASS  placement    4 of 4 items passed, 1152 s
+   PASS  crossings    2 of 2 items passed, 2488 s
+   PASS  equiv        6 of 6 items passed, 4088 s
+           note: not a full proof: 7 of 69605 compare points rest on 20000 random cycles (u_bufmgr.u_admission.shared_used[4], u_bufmgr.u_admission.shared_used[5], u_bufmgr.u_admission.shared_used[6] and 4 more)
+   PASS  bench        15 of 15 items passed, 6935 s
+
+The separate run gave:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 2975 s
+           fail port_buffers: 49 ports meet logic with no buffer or pad between: m1_axis_tready, m2_axis_tready, reg_addr[0], reg_addr[10], reg_addr[11] and 44 more
+   PASS  parasitics   3 of 3 items passed, 2999 s
+   PASS  slack        36 of 36 items passed, 3004 s
+           note: paths that touch fakeram7_256x32, fakeram7_64x28, fakeram_256x64 are estimates: the timing views are typical only
+
+Gate-level simulation, power, IR drop, DRC and LVS were not reached on this layout.

@@ -2,3 +2,5 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,cell_a
 001,18ad0d8,place,0,0,,,,118168,16624,51.5,001_first_synthesis_and_placement.rst
 002,94f6e99,place,0,0,,,,119541,16778,51.7,002_placement_after_fixes.rst
 005,dbb8f54,route,18.6,0,1.9,0,0,,,53.5,005_routed_layout.rst
+006,31b123e,route,0.8,0,9.0,0,0,136321,,52.9,006_strips_removed_and_slew_repair.rst
+007,839ef28,route,7.0,0,9.3,0,0,137410,,53.0,007_port_buffers_and_setup_margin.rst

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads=4
+threads=8
 passed=0
 failed=0
 failures=()
