@@ -65,3 +65,25 @@ Results
      - 53.0%
 
 The slacks are the flow's own, on its extraction with the platform's rules. The repair on global routes reached +11.8 ps of the 15 ps it aimed for. The scan shift of the final netlist passes through all 16 chains with the new input buffers. The bus plan check still fails 7 of 15 buses, listed in the bus plan document.
+
+Sign-off
+--------
+
+The whole sign-off run on this layout (``make signoff``, 3 jobs, with ``--record``) was stopped after 2 hours 15 minutes, at the end of the session, with gate-level simulation, mutants, the RTL check, IR drop, routing, macros, DRC (34 windows done) and the timing checks not ended. It gave:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 101 s
+   PASS  size         2 of 2 items passed, 103 s
+   PASS  structure    7 of 7 items passed, 157 s
+   PASS  placement    4 of 4 items passed, 1801 s
+   PASS  equiv        6 of 6 items passed, 1932 s
+   PASS  crossings    2 of 2 items passed, 2196 s
+   PASS  lvs          7 of 7 items passed, 5092 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  grid         7 of 7 items passed, 6027 s
+   PASS  coverage     3 of 3 items passed, 6207 s
+   PASS  bench        15 of 15 items passed, 6296 s
+   PASS  power        3 of 3 items passed, 7056 s
+
+Its static timing reports in the func mode, written before it was stopped, give a worst setup slack of +5.1 ps at SS and a worst hold slack of +8.7 ps at FF, with the worst slew at SS 211 ps against the 320 ps limit. These are report lines, not the slack check's verdict. Its DRC windows took about 3 minutes each on one job, so a whole run at this size needs more jobs or more than the 3 hours that this one had.

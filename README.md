@@ -4,28 +4,28 @@ Rosella-MFE is the mesh backhaul forwarding engine of a tri-band Wi-Fi 7 access 
 
 ![Routed block](doc/images/mfe_routed.png)
 
-The picture shows the routed block of run 005: two rows of SRAMs about the spine, the 16 packet banks in facing pairs, each port's logic in a strip along its pins (ports 0 and 1 west, port 2 east, port 3 south), and the signal wiring on M2 to M7 under the M8 and M9 grid. `doc/images/mfe_placed.png` is the placed block of run 002.
+The picture shows the routed block of run 007: two rows of SRAMs about the spine, the 16 packet banks in facing pairs, each port's logic in a strip along its pins (ports 0 and 1 west, port 2 east, port 3 south), and the signal wiring on M2 to M7 under the M8 and M9 grid. `doc/images/mfe_placed.png` is the placed block of run 007.
 
 ## Targets and results
 
-Figures come from the layout of commit `dbb8f54` (run 005, RTL of commit `f81d2fb`) unless a row names another run. Nothing is signed off: the first whole sign-off run on the routed layout lists its misses in `signoff/pending`.
+Figures come from the layout of commit `839ef28` (run 007, RTL of commit `f81d2fb`) unless a row names another run. Nothing is signed off: the whole sign-off run on this layout (`make signoff`, 3 jobs) passed lock, design, size, structure, placement, equiv, crossings, lvs, grid, coverage, bench and power in 2 hours, and was stopped at the end of the session with gate-level simulation, mutants, the RTL check, IR drop, routing, macros, DRC and the timing checks not yet ended. `signoff/pending` lists what is open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | routed setup WNS +18.6 ps, TNS 0 at SS (the flow's extraction); sign-off's figures in `signoff/pending` | 005 |
-| Hold at SS and FF | 8 ps uncertainty | routed hold WNS +15.3 ps at SS, +1.9 ps at FF (the flow's extraction) | 005 |
-| Cells | about 50,000 (lock: 108,000 planned) | 118,452 cells, 22,541 flops after synthesis (118,168 at the first synthesis, window 56); 139,117 in the final layout | 001, 005 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | routed setup WNS +7.0 ps, TNS 0 at SS (the flow's extraction); sign-off's timing reports of that run give +5.1 ps at SS in the func mode, and its slack check passed on run 006 | 007 |
+| Hold at SS and FF | 8 ps uncertainty | routed hold WNS +24.7 ps at SS, +9.3 ps at FF (the flow's extraction) | 007 |
+| Cells | about 50,000 (lock: 108,000 planned) | 118,452 cells, 22,541 flops after synthesis (118,168 at the first synthesis, window 56); 137,410 in the final layout | 001, 007 |
 | Header window | 48 to 64 bytes, nearest 50,000 cells | 48 bytes (116,736 cells; 118,168 at 56, 117,784 at 64) | 001 |
-| Utilization | 50% at the floorplan, 3:2 | 52.0% placed, 53.3% final; die 317.6 x 211.7 um | 005 |
-| Routing | no overflow, no violations, signals on M1 to M7 | global route 0 tracks of overflow, detailed route 0 violations | 005 |
-| Clock tree | skew and insertion delay measured at every corner | SS 296 to 351 ps (skew 55 ps), FF 180 to 219 ps (skew 38 ps) over 22,564 clock pins | 005 |
+| Utilization | 50% at the floorplan, 3:2 | 52.3% placed, 53.0% final; die 317.6 x 211.7 um | 007 |
+| Routing | no overflow, no violations, signals on M1 to M7 | global route 0 tracks of overflow, detailed route 0 violations | 007 |
+| Clock tree | skew and insertion delay measured at every corner | SS 284 to 303 ps (skew 19 ps), FF 171 to 186 ps (skew 15 ps) over 22,564 clock pins | 007 |
 | Line rate | 100% on every port | 100.0 (`line_rate_pct`), RTL | sign-off bench at 94f6e99 |
-| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`), RTL; the final netlist's runs are a listed miss | sign-off bench at 94f6e99 |
-| SLVT share | at most 35% of cells | 7.3% of the final layout's cells | 005 |
-| IR drop | at most 3% per rail | not measured: a listed miss | |
-| DRC and LVS | no error class beyond a stock block's | see `signoff/pending` | |
+| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`), RTL; the final netlist's runs are not yet judged | sign-off bench at 94f6e99 |
+| SLVT share | at most 35% of cells | 12.7% of the final layout's cells | 007 |
+| IR drop | at most 3% per rail | not yet measured: the whole run was stopped before this check ended | |
+| DRC and LVS | no error class beyond a stock block's | LVS passes (metal and vias traced to the cells' pins, SRAMs as their LEF pins); DRC not yet judged | 007 |
 
-Closed: the specification, the Murphi models of the sequence remap, the RTL of every unit, the testbench and reference model, the constraints in both modes, synthesis, floorplan and placement with 16 stitched and balanced scan chains and a scan enable buffer tree, the clock tree with the SRAM clock pins on the register tree and the constraints read again after it, global and detailed routing, the GDS, equivalence of the placed netlist with the RTL, and coverage of 98.7% of lines and 99.1% of branches in CI. Open: the items in `signoff/pending`, among them the gate-level runs, whose bench demands a `scan_out` that the interface defines only while shifting.
+Closed: the specification, the Murphi models of the sequence remap, the RTL of every unit, the testbench and reference model, the constraints in both modes, synthesis, floorplan and placement with 16 stitched and balanced scan chains and a scan enable buffer tree, the clock tree with the SRAM clock pins on the register tree and the constraints read again after it, global and detailed routing, the GDS, equivalence of the placed netlist with the RTL, and coverage of 98.7% of lines and 99.1% of branches in CI. Open: the items in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit `f81d2fb`. Its synthesis has 16,622 um2 of cells and 13,910 um2 of macros; at 50% utilization and 3:2 the floorplan gives a die of 317.6 x 211.7 um (67,236 um2), core 64,968 um2 (run 005).
 
