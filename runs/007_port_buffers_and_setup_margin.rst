@@ -69,7 +69,7 @@ The slacks are the flow's own, on its extraction with the platform's rules. The 
 Sign-off
 --------
 
-The whole sign-off run on this layout (``make signoff``, 3 jobs, with ``--record``) was stopped after 2 hours 15 minutes, at the end of the session, with gate-level simulation, mutants, the RTL check, IR drop, routing, macros, DRC (34 windows done) and the timing checks not ended. It gave:
+The whole sign-off run on this layout (``make signoff``, 3 jobs, with ``--record``) was stopped after 2 hours 45 minutes, at the end of the session, with mutants, IR drop, routing, macros, DRC (65 windows done), clocks, sdc, constrained and exceptions not ended. It gave:
 
 .. code-block:: text
 
@@ -85,5 +85,12 @@ The whole sign-off run on this layout (``make signoff``, 3 jobs, with ``--record
    PASS  coverage     3 of 3 items passed, 6207 s
    PASS  bench        15 of 15 items passed, 6296 s
    PASS  power        3 of 3 items passed, 7056 s
+   PASS  rtl          7 of 7 items passed, 8357 s
+   PASS  gatesim      24 of 24 items passed, 8896 s
+   PASS  electrical   13 of 13 items passed, 9361 s
+   PASS  parasitics   3 of 3 items passed, 9370 s
+   PASS  slack        36 of 36 items passed, 9377 s
+           note: paths that touch fakeram7_256x32, fakeram7_64x28, fakeram_256x64 are estimates: the timing views are typical only
+   PASS  corners      11 of 11 items passed, 9379 s
 
-Its static timing reports in the func mode, written before it was stopped, give a worst setup slack of +5.1 ps at SS and a worst hold slack of +8.7 ps at FF, with the worst slew at SS 211 ps against the 320 ps limit. These are report lines, not the slack check's verdict. Its DRC windows took about 3 minutes each on one job, so a whole run at this size needs more jobs or more than the 3 hours that this one had.
+Its static timing reports in the func mode give a worst setup slack of +5.1 ps at SS and a worst hold slack of +8.7 ps at FF, with the worst slew at SS 211 ps against the 320 ps limit. Slacks on paths through the SRAMs are estimates, as their timing views are typical only. Its DRC windows took about 3 minutes each on one job, so a whole run at this size needs more jobs or more than the 3 hours that this one had.

@@ -8,11 +8,11 @@ The picture shows the routed block of run 007: two rows of SRAMs about the spine
 
 ## Targets and results
 
-Figures come from the layout of commit `839ef28` (run 007, RTL of commit `f81d2fb`) unless a row names another run. Nothing is signed off: the whole sign-off run on this layout (`make signoff`, 3 jobs) passed lock, design, size, structure, placement, equiv, crossings, lvs, grid, coverage, bench and power in 2 hours, and was stopped at the end of the session with gate-level simulation, mutants, the RTL check, IR drop, routing, macros, DRC and the timing checks not yet ended. `signoff/pending` lists what is open.
+Figures come from the layout of commit `839ef28` (run 007, RTL of commit `f81d2fb`) unless a row names another run. Nothing is signed off: the whole sign-off run on this layout (`make signoff`, 3 jobs) passed lock, design, size, structure, placement, equiv, crossings, lvs, grid, coverage, bench, power, rtl, gatesim, electrical, parasitics, slack and corners in 2 hours 37 minutes, and was stopped at the end of the session with mutants, IR drop, routing, macros, DRC, clocks, sdc, constrained and exceptions not yet ended (the last three pass in CI's early run on the placed design). `signoff/pending` lists what is open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | routed setup WNS +7.0 ps, TNS 0 at SS (the flow's extraction); sign-off's timing reports of that run give +5.1 ps at SS in the func mode, and its slack check passed on run 006 | 007 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | routed setup WNS +7.0 ps, TNS 0 at SS (the flow's extraction); sign-off's slack check passes in both modes at every corner (its func-mode reports give +5.1 ps at SS) | 007 |
 | Hold at SS and FF | 8 ps uncertainty | routed hold WNS +24.7 ps at SS, +9.3 ps at FF (the flow's extraction) | 007 |
 | Cells | about 50,000 (lock: 108,000 planned) | 118,452 cells, 22,541 flops after synthesis (118,168 at the first synthesis, window 56); 137,410 in the final layout | 001, 007 |
 | Header window | 48 to 64 bytes, nearest 50,000 cells | 48 bytes (116,736 cells; 118,168 at 56, 117,784 at 64) | 001 |
@@ -20,7 +20,7 @@ Figures come from the layout of commit `839ef28` (run 007, RTL of commit `f81d2f
 | Routing | no overflow, no violations, signals on M1 to M7 | global route 0 tracks of overflow, detailed route 0 violations | 007 |
 | Clock tree | skew and insertion delay measured at every corner | SS 284 to 303 ps (skew 19 ps), FF 171 to 186 ps (skew 15 ps) over 22,564 clock pins | 007 |
 | Line rate | 100% on every port | 100.0 (`line_rate_pct`), RTL | sign-off bench at 94f6e99 |
-| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`), RTL; the final netlist's runs are not yet judged | sign-off bench at 94f6e99 |
+| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`), RTL; every run also passes on the synthesized and final netlists (gatesim) | sign-off bench at 94f6e99, gatesim on run 007 |
 | SLVT share | at most 35% of cells | 12.7% of the final layout's cells | 007 |
 | IR drop | at most 3% per rail | not yet measured: the whole run was stopped before this check ended | |
 | DRC and LVS | no error class beyond a stock block's | LVS passes (metal and vias traced to the cells' pins, SRAMs as their LEF pins); DRC not yet judged | 007 |
