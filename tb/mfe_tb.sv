@@ -1952,13 +1952,34 @@ module mfe_tb;
       scoreboard.clear();
     end
 
-    // misprogrammed reserves: admission stops at 252 cells held
+    // truncated subframes dropped while stored, so that the fill below needs every cell they returned
+    model.allow_refusal = 1'b0;
+    ready_hold[0] = 1'b1;
+    for (int m = 0; m < 6; m++) begin
+      truncated_job(1, 61, 6, da_of(2 + m % 2, 0), 1, 1200 + 40 * m, 32 + 116 + 14 + 900 + 24 * m, job);
+      send(1, job);
+    end
+    while (!ingress_idle()) @(posedge clk);
+    wait_cycles(100);
+    ready_hold[0] = 1'b0;
+    drain(20000);
+    check_counters(1'b1);
+    clear_counters();
+    scoreboard.clear();
+
+    // misprogrammed reserves: admission stops at 252 cells held, and every admitted item is stored without
+    // holding tready low
     for (int q = 0; q < QUEUES; q++) reg_write(16'h010 + q, 200);
     model.allow_refusal = 1'b1;
     ready_hold[1] = 1'b1;
     first = scoreboard.items.size();
+    stall_max[0] = 0;
     for (int m = 0; m < 10; m++) send(0, amsdu_job(6, 3, take_sequence(6, 3), da_of(7, m % 2), 26, 50));
-    while (!ingress_idle()) @(posedge clk);
+    while (!ingress_idle() && stall_max[0] <= 16) @(posedge clk);
+    if (stall_max[0] > 16) begin
+      fail("ingress 0 held tready low for more than 16 cycles while 252 cells were filled");
+      finish_bench();
+    end
     wait_cycles(100);
     stalled = '{1};
     if (admission_outcomes(first, 260, stalled) != 252) fail("bench: 252 items of one cell should be admitted");
