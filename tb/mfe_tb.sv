@@ -1952,11 +1952,12 @@ module mfe_tb;
       scoreboard.clear();
     end
 
-    // truncated subframes dropped while stored, so that the fill below needs every cell they returned
+    // truncated subframes of 10 cells or more dropped while stored, so that the fill below needs every cell they
+    // returned
     model.allow_refusal = 1'b0;
     ready_hold[0] = 1'b1;
-    for (int m = 0; m < 6; m++) begin
-      truncated_job(1, 61, 6, da_of(2 + m % 2, 0), 1, 1200 + 40 * m, 32 + 116 + 14 + 900 + 24 * m, job);
+    for (int m = 0; m < 8; m++) begin
+      truncated_job(1, 61, 6, da_of(2 + m % 2, 0), 1, 1500 + 40 * m, 32 + 116 + 14 + 1200 + 24 * m, job);
       send(1, job);
     end
     while (!ingress_idle()) @(posedge clk);
