@@ -46,8 +46,9 @@ model:
 	$(MAKE) -C model
 
 # the whole sign-off on the final layout, in every mode and at every corner,
-# then the project's own checks on it; memory allows about three sign-off jobs
-SIGNOFF_JOBS ?= 3
+# then the project's own checks on it; with 6 jobs memory peaked near 25 GB
+# and the run took about 4 hours (run 008)
+SIGNOFF_JOBS ?= 6
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-sim-final scan-sim-negative xcheck-sim xcheck-sim-final xcheck-sim-negative \

@@ -94,3 +94,5 @@ The whole sign-off run on this layout (``make signoff``, 3 jobs, with ``--record
    PASS  corners      11 of 11 items passed, 9379 s
 
 Its static timing reports in the func mode give a worst setup slack of +5.1 ps at SS and a worst hold slack of +8.7 ps at FF, with the worst slew at SS 211 ps against the 320 ps limit. Slacks on paths through the SRAMs are estimates, as their timing views are typical only. Its DRC windows took about 3 minutes each on one job, so a whole run at this size needs more jobs or more than the 3 hours that this one had.
+
+The next whole run on this layout, with 6 jobs, ended after about 4 hours; it is recorded as run 008.

@@ -4,3 +4,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,cell_a
 005,dbb8f54,route,18.6,0,1.9,0,0,,,53.5,005_routed_layout.rst
 006,31b123e,route,0.8,0,9.0,0,0,136321,,52.9,006_strips_removed_and_slew_repair.rst
 007,839ef28,route,7.0,0,9.3,0,0,137410,,53.0,007_port_buffers_and_setup_margin.rst
+008,7c9f211,signoff,5.1,0,8.7,,0,137410,,53.0,008_whole_signoff_run.rst

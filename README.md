@@ -8,22 +8,22 @@ The picture shows the routed block of run 007: two rows of SRAMs about the spine
 
 ## Targets and results
 
-Figures come from the layout of commit `839ef28` (run 007, RTL of commit `f81d2fb`) unless a row names another run. Nothing is signed off: the whole sign-off run on this layout (`make signoff`, 3 jobs) passed lock, design, size, structure, placement, equiv, crossings, lvs, grid, coverage, bench, power, rtl, gatesim, electrical, parasitics, slack and corners in 2 hours 37 minutes, and was stopped at the end of the session with mutants, IR drop, routing, macros, DRC, clocks, sdc, constrained and exceptions not yet ended (the last three pass in CI's early run on the placed design). `signoff/pending` lists what is open.
+Figures come from the layout of commit `839ef28` (run 007, RTL of commit `f81d2fb`) unless a row names another run. Nothing is signed off. The whole sign-off run on this layout (`make signoff`, 6 jobs, run 008) ended after about 4 hours in both modes at every corner, and every check passed but IR drop, which is 3.27% against 3% at two small SRAMs by the north edge. Its verdict was SIGNOFF FAIL only because five pending rows named checks that then passed (macros, routing, DRC, clocks, record); with those rows removed, IR drop is the one check of that run that fails. `signoff/pending` lists what is open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | routed setup WNS +7.0 ps, TNS 0 at SS (the flow's extraction); sign-off's slack check passes in both modes at every corner (its func-mode reports give +5.1 ps at SS) | 007 |
-| Hold at SS and FF | 8 ps uncertainty | routed hold WNS +24.7 ps at SS, +9.3 ps at FF (the flow's extraction) | 007 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | routed setup WNS +7.0 ps, TNS 0 at SS (the flow's extraction); sign-off's slack check passes in both modes at every corner, worst setup +5.1 ps at SS | 007, 008 |
+| Hold at SS and FF | 8 ps uncertainty | routed hold WNS +24.7 ps at SS, +9.3 ps at FF (the flow's extraction); sign-off: +23.7 ps at SS, +8.7 ps at FF | 007, 008 |
 | Cells | about 50,000 (lock: 108,000 planned) | 118,452 cells, 22,541 flops after synthesis (118,168 at the first synthesis, window 56); 137,410 in the final layout | 001, 007 |
 | Header window | 48 to 64 bytes, nearest 50,000 cells | 48 bytes (116,736 cells; 118,168 at 56, 117,784 at 64) | 001 |
 | Utilization | 50% at the floorplan, 3:2 | 52.3% placed, 53.0% final; die 317.6 x 211.7 um | 007 |
-| Routing | no overflow, no violations, signals on M1 to M7 | global route 0 tracks of overflow, detailed route 0 violations | 007 |
-| Clock tree | skew and insertion delay measured at every corner | SS 284 to 303 ps (skew 19 ps), FF 171 to 186 ps (skew 15 ps) over 22,564 clock pins | 007 |
+| Routing | no overflow, no violations, signals on M1 to M7 | global route 0 tracks of overflow, detailed route 0 violations; sign-off's routing check: 0 violations, opens or shorts, no net above M7 | 007, 008 |
+| Clock tree | skew and insertion delay measured at every corner | SS 284 to 303 ps (skew 19 ps), FF 171 to 186 ps (skew 15 ps) over 22,564 clock pins; sign-off's clocks check passes, with a mean arrival at the port registers of 274.7 ps SS, 207.7 ps TT and 169.8 ps FF | 007, 008 |
 | Line rate | 100% on every port | 100.0 (`line_rate_pct`), RTL | sign-off bench at 94f6e99 |
 | Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`), RTL; every run also passes on the synthesized and final netlists (gatesim) | sign-off bench at 94f6e99, gatesim on run 007 |
 | SLVT share | at most 35% of cells | 12.7% of the final layout's cells | 007 |
-| IR drop | at most 3% per rail | not yet measured: the whole run was stopped before this check ended | |
-| DRC and LVS | no error class beyond a stock block's | LVS passes (metal and vias traced to the cells' pins, SRAMs as their LEF pins); DRC not yet judged | 007 |
+| IR drop | at most 3% per rail | 3.02% VDD (21.1 mV), 3.27% VSS (22.9 mV), static, at the two neighbor table SRAMs; every other point within 1.7%; open in `signoff/pending` | 008 |
+| DRC and LVS | no error class beyond a stock block's | DRC: 0 judged violations on 141 of 704 windows (95,600 markers in 15 rules that stock blocks also break are not judged); LVS passes (metal and vias traced to the cells' pins, SRAMs as their LEF pins) | 008 |
 
 Closed: the specification, the Murphi models of the sequence remap, the RTL of every unit, the testbench and reference model, the constraints in both modes, synthesis, floorplan and placement with 16 stitched and balanced scan chains and a scan enable buffer tree, the clock tree with the SRAM clock pins on the register tree and the constraints read again after it, global and detailed routing, the GDS, equivalence of the placed netlist with the RTL, and coverage of 98.7% of lines and 99.1% of branches in CI. Open: the items in `signoff/pending`.
 
@@ -63,4 +63,4 @@ Each stage is redone only when the content of its inputs changes. `build/` may b
 - `doc/sequence_model.rst`: the Murphi models and what they found.
 - `tb/test_plan.rst`: the testbench runs.
 - `doc/bus_plan.rst`: the wide buses, their stations, layers and routed lengths.
-- `runs/`: the run table (`runs.csv`) and a record of each run that decided something.
+- `runs/`: the run table (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures of the last whole sign-off run, generated by the sign-off command (`make signoff SIGNOFF_FLAGS=--record`) and compared by its record check.
