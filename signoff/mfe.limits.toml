@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 108000
+# planned size from the frozen synthesis
+cells = 118000
 
 [limits]
 ir_drop_pct = 3.0
@@ -80,3 +81,9 @@ min = 100.0
 [[goal]]
 figure = "bench_cut_through_cycles"
 max = 18
+
+# outline fixed at rtl freeze: 317.628 x 211.680 um, 3:2 at 50%
+[[goal]]
+figure = "die_area_um2"
+min = 67230
+max = 67241

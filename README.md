@@ -14,7 +14,7 @@ Figures come from the layout of commit `839ef28` (run 007, RTL of commit `f81d2f
 |---|---|---|---|
 | Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | routed setup WNS +7.0 ps, TNS 0 at SS (the flow's extraction); sign-off's slack check passes in both modes at every corner, worst setup +5.1 ps at SS | 007, 008 |
 | Hold at SS and FF | 8 ps uncertainty | routed hold WNS +24.7 ps at SS, +9.3 ps at FF (the flow's extraction); sign-off: +23.7 ps at SS, +8.7 ps at FF | 007, 008 |
-| Cells | about 50,000 (lock: 108,000 planned) | 118,452 cells, 22,541 flops after synthesis (118,168 at the first synthesis, window 56); 137,410 in the final layout | 001, 007 |
+| Cells | about 50,000; the limits plan 118,000, the size of the frozen synthesis | 118,452 cells, 22,541 flops after synthesis (118,168 at the first synthesis, window 56); 137,410 in the final layout | 001, 007 |
 | Header window | 48 to 64 bytes, nearest 50,000 cells | 48 bytes (116,736 cells; 118,168 at 56, 117,784 at 64) | 001 |
 | Utilization | 50% at the floorplan, 3:2 | 52.3% placed, 53.0% final; die 317.6 x 211.7 um | 007 |
 | Routing | no overflow, no violations, signals on M1 to M7 | global route 0 tracks of overflow, detailed route 0 violations; sign-off's routing check: 0 violations, opens or shorts, no net above M7 | 007, 008 |
