@@ -109,8 +109,10 @@ doc-picture: $(PLACE_DIR)/place_all.png $(ROUTE_DIR)/route_all.png
 
 check-floorplan: check-place
 
-# the floorplan check must fail on a placed design with one bank pair member turned the wrong way
+# the floorplan check must fail on a placed design with one bank pair member turned the wrong way,
+# and on one whose die differs from the fixed outline
 check-floorplan-negative: $(PLACE_DIR)/mfe_placed.odb
 	bash tests/cases/floorplan_turned_bank.sh $(PLACE_DIR)/mfe_placed.def $(BUILD)/negative
+	bash tests/cases/floorplan_other_die.sh $(PLACE_DIR)/mfe_placed.def $(BUILD)/negative
 
 FORCE:

@@ -44,7 +44,7 @@ proc scan_twin {master_name} {
   return ""
 }
 
-# die from the scan netlist
+# cell and macro area with scan
 set cell_area 0.0
 set macro_area 0.0
 set flop_count 0
@@ -62,23 +62,26 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
 }
 
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT)
+# outline
+# the die was sized at RTL freeze, from 50% utilization of the frozen
+# synthesis at 3:2, and is now fixed. The core is the die less the margin,
+# which must come out on whole rows and sites.
 set margin $::env(CORE_MARGIN)
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# the die is held to the aspect, and the core is what is left inside the margin.
-set b [expr {-2 * $margin * (1 + $aspect)}]
-set c [expr {4 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set core_height [expr {$row_height * round(($die_height - 2 * $margin) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set sites [expr {$core_width / $site_width}]
+set rows [expr {$core_height / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+  error "core of $core_width x $core_height um is not a whole number of sites and rows"
+}
+set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "area: %d flops, cells %.1f um2 with scan, macros %.1f um2" $flop_count $cell_area $macro_area]
-puts [format "die: %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "die: %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height $utilization]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -240,6 +240,7 @@ def main():
         settings = read_settings(arguments.settings)
         target = setting(settings, "CORE_UTILIZATION")
         aspect = setting(settings, "CORE_ASPECT")
+        die_size = (setting(settings, "DIE_WIDTH"), setting(settings, "DIE_HEIGHT"))
         halo_um = setting(settings, "MACRO_HALO")
         channel_um = setting(settings, "PIN_CHANNEL")
         chains = setting(settings, "SCAN_CHAINS", int)
@@ -279,6 +280,9 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
     ratio = die_width / die_height
     print(f"     die {die_width:.3f} x {die_height:.3f} um, aspect {ratio:.4f}")
+    report.check(f"die {die_size[0]:.3f} x {die_size[1]:.3f} um",
+                 [] if (die_x1 - die_x0, die_y1 - die_y0) == tuple(round(value * units) for value in die_size)
+                 else [f"die {die_width:.3f} x {die_height:.3f} um"])
     report.check(f"aspect {aspect} within 2%",
                  [] if abs(ratio / aspect - 1) <= 0.02 else [f"aspect {ratio:.4f}"])
 
