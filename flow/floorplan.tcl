@@ -158,9 +158,18 @@ set x [expr {$x - $gap - 2 * $sequence_width - $channel}]
 put_macro [find_macro {u_seq.u_received}] $x $south_y MY
 put_macro [find_macro {u_seq.u_send}] [expr {$x + $sequence_width + $channel}] $south_y R0
 
-# neighbor tables at the north edge over the path ways
+# neighbor tables near the north edge over the path ways
+# each is 6 um tall, so it is centred under the top pair of M8 straps of the
+# grid (VDD from 198.4 um, VSS to 202.6 um), which then feed its own M7 straps
+# straight down. At the edge, above that pair, its one M6 strap of each net
+# fed it through few vias and it dropped 3.3%.
 set neighbor_width 14.63
-set neighbor_y [expr {0.048 * floor(($y1 - 6.0) / 0.048)}]
+set neighbor_height 6.0
+set strap_pitch 21.6
+set strap_offset 4.0
+set strap_pair 4.2
+set top_pair [expr {$strap_offset + $strap_pitch * floor(($y1 - $strap_offset - $strap_pair) / $strap_pitch)}]
+set neighbor_y [expr {0.048 * round(($top_pair + $strap_pair / 2 - $neighbor_height / 2) / 0.048)}]
 set x [expr {$path_x + $pair_width / 2 - $neighbor_width - $::env(LINK_CHANNEL) / 2}]
 put_macro [find_macro {u_neighbor_lo}] $x $neighbor_y MY
 put_macro [find_macro {u_neighbor_hi}] [expr {$x + $neighbor_width + $::env(LINK_CHANNEL)}] $neighbor_y R0

@@ -32,6 +32,18 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 
+# the neighbor tables are 6 um tall, under one pair of M8 straps: M6 at half
+# the pitch gives them two straps of each net, and M7 straps of their own
+# join those to M8 right above.
+define_pdn_grid -name sram_short -voltage_domains CORE -macro -cells {fakeram7_64x28} -halo 1.0
+add_pdn_stripe -grid sram_short -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram_short -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram_short -layer M7 -width 0.544 -spacing 0.32 -pitch 4.0 -offset 1.5
+add_pdn_connect -grid sram_short -layers {M4 M5}
+add_pdn_connect -grid sram_short -layers {M5 M6}
+add_pdn_connect -grid sram_short -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram_short -layers {M7 M8}
+
 define_pdn_grid -name sram_narrow -voltage_domains CORE -macro -cells {fakeram7_256x32} -halo 1.0
 add_pdn_stripe -grid sram_narrow -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid sram_narrow -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
