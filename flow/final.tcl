@@ -2,7 +2,7 @@ set results $::env(RESULTS_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
 file mkdir $results
 
-read_db $::env(ROUTED_ODB)
+read_db $::env(ECO_ODB)
 source $flow_dir/checks.tcl
 
 # fill

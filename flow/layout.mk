@@ -60,6 +60,7 @@ PLACE_DIR = $(BUILD)/place
 PLACED_NETLIST ?= $(PLACE_DIR)/mfe_placed.v
 CTS_DIR = $(BUILD)/cts
 ROUTE_DIR = $(BUILD)/route
+ECO_DIR = $(BUILD)/eco
 FINAL_DIR = $(BUILD)/final
 
 FLOORPLAN_ENV = NETLIST=$(LAYOUT_NETLIST) RESULTS_DIR=$(FLOORPLAN_DIR) \
@@ -87,7 +88,12 @@ ROUTE_ENV = CTS_ODB=$(CTS_DIR)/mfe_cts.odb SDC=$(LAYOUT_SDC) THREADS=$(THREADS) 
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) \
   HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN)
-FINAL_ENV = ROUTED_ODB=$(ROUTE_DIR)/mfe_routed.odb RESULTS_DIR=$(FINAL_DIR) FILL_CELLS="$(FILL_CELLS)"
+ECO_ENV = ROUTED_ODB=$(ROUTE_DIR)/mfe_routed.odb SDC=$(LAYOUT_SDC) THREADS=$(THREADS) \
+  RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports \
+  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+  MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) \
+  HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN)
+FINAL_ENV = ECO_ODB=$(ECO_DIR)/mfe_eco.odb RESULTS_DIR=$(FINAL_DIR) FILL_CELLS="$(FILL_CELLS)"
 GDS_ARGUMENTS = --top mfe --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) \
   --cells $(GDS_CELLS) --abstract $(GDS_ABSTRACT)
 
@@ -100,7 +106,7 @@ define layout_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: floorplan place cts route final picture route-picture check-place FORCE
+.PHONY: floorplan place cts route eco final picture route-picture eco-picture check-place FORCE
 FORCE:
 
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
@@ -141,10 +147,21 @@ $(ROUTE_DIR)/mfe_routed.odb: $(ROUTE_DIR)/inputs.sha256
 	env $(ROUTE_ENV) $(PNR) -exit flow/route.tcl < /dev/null > $(ROUTE_DIR)/route.log 2>&1 \
 	  || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 
+# repair on the extracted wires of the routed layout, and routing of what changed
+eco: $(ECO_DIR)/mfe_eco.odb
+
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/mfe_routed.odb FORCE
+	$(call layout_stamp,$(ROUTE_DIR)/mfe_routed.odb $(LAYOUT_SDC) flow/eco.tcl flow/checks.tcl flow/corners.tcl,$(ECO_ENV) $(PNR))
+
+$(ECO_DIR)/mfe_eco.odb: $(ECO_DIR)/inputs.sha256
+	env $(ECO_ENV) $(PNR) -exit flow/eco.tcl < /dev/null > $(ECO_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	@cat $(ECO_DIR)/reports/eco.rpt
+
 final: $(FINAL_DIR)/mfe.gds
 
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/mfe_routed.odb FORCE
-	$(call layout_stamp,$(ROUTE_DIR)/mfe_routed.odb flow/final.tcl flow/checks.tcl flow/gds.py,$(FINAL_ENV) $(GDS_ARGUMENTS) $(PNR))
+$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/mfe_eco.odb FORCE
+	$(call layout_stamp,$(ECO_DIR)/mfe_eco.odb flow/final.tcl flow/checks.tcl flow/gds.py,$(FINAL_ENV) $(GDS_ARGUMENTS) $(PNR))
 
 $(FINAL_DIR)/mfe.def: $(FINAL_DIR)/inputs.sha256
 	env $(FINAL_ENV) $(PNR) -exit flow/final.tcl < /dev/null > $(FINAL_DIR)/final.log 2>&1 \
@@ -163,6 +180,13 @@ $(ROUTE_DIR)/route_all.png: $(ROUTE_DIR)/mfe_routed.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ROUTE_DIR)/mfe_routed.def) \
 	  PICTURE_PREFIX=$(abspath $(ROUTE_DIR)/route) $(OPENROAD) -exit flow/picture.tcl < /dev/null > $(ROUTE_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(ROUTE_DIR)/picture.log; exit 1; }
+
+eco-picture: $(ECO_DIR)/eco_all.png
+
+$(ECO_DIR)/eco_all.png: $(ECO_DIR)/mfe_eco.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ECO_DIR)/mfe_eco.def) \
+	  PICTURE_PREFIX=$(abspath $(ECO_DIR)/eco) $(OPENROAD) -exit flow/picture.tcl < /dev/null > $(ECO_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
 
 picture: $(PLACE_DIR)/place_all.png
 
