@@ -76,20 +76,20 @@ xcheck-sim-negative: final
 
 # SLVT share, utilization, clock skew and insertion delay of the final layout
 check-targets: final
-	python3 scripts/check_targets.py --def $(FINAL_DIR)/mfe.def --spef $(ROUTE_DIR)/mfe_routed.spef \
+	python3 scripts/check_targets.py --def $(FINAL_DIR)/mfe.def --spef $(ECO_DIR)/mfe_eco.spef \
 	  --sdc constraints/mfe_func.sdc --work $(BUILD)/targets
 
 # the targets check must fail on a final DEF with every RVT cell turned SLVT
 check-targets-negative: final
-	bash tests/cases/targets_slvt_swap.sh $(FINAL_DIR)/mfe.def $(ROUTE_DIR)/mfe_routed.spef $(BUILD)/negative
+	bash tests/cases/targets_slvt_swap.sh $(FINAL_DIR)/mfe.def $(ECO_DIR)/mfe_eco.spef $(BUILD)/negative
 
-# the routed buses against the bus plan
-check-bus-plan: route
-	python3 scripts/check_bus_plan.py $(ROUTE_DIR)/mfe_routed.def
+# the routed buses against the bus plan, after the ECO
+check-bus-plan: eco
+	python3 scripts/check_bus_plan.py $(ECO_DIR)/mfe_eco.def
 
 # the bus plan check must fail on a routed DEF with port 0's egress station moved to the east edge
-check-bus-plan-negative: route
-	bash tests/cases/bus_plan_moved_egress_station.sh $(ROUTE_DIR)/mfe_routed.def $(BUILD)/negative
+check-bus-plan-negative: eco
+	bash tests/cases/bus_plan_moved_egress_station.sh $(ECO_DIR)/mfe_eco.def $(BUILD)/negative
 
 # the sign-off groups that need only the sources
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
@@ -101,11 +101,11 @@ check:
 	bash scripts/run_checks.sh
 
 # the small picture in the README, scaled from the placed block's picture
-# the pictures in the documents, from the placed and the routed database
-doc-picture: $(PLACE_DIR)/place_all.png $(ROUTE_DIR)/route_all.png
+# the pictures in the documents, from the placed and the routed database after the ECO
+doc-picture: $(PLACE_DIR)/place_all.png $(ECO_DIR)/eco_all.png
 	mkdir -p doc/images
 	convert $(PLACE_DIR)/place_all.png -resize 900x doc/images/mfe_placed.png
-	convert $(ROUTE_DIR)/route_all.png -resize 900x doc/images/mfe_routed.png
+	convert $(ECO_DIR)/eco_all.png -resize 900x doc/images/mfe_routed.png
 
 check-floorplan: check-place
 
