@@ -19,7 +19,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: own-checks $(OWN_CHECKS) all synth equiv equiv-synth equiv-placed early bench model signoff signoff-sources check check-floorplan check-floorplan-negative doc-picture FORCE
+.PHONY: own-checks $(OWN_CHECKS) all synth equiv equiv-synth equiv-placed early bench model signoff signoff-sources check check-floorplan check-floorplan-negative check-views check-views-negative doc-picture FORCE
 all: synth
 
 include tools/tools.mk
@@ -106,6 +106,25 @@ doc-picture: $(PLACE_DIR)/place_all.png $(ROUTE_DIR)/route_all.png
 	mkdir -p doc/images
 	convert $(PLACE_DIR)/place_all.png -resize 900x doc/images/mfe_placed.png
 	convert $(ROUTE_DIR)/route_all.png -resize 900x doc/images/mfe_routed.png
+
+# the views read back in a fresh session: the abstract against the die and
+# the models' pins, and each model's clock to output against the slower corner's
+VIEW_LEF ?= $(VIEWS_DIR)/mfe.lef
+VIEW_LIBERTY ?= $(VIEWS_DIR)/mfe_%s.lib
+VIEW_CHECK_DIR ?= $(VIEWS_DIR)/check
+
+check-views:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	env VIEW_WORK=$(VIEW_CHECK_DIR) VIEW_TOP_LAYER=$(MAX_ROUTING_LAYER) VIEW_DEF=$(VIEWS_DIR)/mfe.def VIEW_LEF=$(VIEW_LEF) \
+	  VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_LIBERTY=$(VIEW_LIBERTY) $(PNR) -exit scripts/check_views.tcl < /dev/null \
+	  > $(VIEW_CHECK_DIR)/check_views.log 2>&1 || { grep -v '^ *\[' $(VIEW_CHECK_DIR)/check_views.log | tail -5 >&2; exit 1; }
+	@grep '^views: ' $(VIEW_CHECK_DIR)/check_views.log
+
+# the views check must fail on an abstract that blocks M8 and on a fast
+# model that carries the slow corner's delays
+check-views-negative: views
+	bash tests/cases/views_grid_obstruction.sh $(VIEWS_DIR)/mfe.lef $(BUILD)/negative
+	bash tests/cases/views_slow_as_fast.sh $(VIEWS_DIR)/mfe_slow.lib $(BUILD)/negative
 
 check-floorplan: check-place
 
