@@ -52,3 +52,12 @@ reason = "the host port ignores the station index and every other tuser bit"
 what = "unread_input"
 names = ["s0_axis_tkeep[0]", "s1_axis_tkeep[0]", "s2_axis_tkeep[0]", "s3_axis_tkeep[0]"]
 reason = "tkeep is a run of ones from bit 0 on every beat, so bit 0 is always 1 and the length comes from the highest set bit"
+
+# the block's abstract and timing models, from make views
+[[rebuilt]]
+committed = "views/mfe.lef"
+built = "$build/views/mfe.lef"
+
+[[rebuilt]]
+committed = "views/mfe_*.lib"
+built = "$build/views/mfe_*.lib"
