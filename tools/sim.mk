@@ -3,7 +3,40 @@ CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/e
 SRAM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x28.sv
 NETLIST_SIM_OPTIONS := -nospecify
 
-.PHONY: scan-sim xcheck-sim
+.PHONY: bench scan-sim xcheck-sim
+
+# the testbench on the RTL, one run for each plusargs entry of the bench in design.json
+# each run must exit 0 and print BENCH PASS, and none may print BENCH FAIL
+BENCH_DIR ?= $(BUILD)/bench
+BENCH_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN) 2>/dev/null)
+BENCH_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN) 2>/dev/null)
+BENCH_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN) 2>/dev/null)
+BENCH_SOURCES = $(RTL_FILES) tb/cells/ICGx1_ASAP7_75t_R.sv $(SRAM_MODELS) $(BENCH_FILES)
+
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@test -n "$(RTL_FILES)" -a -n "$(BENCH_TOP)" -a -n "$(BENCH_FILES)" -a -n "$(BENCH_PERIOD_NS)" \
+	  || { echo "bench: no RTL, bench or clock read from $(DESIGN)" >&2; exit 1; }
+	@for file in $(BENCH_SOURCES); do test -f $$file || { echo "bench: $$file is missing" >&2; exit 1; }; done
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN) \
+	  > $(BENCH_DIR)/runs.txt && test -s $(BENCH_DIR)/runs.txt || { echo "bench: $(DESIGN) lists no runs" >&2; exit 1; }
+	@passed=0; failed=0; \
+	while IFS= read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	  log=$(BENCH_DIR)/$$name.log; \
+	  $(SIM) sim --top $(BENCH_TOP) --seed 1 $(BENCH_SOURCES) $$plusargs +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); \
+	    echo "bench: $$name passed"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "bench: $$name FAILED, exit $$status, log $$log"; \
+	    grep -m 3 -i 'error\|fail' $$log; \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "bench: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # scan shift through every chain of a netlist, from an unknown start
 SCAN_NETLIST ?= $(PLACED_NETLIST)
