@@ -19,7 +19,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: own-checks $(OWN_CHECKS) all synth equiv equiv-synth equiv-placed early bench model signoff signoff-sources check check-floorplan check-floorplan-negative check-views check-views-negative doc-picture FORCE
+.PHONY: own-checks $(OWN_CHECKS) all synth equiv equiv-synth equiv-placed early bench bench-negative model signoff signoff-sources check check-floorplan check-floorplan-negative check-views check-views-negative doc-picture FORCE
 all: synth
 
 include tools/tools.mk
@@ -38,9 +38,9 @@ equiv-placed: $(BUILD)/equiv/placed/passed
 early:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-bench:
-	@echo "bench: no testbench target yet" >&2
-	@exit 1
+# the bench must fail with a copy of the reference model that lowers the mesh TTL by 2
+bench-negative:
+	bash tests/cases/bench_broken_model.sh $(BUILD)/negative
 
 model:
 	$(MAKE) -C model
