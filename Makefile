@@ -19,7 +19,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: own-checks $(OWN_CHECKS) all synth equiv equiv-synth equiv-placed early bench bench-negative model signoff signoff-sources check check-floorplan check-floorplan-negative check-views check-views-negative doc-picture FORCE
+.PHONY: help own-checks $(OWN_CHECKS) all synth equiv equiv-synth equiv-placed early bench bench-negative model signoff signoff-sources check check-floorplan check-floorplan-negative check-views check-views-negative doc-picture FORCE
 all: synth
 
 include tools/tools.mk
@@ -131,5 +131,41 @@ check-floorplan: check-place
 # the floorplan check must fail on a placed design with one bank pair member turned the wrong way
 check-floorplan-negative: $(PLACE_DIR)/mfe_placed.odb
 	bash tests/cases/floorplan_turned_bank.sh $(PLACE_DIR)/mfe_placed.def $(BUILD)/negative
+
+# targets
+define HELP_TEXT
+synth                  build/mfe/synth/mfe_synth.v and its cell report (the default target)
+floorplan              the floorplan, taps, scan flops and power grid in build/mfe/floorplan
+place                  floorplan and placement in build/mfe/place
+cts                    the clock tree and its timing repair in build/mfe/cts
+route                  global and detailed routing and the extracted parasitics in build/mfe/route
+final                  fill, the final DEF, netlist and GDS in build/mfe/final
+views                  the abstract, timing models, mode constraints, parasitics and layout for a top level in build/mfe/views, read back
+picture                pictures of the placed block
+route-picture          pictures of the routed block
+doc-picture            the placed and routed pictures of the documents, in doc/images
+equiv                  equivalence of the synthesized and placed netlists with the RTL
+equiv-synth            equivalence of the synthesized netlist with the RTL
+equiv-placed           equivalence of the placed netlist with the RTL (PLACED_NETLIST picks another)
+bench                  every run of the testbench on the RTL, ending with a line N passed, N failed
+model                  the Murphi models (needs the Debian package rumur)
+scan-sim               shifts patterns through the 16 scan chains of the placed netlist (SCAN_NETLIST picks another)
+xcheck-sim             resets the RTL from an unknown start and requires every control output known (XCHECK_NETLIST runs a netlist)
+check                  the CI checks, ending with a line N passed, N failed
+signoff-sources        the sign-off groups that need only the sources
+early                  signoff run signoff/mfe.toml --early on the placed DEF
+signoff                rebuilds to the GDS, runs the whole sign-off in both modes at every corner, then the project's own checks
+own-checks             the simulations and checks of the final layout that the project adds to sign-off, each with its bad input
+check-floorplan        aspect, utilization, macro rows and halos, pins and scan chains of the placed block
+check-targets          SLVT share, utilization, clock skew and insertion delay of the final layout
+check-bus-plan         the routed buses against the bus plan
+check-views            reads the abstract and timing models back in a fresh session
+*-negative             the check of the same name on a bad input, which must fail
+help                   this list
+endef
+export HELP_TEXT
+
+help:
+	@echo "$$HELP_TEXT"
 
 FORCE:
