@@ -207,8 +207,9 @@ $(VIEWS_DIR)/mfe_%.lib: $(VIEWS_DIR)/work/mfe_func_model.sdc $(VIEWS_DIR)/inputs
 # the constraints of each mode as timed after the tree, port delays counted
 # from the register nearest the mean clock arrival at every corner
 $(VIEWS_DIR)/mfe_%.sdc: $(VIEWS_DIR)/inputs.sha256
-	env $(VIEWS_ENV) VIEW_CORNERS="$(VIEW_CORNERS)" SDC=constraints/mfe_$*.sdc VIEW_OUT=$@ $(PNR) -exit flow/views.tcl < /dev/null \
-	  > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+	env $(VIEWS_ENV) VIEW_CORNERS="$(VIEW_CORNERS)" SDC=constraints/mfe_$*.sdc VIEW_OUT=$(VIEWS_DIR)/work/mfe_$*.sdc \
+	  $(PNR) -exit flow/views.tcl < /dev/null > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+	mv $(VIEWS_DIR)/work/mfe_$*.sdc $@
 
 route-picture: $(ROUTE_DIR)/route_all.png
 
