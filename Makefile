@@ -54,7 +54,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-sim-final scan-sim-negative xcheck-sim xcheck-sim-final xcheck-sim-negative \
   check-targets check-targets-negative check-bus-plan check-bus-plan-negative
 
-signoff: final
+signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	$(MAKE) -k own-checks
 
@@ -154,7 +154,7 @@ xcheck-sim             resets the RTL from an unknown start and requires every c
 check                  the CI checks, ending with a line N passed, N failed
 signoff-sources        the sign-off groups that need only the sources
 early                  signoff run signoff/mfe.toml --early on the placed DEF
-signoff                rebuilds to the GDS, runs the whole sign-off in both modes at every corner, then the project's own checks
+signoff                rebuilds to the GDS and the views, runs the whole sign-off in both modes at every corner, then the project's own checks
 own-checks             the simulations and checks of the final layout that the project adds to sign-off, each with its bad input
 check-floorplan        aspect, utilization, macro rows and halos, pins and scan chains of the placed block
 check-targets          SLVT share, utilization, clock skew and insertion delay of the final layout
