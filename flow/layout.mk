@@ -173,3 +173,17 @@ $(PLACE_DIR)/place_all.png: $(PLACE_DIR)/mfe_placed.odb flow/picture.tcl
 
 check-place: $(PLACE_DIR)/mfe_placed.odb
 	python3 scripts/check_floorplan.py $(PLACE_DIR)/mfe_placed.def --settings flow/layout.mk
+
+# timing budget of the long buses on the routed layout
+BUS_BUDGET_REPORT = $(ROUTE_DIR)/reports/bus_budget.rpt
+BUS_BUDGET_ENV = ROUTED_ODB=$(ROUTE_DIR)/mfe_routed.odb ROUTED_SPEF=$(ROUTE_DIR)/mfe_routed.spef SDC=$(LAYOUT_SDC) \
+  THREADS=$(THREADS) REPORTS_DIR=$(ROUTE_DIR)/reports BUS_BUDGET_REPORT=$(BUS_BUDGET_REPORT).partial
+
+.PHONY: bus-budget
+bus-budget: $(BUS_BUDGET_REPORT)
+
+$(BUS_BUDGET_REPORT): $(ROUTE_DIR)/mfe_routed.odb $(LAYOUT_SDC) flow/bus_budget.tcl flow/checks.tcl flow/corners.tcl
+	env $(BUS_BUDGET_ENV) $(PNR) -exit flow/bus_budget.tcl < /dev/null > $(ROUTE_DIR)/bus_budget.log 2>&1 \
+	  || { tail -20 $(ROUTE_DIR)/bus_budget.log; rm -f $@.partial; exit 1; }
+	mv $@.partial $@
+	@sed -n '/^Buffered/,/^Die/p' $@
