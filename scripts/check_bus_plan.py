@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import heapq
 import os
 import re
 import sys
@@ -16,10 +17,17 @@ UPPER_LAYERS = {"M4", "M5", "M6", "M7"}
 # cells that pass a bus bit on unchanged, so a bit is traced through them
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 
-# bound on how far a bit may wander: routed length at most DETOUR times its
-# reach (pin to farthest load, in x plus y) plus SLACK_UM
+# bound on how far the path to a load may wander: the routed path from the
+# source pin to the load pin, through repeaters, at most DETOUR times the
+# distance of the two pins (x plus y) plus SLACK_UM
 DETOUR = 1.5
 SLACK_UM = 30.0
+
+# a pin joins its net's wires at the nearest wire node on one of the pin's
+# own layers, and that node must lie within PIN_REACH_UM of the pin's shapes
+PIN_REACH_UM = 1.0
+
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
 # how far the plan's places reach, in um
 EDGE_REACH_UM = 60.0
@@ -94,30 +102,78 @@ def read_lefs(lef_dir):
     files = sorted(glob.glob(os.path.join(lef_dir, "*.lef")))
     if not files:
         raise InputError(f"no LEF files in {lef_dir}")
-    masters = {}
+    library = {"masters": {}, "layers": set(), "vias": {}}
     for path in files:
-        name = None
-        pin = None
-        for line in open(path):
-            words = line.split()
-            if not words:
+        read_lef(path, library)
+    if not library["layers"]:
+        raise InputError(f"no routing layer in the LEF files of {lef_dir}")
+    for via, layers in library["vias"].items():
+        library["vias"][via] = [layer for layer in layers if layer in library["layers"]]
+    return library
+
+
+def read_lef(path, library):
+    block = None
+    macro = None
+    pin = None
+    port_layer = None
+    for number, line in enumerate(open(path), 1):
+        line = line.split("#", 1)[0]
+        words = line.split()
+        if not words:
+            continue
+
+        # top level: single statements end in ';', blocks end in 'END name'
+        if block is None:
+            if words[0] == "END" or line.rstrip().endswith(";"):
                 continue
-            if words[0] == "MACRO":
-                name = words[1]
-                masters[name] = {"size": None, "pins": {}}
-            elif name is None:
+            block = (words[0], words[1] if len(words) > 1 else words[0])
+            if block[0] == "MACRO":
+                macro = {"size": None, "origin": (0.0, 0.0), "pins": {}, "shapes": {}}
+                library["masters"][block[1]] = macro
+            elif block[0] == "VIA":
+                library["vias"][block[1]] = []
+            continue
+        if words[0] == "END" and len(words) > 1 and words[1] == block[1] and pin is None:
+            block = None
+            continue
+
+        kind = block[0]
+        if kind == "LAYER":
+            if words[:2] == ["TYPE", "ROUTING"]:
+                library["layers"].add(block[1])
+        elif kind == "VIA":
+            if words[0] == "LAYER":
+                library["vias"][block[1]].append(words[1])
+        elif kind == "MACRO":
+            if pin is None:
+                if words[0] == "SIZE":
+                    macro["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "ORIGIN":
+                    macro["origin"] = (float(words[1]), float(words[2]))
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    macro["shapes"][pin] = []
                 continue
-            elif words[0] == "END" and len(words) > 1 and words[1] == name:
-                name = None
-            elif words[0] == "SIZE" and pin is None:
-                masters[name]["size"] = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN":
-                pin = words[1]
-            elif words[0] == "DIRECTION" and pin is not None:
-                masters[name]["pins"][pin] = words[1]
-            elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] == pin:
+            if words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
-    return masters
+                port_layer = None
+            elif words[0] == "DIRECTION":
+                macro["pins"][pin] = words[1]
+            elif words[0] == "LAYER":
+                port_layer = words[1]
+            elif words[0] == "RECT":
+                values = words[3:] if words[1] == "MASK" else words[1:]
+                try:
+                    numbers = [float(value) for value in values if value != ";"]
+                except ValueError:
+                    numbers = []
+                if len(numbers) != 4:
+                    raise InputError(f"{path}:{number}: pin shape cannot be read")
+                macro["shapes"][pin].append((port_layer, min(numbers[0], numbers[2]), min(numbers[1], numbers[3]),
+                                             max(numbers[0], numbers[2]), max(numbers[1], numbers[3])))
+            elif words[0] == "POLYGON":
+                raise InputError(f"{path}:{number}: pin {pin} has a polygon, which is not read")
 
 
 # routed def
@@ -133,35 +189,14 @@ def statements(lines):
         raise InputError("statement without ';' at the end of a section")
 
 
-def wire_lengths(text):
-    """Length of each layer's wire in a net's ROUTED part, in DEF units."""
-    lengths = {}
-    routed = re.search(r"\+ (?:ROUTED|FIXED|COVER) (.*?)(?: \+ [A-Z]|;$|$)", text)
-    if not routed:
-        return lengths
-    for piece in re.split(r"\bNEW\b", routed.group(1)):
-        words = piece.split()
-        if not words:
-            continue
-        layer = words[0]
-        points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", piece)
-        x = y = None
-        for px, py in points:
-            nx = x if px == "*" else int(px)
-            ny = y if py == "*" else int(py)
-            if x is not None and nx is not None and ny is not None and "RECT" not in piece:
-                lengths[layer] = lengths.get(layer, 0) + abs(nx - x) + abs(ny - y)
-            x, y = nx, ny
-    return lengths
-
-
-def read_def(path):
+def read_def(path, library):
     try:
         handle = open(path)
     except OSError as error:
         raise InputError(f"cannot read DEF {path}: {error}")
-    design = {"units": None, "die": None, "components": {}, "pins": {}, "nets": {}}
-    sections = {"COMPONENTS": [], "PINS": [], "NETS": []}
+    design = {"units": None, "die": None, "components": {}, "pins": {}, "nets": {}, "vias": dict(library["vias"]),
+              "routed": 0}
+    sections = {"COMPONENTS": [], "PINS": [], "NETS": [], "VIAS": []}
     current = None
     with handle:
         for line in handle:
@@ -188,8 +223,21 @@ def read_def(path):
         if design[key] is None:
             raise InputError(f"{key.upper()} is missing")
     for name, lines in sections.items():
-        if not lines:
+        if not lines and name != "VIAS":
             raise InputError(f"section {name} is missing or empty")
+
+    for text in statements(sections["VIAS"]):
+        match = re.match(r"^- (\S+) (.*);$", text)
+        if not match:
+            raise InputError(f"via cannot be read: {text[:80]}")
+        stack = re.search(r"\+ LAYERS (\S+) \S+ (\S+)", text)
+        if stack:
+            layers = [stack.group(1), stack.group(2)]
+        else:
+            layers = sorted({layer for layer in re.findall(r"\+ RECT (\S+)", text) if layer in library["layers"]})
+        if len(layers) != 2:
+            raise InputError(f"via {match.group(1)} does not join two routing layers")
+        design["vias"][match.group(1)] = layers
 
     for text in statements(sections["COMPONENTS"]):
         match = re.match(r"^- (\S+) (\S+)(.*);$", text)
@@ -209,24 +257,133 @@ def read_def(path):
         if place:
             design["pins"][unescape(match.group(1))] = (int(place.group(1)), int(place.group(2)))
 
-    routed = 0
     for text in statements(sections["NETS"]):
         match = re.match(r"^- (\S+)(.*);$", text)
         if not match:
             raise InputError(f"net cannot be read: {text[:80]}")
-        head = match.group(2).split(" + ", 1)[0]
-        members = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
-        lengths = wire_lengths(match.group(2))
-        if lengths:
-            routed += 1
-        design["nets"][unescape(match.group(1))] = {"members": members, "wire": lengths}
-    if routed == 0:
-        raise InputError(f"{path} has no routed net")
+        parts = match.group(2).split(" + ")
+        members = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", parts[0])]
+        routes = [part.split(None, 1) for part in parts[1:]]
+        routing = " NEW ".join(route[1] for route in routes
+                               if route[0] in ("ROUTED", "FIXED", "COVER", "NOSHIELD") and len(route) > 1)
+        if routing:
+            design["routed"] += 1
+        design["nets"][unescape(match.group(1))] = {"members": members, "routing": routing}
     return design
 
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def read_wire(net, routing, design, layers):
+    """Wire segments and via joints of a net's routing, in DEF units."""
+    segments = []
+    nodes = set()
+    joints = []
+    for piece in routing.split(" NEW "):
+        tokens = re.findall(r"[()]|[^\s()]+", piece)
+        if not tokens:
+            continue
+        layer = tokens[0]
+        if layer not in layers:
+            raise InputError(f"net {net} has wire on {layer}, which is not a routing layer")
+        point = None
+        index = 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                if len(values) not in (2, 3) or point is None and "*" in values[:2]:
+                    raise InputError(f"net {net} has a point that cannot be read: {' '.join(values)}")
+                x = point[0] if values[0] == "*" else int(values[0])
+                y = point[1] if values[1] == "*" else int(values[1])
+                if point is not None and (x, y) != point:
+                    if x != point[0] and y != point[1]:
+                        raise InputError(f"net {net} has a diagonal wire on {layer} at {x} {y}")
+                    segments.append((layer, point, (x, y)))
+                point = (x, y)
+                nodes.add((layer, x, y))
+                index = close + 1
+            elif token == "RECT":
+                index = tokens.index(")", index) + 1
+            elif token == "TAPER":
+                index += 1
+            elif token in ("TAPERRULE", "STYLE", "MASK"):
+                index += 2
+            elif token in design["vias"]:
+                pair = design["vias"][token]
+                if point is None or layer not in pair:
+                    raise InputError(f"net {net} has via {token} off its path on {layer}")
+                other = pair[1] if pair[0] == layer else pair[0]
+                joints.append(((layer, *point), (other, *point)))
+                layer = other
+                nodes.add((layer, *point))
+                index += 1
+                if index < len(tokens) and tokens[index] in ORIENTATIONS:
+                    index += 1
+            else:
+                raise InputError(f"net {net} has '{token}' in its routing, which is not read")
+    return segments, nodes, joints
+
+
+def wire_graph(segments, nodes, joints):
+    """Nodes and weighted edges of a net's wires, every segment split at the nodes that lie on it."""
+    nodes = set(nodes)
+    flat = {}
+    upright = {}
+    for layer, start, end in segments:
+        if start[1] == end[1]:
+            flat.setdefault(layer, []).append((start[1], min(start[0], end[0]), max(start[0], end[0])))
+        else:
+            upright.setdefault(layer, []).append((start[0], min(start[1], end[1]), max(start[1], end[1])))
+
+    # crossing wires of one layer touch
+    for layer in flat:
+        for y, left, right in flat[layer]:
+            for x, bottom, top in upright.get(layer, []):
+                if left <= x <= right and bottom <= y <= top:
+                    nodes.add((layer, x, y))
+
+    rows = {}
+    columns = {}
+    for layer, x, y in nodes:
+        rows.setdefault((layer, y), []).append(x)
+        columns.setdefault((layer, x), []).append(y)
+    edges = {node: [] for node in nodes}
+
+    def join(first, second, length):
+        edges[first].append((second, length))
+        edges[second].append((first, length))
+
+    for layer, lines in flat.items():
+        for y, left, right in lines:
+            stops = sorted(x for x in rows[(layer, y)] if left <= x <= right)
+            for a, b in zip(stops, stops[1:]):
+                join((layer, a, y), (layer, b, y), b - a)
+    for layer, lines in upright.items():
+        for x, bottom, top in lines:
+            stops = sorted(y for y in columns[(layer, x)] if bottom <= y <= top)
+            for a, b in zip(stops, stops[1:]):
+                join((layer, x, a), (layer, x, b), b - a)
+    for first, second in joints:
+        join(first, second, 0)
+    return edges
+
+
+def shortest_paths(edges, start):
+    lengths = {start: 0}
+    queue = [(0, start)]
+    while queue:
+        length, node = heapq.heappop(queue)
+        if length > lengths[node]:
+            continue
+        for neighbour, step in edges[node]:
+            if length + step < lengths.get(neighbour, float("inf")):
+                lengths[neighbour] = length + step
+                heapq.heappush(queue, (length + step, neighbour))
+    return lengths
 
 
 # geometry
@@ -253,16 +410,23 @@ def distance_to_box(point, box):
     return dx + dy
 
 
+def manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
 # tracing
 
 class Netlist:
-    def __init__(self, design, masters):
+    def __init__(self, design, library):
         self.design = design
-        self.masters = masters
+        self.library = library
+        self.masters = library["masters"]
         self.net_of = {}
         for net, data in design["nets"].items():
             for member in data["members"]:
                 self.net_of[member] = net
+        self.wires = {}
+        self.graphs = {}
 
     def direction(self, inst, pin):
         if inst == "PIN":
@@ -274,10 +438,79 @@ class Netlist:
             raise InputError(f"pin {pin} is not in master {master}")
         return self.masters[master]["pins"][pin]
 
-    def place(self, inst, pin):
+    def shapes(self, inst, pin):
+        """Layer and box of each shape of a pin, in DEF units; a block pin is a point on any layer."""
         if inst == "PIN":
-            return self.design["pins"][pin]
-        return centre(box_of(self.design, self.masters, inst))
+            x, y = self.design["pins"][pin]
+            return [(None, x, y, x, y)]
+        master, x, y, orient = self.design["components"][inst]
+        cell = self.masters[master]
+        units = self.design["units"]
+        width, height = (round(value * units) for value in cell["size"])
+        boxes = []
+        for layer, *corners in cell["shapes"].get(pin, []):
+            left, bottom, right, top = (round((value + cell["origin"][index % 2]) * units)
+                                        for index, value in enumerate(corners))
+            # rows flip cells about x or y; a turned cell would need its own transform
+            if orient == "N":
+                box = (x + left, y + bottom, x + right, y + top)
+            elif orient == "S":
+                box = (x + width - right, y + height - top, x + width - left, y + height - bottom)
+            elif orient == "FN":
+                box = (x + width - right, y + bottom, x + width - left, y + top)
+            elif orient == "FS":
+                box = (x + left, y + height - top, x + right, y + height - bottom)
+            else:
+                raise InputError(f"{inst} is placed turned ({orient}), which the pin lookup does not handle")
+            boxes.append((layer, *box))
+        if not boxes:
+            raise InputError(f"pin {pin} of master {master} has no shape")
+        return boxes
+
+    def place(self, inst, pin):
+        boxes = self.shapes(inst, pin)
+        return ((min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2,
+                (min(box[2] for box in boxes) + max(box[4] for box in boxes)) / 2)
+
+    def wire(self, net):
+        if net not in self.wires:
+            self.wires[net] = read_wire(net, self.design["nets"][net]["routing"], self.design, self.library["layers"])
+        return self.wires[net]
+
+    def layer_lengths(self, net):
+        lengths = {}
+        for layer, start, end in self.wire(net)[0]:
+            lengths[layer] = lengths.get(layer, 0) + manhattan(start, end)
+        return lengths
+
+    def attach(self, net, member):
+        """Wire node of a net nearest to one of its pins, or None when no node is near enough."""
+        boxes = self.shapes(*member)
+        best = None
+        for node in self.graph(net):
+            for layer, *box in boxes:
+                if layer is None or layer == node[0]:
+                    gap = distance_to_box(node[1:], box)
+                    if best is None or gap < best[0]:
+                        best = (gap, node)
+        if best is None or best[0] > PIN_REACH_UM * self.design["units"]:
+            return None
+        return best[1]
+
+    def graph(self, net):
+        if net not in self.graphs:
+            self.graphs[net] = wire_graph(*self.wire(net))
+        return self.graphs[net]
+
+    def paths(self, net, driver):
+        """Routed path length from a driver to each pin of its net; None for a pin its wires do not reach."""
+        start = self.attach(net, driver)
+        lengths = shortest_paths(self.graph(net), start) if start else {}
+        found = {}
+        for member in self.design["nets"][net]["members"]:
+            node = self.attach(net, member) if start else None
+            found[member] = lengths.get(node) if node else None
+        return found
 
     def output_of(self, inst):
         master = self.design["components"][inst][0]
@@ -285,26 +518,28 @@ class Netlist:
         return (inst, outputs[0]) if len(outputs) == 1 else None
 
     def trace(self, inst, pin):
-        """Nets and loads of one bit, from a driving pin through repeaters."""
+        """Nets of one bit and each load with its routed path, from a driving pin through repeaters."""
         nets = []
         loads = []
-        pending = [(inst, pin)]
+        pending = [((inst, pin), 0)]
         while pending:
-            driver = pending.pop()
+            driver, offset = pending.pop()
             net = self.net_of.get(driver)
-            if net is None:
+            if net is None or net in nets:
                 continue
             nets.append(net)
+            paths = self.paths(net, driver)
             for member in self.design["nets"][net]["members"]:
                 if member == driver or self.direction(*member) == "OUTPUT":
                     continue
+                path = None if offset is None or paths[member] is None else offset + paths[member]
                 load_inst = member[0]
                 if load_inst != "PIN" and REPEATER.match(self.design["components"][load_inst][0]):
                     output = self.output_of(load_inst)
                     if output:
-                        pending.append(output)
+                        pending.append((output, path))
                         continue
-                loads.append(member)
+                loads.append((member, path))
         return nets, loads
 
     def driver_back(self, inst, pin):
@@ -364,10 +599,12 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        masters = read_lefs(arguments.lef_dir)
-        design = read_def(arguments.def_file)
-        netlist = Netlist(design, masters)
-        return check(design, masters, netlist, arguments)
+        library = read_lefs(arguments.lef_dir)
+        design = read_def(arguments.def_file, library)
+        if design["routed"] == 0:
+            raise InputError(f"{arguments.def_file} has no routed net")
+        netlist = Netlist(design, library)
+        return check(design, library["masters"], netlist, arguments)
     except InputError as error:
         print(f"ERROR {error}")
         return 2
@@ -417,7 +654,7 @@ def check(design, masters, netlist, arguments):
                 reach = distance_to_box(centre(box_of(design, masters, driver)), banks[inst]) / units
                 lengths.append(reach)
                 net = netlist.net_of.get((inst, pin))
-                for layer, length in design["nets"][net]["wire"].items():
+                for layer, length in netlist.layer_lengths(net).items():
                     layers[layer] = layers.get(layer, 0) + length
                 if reach > BANK_REACH_UM:
                     over.append(f"{driver} drives {inst}/{pin} from {reach:.1f} um")
@@ -427,20 +664,34 @@ def check(design, masters, netlist, arguments):
                 if not nets or not loads:
                     misses.append(f"{inst}/{pin} drives nothing")
                     continue
-                origin = netlist.place(inst, pin)
-                reach = max(abs(netlist.place(*load)[0] - origin[0]) + abs(netlist.place(*load)[1] - origin[1])
-                            for load in loads) / units
-                routed = 0
                 for net in nets:
-                    for layer, length in design["nets"][net]["wire"].items():
+                    for layer, length in netlist.layer_lengths(net).items():
                         layers[layer] = layers.get(layer, 0) + length
-                        routed += length
-                routed /= units
-                if routed == 0:
-                    misses.append(f"{inst}/{pin} is not routed")
-                lengths.append(routed)
-                if routed > DETOUR * reach + SLACK_UM:
-                    over.append(f"{inst}/{pin}: {routed:.1f} um routed for a reach of {reach:.1f} um")
+
+                # path to each load against its distance
+                origin = netlist.place(inst, pin)
+                reach = 0.0
+                longest = 0.0
+                worst = None
+                lost = []
+                for load, path in loads:
+                    distance = manhattan(origin, netlist.place(*load)) / units
+                    reach = max(reach, distance)
+                    if path is None:
+                        lost.append(load)
+                        continue
+                    path /= units
+                    longest = max(longest, path)
+                    excess = path - DETOUR * distance - SLACK_UM
+                    if excess > 0 and (worst is None or excess > worst[0]):
+                        worst = (excess, load, path, distance)
+                lengths.append(longest)
+                if lost:
+                    misses.append(f"{inst}/{pin}: {len(lost)} of {len(loads)} loads not reached by their net's "
+                                  f"wires, {lost[0][0]}/{lost[0][1]} first")
+                if worst:
+                    over.append(f"{inst}/{pin}: {worst[2]:.1f} um routed to {worst[1][0]}/{worst[1][1]} "
+                                f"at {worst[3]:.1f} um")
                 if reach > bus["reach_um"]:
                     over.append(f"{inst}/{pin} reaches {reach:.1f} um, plan {bus['reach_um']:.0f}")
         misses.extend(over)
