@@ -17,6 +17,10 @@ UPPER_LAYERS = {"M4", "M5", "M6", "M7"}
 # cells that pass a bus bit on unchanged, so a bit is traced through them
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 
+# scan chains are stitched by place after placement, so a scan flop's SI and
+# SE are never bus loads
+SCAN_PINS = ("SI", "SE")
+
 # bound on how far the path to a load may wander: the routed path from the
 # source pin to the load pin, through repeaters, at most DETOUR times the
 # distance of the two pins (x plus y) plus SLACK_UM
@@ -512,6 +516,12 @@ class Netlist:
             found[member] = lengths.get(node) if node else None
         return found
 
+    def is_scan_link(self, inst, pin):
+        if inst == "PIN" or pin not in SCAN_PINS:
+            return False
+        pins = self.masters[self.design["components"][inst][0]]["pins"]
+        return all(name in pins for name in SCAN_PINS)
+
     def output_of(self, inst):
         master = self.design["components"][inst][0]
         outputs = [pin for pin, direction in self.masters[master]["pins"].items() if direction == "OUTPUT"]
@@ -530,7 +540,7 @@ class Netlist:
             nets.append(net)
             paths = self.paths(net, driver)
             for member in self.design["nets"][net]["members"]:
-                if member == driver or self.direction(*member) == "OUTPUT":
+                if member == driver or self.direction(*member) == "OUTPUT" or self.is_scan_link(*member):
                     continue
                 path = None if offset is None or paths[member] is None else offset + paths[member]
                 load_inst = member[0]
