@@ -89,10 +89,18 @@ def bus_plan():
             "upper_share": 0.5,
             "station": None,
         })
+    # the table bits the RTL reads, per macro
+    way_bits = [*range(48), *range(56, 62), 63]
     buses.append({
         "name": "table read",
         "pins": (r"u_lookup\.u_(path_way[01]|neighbor_(lo|hi))\.u_macro", "rd_out"),
-        "data_width": 128 + 56,
+        "read_bits": {
+            "u_lookup.u_path_way0.u_macro": way_bits,
+            "u_lookup.u_path_way1.u_macro": way_bits,
+            "u_lookup.u_neighbor_lo.u_macro": range(28),
+            "u_lookup.u_neighbor_hi.u_macro": range(23),
+        },
+        "data_width": 2 * 55 + 28 + 23,
         "reach_um": 200.0,
         "upper_share": 0.0,
         "station": None,
@@ -600,6 +608,38 @@ def sources_of(bus, netlist):
     return sorted(found)
 
 
+def read_bits(bus, sources, netlist, misses, notes):
+    """Macro read pins that the plan lists; the others must drive nothing."""
+    prefix = bus["pins"][1]
+    listed = []
+    unread = {}
+    for inst, pin in sources:
+        bit = int(pin[len(prefix) + 1:-1])
+        if bit in bus["read_bits"].get(inst, ()):
+            listed.append((inst, pin))
+        elif netlist.trace(inst, pin)[1]:
+            misses.append(f"{inst}/{pin} drives a load but is not among the plan's read bits")
+        else:
+            unread.setdefault(inst, []).append(bit)
+    for inst, bits in bus["read_bits"].items():
+        for bit in bits:
+            if (inst, f"{prefix}[{bit}]") not in listed:
+                misses.append(f"{inst}/{prefix}[{bit}] is not found")
+    for inst, bits in sorted(unread.items()):
+        notes.append(f"{inst}/{prefix} bits {spans(bits)} are unread")
+    return listed
+
+
+def spans(numbers):
+    runs = []
+    for number in sorted(numbers):
+        if runs and number == runs[-1][1] + 1:
+            runs[-1][1] = number
+        else:
+            runs.append([number, number])
+    return ", ".join(str(first) if first == last else f"{first} to {last}" for first, last in runs)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -643,11 +683,11 @@ def check(design, masters, netlist, arguments):
     rows = []
     for bus in bus_plan():
         misses = []
+        notes = []
         sources = sources_of(bus, netlist)
-        if "inputs" in bus:
-            width = len(sources)
-        else:
-            width = len(sources)
+        if "read_bits" in bus:
+            sources = read_bits(bus, sources, netlist, misses, notes)
+        width = len(sources)
         if width < bus["data_width"]:
             misses.append(f"{width} bits found, at least {bus['data_width']} planned")
 
@@ -746,6 +786,8 @@ def check(design, masters, netlist, arguments):
             print(f"     {miss}")
         if len(misses) > 10:
             print(f"     and {len(misses) - 10} more")
+        for note in notes:
+            print(f"     note: {note}")
         failures += bool(misses)
 
     if arguments.table:
