@@ -49,7 +49,8 @@ def bus_plan():
             "data_width": 128,
             "reach_um": 320.0,
             "upper_share": 0.5,
-            "station": ("spine", rf"u_write{port}\.station\["),
+            "station": ("strip", rf"u_write{port}\.station\["),
+            "port": port,
         })
     buses.append({
         "name": "bank write",
@@ -758,17 +759,20 @@ def check(design, masters, netlist, arguments):
         # stations
         station = bus["station"]
         placed = ""
-        if station and station[0] in ("spine", "edge"):
+        if station and station[0] in ("spine", "edge", "strip"):
             pattern = re.compile(station[1])
             members = [name for name in components if pattern.match(name) and "$" in name]
             if not members:
                 misses.append(f"no station register matches {station[1]}")
+            edge = port_edge(design, bus["port"]) if "port" in bus else None
             for name in members:
                 point = centre(box_of(design, masters, name))
                 if station[0] == "spine" and not inside(point, spine):
                     misses.append(f"station {name} at {point[0] / units:.1f} {point[1] / units:.1f} is not in the spine")
+                if station[0] == "strip" and not in_strip(edge, point, spine):
+                    misses.append(f"station {name} at {point[0] / units:.1f} {point[1] / units:.1f} "
+                                  f"is not in the {edge} strip")
                 if station[0] == "edge":
-                    edge = port_edge(design, bus["port"])
                     gap = edge_distance(design, edge, point) / units
                     if gap > EDGE_REACH_UM:
                         misses.append(f"station {name} lies {gap:.1f} um from the {edge} edge")
@@ -807,6 +811,13 @@ def port_edge(design, port):
     y = sum(place[1] for place in places) / len(places)
     gaps = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
     return min(gaps, key=gaps.get)
+
+
+def in_strip(edge, point, spine):
+    # a west or east strip runs from the array's side to the edge, a south or
+    # north strip from the spine's side to the edge
+    return {"west": point[0] < spine[0], "east": point[0] > spine[2],
+            "south": point[1] < spine[1], "north": point[1] > spine[3]}[edge]
 
 
 def edge_distance(design, edge, point):
