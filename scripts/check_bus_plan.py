@@ -285,6 +285,44 @@ def read_def(path, library):
     return design
 
 
+def read_guides(path):
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise InputError(f"cannot read guides {path}: {error}")
+    guides = {}
+    net = None
+    boxes = False
+    with handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words == ["("] and net is not None and not boxes:
+                boxes = True
+            elif words == [")"] and boxes:
+                net = None
+                boxes = False
+            elif len(words) == 1 and net is None:
+                net = unescape(words[0])
+                guides[net] = {}
+            elif len(words) == 5 and boxes and all(re.fullmatch(r"-?\d+", word) for word in words[:4]):
+                left, bottom, right, top = (int(word) for word in words[:4])
+                # an estimate: each box counts its long side less its short
+                # side, the span between the centres of its end cells, so a
+                # one-cell box (pin access or via stack) adds no wire; the whole
+                # long side would double the wire and put every pin on M1
+                span = abs(abs(right - left) - abs(top - bottom))
+                guides[net][words[4]] = guides[net].get(words[4], 0) + span
+            else:
+                raise InputError(f"{path}:{number}: line cannot be read: {line.strip()[:80]}")
+    if net is not None:
+        raise InputError(f"{path} ends inside the guides of {net}")
+    if not guides:
+        raise InputError(f"{path} holds no guide")
+    return guides
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -440,6 +478,7 @@ class Netlist:
                 self.net_of[member] = net
         self.wires = {}
         self.graphs = {}
+        self.guides = None
 
     def direction(self, inst, pin):
         if inst == "PIN":
@@ -491,6 +530,8 @@ class Netlist:
         return self.wires[net]
 
     def layer_lengths(self, net):
+        if self.guides is not None:
+            return self.guides.get(net)
         lengths = {}
         for layer, start, end in self.wire(net)[0]:
             lengths[layer] = lengths.get(layer, 0) + manhattan(start, end)
@@ -547,11 +588,11 @@ class Netlist:
             if net is None or net in nets:
                 continue
             nets.append(net)
-            paths = self.paths(net, driver)
+            paths = self.paths(net, driver) if self.guides is None else {}
             for member in self.design["nets"][net]["members"]:
                 if member == driver or self.direction(*member) == "OUTPUT" or self.is_scan_link(*member):
                     continue
-                path = None if offset is None or paths[member] is None else offset + paths[member]
+                path = None if offset is None or paths.get(member) is None else offset + paths[member]
                 load_inst = member[0]
                 if load_inst != "PIN" and REPEATER.match(self.design["components"][load_inst][0]):
                     output = self.output_of(load_inst)
@@ -609,6 +650,16 @@ def sources_of(bus, netlist):
     return sorted(found)
 
 
+def add_wire(netlist, net, layers, unguided):
+    found = netlist.layer_lengths(net)
+    if found is None:
+        unguided.append(net)
+        return 0
+    for layer, length in found.items():
+        layers[layer] = layers.get(layer, 0) + length
+    return sum(found.values())
+
+
 def read_bits(bus, sources, netlist, misses, notes):
     """Macro read pins that the plan lists; the others must drive nothing."""
     prefix = bus["pins"][1]
@@ -646,15 +697,18 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7", "lef"))
+    parser.add_argument("--guides", help="take each net's wire from this global-route guide file")
     parser.add_argument("--table", help="write the measured table here (reStructuredText list-table rows)")
     arguments = parser.parse_args()
 
     try:
         library = read_lefs(arguments.lef_dir)
         design = read_def(arguments.def_file, library)
-        if design["routed"] == 0:
-            raise InputError(f"{arguments.def_file} has no routed net")
         netlist = Netlist(design, library)
+        if arguments.guides:
+            netlist.guides = read_guides(arguments.guides)
+        elif design["routed"] == 0:
+            raise InputError(f"{arguments.def_file} has no routed net")
         return check(design, library["masters"], netlist, arguments)
     except InputError as error:
         print(f"ERROR {error}")
@@ -678,6 +732,9 @@ def check(design, masters, netlist, arguments):
     south = [box for box in banks.values() if box[1] <= middle]
     spine = (min(box[0] for box in banks.values()), max(box[3] for box in south),
              max(box[2] for box in banks.values()), min(box[1] for box in north))
+    guided = netlist.guides is not None
+    if guided:
+        print("     detours not judged on guides")
     print(f"     spine {spine[0] / units:.1f} {spine[1] / units:.1f} {spine[2] / units:.1f} {spine[3] / units:.1f} um")
 
     failures = 0
@@ -695,6 +752,7 @@ def check(design, masters, netlist, arguments):
         lengths = []
         layers = {}
         over = []
+        unguided = []
         if "inputs" in bus:
             # the mux that drives each bank input must stand at that bank
             for inst, pin in sources:
@@ -705,8 +763,7 @@ def check(design, masters, netlist, arguments):
                 reach = distance_to_box(centre(box_of(design, masters, driver)), banks[inst]) / units
                 lengths.append(reach)
                 net = netlist.net_of.get((inst, pin))
-                for layer, length in netlist.layer_lengths(net).items():
-                    layers[layer] = layers.get(layer, 0) + length
+                add_wire(netlist, net, layers, unguided)
                 if reach > BANK_REACH_UM:
                     over.append(f"{driver} drives {inst}/{pin} from {reach:.1f} um")
         else:
@@ -715,9 +772,7 @@ def check(design, masters, netlist, arguments):
                 if not nets or not loads:
                     misses.append(f"{inst}/{pin} drives nothing")
                     continue
-                for net in nets:
-                    for layer, length in netlist.layer_lengths(net).items():
-                        layers[layer] = layers.get(layer, 0) + length
+                wire = sum(add_wire(netlist, net, layers, unguided) for net in nets) / units
 
                 # path to each load against its distance
                 origin = netlist.place(inst, pin)
@@ -728,6 +783,8 @@ def check(design, masters, netlist, arguments):
                 for load, path in loads:
                     distance = manhattan(origin, netlist.place(*load)) / units
                     reach = max(reach, distance)
+                    if guided:
+                        continue
                     if path is None:
                         lost.append(load)
                         continue
@@ -736,7 +793,7 @@ def check(design, masters, netlist, arguments):
                     excess = path - DETOUR * distance - SLACK_UM
                     if excess > 0 and (worst is None or excess > worst[0]):
                         worst = (excess, load, path, distance)
-                lengths.append(longest)
+                lengths.append(wire if guided else longest)
                 if lost:
                     misses.append(f"{inst}/{pin}: {len(lost)} of {len(loads)} loads not reached by their net's "
                                   f"wires, {lost[0][0]}/{lost[0][1]} first")
@@ -746,6 +803,8 @@ def check(design, masters, netlist, arguments):
                 if reach > bus["reach_um"]:
                     over.append(f"{inst}/{pin} reaches {reach:.1f} um, plan {bus['reach_um']:.0f}")
         misses.extend(over)
+        if unguided:
+            misses.append(f"no route guide for {len(unguided)} of its nets, {unguided[0]} first")
 
         total = sum(layers.values())
         wrong = sorted(layer for layer in layers if layer not in SIGNAL_LAYERS and layers[layer] > 0)
@@ -784,7 +843,7 @@ def check(design, masters, netlist, arguments):
                          sorted(layers.items(), key=lambda item: -item[1]) if total and length / total >= 0.05)
         rows.append((bus["name"], width, mean, longest, used))
         status = "FAIL" if misses else "pass"
-        print(f"{status} {bus['name']}: {width} bits, routed mean {mean:.1f} um, longest {longest:.1f} um, "
+        print(f"{status} {bus['name']}: {width} bits, {'guided' if guided else 'routed'} mean {mean:.1f} um, longest {longest:.1f} um, "
               f"layers {used or 'none'}{', ' + placed if placed else ''}")
         for miss in misses[:10]:
             print(f"     {miss}")
