@@ -581,13 +581,14 @@ class Netlist:
         """Nets of one bit and each load with its routed path, from a driving pin through repeaters."""
         nets = []
         loads = []
-        pending = [((inst, pin), 0)]
+        feeds = {}
+        pending = [((inst, pin), 0, None)]
         while pending:
-            driver, offset = pending.pop()
+            driver, offset, feed = pending.pop()
             net = self.net_of.get(driver)
-            if net is None or net in nets:
+            if net is None or net in feeds:
                 continue
-            nets.append(net)
+            feeds[net] = feed
             paths = self.paths(net, driver) if self.guides is None else {}
             for member in self.design["nets"][net]["members"]:
                 if member == driver or self.direction(*member) == "OUTPUT" or self.is_scan_link(*member):
@@ -597,9 +598,15 @@ class Netlist:
                 if load_inst != "PIN" and REPEATER.match(self.design["components"][load_inst][0]):
                     output = self.output_of(load_inst)
                     if output:
-                        pending.append((output, path))
+                        pending.append((output, path, net))
                         continue
                 loads.append((member, path))
+
+                # wire to scan links and idle repeaters is no bus wire
+                carrier = net
+                while carrier is not None and carrier not in nets:
+                    nets.append(carrier)
+                    carrier = feeds[carrier]
         return nets, loads
 
     def driver_back(self, inst, pin):
