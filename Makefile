@@ -52,7 +52,7 @@ SIGNOFF_JOBS ?= 6
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-sim-final scan-sim-negative xcheck-sim xcheck-sim-final xcheck-sim-negative \
-  check-targets check-targets-negative check-bus-plan check-bus-plan-negative
+  check-targets check-targets-negative check-bus-plan check-bus-plan-negative check-bus-plan-detour-negative
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
@@ -90,6 +90,10 @@ check-bus-plan: route
 # the bus plan check must fail on a routed DEF with port 0's egress station moved to the east edge
 check-bus-plan-negative: route
 	bash tests/cases/bus_plan_moved_egress_station.sh $(ROUTE_DIR)/mfe_routed.def $(BUILD)/negative
+
+# and on one with a bit of port 2's egress read bus routed through a 200 um loop
+check-bus-plan-detour-negative: route
+	bash tests/cases/bus_plan_detour.sh $(ROUTE_DIR)/mfe_routed.def $(BUILD)/negative_detour
 
 # the sign-off groups that need only the sources
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants

@@ -49,7 +49,7 @@ The project needs the sign-off command `signoff` and the tools named in `tools/R
 | `make cts route final` | clock tree, routing, fill, the final DEF, netlist and GDS in `build/mfe/final` |
 | `make route-picture` | pictures of the routed block |
 | `make signoff` | rebuilds to the GDS, runs `signoff run signoff/mfe.toml` in both modes at every corner, then the project's own checks |
-| `make own-checks` | the scan shift simulation of the final netlist, the four-state reset simulation of the RTL and of the final netlist, the targets check (SLVT share, utilization, clock skew and insertion delay at SS and FF) and the bus plan check of the bus plan document, each with its case on a bad input: a scan flop whose enable is tied low, a `reg_ack` without a driver, every RVT cell turned SLVT, and port 0's egress station moved to the east edge |
+| `make own-checks` | the scan shift simulation of the final netlist, the four-state reset simulation of the RTL and of the final netlist, the targets check (SLVT share, utilization, clock skew and insertion delay at SS and FF) and the bus plan check of the bus plan document, each with its case on a bad input: a scan flop whose enable is tied low, a `reg_ack` without a driver, every RVT cell turned SLVT, port 0's egress station moved to the east edge, and a bit of port 2's egress read bus routed through a 200 um loop |
 
 The scan shift simulation traces each chain in the netlist from `scan_out` back to `scan_in`, then shifts a walking one, an alternating run and a pseudo-random run through every chain at the 10 ns shift period. Each bit must appear one chain length later, inverted once for each scan flop (whose only output is QN), and no SRAM may be enabled while `scan_en` is 1. The reset simulation runs in the simulator's four-state mode: from the third edge after `rst_n` falls, through the table walk, every `tready`, `tvalid`, `tlast` and `reg_ack` must be known.
 
