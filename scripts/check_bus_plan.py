@@ -303,7 +303,7 @@ def read_guides(path):
             elif words == [")"] and boxes:
                 net = None
                 boxes = False
-            elif len(words) == 1 and net is None:
+            elif len(words) == 1 and net is None and words[0] not in ("(", ")"):
                 net = unescape(words[0])
                 guides[net] = {}
             elif len(words) == 5 and boxes and all(re.fullmatch(r"-?\d+", word) for word in words[:4]):
@@ -850,7 +850,8 @@ def check(design, masters, netlist, arguments):
                          sorted(layers.items(), key=lambda item: -item[1]) if total and length / total >= 0.05)
         rows.append((bus["name"], width, mean, longest, used))
         status = "FAIL" if misses else "pass"
-        print(f"{status} {bus['name']}: {width} bits, {'guided' if guided else 'routed'} mean {mean:.1f} um, longest {longest:.1f} um, "
+        measure = "guided" if guided else "routed"
+        print(f"{status} {bus['name']}: {width} bits, {measure} mean {mean:.1f} um, longest {longest:.1f} um, "
               f"layers {used or 'none'}{', ' + placed if placed else ''}")
         for miss in misses[:10]:
             print(f"     {miss}")
