@@ -39,7 +39,9 @@ BANK_REACH_UM = 15.0
 
 # the bus plan: name, sources, width, longest reach in um and least share of
 # wire on M4 to M7. Sources are register outputs (instance pattern) or macro
-# output pins (instance pattern and pin prefix).
+# output pins (instance pattern and pin prefix). A bus's loads are the cells of
+# the units at its far end and the cells at the top level; loads in other
+# units, such as the source's own, are not on the bus.
 def bus_plan():
     buses = []
     for port in range(4):
@@ -51,6 +53,7 @@ def bus_plan():
             "upper_share": 0.5,
             "station": ("strip", rf"u_write{port}\.station\["),
             "port": port,
+            "load_units": (f"u_write{port}", "u_xbar"),
         })
     buses.append({
         "name": "bank write",
@@ -68,6 +71,7 @@ def bus_plan():
         "reach_um": 260.0,
         "upper_share": 0.5,
         "station": ("spine", r"u_xbar\.read_data\["),
+        "load_units": ("u_xbar",),
     })
     for port in range(4):
         first = port * 128
@@ -80,6 +84,7 @@ def bus_plan():
             "upper_share": 0.5,
             "station": ("edge", rf"u_egress{port}\.fifo_data\["),
             "port": port,
+            "load_units": (f"u_egress{port}",),
         })
     for port in range(4):
         buses.append({
@@ -89,6 +94,7 @@ def bus_plan():
             "reach_um": 400.0,
             "upper_share": 0.5,
             "station": None,
+            "load_units": ("u_lookup",),
         })
     # the table bits the RTL reads, per macro
     way_bits = [*range(48), *range(56, 62), 63]
@@ -105,6 +111,7 @@ def bus_plan():
         "reach_um": 200.0,
         "upper_share": 0.0,
         "station": None,
+        "load_units": ("u_lookup",),
     })
     return buses
 
@@ -609,6 +616,30 @@ class Netlist:
                     carrier = feeds[carrier]
         return nets, loads
 
+    def feeds_units(self, starts, units):
+        """Whether top-level cells lead into one of units, through other top-level cells short of a register."""
+        seen = set()
+        pending = [inst for inst in starts if inst != "PIN"]
+        while pending:
+            inst = pending.pop()
+            if inst in seen:
+                continue
+            seen.add(inst)
+            pins = self.masters[self.design["components"][inst][0]]["pins"]
+            if "CLK" in pins:
+                continue
+            for pin in (name for name, direction in pins.items() if direction == "OUTPUT"):
+                net = self.net_of.get((inst, pin))
+                for member in self.design["nets"][net]["members"] if net else ():
+                    if member[0] == "PIN" or self.direction(*member) == "OUTPUT" or self.is_scan_link(*member):
+                        continue
+                    unit = unit_of(member[0])
+                    if unit in units:
+                        return True
+                    if unit is None:
+                        pending.append(member[0])
+        return False
+
     def driver_back(self, inst, pin):
         """Cell that drives a load pin, through repeaters."""
         while True:
@@ -625,6 +656,11 @@ class Netlist:
             master = self.design["components"][inst][0]
             inputs = [name for name, direction in self.masters[master]["pins"].items() if direction == "INPUT"]
             pin = inputs[0]
+
+
+def unit_of(inst):
+    """Top-level unit of a cell; None for a cell or block pin at the top level."""
+    return inst.split(".", 1)[0] if inst != "PIN" and "." in inst else None
 
 
 def register_output(netlist, inst):
@@ -706,6 +742,7 @@ def main():
                                                            "platforms", "asap7", "lef"))
     parser.add_argument("--guides", help="take each net's wire from this global-route guide file")
     parser.add_argument("--table", help="write the measured table here (reStructuredText list-table rows)")
+    parser.add_argument("--summary", action="store_true", help="print only the first 3 misses of each failing bus")
     arguments = parser.parse_args()
 
     try:
@@ -760,6 +797,9 @@ def check(design, masters, netlist, arguments):
         layers = {}
         over = []
         unguided = []
+        bus_loads = 0
+        top_loads = 0
+        left_out = {}
         if "inputs" in bus:
             # the mux that drives each bank input must stand at that bank
             for inst, pin in sources:
@@ -774,12 +814,28 @@ def check(design, masters, netlist, arguments):
                 if reach > BANK_REACH_UM:
                     over.append(f"{driver} drives {inst}/{pin} from {reach:.1f} um")
         else:
+            far_units = bus["load_units"]
             for inst, pin in sources:
                 nets, loads = netlist.trace(inst, pin)
                 if not nets or not loads:
                     misses.append(f"{inst}/{pin} drives nothing")
                     continue
                 wire = sum(add_wire(netlist, net, layers, unguided) for net in nets) / units
+
+                # bus loads and those left out
+                on_bus = set()
+                for load, _path in loads:
+                    unit = unit_of(load[0])
+                    if unit is None or unit in far_units:
+                        on_bus.add(load)
+                    else:
+                        left_out[unit] = left_out.get(unit, 0) + 1
+                top = [load[0] for load in on_bus if unit_of(load[0]) is None]
+                top_loads += len(top)
+                bus_loads += len(on_bus)
+                if len(top) == len(on_bus) and not netlist.feeds_units(top, far_units):
+                    misses.append(f"{inst}/{pin} reaches no load in {' or '.join(far_units)}")
+                    continue
 
                 # path to each load against its distance
                 origin = netlist.place(inst, pin)
@@ -789,11 +845,14 @@ def check(design, masters, netlist, arguments):
                 lost = []
                 for load, path in loads:
                     distance = manhattan(origin, netlist.place(*load)) / units
-                    reach = max(reach, distance)
+                    if load in on_bus:
+                        reach = max(reach, distance)
                     if guided:
                         continue
                     if path is None:
                         lost.append(load)
+                        continue
+                    if load not in on_bus:
                         continue
                     path /= units
                     longest = max(longest, path)
@@ -853,10 +912,15 @@ def check(design, masters, netlist, arguments):
         measure = "guided" if guided else "routed"
         print(f"{status} {bus['name']}: {width} bits, {measure} mean {mean:.1f} um, longest {longest:.1f} um, "
               f"layers {used or 'none'}{', ' + placed if placed else ''}")
-        for miss in misses[:10]:
+        shown = 3 if arguments.summary else 10
+        for miss in misses[:shown]:
             print(f"     {miss}")
-        if len(misses) > 10:
-            print(f"     and {len(misses) - 10} more")
+        if len(misses) > shown:
+            print(f"     and {len(misses) - shown} more")
+        if "load_units" in bus:
+            others = ", ".join(f"{count} in {unit}" for unit, count in sorted(left_out.items()))
+            print(f"     {bus_loads} bus loads in {' and '.join(bus['load_units'])} or at the top level, "
+                  f"{top_loads} of them at the top level; left out {others or 'none'}")
         for note in notes:
             print(f"     note: {note}")
         failures += bool(misses)
