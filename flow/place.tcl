@@ -48,10 +48,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # bus stations
-# stations that the placer leaves away from their place are named in the
-# settings. Write and read stations go to the spine over the bank array, and
-# a port's own registers to a strip along its pins. Each is a region that
-# holds its members and leaves the rest of the design free to enter.
+# the settings name which guides are used: a port's ingress and egress go to
+# a strip along its pins (ports), the read data registers to the spine (hub),
+# and the bank write multiplexers to a line at the middle of the spine
+# (banks). Each guide is a region that holds its members and leaves the rest
+# of the design free to enter.
 proc box_of {insts} {
   set x0 1e12
   set y0 1e12
@@ -68,7 +69,7 @@ proc box_of {insts} {
 }
 
 # patterns are matched against names without the escapes of the netlist
-proc guide {setting name patterns box} {
+proc guide {setting name patterns args} {
   if {[lsearch -exact $::env(STATION_GUIDES) $setting] < 0} {
     return
   }
@@ -92,12 +93,14 @@ proc guide {setting name patterns box} {
   }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType $::env(STATION_REGION_TYPE)
-  odb::dbBox_create $region {*}$box
+  foreach box $args {
+    odb::dbBox_create $region {*}$box
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $members {
     $group addInst $inst
   }
-  puts "stations: $name holds [llength $members] cells in [lmap value $box {expr {$value / 1000.0}}]"
+  puts "stations: $name holds [llength $members] cells in [lmap box $args {lmap value $box {expr {$value / 1000.0}}}]"
 }
 
 proc cell_area {patterns} {
@@ -138,8 +141,52 @@ set halo [um $::env(MACRO_HALO)]
 set spine_y0 [expr {$spine_y0 + $halo}]
 set spine_y1 [expr {$spine_y1 - $halo}]
 set spine_middle [expr {($spine_y0 + $spine_y1) / 2}]
-guide write write {u_write*} [list $array_x0 $spine_middle $array_x1 $spine_y1]
-guide read read {u_read*} [list $array_x0 $spine_y0 $array_x1 $spine_middle]
+
+# bank write multiplexers
+# each bank's own multiplexers stand under it in the middle of the spine,
+# the north row's above the centre line and the south row's below it, no
+# more than BANK_REACH um from the bank. There the four write streams'
+# broadcasts reach all sixteen banks along one line.
+proc bank {index} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string map {\\ {}} [$inst getName]] eq "u_xbar.g_bank\[$index\].u_bank.u_macro"} {
+      return $inst
+    }
+  }
+  error "bank $index not found"
+}
+set reach [um $::env(BANK_REACH)]
+set mux_y0 $spine_middle
+set mux_y1 $spine_middle
+for {set index 0} {$index < 16} {incr index} {
+  set box [[bank $index] getBBox]
+  set mate [[bank [expr {$index ^ 1}]] getBBox]
+  if {[$box xMax] < [$mate xMin]} {
+    set x0 [$box xMin]
+    set x1 [expr {([$box xMax] + [$mate xMin]) / 2}]
+    set side [expr {$x1 - [$box xMax]}]
+  } else {
+    set x0 [expr {([$mate xMax] + [$box xMin]) / 2}]
+    set x1 [$box xMax]
+    set side [expr {[$box xMin] - $x0}]
+  }
+  set slack [expr {$reach - $side}]
+  if {[$box yMin] > $spine_middle} {
+    set y0 [expr {max($spine_middle, [$box yMin] - $slack)}]
+    set mux [list $x0 $y0 $x1 [expr {$y0 + [um $::env(BANK_MUX_DEPTH)]}]]
+    set mux_y1 [expr {max($mux_y1, [lindex $mux 3])}]
+  } else {
+    set y1 [expr {min($spine_middle, [$box yMax] + $slack)}]
+    set mux [list $x0 [expr {$y1 - [um $::env(BANK_MUX_DEPTH)]}] $x1 $y1]
+    set mux_y0 [expr {min($mux_y0, [lindex $mux 1])}]
+  }
+  guide banks bank$index [list "u_xbar.g_bank\\\[$index\\\].u_bank.*"] $mux
+}
+
+# read data
+# the read data registers take the spine above and below the multiplexers
+guide hub hub [list {u_xbar.read_data\[*}] [list $array_x0 $spine_y0 $array_x1 $mux_y0] \
+  [list $array_x0 $mux_y1 $array_x1 $spine_y1]
 
 # port strips
 # a port's ingress and egress share one strip along its pins, at least
