@@ -1,19 +1,148 @@
 Bus plan
 ========
 
-This plan names the wide buses of the block, their width, the stations where each is registered, the layers it should use and how far it may run. The bus plan check (``make check-bus-plan``, the script ``scripts/check_bus_plan.py``) reads the routed DEF and holds each bus to the figures below; ``make check-bus-plan-negative`` shows it failing on a DEF in which the write station of port 0 was moved to the south edge.
+The wide buses of the block run between the port strips at the edges, the lookup tables by the north edge and the bank array about the spine. Each bus carries its bits in one clock cycle from a register or an SRAM output to the registers or SRAM pins at its far end. This plan gives each bus its width, its stations, the place of its registers and multiplexers, the reach that one cycle allows and the layers it should use. The bus plan check (``make check-bus-plan``, the script ``scripts/check_bus_plan.py``) reads the DEF of the final wires and holds each bus to the figures below.
 
 Places
 ------
 
-- The spine is the box between the two bank rows, as wide as the array. The check takes it from the placed banks.
-- An edge station lies within 60 um of its port's edge.
-- A bank station drives the bank's pins from within 15 um of the bank.
+The spine is the box between the two bank rows, as wide as the array (99.5 to 279.8 um in x and 62.7 to 149.0 um in y on the fixed outline).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Members
+     - Where
+   * - port strip
+     - each port's ingress and egress, and the station registers of its write stream (``u_write*.station``)
+     - along the port's pins, on the port's side of the bank array
+   * - edge station
+     - the egress FIFO registers (``u_egress*.fifo_data``)
+     - within 60 um of the port's edge
+   * - spine
+     - the read data registers (``u_xbar.read_data``)
+     - between the bank rows
+   * - multiplexer line
+     - each bank's write multiplexers (``u_xbar.g_bank[i].u_bank``)
+     - under the bank at the middle of the spine, the north row's above the centre line and the south row's below it
+
+A write station counts as in its port strip when it lies west of the array for a west port, east of it for an east port, and below the spine for the south port. A bank's multiplexers lie at most 48 um from the bank, which is half the spine's height (43 um) and half a channel (5 um).
+
+The placement guides (``STATION_GUIDES`` in ``flow/layout.mk``) find their members by name and hold them to a region during global placement. The flow uses only the port strips (``ports``), as in run 007. The guides of the multiplexer line (``banks``) and of the read data registers (``hub``) are settings that every trial so far has had to leave off, because with them the layout missed setup at global routing or did not finish detailed routing (run 010). So the layout does not yet follow the plan for the bank write and bank read buses.
+
+Timing budget
+-------------
+
+The reach of a bus is what one clock cycle leaves for wire at the slow corner (SS, 0.63 V, 100 C), where setup is signed off. The figures were measured with ``make bus-budget`` on the routed layout of run 007. Times include the derate unless given as library values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cost
+     - Value (ps)
+   * - clock period
+     - 1000
+   * - setup uncertainty
+     - 30
+   * - late derate
+     - 5% on cells and wires, 10% on the SRAMs
+   * - clock to Q of an SDFHx1 register
+     - 66 in the library, 70 as timed (up to 157 on the heavily loaded read data registers)
+   * - register setup
+     - 15 to 36
+   * - SRAM setup (``wd_in``, ``addr_in``)
+     - 50
+   * - SRAM access (``clk`` to ``rd_out``)
+     - 218 in the library, 240 as timed
+
+The SRAMs have a typical view only, so the access of 218 ps is the same at both corners. The 10% derate (240 ps) stands in for the slow corner and is not a characterized figure.
+
+Long nets are driven by repeaters about every 80 um. A stage of at least 60 um with 80% of its wire on one pair of layers costs 111 ps per 100 um on M4 and M5 (143 stages, 33 ps standard deviation) and 85 ps per 100 um on M6 and M7 (287 stages, 31 ps). Most bus wire lies on M4 and M5, so the budget takes 1.1 ps per um. The wire's own RC is only 15 ps of the 111, so the repeaters and not the wire set the delay per length. The larger SLVT repeaters that the repair uses on critical nets reach 55 to 66 ps per 100 um.
+
+The reach that one cycle allows is (1000 - 30 - launch - setup - logic) / 1.1 ps per um. Launch is the clock to Q or the SRAM access, and logic is the delay of the bus's own gates on its worst path. Clock skew (7 to 36 ps on these paths) is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Worst slack (ps)
+     - Launch (ps)
+     - Logic (ps, levels)
+     - Run, pin to pin (um)
+     - Reach allowed (um)
+     - Cycle in the cut-through latency
+   * - ingress write 0 to 3
+     - 125 to 135
+     - 70 to 93
+     - 308 to 397 (8 to 12)
+     - 247 to 318
+     - 392 to 469
+     - 10 and on, shared with the bank write
+   * - bank write
+     - 75
+     - 65
+     - 462 (10)
+     - 311
+     - 355
+     - shared with the ingress write
+   * - bank read
+     - 281
+     - 240
+     - 247 (3)
+     - 234
+     - 405
+     - one
+   * - egress read 0 to 3
+     - 147 to 255
+     - 112 to 157
+     - 205 to 453 (3 to 11)
+     - 65 to 217
+     - 341 to 571
+     - one
+   * - lookup request 0 to 3
+     - 131 to 146
+     - 87 to 94
+     - 361 to 402 (10 to 11)
+     - 455 to 552
+     - 388 to 420
+     - 6
+   * - table read, path ways
+     - 160
+     - 240
+     - 473 (7)
+     - 120
+     - 187
+     - 7
+   * - table read, neighbor table
+     - 527
+     - 240
+     - 131 (2)
+     - 62
+     - 520
+     - 8
+
+The die is 317.6 x 211.7 um, so its longest run in x plus y is about 530 um. Every bus but the path-way read reaches 340 um or more in one cycle, which covers any run from a port strip to the far end of the array. The lookup request runs up to 552 um because the repair gives it SLVT repeaters. The path-way read reaches only 187 um after its tag compare, so the path tables stay beside the lookup logic (120 um runs today).
+
+Every bus crossing takes one cycle of the 17 in the cut-through latency (the specification's bound is 18). The lookup request is taken in cycle 6, the path ways are read and their tags compared in cycle 7, and the neighbor table answers in cycle 8. The data words cross three buses after admission: the ingress write and the bank write share one cycle through the bypass of an empty station, the bank read carries a word to its read data register, and the egress read carries it to the egress. No bus needs a second cycle for reach, so no station adds a cycle.
+
+Stations
+--------
+
+The write station is not needed for reach. The bypass already takes a word from the stream register at the port edge to the bank pin in one cycle, over up to 318 um, with 125 ps of slack. The station buffer holds the words that lose bank arbitration and paces the parser by credits. It stands in its port's strip, next to the ingress logic whose words it takes, because its outputs then start from the same place as the bypass. An earlier plan put the write stations in the spine. Held there, with the multiplexers beside their banks, the layout missed setup by 427 ps at global routing before repair, against 269 ps with the stations in the strips (run 010).
+
+The bank write multiplexers are not needed near their banks for reach either, since the path from a write station through the multiplexer to the bank pin has 355 um of reach. What sets their place is the broadcast of the four write streams to sixteen banks. With the multiplexers in the channels beside their banks or in bands along the bank edges, every stream bit had to reach sixteen places spread over two rows, and global routing missed setup by 85 to 115 ps after repair (run 010). On one line at the middle of the spine, under their banks, the broadcasts reach all sixteen banks along that line, each multiplexer drives its own bank's pins up to 48 um away, and global routing met setup with 17 ps to spare. That placement did not finish detailed routing, though: about 140 spacing violations on M2 stayed, where the multiplexer outputs of four banks and the read data of four banks leave the line through one channel. Without the guide, the placer packs the multiplexers at the middle of the spine, up to 100 um from their bank.
+
+The read data registers are the station of the bank read and stand in the spine, where each is at most half the spine's height from the banks of both rows. The egress FIFO registers are the station of the egress read and stand within 60 um of their port's edge.
 
 Buses
 -----
 
-Width counts data bits; the check also counts the control bits that travel with them. Reach is the largest distance, in x plus y, from a source register to its farthest load. A bit may be routed at most 1.5 times its reach plus 30 um. Upper layers are M4 to M7; signals use M2 to M7 only.
+Width counts data bits. The check also counts the control bits that travel with them. Reach is the largest distance in x plus y between the pins of a source and its farthest bus load. The loads of a bus are the cells of the unit at its far end (the write stream and crossbar for an ingress write, the egress for an egress read, the lookup for a lookup request or a table read), with any top-level glue cells that the path reaches. Loads in the source's own unit, which are that unit's own use of its registers, and the scan inputs (``SI``, ``SE``), which the chains reach after placement, are not bus loads. A bit that reaches no cell of its far unit fails.
+
+A bit is followed along its routed wires from the source pin to each bus load, and through each repeater onto the next net. That path may be at most 1.5 times the distance between the two pins plus 30 um. The detour is judged for each load because on a net with many loads the whole wire counts the branches to the other loads. A load that its net's wires do not reach fails the bus.
+
+Upper layers are M4 to M7. Signals use M2 to M7 only.
 
 .. list-table::
    :header-rows: 1
@@ -26,25 +155,25 @@ Width counts data bits; the check also counts the control bits that travel with 
      - Least share on M4 to M7
    * - ingress write 0 to 3
      - 128 each
-     - the ingress stream registers at the port's edge
-     - the write stream's station registers, in the spine
+     - the ingress stream registers
+     - the write stream's station registers, in the port strip
      - 320
      - 50%
    * - bank write
      - 64 for each of 16 banks
-     - the crossbar's bank multiplexer
-     - at the bank
-     - 15
+     - the bank's write multiplexers
+     - none, on the multiplexer line under the bank
+     - 48
      - none
    * - bank read
      - 64 for each of 16 banks
      - the bank's read data pins
-     - the crossbar's read registers, in the spine
+     - the read data registers, in the spine
      - 260
      - 50%
    * - egress read 0 to 3
      - 128 each
-     - the crossbar's read registers
+     - the read data registers
      - the egress FIFO registers, at the port's edge
      - 320
      - 50%
@@ -55,16 +184,20 @@ Width counts data bits; the check also counts the control bits that travel with 
      - 400
      - 50%
    * - table read
-     - 128 + 56
+     - 161 (110 + 51)
      - the path-table ways' and neighbor table's read pins
      - none
      - 200
      - none
 
+The table read bus counts the read bits that the RTL uses: bits 0 to 47, 56 to 61 and 63 of each path-table way, all 28 bits of the low neighbor half and bits 0 to 22 of the high half. The other 23 read bits drive nothing and are reported as unread. An earlier plan counted all 184 bits.
+
+The check can also run on the global-route guides (``--guides``). Each guide box then counts its long side less its short side, which on the layout of run 007 came within 2% of the routed wire length. Places, widths, reach, layers and upper-layer shares are judged on this estimate, but detours are not.
+
 Routed result
 -------------
 
-Run 007 (routed layout of commit 839ef28) against the plan. The figures are the check's output on the routed DEF. Eight buses pass and seven fail.
+Run 011 (the final layout of commit 556b922, after the ECO stage) against the plan. The figures are the check's output on the ECO's DEF. Ten buses pass and five fail, so the layout does not yet match the plan, and the bus plan stays open in the sign-off's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -74,45 +207,58 @@ Run 007 (routed layout of commit 839ef28) against the plan. The figures are the 
      - Layers (share of wire)
      - Result
    * - ingress write 0
-     - 23 / 95
-     - M4 43%, M2 27%, M3 17%, M6 10%
-     - fails: all 568 station registers at the west edge, outside the spine, and detours (95 um routed for a reach of 41 um)
+     - 13 / 84
+     - M4 45%, M2 28%, M3 16%, M6 8%
+     - pass
    * - ingress write 1
-     - 40 / 118
-     - M4 31%, M5 23%, M2 18%, M3 14%, M6 13%
-     - fails: all 568 station registers outside the spine, and detours (118 um routed for a reach of 41 um)
+     - 30 / 85
+     - M4 30%, M5 23%, M2 15%, M6 14%, M3 13%
+     - fails: 2 bits reach a write stream gate 12 and 22 um away over 64 and 65 um, through a repeater placed away from both
    * - ingress write 2
-     - 36 / 141
-     - M4 41%, M2 28%, M6 18%, M3 8%
-     - fails: 17 station registers just above the spine, and detours (141 um routed for a reach of 69 um)
+     - 25 / 114
+     - M4 43%, M2 26%, M6 18%, M3 8%
+     - fails: the 568 station registers stand at x 247 to 266 um, west of the array's east side (280 um), and 1 bit reaches a gate 4.6 um away over 114 um
    * - ingress write 3
-     - 33 / 110
-     - M5 24%, M3 24%, M4 21%, M6 15%, M2 13%
-     - fails: all 568 station registers outside the spine, and detours
+     - 24 / 106
+     - M5 26%, M3 23%, M4 22%, M2 13%, M6 13%
+     - fails: 1 bit reaches a top-level gate 6.1 um away over 105 um
    * - bank write
-     - 32 / 92
-     - M6 46%, M7 27%, M5 18%, M4 5%
-     - fails: 680 bank multiplexer outputs more than 15 um from their bank, up to 56 um among those listed
+     - 32 / 100
+     - M6 47%, M7 28%, M5 16%, M4 6%
+     - fails: 293 of 1,024 multiplexer outputs stand more than 48 um from their bank, up to 71 um
    * - bank read
-     - 118 / 205
-     - M5 36%, M6 24%, M4 13%, M3 13%, M7 8%, M2 7%
-     - fails: 5 read registers of the south row below the spine
-   * - egress read 0 to 3
-     - 69 to 177 / 100 to 229
-     - mostly M4, then M6 and M2
+     - 117 / 196
+     - M5 35%, M6 22%, M3 15%, M4 13%, M7 8%, M2 7%
+     - fails: 19 of 512 read data registers stand outside the spine, in the channel of banks 10 and 11 and one at the west edge
+   * - egress read 0
+     - 169 / 222
+     - M4 44%, M6 29%, M2 17%
+     - pass
+   * - egress read 1
+     - 167 / 223
+     - M4 44%, M6 27%, M2 22%
+     - pass
+   * - egress read 2
+     - 60 / 83
+     - M4 55%, M2 24%, M3 10%, M6 8%
+     - pass
+   * - egress read 3
+     - 135 / 241
+     - M5 26%, M4 21%, M2 20%, M7 12%, M3 11%, M6 10%
      - pass
    * - lookup request 0 to 3
-     - 64 to 131 / 104 to 232
+     - 51 to 118 / 68 to 213
      - mostly M4 and M5
      - pass
    * - table read
-     - 26 / 111
-     - M5 39%, M3 28%, M4 16%, M7 12%
-     - fails: 23 read bits of the tables drive nothing
+     - 22 / 113
+     - M5 35%, M3 22%, M7 21%, M4 18%
+     - pass
 
-Open points
------------
+The remaining detours are not routing detours. Each of them runs from the source register to a repeater that the repair placed among the bit's far loads and then back to a near load, so the wire of each net is short and the path through the repeater is long. Routing guides cannot shorten it, since the repeater's place fixes it.
 
-- The write stations of ports 0, 1 and 3 follow their ingress logic into the port strips, since only the port strips guide placement (``STATION_GUIDES = ports``). Holding the write and read streams in halves of the spine cost 141 ps of setup after the tree in run 004, and no other placement was tried.
-- The table read misses name memory bits that the RTL never reads (the upper bits of the neighbor table and of each path-table way), and the plan's width of 184 bits counts them. Whether the plan or the check is wrong there is not settled.
-- The negative case moves port 0's egress station to the east edge, on a bus that the routed design passes, and the check then fails on it.
+
+Bad inputs
+----------
+
+``make check-bus-plan-negative`` moves the egress station of port 0 to the east edge, and ``make check-bus-plan-detour-negative`` loops one net of egress read 2 100 um out and back on M4. The check must fail on both.

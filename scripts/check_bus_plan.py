@@ -34,8 +34,10 @@ PIN_REACH_UM = 1.0
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
 # how far the plan's places reach, in um
+# a bank's write multiplexers stand under it at the middle of the spine, so
+# within half the spine's height (43 um) and half a channel (5 um) of it
 EDGE_REACH_UM = 60.0
-BANK_REACH_UM = 15.0
+BANK_REACH_UM = 48.0
 
 # the bus plan: name, sources, width, longest reach in um and least share of
 # wire on M4 to M7. Sources are register outputs (instance pattern) or macro
