@@ -145,6 +145,7 @@ floorplan              the floorplan, taps, scan flops and power grid in build/m
 place                  floorplan and placement in build/mfe/place
 cts                    the clock tree and its timing repair in build/mfe/cts
 route                  global and detailed routing and the extracted parasitics in build/mfe/route
+eco                    repair on the extracted routed layout, incremental routing and extraction in build/mfe/eco
 final                  fill, the final DEF, netlist and GDS in build/mfe/final
 views                  the abstract, timing models, mode constraints, parasitics and layout for a top level in build/mfe/views, read back
 picture                pictures of the placed block
@@ -164,7 +165,8 @@ signoff                rebuilds to the GDS and the views, runs the whole sign-of
 own-checks             the simulations and checks of the final layout that the project adds to sign-off, each with its bad input
 check-floorplan        aspect, utilization, macro rows and halos, pins and scan chains of the placed block
 check-targets          SLVT share, utilization, clock skew and insertion delay of the final layout
-check-bus-plan         the routed buses against the bus plan
+check-bus-plan         the final buses against the bus plan
+bus-budget             the long buses' timing budget at SS on the routed layout
 check-views            reads the abstract and timing models back in a fresh session
 *-negative             the check of the same name on a bad input, which must fail
 help                   this list

@@ -46,7 +46,11 @@ The project needs the sign-off command `signoff` and the tools named in `tools/R
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make scan-sim` | shifts patterns through the 16 scan chains of the placed netlist (`SCAN_NETLIST` picks another) |
 | `make xcheck-sim` | resets the RTL from an unknown start and requires every control output known (`XCHECK_NETLIST` runs a netlist) |
-| `make cts route final` | clock tree, routing, fill, the final DEF, netlist and GDS in `build/mfe/final` |
+| `make cts route eco final` | clock tree, routing, the post-route ECO (repair on extracted wires, incremental routing, extraction again, with a report of what it changed), fill, the final DEF, netlist and GDS in `build/mfe/final` |
+| `make views` | the hand-off views in `build/mfe/views` (LEF abstract, timing models at SS and FF, each mode's constraints as timed after the clock tree, SPEF for each corner, GDS, netlist and DEF), read back in a fresh session; the abstract and models are committed in `views/` |
+| `make bench` | every run of the testbench on the RTL, one for each entry of the bench in `design.json`, ending with `bench: N passed, N failed` |
+| `make bus-budget` | the timing budget of the long buses at SS on the routed layout |
+| `make help` | every target with one line on what it does |
 | `make route-picture` | pictures of the routed block |
 | `make signoff` | rebuilds to the GDS, runs `signoff run signoff/mfe.toml` in both modes at every corner, then the project's own checks |
 | `make own-checks` | the scan shift simulation of the final netlist, the four-state reset simulation of the RTL and of the final netlist, the targets check (SLVT share, utilization, clock skew and insertion delay at SS and FF) and the bus plan check of the bus plan document, each with its case on a bad input: a scan flop whose enable is tied low, a `reg_ack` without a driver, every RVT cell turned SLVT, port 0's egress station moved to the east edge, and a bit of port 2's egress read bus routed through a 200 um loop |
