@@ -92,8 +92,8 @@ check-bus-plan-negative: eco
 	bash tests/cases/bus_plan_moved_egress_station.sh $(ECO_DIR)/mfe_eco.def $(BUILD)/negative
 
 # and on one with a bit of port 2's egress read bus routed through a 200 um loop
-check-bus-plan-detour-negative: route
-	bash tests/cases/bus_plan_detour.sh $(ROUTE_DIR)/mfe_routed.def $(BUILD)/negative_detour
+check-bus-plan-detour-negative: eco
+	bash tests/cases/bus_plan_detour.sh $(ECO_DIR)/mfe_eco.def $(BUILD)/negative_detour
 
 # the sign-off groups that need only the sources
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
