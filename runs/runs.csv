@@ -5,3 +5,6 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,cell_a
 006,31b123e,route,0.8,0,9.0,0,0,136321,,52.9,006_strips_removed_and_slew_repair.rst
 007,839ef28,route,7.0,0,9.3,0,0,137410,,53.0,007_port_buffers_and_setup_margin.rst
 008,7c9f211,signoff,5.1,0,8.7,,0,137410,,53.0,008_whole_signoff_run.rst
+009,cf467e0,eco,15.0,0,12.4,0,0,138088,,53.1,009_eco_stage.rst
+010,b93dfc2,global route,,,,0,,,,,010_bus_placements_at_global_route.rst
+011,556b922,eco,36.1,0,12.4,0,0,138520,,53.1,011_fixed_outline_and_neighbor_table_grid.rst

@@ -90,6 +90,21 @@ def statements(lines):
         raise InputError(f"line {lines[-1][0]}: statement without ';'")
 
 
+def read_masters(path):
+    """Each component's master, placed or not."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise InputError(f"cannot read DEF {path}: {error}")
+    match = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not match:
+        raise InputError(f"{path} has no COMPONENTS section")
+    components = dict(re.findall(r"^\s*- (\S+) (\S+)", match.group(2), re.M))
+    if len(components) != int(match.group(1)):
+        raise InputError(f"{path}: {len(components)} components read, {match.group(1)} declared")
+    return components
+
+
 def read_def(path):
     try:
         raw = open(path).read().splitlines()
@@ -234,6 +249,7 @@ def main():
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "layout.mk"))
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7", "lef"))
+    parser.add_argument("--floorplan", help="the floorplan's DEF, whose cells give the starting utilization")
     arguments = parser.parse_args()
 
     try:
@@ -247,6 +263,7 @@ def main():
         top_layer = setting(settings, "MAX_ROUTING_LAYER", str)
         masters, sites = read_lefs(arguments.lef_dir)
         design = read_def(arguments.def_file)
+        floorplan = read_masters(arguments.floorplan) if arguments.floorplan else None
     except InputError as error:
         print(f"ERROR {error}")
         return 2
@@ -297,8 +314,25 @@ def main():
         elif master["class"] in ("CORE", "CORE TIEHIGH", "CORE TIELOW"):
             cell_area += area
     utilization = 100 * (cell_area + macro_area) / core_area
-    print(f"     cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, core {core_area:.1f} um2, "
+    print(f"     placed: cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, core {core_area:.1f} um2, "
           f"utilization {utilization:.2f}%")
+
+    # the specification's utilization is the starting one, of the floorplan's
+    # cells before placement adds its buffers, so it is judged on the floorplan
+    if floorplan is not None:
+        cell_area = 0.0
+        macro_area = 0.0
+        for name, master_name in floorplan.items():
+            if master_name not in masters:
+                raise InputError(f"component {name} of the floorplan has unknown master {master_name}")
+            master = masters[master_name]
+            area = master["size"][0] * master["size"][1]
+            if master["class"].startswith("BLOCK"):
+                macro_area += area
+            elif master["class"] in ("CORE", "CORE TIEHIGH", "CORE TIELOW"):
+                cell_area += area
+        utilization = 100 * (cell_area + macro_area) / core_area
+        print(f"     floorplan: cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, utilization {utilization:.2f}%")
     report.check(f"utilization {target - 2:g} to {target + 2:g}%",
                  [] if target - 2 <= utilization <= target + 2 else [f"utilization {utilization:.2f}%"])
 

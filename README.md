@@ -4,30 +4,31 @@ Rosella-MFE is the mesh backhaul forwarding engine of a tri-band Wi-Fi 7 access 
 
 ![Routed block](doc/images/mfe_routed.png)
 
-The picture shows the routed block of run 007: two rows of SRAMs about the spine, the 16 packet banks in facing pairs, each port's logic in a strip along its pins (ports 0 and 1 west, port 2 east, port 3 south), and the signal wiring on M2 to M7 under the M8 and M9 grid. `doc/images/mfe_placed.png` is the placed block of run 007.
+The picture shows the final block of run 011: two rows of SRAMs about the spine, the 16 packet banks in facing pairs, the neighbor tables under the top M8 straps by the north edge, each port's logic in a strip along its pins (ports 0 and 1 west, port 2 east, port 3 south), and the signal wiring on M2 to M7 under the M8 and M9 grid. `doc/images/mfe_placed.png` is the placed block of run 011.
 
 ## Targets and results
 
-Figures come from the layout of commit `839ef28` (run 007, RTL of commit `f81d2fb`) unless a row names another run. Nothing is signed off. The whole sign-off run on this layout (`make signoff`, 6 jobs, run 008) ended after about 4 hours in both modes at every corner, and every check passed but IR drop, which is 3.27% against 3% at two small SRAMs by the north edge. Its verdict was SIGNOFF FAIL only because five pending rows named checks that then passed (macros, routing, DRC, clocks, record); with those rows removed, IR drop is the one check of that run that fails. `signoff/pending` lists what is open.
+Figures come from the layout of the flow of commit `556b922` (run 011, RTL of commit `f81d2fb`) unless a row names another run. Nothing is signed off: no whole sign-off run has been made on this layout yet. The last whole run (run 008, on the layout of run 007) passed every check but IR drop, which run 011 fixes. The bus plan check fails 5 of 15 buses and stays in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | routed setup WNS +7.0 ps, TNS 0 at SS (the flow's extraction); sign-off's slack check passes in both modes at every corner, worst setup +5.1 ps at SS | 007, 008 |
-| Hold at SS and FF | 8 ps uncertainty | routed hold WNS +24.7 ps at SS, +9.3 ps at FF (the flow's extraction); sign-off: +23.7 ps at SS, +8.7 ps at FF | 007, 008 |
-| Cells | about 50,000; the limits plan 118,000, the size of the frozen synthesis | 118,452 cells, 22,541 flops after synthesis (118,168 at the first synthesis, window 56); 137,410 in the final layout | 001, 007 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup WNS +36.1 ps, TNS 0 at SS after the ECO stage (the flow's extraction); sign-off's slack check not yet run on this layout (run 008 on the old one: worst setup +5.1 ps) | 011 |
+| Hold at SS and FF | 8 ps uncertainty | hold WNS +30.8 ps at SS, +12.4 ps at FF after the ECO stage (the flow's extraction) | 011 |
+| Cells | about 50,000; the limits plan 118,000, the size of the frozen synthesis | 118,452 cells, 22,541 flops after synthesis; 138,520 in the final layout | 001, 011 |
 | Header window | 48 to 64 bytes, nearest 50,000 cells | 48 bytes (116,736 cells; 118,168 at 56, 117,784 at 64) | 001 |
-| Utilization | 50% at the floorplan, 3:2 | 52.3% placed, 53.0% final; die 317.6 x 211.7 um | 007 |
-| Routing | no overflow, no violations, signals on M1 to M7 | global route 0 tracks of overflow, detailed route 0 violations; sign-off's routing check: 0 violations, opens or shorts, no net above M7 | 007, 008 |
-| Clock tree | skew and insertion delay measured at every corner | SS 284 to 303 ps (skew 19 ps), FF 171 to 186 ps (skew 15 ps) over 22,564 clock pins; sign-off's clocks check passes, with a mean arrival at the port registers of 274.7 ps SS, 207.7 ps TT and 169.8 ps FF | 007, 008 |
+| Outline and utilization | 3:2 at 50% starting utilization, fixed at RTL freeze | die 317.628 x 211.680 um (67,236 um2), fixed; 50.0% at the floorplan, 52.0% placed, 53.1% final | 011 |
+| Routing | no overflow, no violations, signals on M1 to M7 | global route 0 tracks of overflow, detailed route and ECO 0 violations | 011 |
+| Clock tree | skew and insertion delay measured at every corner | SS 289.0 to 323.6 ps (skew 34.6 ps), FF 175.8 to 199.5 ps (skew 23.6 ps) over 22,564 clock pins | 011 |
 | Line rate | 100% on every port | 100.0 (`line_rate_pct`), RTL | sign-off bench at 94f6e99 |
-| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`), RTL; every run also passes on the synthesized and final netlists (gatesim) | sign-off bench at 94f6e99, gatesim on run 007 |
-| SLVT share | at most 35% of cells | 12.7% of the final layout's cells | 007 |
-| IR drop | at most 3% per rail | 3.02% VDD (21.1 mV), 3.27% VSS (22.9 mV), static, at the two neighbor table SRAMs; every other point within 1.7%; open in `signoff/pending` | 008 |
-| DRC and LVS | no error class beyond a stock block's | DRC: 0 judged violations on 141 of 704 windows (95,600 markers in 15 rules that stock blocks also break are not judged); LVS passes (metal and vias traced to the cells' pins, SRAMs as their LEF pins) | 008 |
+| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`), RTL; every run also passed on the final netlist of run 007 (gatesim) | sign-off bench at 94f6e99, run 008 |
+| SLVT share | at most 35% of cells | 10.3% of the final layout's cells | 011 |
+| IR drop | at most 3% per rail | 1.69% VDD (11.9 mV, link memory), 1.25% VSS (8.8 mV, neighbor table), static, `signoff run --only ir` | 011 |
+| DRC and LVS | no error class beyond a stock block's | DRC alone with seeds 2 and 3: 0 judged violations on 141 of 704 windows each; LVS passed on run 007's layout | 011, 008 |
+| Bus plan | every bus between the port edges, tables and bank array checked against the layout | 10 of 15 buses pass; bank write, bank read and ingress write 1 to 3 fail (`doc/bus_plan.rst`) | 010, 011 |
 
 Closed: the specification, the Murphi models of the sequence remap, the RTL of every unit, the testbench and reference model, the constraints in both modes, synthesis, floorplan and placement with 16 stitched and balanced scan chains and a scan enable buffer tree, the clock tree with the SRAM clock pins on the register tree and the constraints read again after it, global and detailed routing, the GDS, equivalence of the placed netlist with the RTL, and coverage of 98.7% of lines and 99.1% of branches in CI. Open: the items in `signoff/pending`.
 
-RTL freeze: the RTL is frozen at commit `f81d2fb`. Its synthesis has 16,622 um2 of cells and 13,910 um2 of macros; at 50% utilization and 3:2 the floorplan gives a die of 317.6 x 211.7 um (67,236 um2), core 64,968 um2 (run 005).
+RTL freeze: the RTL is frozen at commit `f81d2fb`. Its synthesis has 16,622 um2 of cells and 13,910 um2 of macros; at 50% utilization and 3:2 it gave the die of 317.628 x 211.680 um (67,236 um2), core 64,968 um2 (run 005), which the floorplan now takes as fixed.
 
 The block has one level, so flat timing across a hierarchy does not apply.
 
