@@ -104,7 +104,6 @@ signoff-sources:
 check:
 	bash scripts/run_checks.sh
 
-# the small picture in the README, scaled from the placed block's picture
 # the pictures in the documents, from the placed and the routed database after the ECO
 doc-picture: $(PLACE_DIR)/place_all.png $(ECO_DIR)/eco_all.png
 	mkdir -p doc/images

@@ -1,5 +1,4 @@
 BUILD ?= build/mfe
-THREADS ?= 4
 LAYOUT_NETLIST ?= $(BUILD)/synth/mfe_synth.v
 LAYOUT_SDC ?= constraints/mfe_func.sdc
 
