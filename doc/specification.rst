@@ -674,7 +674,7 @@ All four ports move one word a cycle in each direction at once for subframes of 
 Floorplan
 ---------
 
-The die is a 3:2 rectangle at 50% utilization, counting cells and macros. The macros take 14,218 um2 (nineteen 256x64 at 16.72 x 42.0 um, two 256x32 at 8.36 x 42.0 and two 64x28 at 14.63 x 6.0). The plan's estimate of about 17,600 scan flops at 0.36 um2 and 36,400 other cells at about 0.09 um2 gives about 9,600 um2 of cells, so the die is about (14,218 + 9,600) / 0.5 = 47,600 um2, or 267 x 178 um at 3:2. The outline is fixed at RTL freeze from the synthesized area with scan flops in.
+The die is a 3:2 rectangle at 50% utilization, counting cells and macros. The macros take 14,218 um2 (nineteen 256x64 at 16.72 x 42.0 um, two 256x32 at 8.36 x 42.0 and two 64x28 at 14.63 x 6.0). The plan's estimate of about 17,600 scan flops at 0.36 um2 and 36,400 other cells at about 0.09 um2 gives about 9,600 um2 of cells, so the die is about (14,218 + 9,600) / 0.5 = 47,600 um2, or 267 x 178 um at 3:2. The outline is fixed at RTL freeze from the synthesized area with scan flops in. The frozen synthesis has 16,622 um2 of cells, which gives a die of 317.628 x 211.680 um (67,236 um2) with a core of 64,968 um2 inside a 2.16 um margin. The floorplan takes that die as given.
 
 The 42 um tall macros form two rows about a horizontal spine. Each bank's pins lie on one edge, so the banks are placed in facing pairs, one of each pair mirrored, around a pin channel that opens onto the spine. The spine holds the write and read streams, the crossbar and the buffer manager. The access ports' logic sits at the west edge, the backhaul's at the east and the host's at the south, each with its port registers next to its pins. Pins are placed by interface: ports 0 and 1 on the west edge, port 2 on the east edge, on M4 and M6; port 3 on the south edge and ``clk``, ``rst_n``, ``reg_*`` and ``scan_*`` on the north edge, on M5 and M7. Signals route on M1 to M7. M8 and M9 carry the power grid, with M9 straps as the block's supply pins and M5 and M6 straps over the macros. Static IR drop is at most 3% on each rail, with the SRAMs at 4 mW for each 256x64, 2.5 mW for each 256x32 and 1 mW for each 64x28 (83 mW in all).
 
