@@ -1,0 +1,455 @@
+Rosella-MFE integration
+=======================
+
+The ``mfe`` block is the mesh backhaul forwarding engine of the tri-band Wi-Fi 7 access point SoC. It is one hardened ASAP7 level of 317.628 x 211.680 um with one clock at 1.0 GHz, one supply pair and 23 SRAMs. Its final layout (run 011, flow of commit 556b922, RTL frozen at commit f81d2fb) contains 138,520 cells. Every figure below names the run it comes from. Run 011 is the current layout. Run 008 is the last whole sign-off run, which was made on the older layout of run 007.
+
+The block is not signed off yet. The whole sign-off run on the layout of run 011 is in progress, and its figures will be added here from its record.
+
+Hand-off views
+--------------
+
+The abstract and the two timing models are committed. ``make views`` writes the rest to ``build/mfe/views`` from the final layout and reads the abstract and models back in a fresh session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``views/mfe.lef``
+     - abstract of class BLOCK, 317.628 x 211.680 um, 842 signal pins, supply pins on M8 and M9, obstructions on M1 to M7
+   * - ``views/mfe_slow.lib``
+     - timing model at SS (0.63 V, 100 C), library ``mfe_slow``
+   * - ``views/mfe_fast.lib``
+     - timing model at FF (0.77 V, 0 C), library ``mfe_fast``
+   * - ``mfe_func.sdc``, ``mfe_scan.sdc``
+     - each mode's constraints as timed after the clock tree
+   * - ``mfe_slow.spef``, ``mfe_fast.spef``
+     - parasitics of the final layout, one extraction for both corners
+   * - ``mfe.gds``, ``mfe.v``, ``mfe.def``
+     - layout, netlist and DEF of the final layout
+
+The timing models are written in the func mode, with ``scan_en`` at 0. A rebuild of run 011 in an empty build folder gave the same abstract and models byte for byte.
+
+Pins
+----
+
+Signal pins lie on the die edge, on M4 and M6 at the west and east edges and on M5 and M7 at the north and south edges. Positions are given from the south-west corner of the block, as y on the west and east edges and as x on the north and south edges. Pins on M4 and M5 are 0.024 um wide and those on M6 and M7 0.032 um, each 0.069 to 0.084 um deep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - M4
+     - 189
+   * - west
+     - M6
+     - 175
+   * - east
+     - M4
+     - 94
+   * - east
+     - M6
+     - 88
+   * - south
+     - M5
+     - 91
+   * - south
+     - M7
+     - 91
+   * - north
+     - M5
+     - 63
+   * - north
+     - M7
+     - 51
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Inputs
+     - Outputs
+     - Layers
+     - Position (um)
+   * - port 0 (``s0_axis_*``, ``m0_axis_*``), 2.4 GHz access radio
+     - west
+     - 91
+     - 91
+     - 95 on M4, 87 on M6
+     - 127.07 to 190.48
+   * - port 1 (``s1_axis_*``, ``m1_axis_*``), 5 GHz access radio
+     - west
+     - 91
+     - 91
+     - 94 on M4, 88 on M6
+     - 61.20 to 84.59
+   * - port 2 (``s2_axis_*``, ``m2_axis_*``), 6 GHz backhaul radio
+     - east
+     - 91
+     - 91
+     - 94 on M4, 88 on M6
+     - 82.91 to 148.19
+   * - port 3 (``s3_axis_*``, ``m3_axis_*``), host
+     - south
+     - 91
+     - 91
+     - 91 on M5, 91 on M7
+     - 123.23 to 234.35
+   * - ``clk``
+     - north
+     - 1
+     -
+     - M5
+     - 149.63
+   * - ``rst_n``
+     - north
+     - 1
+     -
+     - M5
+     - 71.15
+   * - register port (``reg_*``)
+     - north
+     - 46
+     - 33
+     - 41 on M5, 38 on M7
+     - 52.75 to 79.07
+   * - ``scan_en``
+     - north
+     - 1
+     -
+     - M7
+     - 142.35
+   * - ``scan_in``
+     - north
+     - 16
+     -
+     - 10 on M5, 6 on M7
+     - 2.03 to 315.41
+   * - ``scan_out``
+     - north
+     -
+     - 16
+     - 10 on M5, 6 on M7
+     - 19.79 to 297.95
+
+The ports, their widths and the frame formats are given in the Interface, section Ports. Every switching pin meets a buffer just inside the block, so that its load and drive are known to the SoC. ``clk`` and ``scan_en`` are the exceptions, because each drives a tree of its own. ``scan_en`` therefore presents 18.6 fF at SS and 19.0 fF at FF, and ``clk`` 2.43 fF at SS and 2.89 fF at FF (``views/mfe_slow.lib``, ``views/mfe_fast.lib``).
+
+The block reads 44 of its inputs nowhere: bit 0 of every ingress ``tkeep``, bits 15 to 8 of ``s0_axis_tuser``, ``s1_axis_tuser`` and ``s2_axis_tuser``, and all of ``s3_axis_tuser``. These pins have no connection inside the block and stand apart from the rest of their port, so they are left out of the positions above.
+
+Port budgets
+------------
+
+The budgets are the SoC's share of each port path. An input budget is the latest time after the clock edge at which data may reach the pin. An output budget is the time that the SoC needs between the pin and its capturing register. Both count from the clock edge as it arrives at the block's registers (see `Clock`_). Every minimum is 0 ps. The SoC must therefore cover its own hold times, and any clock skew between its registers and the block's, with delay on its side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Mode
+     - Input budget (ps)
+     - Output budget (ps)
+   * - ports 0 and 1
+     - func
+     - 450
+     - 450
+   * - port 2
+     - func
+     - 650
+     - 650
+   * - port 3
+     - func
+     - 400
+     - 400
+   * - ``reg_*``, ``rst_n``, ``scan_*``
+     - func
+     - 500
+     - 500
+   * - every pin
+     - scan
+     - 4,000
+     - 4,000
+
+In both modes every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF. Both modes have 30 ps of setup and 8 ps of hold uncertainty, and derate cells and nets by 5% early and late. The SRAMs are derated by 10% instead, because they have a typical view only.
+
+The constraints hold no false path, multicycle path or path delay. Besides the budgets they contain two unusual items:
+
+* ``scan_en`` is held at 0 in the func mode and at 1 in the scan mode, because shifting is timed in the scan mode alone.
+* The SRAM cells carry the wider derate named above.
+
+Clock
+-----
+
+``clk`` enters at the north edge on M5. It runs at 1.0 GHz in the func mode and at 100 MHz (10 ns) while the scan chains shift. The clock tree reaches every register and the clock pin of every SRAM. Clock gates are ICG cells whose test enable is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest (ps)
+     - Latest (ps)
+     - Skew (ps)
+     - Clock pins
+     - Run
+   * - SS
+     - 289.0
+     - 323.6
+     - 34.6
+     - 22,564
+     - 011
+   * - FF
+     - 175.8
+     - 199.5
+     - 23.6
+     - 22,564
+     - 011
+
+The insertion delays are the late arrivals at every register and SRAM clock pin, with the clock gates left out. The latest pins are bank SRAMs (``u_xbar.g_bank[3]`` at SS, ``u_xbar.g_bank[5]`` at FF), 20 ps after the latest flop.
+
+The port budgets count from the mean clock arrival at the registers, taken midway between early and late and without the SRAMs and clock gates. The constraints of ``make views`` stand for that mean with the register nearest to it, which is ``u_egress0.u_skid.skid1[50]`` on the layout of run 011. Its late arrival is 304.4 ps at SS and 185.1 ps at FF (run 011). The mean itself is not reported for the layout of run 011, because the sign-off command reports it in its whole run. On the older layout of run 007 (run 008) it was 274.7 ps at SS, 207.7 ps at TT and 169.8 ps at FF, and all 1,833 port registers lay within 8.8 ps of it at SS against a limit of 50 ps.
+
+Reset and table walk
+--------------------
+
+``rst_n`` is active low and synchronous, and must reach the block already synchronized to ``clk``. No flop of the block has an asynchronous reset, so ``clk`` must run while ``rst_n`` is low. ``rst_n`` is registered at the north edge and passes one more register stage, so the block takes its reset state at the third edge at which ``rst_n`` is sampled low and leaves reset at the third edge at which it is sampled high again.
+
+After reset a table walk writes every path, neighbor and sequence table word to zero in 256 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outputs
+   * - third edge with ``rst_n`` low
+     - every ``tready``, ``tvalid`` and ``reg_ack`` low
+   * - third edge with ``rst_n`` high
+     - the block leaves reset and the table walk runs, ``tready`` and ``reg_ack`` stay low
+   * - at most 262 cycles after ``rst_n`` rises
+     - every ``sP_axis_tready`` and the register port ready, ``STATUS.READY`` reads 1
+
+A reset in the middle of traffic discards every stored frame. A frame partly sent on an egress is not completed, so the receiving MAC or host sees it end without ``tlast``. The packet banks and the link memory are not cleared. The Interface, section Reset, gives the rules in full.
+
+A simulation in four-state mode starts the final netlist of run 011 from an unknown state and requires every ``tready``, ``tvalid``, ``tlast`` and ``reg_ack`` known from the third edge after ``rst_n`` falls to the 300th. It passed.
+
+Register port
+-------------
+
+The register port is a request and acknowledge port on the north edge with a 12-bit word address, 32-bit write data and 32-bit read data. A request is held with ``reg_req`` until a cycle in which ``reg_ack`` is high and completes in 2 to 12 cycles. ``reg_ack`` stays low until the table walk ends. The ``ID`` register at address 0x000 reads 0x4D464501, which the SoC can read as a first check of the connection. The protocol and the register map are given in the Interface, section Register port.
+
+Scan
+----
+
+The block has 16 scan chains of mux-D scan flops. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains were stitched by placement and hold 22,541 flops, every flop of the block, and no SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops in each
+     - Value at ``scan_out``
+   * - 0, 5, 10
+     - 1,408
+     - as shifted in
+   * - 1 to 4, 6 to 9, 11 to 15
+     - 1,409
+     - inverted
+
+Each scan flop's only output is QN, so a bit is inverted once for each flop it passes. The lengths and polarities are those of the final netlist of run 011.
+
+To shift, ``scan_en`` is held at 1 for the whole shift and ``clk`` runs at 100 MHz. The scan mode gives every pin 4,000 ps (40% of the shift period) outside the block. While ``scan_en`` is 1 each SRAM wrapper holds its macro's enable low, so that shifting writes no table. Capture cycles run with ``scan_en`` at 0, which the func mode times. ``scan_out`` is the last flop of its chain, which can be a data register without reset, so its value is defined only while shifting.
+
+The shift simulation of the final netlist of run 011 traced every chain, then shifted a walking one, an alternating run and a pseudo-random run through all 16 at a 10 ns period (4,251 shifts), and every chain passed.
+
+Supply pins and grid
+--------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Both have pin shapes on M9 and M8, taken from the block's own grid. The block's M8 and M9 straps are joined inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Strap positions (um)
+     - Extent (um)
+   * - ``VDD``
+     - M9, vertical
+     - 15
+     - 1.6
+     - 21.6
+     - x 7.96 to 9.56, then every 21.6 up to 310.36 to 311.96
+     - y 0 to 211.68
+   * - ``VSS``
+     - M9, vertical
+     - 15
+     - 1.6
+     - 21.6
+     - x 5.36 to 6.96, then every 21.6 up to 307.76 to 309.36
+     - y 0 to 211.68
+   * - ``VDD``
+     - M8, horizontal
+     - 10
+     - 1.6
+     - 21.6
+     - y 7.96 to 9.56, then every 21.6 up to 202.36 to 203.96
+     - x 5.452 to 311.96
+   * - ``VSS``
+     - M8, horizontal
+     - 10
+     - 1.6
+     - 21.6
+     - y 5.36 to 6.96, then every 21.6 up to 199.76 to 201.36
+     - x 4.588 to 309.36
+   * - ``VDD``
+     - M8, horizontal
+     - 1
+     - 0.8
+     -
+     - y 206.036 to 206.836
+     - x 48.652 to 103.196
+   * - ``VSS``
+     - M8, horizontal
+     - 1
+     - 0.8
+     -
+     - y 207.396 to 208.196
+     - x 47.788 to 102.332
+
+The IR drop below was measured with all 15 M9 straps of each net held at the supply. The SoC grid must therefore connect to every one of them, either with M9 straps of its own laid on the block's straps at the same pitch or at their ends on the north and south edges, where each reaches the boundary. The M8 straps stop short of the west and east edges, so an SoC M8 strap cannot join them from the side. Because they are pins, an SoC M9 strap that crosses them may also drop vias onto them.
+
+The abstract obstructs M1 to M7 over the whole block and leaves M8 and M9 free apart from the supply pins. SoC wires may cross the block on M8 and M9 in the 17.4 um between neighboring strap pairs.
+
+IR drop
+-------
+
+The block's share of the IR-drop budget is 3% of static drop on each rail, measured with ideal supplies at its M9 pins. The drop of the SoC grid on the way to those pins comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's share
+     - Measured
+     - Worst point
+     - Run
+   * - ``VDD``
+     - 3%
+     - 1.69% (11.9 mV)
+     - link memory (``u_bufmgr.u_link.u_macro``)
+     - 011
+   * - ``VSS``
+     - 3%
+     - 1.25% (8.8 mV)
+     - neighbor table (``u_lookup.u_neighbor_hi.u_macro``)
+     - 011
+
+The analysis is static. Its power comes from the sign-off command's workload on the final netlist, with the SRAM power figures below, so the drop is an estimate as well.
+
+Power
+-----
+
+The sign-off adds a fixed figure at 1 GHz for each SRAM to what the SRAM libraries state. These figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Count
+     - Each (mW)
+     - Total (mW)
+   * - ``fakeram_256x64``
+     - packet banks, link memory, path table
+     - 19
+     - 4.0
+     - 76.0
+   * - ``fakeram7_256x32``
+     - received and send sequence tables
+     - 2
+     - 2.5
+     - 5.0
+   * - ``fakeram7_64x28``
+     - neighbor table
+     - 2
+     - 1.0
+     - 2.0
+
+The only reported power of the block is that of run 008, on the older layout of run 007, from the sign-off's workload at TT in the func mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - SRAMs (estimate)
+     - 149.3
+   * - sequential
+     - 29.0
+   * - combinational
+     - 18.8
+   * - clock
+     - 10.6
+   * - total
+     - 207.6
+
+The SRAM group holds the fixed figures above and what the SRAM libraries state, so it and the total are estimates. The activity comes from a simulation without cell delays, so glitch power is left out. The power of the layout of run 011 is not reported yet.
+
+Timing results
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - setup WNS, func, SS
+     - +36.1 ps, TNS 0
+     - 011
+   * - hold WNS, func, SS
+     - +30.8 ps
+     - 011
+   * - hold WNS, func, FF
+     - +12.4 ps
+     - 011
+   * - slew and capacitance violations
+     - 0
+     - 011
+   * - worst setup slack of the sign-off, func, SS
+     - +5.1 ps (older layout of run 007)
+     - 008
+   * - worst hold slack of the sign-off, func, FF
+     - +8.7 ps (older layout of run 007)
+     - 008
+
+The figures of run 011 are those of the router's extraction after the post-route ECO stage. The sign-off's own slack check has not yet run on this layout.
+
+Figures on typical SRAM models
+------------------------------
+
+The SRAMs have a timing view at the typical corner only, and the same view serves SS and FF. The following figures therefore rest on it and are estimates:
+
+* every setup and hold slack of a path that starts or ends at an SRAM, at SS and FF
+* the clock arrival at the SRAM clock pins, among them the latest pins of the clock tree
+* the SRAM power and the total power of run 008
+* the IR drop of run 011, which uses the same SRAM figures
+
+Not checked
+-----------
+
+* The whole sign-off run on the layout of run 011 is in progress. Until it ends, the sign-off's slack, electrical, LVS, gate-level simulation, clock and port checks have not run on this layout, and the mean clock arrival and power are those of run 008 on the layout of run 007.
+* DRC judges 141 of the die's 704 windows of 10 um for each seed. On the layout of run 011 it ran with seeds 2 and 3 and found no judged violation. Together they cover at most 282 of the 704 windows, since the draws may overlap. Markers in the rules that stock ASAP7 blocks also break (95,860 and 101,266) are not judged.
+* The kit has no LVS deck and no antenna rules. LVS traced the metal and vias to the cell pins without extracting devices, with the SRAMs as black boxes taken from their LEF pins (run 008).
+* One set of RC rules serves the slow and the fast corner, so ``mfe_slow.spef`` and ``mfe_fast.spef`` are one extraction.
+* Power and IR drop are estimates, and IR drop is static only. Dynamic drop was not analyzed.
+* No timing model is delivered at TT.
+* A change of ``scan_en`` between shift and capture is timed in neither mode, because each mode holds it constant.
+* No test patterns were generated, so the fault coverage of the scan chains is not measured. Only the shift was simulated.
+* Equivalence of the netlist with the RTL was checked with ``scan_en`` at 0, and ``scan_out`` was not compared (run 008).
+* The bus plan check fails 5 of the 15 wide buses inside the block, as the Bus plan lists. It concerns placement inside the block and changes no pin or budget, but it stays open.
