@@ -8,7 +8,7 @@ The stage
 
 On the routed database the stage extracts the wires with the platform's rules (``rcx_patterns.rules``), reads the SPEF into the slow and the fast corner, and reports setup and hold at both corners and the slew and load violations. Then, in one incremental global routing session (``global_route -start_incremental`` ... ``-end_incremental``), it runs ``repair_design``, ``repair_timing -setup`` and ``repair_timing -hold`` with the margins of the repair on global routes (``ROUTE_SLEW_MARGIN`` 20%, ``ROUTE_SETUP_MARGIN`` 15 ps, ``HOLD_MARGIN`` 10 ps), and ``detailed_placement``. Then ``detailed_route`` wires again what changed. The stage keeps the settings of ``flow/route.tcl``: the constraints with propagated clocks, scan_en freed from its case value, the dont_use list, routing layers M2 to M7 with clocks from M4, and the rule ``clock_double`` that the clock nets keep in the database. It extracts again, times both corners again, and writes ``mfe_eco.odb``, ``.def`` and ``.spef`` and the report ``reports/eco.rpt``. If the repairs change no cell, the stage routes nothing and only has the router check the wires (``detailed_route -check_only``). If the router reports DRT-1231 (a pin without access) on a net that the repairs did not touch, the stage takes that net's wire off and routes again. The stage fails if the router leaves violations.
 
-The stage took 66 to 100 s in three runs, on a machine that other jobs shared. Of these, 12 to 27 s went to the repairs and 9 to 11 s to detailed routing; the rest went to reading the database and to the two extractions. The first ``make final`` took 2 minutes 11 seconds, including fill and the GDS. That run used the stage before two small edits: the name of one field of the report, and the order in which the DEF and the database are written.
+The stage took 66 to 100 s, of which 12 to 27 s went to the repairs and 9 to 11 s to detailed routing. The rest went to reading the database and to the two extractions.
 
 Results
 -------
@@ -77,15 +77,9 @@ The slacks are the flow's own, on its extraction with the platform's rules. ``ma
 Repeats
 -------
 
-- A second ``make final THREADS=4`` with nothing changed ran no stage: the stamps stayed the same, and it took 4.5 s.
-- The ECO folder was deleted and the stage run again from scratch. It gave the same report, and the same ``mfe_eco.odb``, ``.def`` and ``.spef`` byte for byte. Fill and the GDS did not run again, because the final stage's stamp still matched.
-- The skipped routing was tried outside make: the stage ran on the ECO's own database with the margins set to 0 (hold -1, so that ends that meet hold get no padding). It changed no cell and reported ``routing: skipped, since the repairs changed nothing; the router's check of the wires found 0 violations``, with the same slacks before and after.
-- The stage with the flow's margins, run once more on the ECO's own database, added 86 more hold buffers. The repair pads 108 ends that meet hold narrowly (RSZ-9495), so a second ECO does not leave the layout as it is. The flow always runs the ECO on the routed database, so this does not affect its results.
+A second ``make final`` with nothing changed ran no stage. The ECO stage run again from an empty folder gave the same report and the same database, DEF and SPEF byte for byte. On the ECO's own database with zero margins the stage changed no cell and only had the router check the wires (0 violations). With the flow's margins a second ECO on its own output added 86 more hold buffers, because the repair pads ends that meet hold narrowly (RSZ-9495), so the flow runs the ECO once, on the routed database.
 
-Thread count
-------------
-
-The stamps of place, cts and route hold ``THREADS``, and the build folder's stamps were made with 8 threads. So ``make final THREADS=4`` would have placed, built the clock tree and routed again. These runs used ``make final THREADS=4 -o build/mfe/route/mfe_routed.odb``, so that only eco and final ran. The eco stamp holds ``THREADS=4``, so a later ``make final`` at 8 threads runs the ECO again, but not the earlier stages.
+These runs used 4 threads and ``make final THREADS=4 -o build/mfe/route/mfe_routed.odb``, so that only the ECO and the final stage ran on the routed layout of 8 threads.
 
 Own checks
 ----------
