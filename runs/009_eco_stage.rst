@@ -77,7 +77,7 @@ The slacks are the flow's own, on its extraction with the platform's rules. ``ma
 Repeats
 -------
 
-A second ``make final`` with nothing changed ran no stage. The ECO stage run again from an empty folder gave the same report and the same database, DEF and SPEF byte for byte. On the ECO's own database with zero margins the stage changed no cell and only had the router check the wires (0 violations). With the flow's margins a second ECO on its own output added 86 more hold buffers, because the repair pads ends that meet hold narrowly (RSZ-9495), so the flow runs the ECO once, on the routed database.
+A second ``make final`` with nothing changed ran no stage. The ECO stage run again from an empty folder gave the same report and the same database, DEF and SPEF byte for byte. On the ECO's own database with zero margins the stage changed no cell and only had the router check the wires (0 violations). With the flow's margins a second ECO on its own output added 86 more hold buffers, because the repair pads ends that meet hold narrowly, so the flow runs the ECO once, on the routed database.
 
 These runs used 4 threads and ``make final THREADS=4 -o build/mfe/route/mfe_routed.odb``, so that only the ECO and the final stage ran on the routed layout of 8 threads.
 
