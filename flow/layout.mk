@@ -50,6 +50,8 @@ ROUTE_ITERATIONS ?= 64
 ROUTE_SLEW_MARGIN ?= 20
 # setup slack in ps that the repair on global routes keeps in hand, for what detailed routing loses
 ROUTE_SETUP_MARGIN ?= 15
+# loads beside a driver that the repair left at the far end of a repeater chain are moved back up it
+PULL_NEAR_LOADS ?= 1
 
 # final
 FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -96,7 +98,8 @@ ROUTE_ENV = CTS_ODB=$(CTS_DIR)/mfe_cts.odb SDC=$(LAYOUT_SDC) THREADS=$(THREADS) 
   RESULTS_DIR=$(ROUTE_DIR) REPORTS_DIR=$(ROUTE_DIR)/reports \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) \
-  HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN)
+  HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
+  PULL_NEAR_LOADS=$(PULL_NEAR_LOADS)
 ECO_ENV = ROUTED_ODB=$(ROUTE_DIR)/mfe_routed.odb SDC=$(LAYOUT_SDC) THREADS=$(THREADS) \
   RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
@@ -150,7 +153,7 @@ $(CTS_DIR)/mfe_cts.odb: $(CTS_DIR)/inputs.sha256
 route: $(ROUTE_DIR)/mfe_routed.odb
 
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/mfe_cts.odb FORCE
-	$(call layout_stamp,$(CTS_DIR)/mfe_cts.odb $(LAYOUT_SDC) flow/route.tcl flow/checks.tcl flow/corners.tcl,$(ROUTE_ENV) $(PNR))
+	$(call layout_stamp,$(CTS_DIR)/mfe_cts.odb $(LAYOUT_SDC) flow/route.tcl flow/near_loads.tcl flow/checks.tcl flow/corners.tcl,$(ROUTE_ENV) $(PNR))
 
 $(ROUTE_DIR)/mfe_routed.odb: $(ROUTE_DIR)/inputs.sha256
 	env $(ROUTE_ENV) $(PNR) -exit flow/route.tcl < /dev/null > $(ROUTE_DIR)/route.log 2>&1 \

@@ -9,6 +9,7 @@ read_db $::env(CTS_ODB)
 set block [ord::get_db_block]
 source $flow_dir/checks.tcl
 source $flow_dir/corners.tcl
+source $flow_dir/near_loads.tcl
 
 # the timing graph is built ahead of the constraints, so that warnings of
 # the libraries stay out of the constraints' log
@@ -75,12 +76,28 @@ global_route -start_incremental
 # 320 ps slew limit once extracted, so the limits are met with a margin
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+
+# near loads go back to their driver's side. The nets that took them are
+# held while setup is repaired again, since the repair would otherwise
+# rebuffer them and hang the same loads back on the far repeaters.
+if {$::env(PULL_NEAR_LOADS)} {
+  set pulled [pull_near_loads $reports/near_loads.log]
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+  hold_nets $pulled 1
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+  hold_nets $pulled 0
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
 estimate_parasitics -global_routing
 timing_summary "global route repaired"
+puts "near loads: [llength [detoured_loads]] left after repair"
+
+# the repaired routes, for the bus plan's estimate
+write_guides $results/route_repaired.guide
+write_def $results/5_2_repaired.def
 puts "time: repair on global routes [expr {[clock seconds] - $start}] s"
 write_db $results/5_2_repaired.odb
 

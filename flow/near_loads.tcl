@@ -1,0 +1,202 @@
+# near loads behind far repeaters
+# the repair hangs slack-rich loads on the far end of a critical net's
+# repeater chain, even where they stand beside the driver. A load is taken
+# as detoured when the chain to it runs more than 1.5 times its distance plus
+# 30 um, the bus plan's bound; it moves to the nearest net up the chain that
+# carries its value within 40 um, or through a new inverter where only the
+# inverse passes that near.
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [regexp {^INV} [[$inst getMaster] getName]]
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc distance {first second} {
+  return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+}
+
+# clock nets carry the clock rule, and the scan enable tree is untouchable
+proc movable {net} {
+  return [expr {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && [$net getNonDefaultRule] eq "NULL"}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc repeater_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# chain above a driver: net, driver place, inversion, path to the driver
+proc chain_above {driver} {
+  set chain {}
+  set inverted 0
+  set path 0
+  while {[llength $chain] < 16} {
+    set inst [$driver getInst]
+    if {![is_repeater $inst]} {
+      break
+    }
+    set input [repeater_input $inst]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+    set upper [driver_of $net]
+    if {$upper eq "NULL" || ![movable $net]} {
+      break
+    }
+    set path [expr {$path + [distance [pin_xy $upper] [pin_xy $input]] + [distance [pin_xy $input] [pin_xy $driver]]}]
+    set inverted [expr {$inverted ^ [is_inverter $inst]}]
+    lappend chain [list $net [pin_xy $upper] $inverted $path]
+    set driver $upper
+  }
+  return $chain
+}
+
+proc detoured_loads {} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set slack [expr {30 * $units}]
+  set near [expr {40 * $units}]
+  set moves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![movable $net]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      continue
+    }
+    set chain {}
+    set driver_xy [pin_xy $driver]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[$load getMTerm] getName] in {SI SE}} {
+        continue
+      }
+      if {$chain eq {}} {
+        set chain [chain_above $driver]
+        if {$chain eq {}} {
+          break
+        }
+      }
+      set load_xy [pin_xy $load]
+      set own [distance $driver_xy $load_xy]
+      set best {0 {} 1 {}}
+      foreach link $chain {
+        lassign $link upper upper_xy inverted path
+        set reach [distance $upper_xy $load_xy]
+        set found [dict get $best $inverted]
+        if {$reach <= $near && $path + $own > 1.5 * $reach + $slack && ($found eq "" || $reach < [lindex $found 1])} {
+          dict set best $inverted [list $upper $reach [expr {($path + $own) / double($units)}] $inverted]
+        }
+      }
+      if {[dict get $best 0] ne ""} {
+        lappend moves [list $load {*}[dict get $best 0]]
+      } elseif {[dict get $best 1] ne ""} {
+        lappend moves [list $load {*}[dict get $best 1]]
+      }
+    }
+  }
+  return $moves
+}
+
+# repeaters left without loads go, and then those that fed only them
+proc remove_idle_repeater {net} {
+  if {[$net getBTermCount] > 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 0
+    }
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set input [repeater_input $inst]
+  set upper [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  set removed 1
+  if {$upper ne "NULL"} {
+    incr removed [remove_idle_repeater $upper]
+  }
+  return $removed
+}
+
+# returns the nets that took the loads
+proc pull_near_loads {log} {
+  set moves [detoured_loads]
+  set file [open $log w]
+  set block [ord::get_db_block]
+  set inverter [[ord::get_db] findMaster INVx2_ASAP7_75t_R]
+  set emptied {}
+  set gained {}
+  set inverters [dict create]
+  foreach move $moves {
+    lassign $move load upper reach path inverted
+    set net [$load getNet]
+    lappend emptied [$net getName]
+    lappend gained [$upper getName]
+    puts $file [format "%s/%s: %.1f um through the chain, %.1f um from the driver of %s%s" \
+      [[$load getInst] getName] [[$load getMTerm] getName] $path \
+      [expr {$reach / double([$block getDbUnitsPerMicron])}] [$upper getName] [expr {$inverted ? ", inverted" : ""}]]
+    if {$inverted} {
+      if {![dict exists $inverters [$upper getName]]} {
+        set index [dict size $inverters]
+        set inst [odb::dbInst_create $block $inverter near_load_inverter_$index]
+        set output [odb::dbNet_create $block near_load_inverter_${index}_net]
+        [$inst findITerm A] connect $upper
+        [$inst findITerm Y] connect $output
+        $inst setLocation {*}[pin_xy $load]
+        $inst setPlacementStatus PLACED
+        dict set inverters [$upper getName] $output
+      }
+      set upper [dict get $inverters [$upper getName]]
+    }
+    $load disconnect
+    $load connect $upper
+  }
+  close $file
+
+  # a net may have gone with an idle repeater further down the list
+  set removed 0
+  foreach name [lsort -unique $emptied] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} {
+      incr removed [remove_idle_repeater $net]
+    }
+  }
+  puts "near loads: [llength $moves] loads moved up their repeater chains, [dict size $inverters] inverters added, $removed idle repeaters removed (list in $log)"
+  return [lsort -unique $gained]
+}
+
+proc hold_nets {names value} {
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch $value
+    }
+  }
+}
