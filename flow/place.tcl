@@ -191,7 +191,9 @@ guide hub hub [list {u_xbar.read_data\[*}] [list $array_x0 $spine_y0 $array_x1 $
 # port strips
 # a port's ingress and egress share one strip along its pins, at least
 # PORT_STRIP_LENGTH long and deep enough to hold both at the station
-# density. Two ports on one edge split it half-way between their pins, so
+# density. The write station registers of the ports in STATION_PORTS join
+# their port's strip; left free, those of port 2 settle west of the east
+# strip, pulled toward the bank multiplexers they feed. Two ports on one edge split it half-way between their pins, so
 # that no two strips overlap, which the legalizer cannot resolve.
 set core [$block getCoreArea]
 set strips {}
@@ -245,6 +247,9 @@ foreach strip $strips {
   set low [expr {max($lower, round($middle - $length / 2))}]
   set high [expr {min($upper, round($middle + $length / 2))}]
   set units [list u_ingress$port* u_egress$port*]
+  if {$port in $::env(STATION_PORTS)} {
+    lappend units "u_write$port.station\\\[*"
+  }
   set depth [expr {round([cell_area $units] / $::env(STATION_DENSITY) / ($high - $low))}]
   switch $edge {
     west {set box [list [$core xMin] $low [expr {[$core xMin] + $depth}] $high]}
