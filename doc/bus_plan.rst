@@ -29,7 +29,7 @@ The spine is the box between the two bank rows, as wide as the array (99.5 to 27
 
 A write station counts as in its port strip when it lies west of the array for a west port, east of it for an east port, and below the spine for the south port. A bank's multiplexers lie at most 48 um from the bank, which is half the spine's height (43 um) and half a channel (5 um).
 
-The placement guides (``STATION_GUIDES`` in ``flow/layout.mk``) find their members by name and hold them to a region during global placement. The flow uses only the port strips (``ports``), as in run 007. The guides of the multiplexer line (``banks``) and of the read data registers (``hub``) are settings that every trial so far has had to leave off, because with them the layout missed setup at global routing or did not finish detailed routing (run 010). So the layout does not yet follow the plan for the bank write and bank read buses.
+The placement guides (``STATION_GUIDES`` in ``flow/layout.mk``) find their members by name and hold them to a region during global placement. The flow uses only the port strips (``ports``), as in run 007. The strips of the ports in ``STATION_PORTS`` (2 and 3) also hold their write station registers: left free, port 2's settle west of the array's east side, and port 3's move into the spine once port 2's are held (run 012). The guides of the multiplexer line (``banks``) and of the read data registers (``hub``) are settings that every trial so far has had to leave off, because with them the layout missed setup at global routing or did not finish detailed routing (run 010). So the layout does not yet follow the plan for the bank write and bank read buses.
 
 Timing budget
 -------------
@@ -197,7 +197,7 @@ The check can also run on the global-route guides (``--guides``). Each guide box
 Routed result
 -------------
 
-Run 011 (the final layout of commit 556b922, after the ECO stage) against the plan. The figures are the check's output on the ECO's DEF. Ten buses pass and five fail, so the layout does not yet match the plan, and the bus plan stays open in the sign-off's pending list.
+Run 012 (the final layout of the flow of commit 5e72fa2, after the ECO stage) against the plan. The figures are the check's output on the ECO's DEF. Thirteen buses pass and two fail, so the layout does not yet match the plan, and the bus plan stays open in the sign-off's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -207,55 +207,55 @@ Run 011 (the final layout of commit 556b922, after the ECO stage) against the pl
      - Layers (share of wire)
      - Result
    * - ingress write 0
-     - 13 / 84
-     - M4 45%, M2 28%, M3 16%, M6 8%
+     - 12 / 56
+     - M4 44%, M2 30%, M3 17%, M6 6%
      - pass
    * - ingress write 1
-     - 30 / 85
-     - M4 30%, M5 23%, M2 15%, M6 14%, M3 13%
-     - fails: 2 bits reach a write stream gate 12 and 22 um away over 64 and 65 um, through a repeater placed away from both
+     - 27 / 87
+     - M4 31%, M5 19%, M2 18%, M3 16%, M6 13%
+     - pass
    * - ingress write 2
-     - 25 / 114
-     - M4 43%, M2 26%, M6 18%, M3 8%
-     - fails: the 568 station registers stand at x 247 to 266 um, west of the array's east side (280 um), and 1 bit reaches a gate 4.6 um away over 114 um
+     - 14 / 60
+     - M4 32%, M2 24%, M6 20%, M3 16%, M5 8%
+     - pass
    * - ingress write 3
-     - 24 / 106
-     - M5 26%, M3 23%, M4 22%, M2 13%, M6 13%
-     - fails: 1 bit reaches a top-level gate 6.1 um away over 105 um
+     - 18 / 89
+     - M4 28%, M3 23%, M2 17%, M5 15%, M6 14%
+     - pass
    * - bank write
-     - 32 / 100
-     - M6 47%, M7 28%, M5 16%, M4 6%
-     - fails: 293 of 1,024 multiplexer outputs stand more than 48 um from their bank, up to 71 um
+     - 31 / 90
+     - M6 46%, M7 30%, M5 15%, M4 7%
+     - fails: 290 of 1,024 multiplexer outputs stand more than 48 um from their bank
    * - bank read
-     - 117 / 196
-     - M5 35%, M6 22%, M3 15%, M4 13%, M7 8%, M2 7%
-     - fails: 19 of 512 read data registers stand outside the spine, in the channel of banks 10 and 11 and one at the west edge
+     - 118 / 200
+     - M5 35%, M6 22%, M3 15%, M4 14%, M2 7%, M7 7%
+     - fails: 37 of 512 read data registers stand outside the spine, among them a group below it near x 165 um
    * - egress read 0
-     - 169 / 222
-     - M4 44%, M6 29%, M2 17%
+     - 176 / 226
+     - M4 44%, M6 28%, M2 18%
      - pass
    * - egress read 1
-     - 167 / 223
-     - M4 44%, M6 27%, M2 22%
+     - 160 / 238
+     - M4 47%, M2 25%, M6 21%
      - pass
    * - egress read 2
-     - 60 / 83
-     - M4 55%, M2 24%, M3 10%, M6 8%
+     - 61 / 88
+     - M4 46%, M2 28%, M3 13%, M6 9%, M5 5%
      - pass
    * - egress read 3
-     - 135 / 241
-     - M5 26%, M4 21%, M2 20%, M7 12%, M3 11%, M6 10%
+     - 127 / 218
+     - M5 30%, M2 21%, M4 17%, M6 15%, M3 11%, M7 7%
      - pass
    * - lookup request 0 to 3
-     - 51 to 118 / 68 to 213
+     - 66 to 131 / 104 to 221
      - mostly M4 and M5
      - pass
    * - table read
-     - 22 / 113
-     - M5 35%, M3 22%, M7 21%, M4 18%
+     - 22 / 97
+     - M5 36%, M3 25%, M4 17%, M7 17%
      - pass
 
-The remaining detours are not routing detours. Each of them runs from the source register to a repeater that the repair placed among the bit's far loads and then back to a near load, so the wire of each net is short and the path through the repeater is long. Routing guides cannot shorten it, since the repeater's place fixes it.
+The detours of run 011 were not routing detours. The repair on global routes had hung loads beside the source on the far end of a repeater chain, so the path to them ran out to the far loads and back. The route stage now moves such loads back up their chains (run 012).
 
 
 Bad inputs
