@@ -191,10 +191,10 @@ guide hub hub [list {u_xbar.read_data\[*}] [list $array_x0 $spine_y0 $array_x1 $
 # port strips
 # a port's ingress and egress share one strip along its pins, at least
 # PORT_STRIP_LENGTH long and deep enough to hold both at the station
-# density. The write station registers of the ports in STATION_PORTS join
-# their port's strip; left free, those of port 2 settle west of the east
-# strip, pulled toward the bank multiplexers they feed. Two ports on one edge split it half-way between their pins, so
-# that no two strips overlap, which the legalizer cannot resolve.
+# density. Two ports on one edge split it half-way between their pins, so
+# that no two strips overlap, which the legalizer cannot resolve. The write
+# station registers of STATION_PORTS join their port's strip, since port 2's
+# settle west of it otherwise, drawn to the bank multiplexers they feed.
 set core [$block getCoreArea]
 set strips {}
 for {set port 0} {$port < 4} {incr port} {
