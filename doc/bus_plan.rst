@@ -197,7 +197,7 @@ The check can also run on the global-route guides (``--guides``). Each guide box
 Routed result
 -------------
 
-Run 012 (the final layout of the flow of commit 5e72fa2, after the ECO stage) against the plan. The figures are the check's output on the ECO's DEF. Thirteen buses pass and two fail, so the layout does not yet match the plan, and the bus plan stays open in the sign-off's pending list.
+Run 012 (the final layout of the flow of commit dd26625, after the ECO stage) against the plan. The figures are the check's output on the ECO's DEF. Thirteen buses pass and two fail, so the layout does not yet match the plan, and the bus plan stays open in the sign-off's pending list.
 
 .. list-table::
    :header-rows: 1

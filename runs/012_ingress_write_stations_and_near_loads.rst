@@ -75,4 +75,4 @@ Bank write still has 290 multiplexer outputs more than 48 um from their bank (29
 
 Since the route stage now rewires loads after placement, the final netlist of trial d was checked against the RTL as the placed netlist is, and proved equivalent. The targets check passes on it: 137,837 cells, 12.7% SLVT, 53.1% utilization, clock skew 31.3 ps at SS and 24.2 ps at FF.
 
-The flow keeps trial d (``STATION_PORTS = 2 3``, ``PULL_NEAR_LOADS = 1``). Not yet run on it: the whole sign-off, the views, the pictures, and the simulations of the final netlist.
+The flow keeps trial d (``STATION_PORTS = 2 3``, ``PULL_NEAR_LOADS = 1``) from commit dd26625 on. ``make final views`` of that commit gave the same ECO and final DEF as trial d byte for byte, and the views of ``views/`` come from it. The whole sign-off run on this layout, with the simulations of its final netlist, is run 013.
