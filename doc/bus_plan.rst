@@ -124,7 +124,7 @@ The reach that one cycle allows is (1000 - 30 - launch - setup - logic) / 1.1 ps
 
 The die is 317.6 x 211.7 um, so its longest run in x plus y is about 530 um. Every bus but the path-way read reaches 340 um or more in one cycle, which covers any run from a port strip to the far end of the array. The lookup request runs up to 552 um because the repair gives it SLVT repeaters. The path-way read reaches only 187 um after its tag compare, so the path tables stay beside the lookup logic (120 um runs today).
 
-Every bus crossing takes one cycle of the 17 in the cut-through latency (the specification's bound is 18). The lookup request is taken in cycle 6, the path ways are read and their tags compared in cycle 7, and the neighbor table answers in cycle 8. The data words cross three buses after admission: the ingress write and the bank write share one cycle through the bypass of an empty station, the bank read carries a word to its read data register, and the egress read carries it to the egress. No bus needs a second cycle for reach, so no station adds a cycle.
+Every bus crossing takes one cycle of the 17 in the cut-through latency (the specification's bound is 18). The testbench measures 17 cycles (``cut_through_cycles``) on the RTL and on the final netlist of the layout of run 012, in the gate-level run of the sign-off run 013. The lookup request is taken in cycle 6, the path ways are read and their tags compared in cycle 7, and the neighbor table answers in cycle 8. The data words cross three buses after admission: the ingress write and the bank write share one cycle through the bypass of an empty station, the bank read carries a word to its read data register, and the egress read carries it to the egress. No bus needs a second cycle for reach, so no station adds a cycle.
 
 Stations
 --------
@@ -197,7 +197,7 @@ The check can also run on the global-route guides (``--guides``). Each guide box
 Routed result
 -------------
 
-Run 012 (the final layout of the flow of commit dd26625, after the ECO stage) against the plan. The figures are the check's output on the ECO's DEF. Thirteen buses pass and two fail, so the layout does not yet match the plan, and the bus plan stays open in the sign-off's pending list.
+The final layout of run 012 (the flow of commit dd26625, after the ECO stage) against the plan. The figures are the check's output on the ECO's DEF in the closing run 013, which gave the same lines as run 012. Thirteen buses pass and two fail, so the layout does not yet match the plan, and the bus plan stays open in the sign-off's pending list.
 
 .. list-table::
    :header-rows: 1

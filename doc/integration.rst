@@ -1,9 +1,9 @@
 Rosella-MFE integration
 =======================
 
-The ``mfe`` block is the mesh backhaul forwarding engine of the tri-band Wi-Fi 7 access point SoC. It is one hardened ASAP7 level of 317.628 x 211.680 um with one clock at 1.0 GHz, one supply pair and 23 SRAMs. Its final layout (run 011, flow of commit 556b922, RTL frozen at commit f81d2fb) contains 138,520 cells. Every figure below names the run it comes from. Run 011 is the current layout. Run 008 is the last whole sign-off run, which was made on the older layout of run 007.
+The ``mfe`` block is the mesh backhaul forwarding engine of the tri-band Wi-Fi 7 access point SoC. It is one hardened ASAP7 level of 317.628 x 211.680 um with one clock at 1.0 GHz, one supply pair and 23 SRAMs. Its final layout (run 012, flow of commit dd26625, RTL frozen at commit f81d2fb) contains 137,837 cells. Every figure below names the run it comes from. Run 012 made the layout, and run 013 is the whole sign-off run on it.
 
-The block is not signed off yet. The whole sign-off run on the layout of run 011 is in progress, and its figures will be added here from its record.
+The whole sign-off run 013 on this layout gave SIGNOFF PASS. The block is not signed off, because the bus plan check fails 2 of its 15 buses inside the block (bank write and bank read), which changes no pin or budget.
 
 Hand-off views
 --------------
@@ -28,7 +28,7 @@ The abstract and the two timing models are committed. ``make views`` writes the 
    * - ``mfe.gds``, ``mfe.v``, ``mfe.def``
      - layout, netlist and DEF of the final layout
 
-The timing models are written in the func mode, with ``scan_en`` at 0. A rebuild of run 011 in an empty build folder gave the same abstract and models byte for byte.
+The timing models are written in the func mode, with ``scan_en`` at 0. The sign-off run 013 rebuilt them from a clean checkout and found them equal to the committed ones.
 
 Pins
 ----
@@ -195,21 +195,21 @@ Clock
      - Clock pins
      - Run
    * - SS
-     - 289.0
-     - 323.6
-     - 34.6
+     - 289.1
+     - 320.4
+     - 31.3
      - 22,564
-     - 011
+     - 013
    * - FF
-     - 175.8
-     - 199.5
-     - 23.6
+     - 172.6
+     - 196.8
+     - 24.2
      - 22,564
-     - 011
+     - 013
 
-The insertion delays are the late arrivals at every register and SRAM clock pin, with the clock gates left out. The latest pins are bank SRAMs (``u_xbar.g_bank[3]`` at SS, ``u_xbar.g_bank[5]`` at FF), 20 ps after the latest flop.
+The insertion delays are the late arrivals at every register and SRAM clock pin, with the clock gates left out. The latest pins are those of the bank SRAM ``u_xbar.g_bank[5]`` at both corners.
 
-The port budgets count from the mean clock arrival at the registers, taken midway between early and late and without the SRAMs and clock gates. The constraints of ``make views`` stand for that mean with the register nearest to it, which is ``u_egress0.u_skid.skid1[50]`` on the layout of run 011. Its late arrival is 304.4 ps at SS and 185.1 ps at FF (run 011). The mean itself is not reported for the layout of run 011, because the sign-off command reports it in its whole run. On the older layout of run 007 (run 008) it was 274.7 ps at SS, 207.7 ps at TT and 169.8 ps at FF, and all 1,833 port registers lay within 8.8 ps of it at SS against a limit of 50 ps.
+The port budgets count from the mean clock arrival at the registers, taken midway between early and late and without the SRAMs and clock gates. The constraints of ``make views`` stand for that mean with the register nearest to it, which is ``u_write0.items[0][57]`` on the layout of run 012. Its late arrival is 297.3 ps at SS and 181.0 ps at FF (run 013). The sign-off run 013 passed its check of the port registers against that mean.
 
 Reset and table walk
 --------------------
@@ -232,7 +232,7 @@ After reset a table walk writes every path, neighbor and sequence table word to 
 
 A reset in the middle of traffic discards every stored frame. A frame partly sent on an egress is not completed, so the receiving MAC or host sees it end without ``tlast``. The packet banks and the link memory are not cleared. The Interface, section Reset, gives the rules in full.
 
-A simulation in four-state mode starts the final netlist of run 011 from an unknown state and requires every ``tready``, ``tvalid``, ``tlast`` and ``reg_ack`` known from the third edge after ``rst_n`` falls to the 300th. It passed.
+A simulation in four-state mode starts the final netlist of run 012 from an unknown state and requires every ``tready``, ``tvalid``, ``tlast`` and ``reg_ack`` known from the third edge after ``rst_n`` falls to the 300th. It passed.
 
 Register port
 -------------
@@ -257,11 +257,11 @@ The block has 16 scan chains of mux-D scan flops. Chain n runs from ``scan_in[n]
      - 1,409
      - inverted
 
-Each scan flop's only output is QN, so a bit is inverted once for each flop it passes. The lengths and polarities are those of the final netlist of run 011.
+Each scan flop's only output is QN, so a bit is inverted once for each flop it passes. The lengths and polarities are those of the final netlist of run 012.
 
 To shift, ``scan_en`` is held at 1 for the whole shift and ``clk`` runs at 100 MHz. The scan mode gives every pin 4,000 ps (40% of the shift period) outside the block. While ``scan_en`` is 1 each SRAM wrapper holds its macro's enable low, so that shifting writes no table. Capture cycles run with ``scan_en`` at 0, which the func mode times. ``scan_out`` is the last flop of its chain, which can be a data register without reset, so its value is defined only while shifting.
 
-The shift simulation of the final netlist of run 011 traced every chain, then shifted a walking one, an alternating run and a pseudo-random run through all 16 at a 10 ns period (4,251 shifts), and every chain passed.
+The shift simulation of the final netlist of run 012 (run 013) traced every chain, then shifted a walking one, an alternating run and a pseudo-random run through all 16 at a 10 ns period (4,251 shifts), and every chain passed.
 
 Supply pins and grid
 --------------------
@@ -342,12 +342,12 @@ The block's share of the IR-drop budget is 3% of static drop on each rail, measu
      - 3%
      - 1.69% (11.9 mV)
      - link memory (``u_bufmgr.u_link.u_macro``)
-     - 011
+     - 013
    * - ``VSS``
      - 3%
      - 1.25% (8.8 mV)
      - neighbor table (``u_lookup.u_neighbor_hi.u_macro``)
-     - 011
+     - 013
 
 The analysis is static. Its power comes from the sign-off command's workload on the final netlist, with the SRAM power figures below, so the drop is an estimate as well.
 
@@ -380,7 +380,7 @@ The sign-off adds a fixed figure at 1 GHz for each SRAM to what the SRAM librari
      - 1.0
      - 2.0
 
-The only reported power of the block is that of run 008, on the older layout of run 007, from the sign-off's workload at TT in the func mode.
+The split below is that of run 008, on the older layout of run 007, from the sign-off's workload at TT in the func mode.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +398,7 @@ The only reported power of the block is that of run 008, on the older layout of 
    * - total
      - 207.6
 
-The SRAM group holds the fixed figures above and what the SRAM libraries state, so it and the total are estimates. The activity comes from a simulation without cell delays, so glitch power is left out. The power of the layout of run 011 is not reported yet.
+The SRAM group holds the fixed figures above and what the SRAM libraries state, so it and the total are estimates. The activity comes from a simulation without cell delays, so glitch power is left out. The sign-off run 013 gave 208.4 mW on the layout of run 012, of which 149.3 mW in the SRAMs.
 
 Timing results
 --------------
@@ -410,25 +410,25 @@ Timing results
      - Value
      - Run
    * - setup WNS, func, SS
-     - +36.1 ps, TNS 0
-     - 011
+     - +41.9 ps, TNS 0
+     - 012
    * - hold WNS, func, SS
-     - +30.8 ps
-     - 011
+     - +29.9 ps
+     - 012
    * - hold WNS, func, FF
-     - +12.4 ps
-     - 011
+     - +12.3 ps
+     - 012
    * - slew and capacitance violations
      - 0
-     - 011
+     - 012
    * - worst setup slack of the sign-off, func, SS
-     - +5.1 ps (older layout of run 007)
-     - 008
+     - +42.0 ps
+     - 013
    * - worst hold slack of the sign-off, func, FF
-     - +8.7 ps (older layout of run 007)
-     - 008
+     - +12.0 ps
+     - 013
 
-The figures of run 011 are those of the router's extraction after the post-route ECO stage. The sign-off's own slack check has not yet run on this layout.
+The figures of run 012 are those of the router's extraction after the post-route ECO stage. The sign-off run 013 gave a worst setup slack of +42.0 ps and a worst hold slack of +12.0 ps over both modes and every corner.
 
 Figures on typical SRAM models
 ------------------------------
@@ -437,19 +437,18 @@ The SRAMs have a timing view at the typical corner only, and the same view serve
 
 * every setup and hold slack of a path that starts or ends at an SRAM, at SS and FF
 * the clock arrival at the SRAM clock pins, among them the latest pins of the clock tree
-* the SRAM power and the total power of run 008
-* the IR drop of run 011, which uses the same SRAM figures
+* the SRAM power and the total power of runs 008 and 013
+* the IR drop of run 013, which uses the same SRAM figures
 
 Not checked
 -----------
 
-* The whole sign-off run on the layout of run 011 is in progress. Until it ends, the sign-off's slack, electrical, LVS, gate-level simulation, clock and port checks have not run on this layout, and the mean clock arrival and power are those of run 008 on the layout of run 007.
-* DRC judges 141 of the die's 704 windows of 10 um for each seed. On the layout of run 011 it ran with seeds 2 and 3 and found no judged violation. Together they cover at most 282 of the 704 windows, since the draws may overlap. Markers in the rules that stock ASAP7 blocks also break (95,860 and 101,266) are not judged.
-* The kit has no LVS deck and no antenna rules. LVS traced the metal and vias to the cell pins without extracting devices, with the SRAMs as black boxes taken from their LEF pins (run 008).
+* DRC judges 141 of the die's 704 windows of 10 um for each seed. On the layout of run 012 it ran with the default draw and with seeds 2 and 3 (run 013) and found no judged violation. Together they cover at most 423 of the 704 windows, since the draws may overlap. Markers in the rules that stock ASAP7 blocks also break (93,800 to 100,835) are not judged.
+* The kit has no LVS deck and no antenna rules. LVS traced the metal and vias to the cell pins without extracting devices, with the SRAMs as black boxes taken from their LEF pins (run 013).
 * One set of RC rules serves the slow and the fast corner, so ``mfe_slow.spef`` and ``mfe_fast.spef`` are one extraction.
 * Power and IR drop are estimates, and IR drop is static only. Dynamic drop was not analyzed.
 * No timing model is delivered at TT.
 * A change of ``scan_en`` between shift and capture is timed in neither mode, because each mode holds it constant.
 * No test patterns were generated, so the fault coverage of the scan chains is not measured. Only the shift was simulated.
-* Equivalence of the netlist with the RTL was checked with ``scan_en`` at 0, and ``scan_out`` was not compared (run 008).
-* The bus plan check fails 5 of the 15 wide buses inside the block, as the Bus plan lists. It concerns placement inside the block and changes no pin or budget, but it stays open.
+* Equivalence of the netlist with the RTL was checked with ``scan_en`` at 0, and ``scan_out`` was not compared (run 013).
+* The bus plan check fails 2 of the 15 wide buses inside the block, as the Bus plan lists. It concerns placement inside the block and changes no pin or budget, but it stays open.

@@ -4,68 +4,82 @@ Rosella-MFE is the mesh backhaul forwarding engine of a tri-band Wi-Fi 7 access 
 
 ![Routed block](doc/images/mfe_routed.png)
 
-The picture shows the final block of run 011: two rows of SRAMs about the spine, the 16 packet banks in facing pairs, the neighbor tables under the top M8 straps by the north edge, each port's logic in a strip along its pins (ports 0 and 1 west, port 2 east, port 3 south), and the signal wiring on M2 to M7 under the M8 and M9 grid. `doc/images/mfe_placed.png` is the placed block of run 011.
+The picture shows the final layout of run 012: two rows of SRAMs about the spine, the 16 packet banks in facing pairs, the neighbor tables under the top M8 straps by the north edge, each port's logic and write station in a strip along its pins (ports 0 and 1 west, port 2 east, port 3 south), and the signal wiring on M2 to M7 under the M8 and M9 grid. `doc/images/mfe_placed.png` is the placed block.
+
+## Status
+
+The block is not signed off. The whole sign-off run on the final layout (run 013, from a clean checkout of commit `1737803`) gave SIGNOFF PASS for `mfe` (29 checks passed, 5 not applicable), and the project's own checks passed but for the bus plan check, which fails 2 of its 15 buses (bank write and bank read) and stays in `signoff/pending` with its cause. Release 1.0 has not been made, because the release run compares its figures with the record of run 013 and needs a whole run of its own.
 
 ## Targets and results
 
-Figures come from the layout of the flow of commit `556b922` (run 011, RTL of commit `f81d2fb`) unless a row names another run. Nothing is signed off: no whole sign-off run has been made on this layout yet. The last whole run (run 008, on the layout of run 007) passed every check but IR drop, which run 011 fixes. The bus plan check fails 5 of 15 buses and stays in `signoff/pending`.
+Each figure names its run and the commit of the flow that made the layout. The RTL is frozen at commit `f81d2fb`.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup WNS +36.1 ps, TNS 0 at SS after the ECO stage (the flow's extraction); sign-off's slack check not yet run on this layout (run 008 on the old one: worst setup +5.1 ps) | 011 |
-| Hold at SS and FF | 8 ps uncertainty | hold WNS +30.8 ps at SS, +12.4 ps at FF after the ECO stage (the flow's extraction) | 011 |
-| Cells | about 50,000; the limits plan 118,000, the size of the frozen synthesis | 118,452 cells, 22,541 flops after synthesis; 138,520 in the final layout | 001, 011 |
-| Header window | 48 to 64 bytes, nearest 50,000 cells | 48 bytes (116,736 cells; 118,168 at 56, 117,784 at 64) | 001 |
-| Outline and utilization | 3:2 at 50% starting utilization, fixed at RTL freeze | die 317.628 x 211.680 um (67,236 um2), fixed; 50.0% at the floorplan, 52.0% placed, 53.1% final | 011 |
-| Routing | no overflow, no violations, signals on M1 to M7 | global route 0 tracks of overflow, detailed route and ECO 0 violations | 011 |
-| Clock tree | skew and insertion delay measured at every corner | SS 289.0 to 323.6 ps (skew 34.6 ps), FF 175.8 to 199.5 ps (skew 23.6 ps) over 22,564 clock pins | 011 |
-| Line rate | 100% on every port | 100.0 (`line_rate_pct`), RTL | sign-off bench at 94f6e99 |
-| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`), RTL; every run also passed on the final netlist of run 007 (gatesim) | sign-off bench at 94f6e99, run 008 |
-| SLVT share | at most 35% of cells | 10.3% of the final layout's cells | 011 |
-| IR drop | at most 3% per rail | 1.69% VDD (11.9 mV, link memory), 1.25% VSS (8.8 mV, neighbor table), static, `signoff run --only ir` | 011 |
-| DRC and LVS | no error class beyond a stock block's | DRC alone with seeds 2 and 3: 0 judged violations on 141 of 704 windows each; LVS passed on run 007's layout | 011, 008 |
-| Bus plan | every bus between the port edges, tables and bank array checked against the layout | 10 of 15 buses pass; bank write, bank read and ingress write 1 to 3 fail (`doc/bus_plan.rst`) | 010, 011 |
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS, 29 checks passed, 5 not applicable (frozen, antenna, levels, faults, record) | 013 | `1737803` |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | worst setup slack +42.0 ps in the sign-off's slack check (36 of 36 items); the flow's own +41.9 ps at SS after the ECO stage | 013, 012 | `1737803` |
+| Hold at SS and FF | 8 ps uncertainty | worst hold slack +12.0 ps in the sign-off; the flow's own +29.9 ps at SS and +12.3 ps at FF after the ECO stage | 013, 012 | `1737803` |
+| Cells | about 50,000; the limits plan 118,000, the size of the frozen synthesis | 118,452 cells and 22,541 flops after synthesis; 137,837 in the final layout | 001, 012 | `f81d2fb`, `1737803` |
+| Header window | 48 to 64 bytes, nearest 50,000 cells | 48 bytes (116,736 cells; 118,168 at 56, 117,784 at 64) | 001 | `18ad0d8` |
+| Outline and utilization | 3:2 at 50% starting utilization, fixed at RTL freeze | die 317.628 x 211.680 um (67,236 um2), fixed; 50.0% at the floorplan, 53.1% final | 012 | `1737803` |
+| Routing | no overflow, no violations, signals on M1 to M7 | global route 0 tracks of overflow, detailed route and ECO 0 violations; the sign-off routing check 5 of 5, 1,424,475 um of signal wire | 012, 013 | `1737803` |
+| Clock tree | skew and insertion delay measured at every corner | SS 289.1 to 320.4 ps (skew 31.3 ps), FF 172.6 to 196.8 ps (skew 24.2 ps) over 22,564 clock pins | 013 | `1737803` |
+| Line rate | 100% on every port | 100.0% (`line_rate_pct`) on the RTL and on the final netlist | 013 | `1737803` |
+| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`) on the RTL, and 17 in every run of `+test=latency` on the final netlist (gate-level run of the sign-off) | 013 | `1737803` |
+| SLVT share | at most 35% of cells | 12.7% of the final layout's cells | 013 | `1737803` |
+| IR drop | at most 3% per rail | 1.69% VDD (11.9 mV, link memory), 1.25% VSS (8.75 mV, neighbor table), static | 013 | `1737803` |
+| DRC and LVS | no error class beyond a stock block's | DRC with the default draw and with seeds 2 and 3 passed, 141 of 704 windows each; LVS passed | 013 | `1737803` |
+| Bus plan | every bus between the port edges, tables and bank array checked against the layout | 13 of 15 buses pass; bank write and bank read fail (`doc/bus_plan.rst`) | 013 | `1737803` |
 
-Closed: the specification, the Murphi models of the sequence remap, the RTL of every unit, the testbench and reference model, the constraints in both modes, synthesis, floorplan and placement with 16 stitched and balanced scan chains and a scan enable buffer tree, the clock tree with the SRAM clock pins on the register tree and the constraints read again after it, global and detailed routing, the GDS, equivalence of the placed netlist with the RTL, and coverage of 98.7% of lines and 99.1% of branches in CI. Open: the items in `signoff/pending`.
+## Closed and open
 
-RTL freeze: the RTL is frozen at commit `f81d2fb`. Its synthesis has 16,622 um2 of cells and 13,910 um2 of macros; at 50% utilization and 3:2 it gave the die of 317.628 x 211.680 um (67,236 um2), core 64,968 um2 (run 005), which the floorplan now takes as fixed.
+Closed: the specification, the Murphi models of the sequence remap, the RTL of every unit, the testbench and reference model, the constraints in both modes, synthesis, the fixed outline, floorplan and placement with 16 stitched and balanced scan chains and a scan enable buffer tree, the clock tree with the SRAM clock pins on the register tree, global and detailed routing, the post-route ECO stage, fill and the GDS, the hand-off views, equivalence of the placed netlist with the RTL, and coverage of 98.7% of lines and 99.1% of branches in CI.
 
-The block has one level, so flat timing across a hierarchy does not apply.
+Open: the bus plan's bank write and bank read buses (`signoff/pending`, `doc/bus_plan.rst`), and release 1.0 with its own whole sign-off run. The SRAMs have typical timing views only, so every path that touches them is an estimate, and power and IR drop rest on estimated SRAM figures (`doc/integration.rst`).
+
+## Hand-off views
+
+`make views` builds the views that a top level reads, from the final database, into `build/mfe/views`, and reads them back in a fresh session. The abstract and the timing models are committed in `views/`, and the sign-off run holds them equal to the views just built. `doc/integration.rst` gives the pins, clock, reset, scan, supplies and budgets that the SoC needs.
+
+| File | Contents | Committed |
+|---|---|---|
+| `mfe.lef` | abstract: 317.628 x 211.680 um, signal pins on their edges and layers, obstructions on M1 to M7, VDD and VSS pins on M8 and M9 | `views/mfe.lef` |
+| `mfe_slow.lib`, `mfe_fast.lib` | timing models at SS and FF from the routed, extracted layout, one session for each corner | `views/` |
+| `mfe_slow.spef`, `mfe_fast.spef` | parasitics of the final wires (one set of RC rules serves both corners) | no |
+| `mfe_func.sdc`, `mfe_scan.sdc` | each mode's constraints as timed after the clock tree, with propagated clocks | no |
+| `mfe.gds`, `mfe.v`, `mfe.def` | layout, final netlist and DEF | no |
 
 ## Using the repository
 
-The project needs the sign-off command `signoff` and the tools named in `tools/README.rst`, which also says which tool runs each step. `make check` runs what CI runs: the sign-off groups on the sources (lock, design, bench, coverage, mutants), synthesis, the floorplan and placement, the floorplan check and its negative case, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed design.
+The project needs the sign-off command `signoff` and the tools named in `tools/README.rst`, which also says which tool runs each step. `make check` runs what CI runs: the sign-off groups on the sources (lock, design, bench, coverage, mutants), synthesis, the floorplan and placement, the floorplan check and its negative case, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed design. Every tool runs with 8 threads (`THREADS`), since the layout repeats exactly only at a fixed count. `build/` may be a symbolic link to a cache folder, and each stage is redone only when the content of its inputs changes.
 
 | Command | Result |
 |---|---|
 | `make check` | the CI checks, ending with a line `N passed, N failed` |
 | `make synth` | `build/mfe/synth/mfe_synth.v` and its cell report |
 | `make place` | floorplan and placement in `build/mfe/place` |
-| `make picture` | pictures of the placed block |
+| `make cts route eco final` | clock tree, routing, the post-route ECO (repair on extracted wires, incremental routing, extraction again, with a report of what it changed), fill, the final DEF, netlist and GDS in `build/mfe/final` |
+| `make views` | the hand-off views in `build/mfe/views`, read back |
+| `make signoff` | rebuilds to the GDS and the views, runs `signoff run signoff/mfe.toml` in both modes at every corner, then the project's own checks (about 4 hours with 6 jobs) |
+| `make own-checks` | the scan shift simulation of the final netlist, the four-state reset simulation of the RTL and of the final netlist, the targets check (SLVT share, utilization, clock skew and insertion delay at SS and FF) and the bus plan check, each with its case on a bad input |
+| `make bench` | every run of the testbench on the RTL, ending with `bench: N passed, N failed` |
 | `make equiv` | equivalence of the synthesized and placed netlists with the RTL |
 | `make early` | `signoff run signoff/mfe.toml --early` on the placed DEF |
-| `make model` | the Murphi models (needs the Debian package `rumur`) |
-| `make scan-sim` | shifts patterns through the 16 scan chains of the placed netlist (`SCAN_NETLIST` picks another) |
-| `make xcheck-sim` | resets the RTL from an unknown start and requires every control output known (`XCHECK_NETLIST` runs a netlist) |
-| `make cts route eco final` | clock tree, routing, the post-route ECO (repair on extracted wires, incremental routing, extraction again, with a report of what it changed), fill, the final DEF, netlist and GDS in `build/mfe/final` |
-| `make views` | the hand-off views in `build/mfe/views` (LEF abstract, timing models at SS and FF, each mode's constraints as timed after the clock tree, SPEF for each corner, GDS, netlist and DEF), read back in a fresh session; the abstract and models are committed in `views/` |
-| `make bench` | every run of the testbench on the RTL, one for each entry of the bench in `design.json`, ending with `bench: N passed, N failed` |
+| `make scan-sim`, `make xcheck-sim` | the scan shift and reset simulations on the placed netlist or the RTL (`SCAN_NETLIST`, `XCHECK_NETLIST` pick another) |
 | `make bus-budget` | the timing budget of the long buses at SS on the routed layout |
+| `make picture`, `make route-picture` | pictures of the placed and routed block |
+| `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make help` | every target with one line on what it does |
-| `make route-picture` | pictures of the routed block |
-| `make signoff` | rebuilds to the GDS, runs `signoff run signoff/mfe.toml` in both modes at every corner, then the project's own checks |
-| `make own-checks` | the scan shift simulation of the final netlist, the four-state reset simulation of the RTL and of the final netlist, the targets check (SLVT share, utilization, clock skew and insertion delay at SS and FF) and the bus plan check of the bus plan document, each with its case on a bad input: a scan flop whose enable is tied low, a `reg_ack` without a driver, every RVT cell turned SLVT, port 0's egress station moved to the east edge, and a bit of port 2's egress read bus routed through a 200 um loop |
 
-The scan shift simulation traces each chain in the netlist from `scan_out` back to `scan_in`, then shifts a walking one, an alternating run and a pseudo-random run through every chain at the 10 ns shift period. Each bit must appear one chain length later, inverted once for each scan flop (whose only output is QN), and no SRAM may be enabled while `scan_en` is 1. The reset simulation runs in the simulator's four-state mode: from the third edge after `rst_n` falls, through the table walk, every `tready`, `tvalid`, `tlast` and `reg_ack` must be known.
-
-Each stage is redone only when the content of its inputs changes. `build/` may be a symbolic link to a cache folder.
+The scan shift simulation traces each chain in the netlist from `scan_out` back to `scan_in`, then shifts a walking one, an alternating run and a pseudo-random run through every chain at the 10 ns shift period. Each bit must appear one chain length later, inverted once for each scan flop (whose only output is QN), and no SRAM may be enabled while `scan_en` is 1. The reset simulation runs in the simulator's four-state mode: from the third edge after `rst_n` falls, through the table walk, every `tready`, `tvalid`, `tlast` and `reg_ack` must be known. The bad inputs are a scan flop whose enable is tied low, a `reg_ack` without a driver, every RVT cell turned SLVT, port 0's egress station moved to the east edge, and a bit of port 2's egress read bus routed through a 200 um loop.
 
 ## Documents
 
 - `doc/specification.rst`: the specification, with memories, unit interfaces, schedules, latency, floorplan and sizing.
 - `doc/interface.rst`: ports, frame formats, tuser layout, register map and the order where requests meet.
+- `doc/integration.rst`: what the SoC needs to place, connect, time and test the block.
+- `doc/bus_plan.rst`: the wide buses, their timing budget, stations, layers and routed lengths.
 - `doc/design_review.rst`: the review findings and the test or run of each.
 - `doc/sequence_model.rst`: the Murphi models and what they found.
 - `tb/test_plan.rst`: the testbench runs.
-- `doc/bus_plan.rst`: the wide buses, their stations, layers and routed lengths.
 - `runs/`: the run table (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures of the last whole sign-off run, generated by the sign-off command (`make signoff SIGNOFF_FLAGS=--record`) and compared by its record check.
