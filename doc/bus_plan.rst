@@ -1,7 +1,7 @@
 Bus plan
 ========
 
-The wide buses of the block run between the port strips at the edges, the lookup tables by the north edge and the bank array about the spine. Each bus carries its bits in one clock cycle from a register or an SRAM output to the registers or SRAM pins at its far end. This plan gives each bus its width, its stations, the place of its registers and multiplexers, the reach that one cycle allows and the layers it should use. The bus plan check (``make check-bus-plan``, the script ``scripts/check_bus_plan.py``) reads the DEF of the final wires and holds each bus to the figures below.
+The wide buses of the block run between the port strips at the edges, the lookup tables by the north edge and the bank array about the spine. Each bus carries its bits in one clock cycle from a register or an SRAM output to the registers or SRAM pins at its far end. Each bus is given a width, its stations, the place of its registers and multiplexers, the reach that one cycle allows and the layers it should use. The bus plan check (``make check-bus-plan``, the script ``scripts/check_bus_plan.py``) reads the DEF of the final wires and holds each bus to these figures.
 
 Places
 ------
@@ -27,9 +27,9 @@ The spine is the box between the two bank rows, as wide as the array (99.5 to 27
      - each bank's write multiplexers (``u_xbar.g_bank[i].u_bank``)
      - under the bank at the middle of the spine, the north row's above the centre line and the south row's below it
 
-A write station counts as in its port strip when it lies west of the array for a west port, east of it for an east port, and below the spine for the south port. A bank's multiplexers lie at most 48 um from the bank, which is half the spine's height (43 um) and half a channel (5 um).
+A write station counts as in its port strip when it lies west of the array for a west port, east of it for an east port, and below the spine for the south port. The multiplexers of a bank lie at most 48 um from the bank, the sum of half the spine height (43 um) and half a channel (5 um).
 
-The placement guides (``STATION_GUIDES`` in ``flow/layout.mk``) find their members by name and hold them to a region during global placement. The flow uses only the port strips (``ports``), as in run 007. The strips of the ports in ``STATION_PORTS`` (2 and 3) also hold their write station registers: left free, port 2's settle west of the array's east side, and port 3's move into the spine once port 2's are held (run 012). The guides of the multiplexer line (``banks``) and of the read data registers (``hub``) are settings that every trial so far has had to leave off, because with them the layout missed setup at global routing or did not finish detailed routing (run 010). So the layout does not yet follow the plan for the bank write and bank read buses.
+The placement guides (``STATION_GUIDES`` in ``flow/layout.mk``) find their members by name and hold them to a region during global placement. The flow uses only the port strips (``ports``), as in run 007. The strips of the ports in ``STATION_PORTS`` (2 and 3) also hold their write station registers. Left free, the station registers of port 2 settle west of the east side of the array, and those of port 3 move into the spine once those of port 2 are held (run 012). The guides of the multiplexer line (``banks``) and of the read data registers (``hub``) are settings that all trials so far have had to leave off, because with them the layout missed setup at global routing or did not finish detailed routing (run 010). The layout therefore does not yet follow the plan for the bank write and bank read buses.
 
 Timing budget
 -------------
@@ -56,11 +56,11 @@ The reach of a bus is what one clock cycle leaves for wire at the slow corner (S
    * - SRAM access (``clk`` to ``rd_out``)
      - 218 in the library, 240 as timed
 
-The SRAMs have a typical view only, so the access of 218 ps is the same at both corners. The 10% derate (240 ps) stands in for the slow corner and is not a characterized figure.
+Because the SRAMs have a typical view only, the access of 218 ps is the same at both corners. The 10% derate (240 ps) stands in for the slow corner and is not a characterized figure.
 
-Long nets are driven by repeaters about every 80 um. A stage of at least 60 um with 80% of its wire on one pair of layers costs 111 ps per 100 um on M4 and M5 (143 stages, 33 ps standard deviation) and 85 ps per 100 um on M6 and M7 (287 stages, 31 ps). Most bus wire lies on M4 and M5, so the budget takes 1.1 ps per um. The wire's own RC is only 15 ps of the 111, so the repeaters and not the wire set the delay per length. The larger SLVT repeaters that the repair uses on critical nets reach 55 to 66 ps per 100 um.
+Long nets are driven by repeaters about every 80 um. A stage of at least 60 um with 80% of its wire on one pair of layers costs 111 ps per 100 um on M4 and M5 (143 stages, 33 ps standard deviation) and 85 ps per 100 um on M6 and M7 (287 stages, 31 ps). Because most bus wire lies on M4 and M5, the budget takes 1.1 ps per um. The RC of the wire itself is only 15 ps of the 111, and the repeaters, not the wire, therefore set the delay per length. The larger SLVT repeaters that the repair uses on critical nets reach 55 to 66 ps per 100 um.
 
-The reach that one cycle allows is (1000 - 30 - launch - setup - logic) / 1.1 ps per um. Launch is the clock to Q or the SRAM access, and logic is the delay of the bus's own gates on its worst path. Clock skew (7 to 36 ps on these paths) is not counted.
+The reach that one cycle allows is (1000 - 30 - launch - setup - logic) / 1.1 ps per um. Launch is the clock to Q or the SRAM access, and logic is the delay of the gates of the bus on its worst path. Clock skew (7 to 36 ps on these paths) is not counted.
 
 .. list-table::
    :header-rows: 1
@@ -122,25 +122,25 @@ The reach that one cycle allows is (1000 - 30 - launch - setup - logic) / 1.1 ps
      - 520
      - 8
 
-The die is 317.6 x 211.7 um, so its longest run in x plus y is about 530 um. Every bus but the path-way read reaches 340 um or more in one cycle, which covers any run from a port strip to the far end of the array. The lookup request runs up to 552 um because the repair gives it SLVT repeaters. The path-way read reaches only 187 um after its tag compare, so the path tables stay beside the lookup logic (120 um runs today).
+The die is 317.6 x 211.7 um, and its longest run in x plus y is therefore about 530 um. All buses but the path-way read reach 340 um or more in one cycle, which covers any run from a port strip to the far end of the array. The lookup request runs up to 552 um because the repair gives it SLVT repeaters. Because the path-way read reaches only 187 um after its tag compare, the path tables stay beside the lookup logic (120 um runs today).
 
-Every bus crossing takes one cycle of the 17 in the cut-through latency (the specification's bound is 18). The testbench measures 17 cycles (``cut_through_cycles``) on the RTL and on the final netlist of the layout of run 012, in the gate-level run of the sign-off run 013. The lookup request is taken in cycle 6, the path ways are read and their tags compared in cycle 7, and the neighbor table answers in cycle 8. The data words cross three buses after admission: the ingress write and the bank write share one cycle through the bypass of an empty station, the bank read carries a word to its read data register, and the egress read carries it to the egress. No bus needs a second cycle for reach, so no station adds a cycle.
+Each bus crossing takes one cycle of the 17 in the cut-through latency, against the bound of 18 in the Specification, section Cut-through latency. The testbench measures 17 cycles (``cut_through_cycles``) on the RTL and on the final netlist of the layout of run 012, in the gate-level run of the sign-off run 013. The lookup request is taken in cycle 6, the path ways are read and their tags compared in cycle 7, and the neighbor table answers in cycle 8. The data words cross three buses after admission: the ingress write and the bank write share one cycle through the bypass of an empty station, the bank read carries a word to its read data register, and the egress read carries it to the egress. Because no bus needs a second cycle for reach, no station adds a cycle.
 
 Stations
 --------
 
-The write station is not needed for reach. The bypass already takes a word from the stream register at the port edge to the bank pin in one cycle, over up to 318 um, with 125 ps of slack. The station buffer holds the words that lose bank arbitration and paces the parser by credits. It stands in its port's strip, next to the ingress logic whose words it takes, because its outputs then start from the same place as the bypass. An earlier plan put the write stations in the spine. Held there, with the multiplexers beside their banks, the layout missed setup by 427 ps at global routing before repair, against 269 ps with the stations in the strips (run 010).
+The write station is not needed for reach. The bypass already takes a word from the stream register at the port edge to the bank pin in one cycle, over up to 318 um, with 125 ps of slack. The station buffer holds the words that lose bank arbitration and paces the parser by credits. It stands in the strip of its port, next to the ingress logic whose words it takes, because its outputs then start from the same place as the bypass. An earlier plan put the write stations in the spine. With the stations held there and the multiplexers beside their banks, the layout missed setup by 427 ps at global routing before repair, against 269 ps with the stations in the strips (run 010).
 
-The bank write multiplexers are not needed near their banks for reach either, since the path from a write station through the multiplexer to the bank pin has 355 um of reach. What sets their place is the broadcast of the four write streams to sixteen banks. With the multiplexers in the channels beside their banks or in bands along the bank edges, every stream bit had to reach sixteen places spread over two rows, and global routing missed setup by 85 to 115 ps after repair (run 010). On one line at the middle of the spine, under their banks, the broadcasts reach all sixteen banks along that line, each multiplexer drives its own bank's pins up to 48 um away, and global routing met setup with 17 ps to spare. That placement did not finish detailed routing, though: about 140 spacing violations on M2 stayed, where the multiplexer outputs of four banks and the read data of four banks leave the line through one channel. Without the guide, the placer packs the multiplexers at the middle of the spine, up to 100 um from their bank.
+The bank write multiplexers are not needed near their banks for reach either, since the path from a write station through the multiplexer to the bank pin has 355 um of reach. What sets their place is the broadcast of the four write streams to sixteen banks. With the multiplexers in the channels beside their banks or in bands along the bank edges, every stream bit had to reach sixteen places spread over two rows, and global routing missed setup by 85 to 115 ps after repair (run 010). On one line at the middle of the spine, under their banks, the broadcasts reach all sixteen banks along that line, each multiplexer drives the pins of its bank up to 48 um away, and global routing met setup with 17 ps to spare. That placement did not finish detailed routing, though. About 140 spacing violations on M2 stayed at the channel through which the multiplexer outputs of four banks and the read data of four banks leave the line. Without the guide, the placer packs the multiplexers at the middle of the spine, up to 100 um from their bank.
 
 The read data registers are the station of the bank read and stand in the spine, where each is at most half the spine's height from the banks of both rows. The egress FIFO registers are the station of the egress read and stand within 60 um of their port's edge.
 
 Buses
 -----
 
-Width counts data bits. The check also counts the control bits that travel with them. Reach is the largest distance in x plus y between the pins of a source and its farthest bus load. The loads of a bus are the cells of the unit at its far end (the write stream and crossbar for an ingress write, the egress for an egress read, the lookup for a lookup request or a table read), with any top-level glue cells that the path reaches. Loads in the source's own unit, which are that unit's own use of its registers, and the scan inputs (``SI``, ``SE``), which the chains reach after placement, are not bus loads. A bit that reaches no cell of its far unit fails.
+Width counts data bits. The check also counts the control bits that travel with them. Reach is the largest distance in x plus y between the pins of a source and its farthest bus load. The loads of a bus are the cells of the unit at its far end (the write stream and crossbar for an ingress write, the egress for an egress read, the lookup for a lookup request or a table read), with any top-level glue cells that the path reaches. Loads in the unit of the source, where that unit uses its own registers, are not bus loads, and neither are the scan inputs (``SI``, ``SE``), which the chains reach after placement. A bit that reaches no cell of its far unit fails.
 
-A bit is followed along its routed wires from the source pin to each bus load, and through each repeater onto the next net. That path may be at most 1.5 times the distance between the two pins plus 30 um. The detour is judged for each load because on a net with many loads the whole wire counts the branches to the other loads. A load that its net's wires do not reach fails the bus.
+A bit is followed along its routed wires from the source pin to each bus load, and through each repeater onto the next net. That path may be at most 1.5 times the distance between the two pins plus 30 um. The detour is judged for each load because on a net with many loads the whole wire counts the branches to the other loads. A load that the wires of its net do not reach fails the bus.
 
 Upper layers are M4 to M7. Signals use M2 to M7 only.
 
@@ -197,7 +197,7 @@ The check can also run on the global-route guides (``--guides``). Each guide box
 Routed result
 -------------
 
-The final layout of run 012 (the flow of commit dd26625, after the ECO stage) against the plan. The figures are the check's output on the ECO's DEF in the closing run 013, which gave the same lines as run 012. Thirteen buses pass and two fail, so the layout does not yet match the plan, and the bus plan stays open in the sign-off's pending list.
+The table compares the final layout of run 012 (the flow of commit dd26625, after the ECO stage) with the plan. The figures are the output of the check on the DEF of the ECO stage in the closing run 013, which gave the same lines as run 012. Thirteen buses pass and two fail. The layout therefore does not yet match the plan, and the bus plan stays open in the pending list of the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +255,7 @@ The final layout of run 012 (the flow of commit dd26625, after the ECO stage) ag
      - M5 36%, M3 25%, M4 17%, M7 17%
      - pass
 
-The detours of run 011 were not routing detours. The repair on global routes had hung loads beside the source on the far end of a repeater chain, so the path to them ran out to the far loads and back. The route stage now moves such loads back up their chains (run 012).
+The detours of run 011 were not routing detours. The repair on global routes had hung loads beside the source on the far end of a repeater chain, and the path to them therefore ran out to the far loads and back. The route stage now moves such loads back up their chains (run 012).
 
 
 Bad inputs

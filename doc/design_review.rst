@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. Findings R1 to R13 came from that review, and S1 to S5 from a second reading of the plan and the requirements. Every fix below is in the specification. The test column names the testbench run (``+test=NAME``) or the flow run that shows the case. The runs and what they check are listed in the test plan of the testbench.
+Before design work, concrete cases were worked through the design plan, with only the requirements and the plan at hand. Findings R1 to R13 came from these cases, and S1 to S5 from a second reading of the plan and the requirements. All fixes below are in the Specification. The test column names the testbench run (``+test=NAME``) or the flow run that shows the case. The runs and what they check are listed in the Rosella-MFE testbench plan, section Runs.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The window counts only the fast-path bytes up to the mesh TTL (48, or 52 with HT Control). Mesh sequence and address extension are payload.
      - ``parser``: every header form at the chosen window, and one over the window that reaches the host
    * - R2
-     - A 1,500-byte subframe cut through to an idle queue had no next-cell pointer at the end of its first cell, so the reader hung or followed a stale pointer.
+     - A 1,500-byte subframe cut through to an idle queue had no next-cell pointer at the end of its first cell, and the reader hung or followed a stale pointer.
      - serious
      - Every cell's next pointer is written when the next cell opens, and a cut-through reader takes the cells from its writer's report.
      - ``cut_through``: 1,500-byte cut-through subframes with random egress ``tready``
@@ -28,7 +28,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A cut-through reader asks only for words that its writer has reported written.
      - ``cut_through``: long cut-through subframes while two other egress ports drain queues of 64-byte subframes, every word checked
    * - R4
-     - A 68-byte subframe takes 9 cell words for 8.5 port words, so a stream limited to one word a cycle ran at about 95% of line rate.
+     - Because a 68-byte subframe takes 9 cell words for 8.5 port words, a stream limited to one word a cycle ran at about 95% of line rate.
      - serious
      - A stream may move two words a cycle, to adjacent banks.
      - ``workload``: 64- and 68-byte subframes, ``line_rate_pct`` must reach 100
@@ -38,14 +38,14 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Host metadata travels in ``tuser`` bits 14 to 8, and host items of one key are sent as one A-MSDU body.
      - ``workload``: one ingress port routed to the host at line rate
    * - R6
-     - A cut-through subframe whose ``tlast`` came before its Length left the reader waiting for words never written, so the egress hung and its cells leaked.
+     - A cut-through subframe whose ``tlast`` came before its Length left the reader waiting for words that were not written, and the egress hung and its cells leaked.
      - serious
-     - The writer marks the early end. Egress ends the frame there with the abort bit, and a truncated item that was not handed over is never queued, and its cells are returned.
+     - The writer marks the early end, and the egress ends the frame there with the abort bit. A truncated item that was not handed over is not queued, and its cells are returned.
      - ``truncation``: truncated subframes cut through and queued, free cells back to their value after reset
    * - R7
      - Table valid bits in uncleared SRAM stayed valid after reset, and scan shift wrote random table words.
      - serious
-     - A 256-cycle walk clears the tables after reset with every port not ready, and the SRAM enables are held off while ``scan_en`` is 1.
+     - A 256-cycle walk clears the tables after reset with all ports not ready, and the SRAM enables are held off while ``scan_en`` is 1.
      - ``reset``, ``reset_traffic``, the four-state reset simulation and the scan shift simulation
    * - R8
      - A 32-bit register write to a sequence word replaced both TID entries, and half a path entry was visible to lookups.
@@ -53,12 +53,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Each 16-bit sequence entry has its own address and is merged in a read-modify-write slot. Path and neighbor entries are staged and written whole.
      - ``sequence``: writes to one sequence entry while traffic advances the other, path writes under lookup traffic
    * - R9
-     - The mesh TTL was decremented without a check, so 1 went out as 0 and 0 as 255.
+     - The mesh TTL was decremented without a check, which sent 1 out as 0 and 0 as 255.
      - moderate
      - An item arriving with TTL 0 or 1 goes to the host and is not forwarded.
      - ``parser``: TTL 0, 1 and 2
    * - R10
-     - The outline counted 17 of the nineteen 256x64 macros and too little cell area, so the die ran at 56%.
+     - The outline counted 17 of the nineteen 256x64 macros and too little cell area, and the die therefore ran at 56%.
      - serious
      - Macro area 14,218 um2 and the synthesized cell area with scan flops set the outline.
      - first synthesis area and the floorplan check
@@ -76,9 +76,9 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - An egress ``tready`` drop had to stop the whole egress pipe and an in-flight bank read in one cycle.
      - moderate
      - Egress registers ``tready`` and stalls from that copy, with a two-word skid before the output register.
-     - random egress ``tready`` in every run but ``workload``, and placed timing at SS
+     - random egress ``tready`` in every run but ``workload`` and ``latency``, and placed timing at SS
    * - S1
-     - Reserved cells were per queue, and a backhaul queue's reserve was shared by access traffic, so two access radios sending to port 2 kept a 1,500-byte relay out for good.
+     - Reserved cells were per queue, and the reserve of a backhaul queue was shared by access traffic. Two access radios sending to port 2 therefore kept a 1,500-byte relay out for good.
      - serious
      - A queue of port 2 lets only items that entered on port 2 use its reserve. Access traffic takes shared cells only.
      - ``admission``: ports 0 and 1 congest the port 2 best-effort queue while a 1,500-byte relay arrives on port 2
@@ -98,7 +98,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Admission is decided once for each item for all its cells, and a refused item is dropped whole while its port keeps accepting words.
      - ``admission``: a full access queue with its radio not ready, and a relay behind it on port 2
    * - S5
-     - Host frames used the received-sequence table with the host's station index and overwrote a neighbor's entry, so that neighbor's retry was forwarded twice.
+     - Host frames used the received-sequence table with the station index of the host and overwrote the entry of a neighbor, and the retry of that neighbor was then forwarded twice.
      - moderate
-     - The host port skips the duplicate check and never reads or writes the received-sequence table.
+     - The host port skips the duplicate check and neither reads nor writes the received-sequence table.
      - ``parser``: neighbor 0, TID 0 at sequence 57, a host frame with sequence 900, then a retry of 57 that must be dropped

@@ -1,9 +1,9 @@
 Rosella-MFE integration
 =======================
 
-The ``mfe`` block is the mesh backhaul forwarding engine of the tri-band Wi-Fi 7 access point SoC. It is one hardened ASAP7 level of 317.628 x 211.680 um with one clock at 1.0 GHz, one supply pair and 23 SRAMs. Its final layout (run 012, flow of commit dd26625, RTL frozen at commit f81d2fb) contains 137,837 cells. Every figure below names the run it comes from. Run 012 made the layout, and run 013 is the whole sign-off run on it.
+The ``mfe`` block is the mesh backhaul forwarding engine of the tri-band Wi-Fi 7 access point SoC. It is one hardened ASAP7 level of 317.628 x 211.680 um with one clock at 1.0 GHz, one supply pair and 23 SRAMs. Its final layout (run 012, flow of commit dd26625, RTL frozen at commit f81d2fb) contains 137,837 cells. Each figure below names the run it comes from. The layout comes from run 012, and run 013 is the whole sign-off run on it.
 
-The whole sign-off run 013 on this layout gave SIGNOFF PASS. The block is not signed off, because the bus plan check fails 2 of its 15 buses inside the block (bank write and bank read), which changes no pin or budget.
+The whole sign-off run 013 on this layout gave SIGNOFF PASS. The block is nevertheless not signed off, because the bus plan check fails 2 of its 15 buses inside the block (bank write and bank read). These failures change no pin or budget.
 
 Hand-off views
 --------------
@@ -136,14 +136,14 @@ Signal pins lie on the die edge, on M4 and M6 at the west and east edges and on 
      - 10 on M5, 6 on M7
      - 19.79 to 297.95
 
-The ports, their widths and the frame formats are given in the Interface, section Ports. Every switching pin meets a buffer just inside the block, so that its load and drive are known to the SoC. ``clk`` and ``scan_en`` are the exceptions, because each drives a tree of its own. ``scan_en`` therefore presents 18.6 fF at SS and 19.0 fF at FF, and ``clk`` 2.43 fF at SS and 2.89 fF at FF (``views/mfe_slow.lib``, ``views/mfe_fast.lib``).
+The ports, their widths and the frame formats are given in the Interface, section Ports. Each switching pin meets a buffer just inside the block, so that its load and drive are known to the SoC. ``clk`` and ``scan_en`` are the exceptions, because each drives a separate tree. ``scan_en`` therefore presents 18.6 fF at SS and 19.0 fF at FF, and ``clk`` 2.43 fF at SS and 2.89 fF at FF (``views/mfe_slow.lib``, ``views/mfe_fast.lib``).
 
-The block reads 44 of its inputs nowhere: bit 0 of every ingress ``tkeep``, bits 15 to 8 of ``s0_axis_tuser``, ``s1_axis_tuser`` and ``s2_axis_tuser``, and all of ``s3_axis_tuser``. These pins have no connection inside the block and stand apart from the rest of their port, so they are left out of the positions above.
+The block reads 44 of its inputs nowhere: bit 0 of every ingress ``tkeep``, bits 15 to 8 of ``s0_axis_tuser``, ``s1_axis_tuser`` and ``s2_axis_tuser``, and all of ``s3_axis_tuser``. These pins have no connection inside the block and stand apart from the rest of their port, and they are therefore left out of the positions above.
 
 Port budgets
 ------------
 
-The budgets are the SoC's share of each port path. An input budget is the latest time after the clock edge at which data may reach the pin. An output budget is the time that the SoC needs between the pin and its capturing register. Both count from the clock edge as it arrives at the block's registers (see `Clock`_). Every minimum is 0 ps. The SoC must therefore cover its own hold times, and any clock skew between its registers and the block's, with delay on its side.
+The budgets are the SoC's share of each port path. An input budget is the latest time after the clock edge at which data may reach the pin. An output budget is the time that the SoC needs between the pin and its capturing register. Both count from the clock edge as it arrives at the registers of the block (see `Clock`_). All minimums are 0 ps. The SoC must therefore cover its hold times, and any clock skew between its registers and the block's, with delay on its side.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +173,7 @@ The budgets are the SoC's share of each port path. An input budget is the latest
      - 4,000
      - 4,000
 
-In both modes every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF. Both modes have 30 ps of setup and 8 ps of hold uncertainty, and derate cells and nets by 5% early and late. The SRAMs are derated by 10% instead, because they have a typical view only.
+In both modes each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output carries 5 fF. Both modes have 30 ps of setup and 8 ps of hold uncertainty, and derate cells and nets by 5% early and late. The SRAMs are derated by 10% instead, because they have a typical view only.
 
 The constraints hold no false path, multicycle path or path delay. Besides the budgets they contain two unusual items:
 
@@ -183,7 +183,7 @@ The constraints hold no false path, multicycle path or path delay. Besides the b
 Clock
 -----
 
-``clk`` enters at the north edge on M5. It runs at 1.0 GHz in the func mode and at 100 MHz (10 ns) while the scan chains shift. The clock tree reaches every register and the clock pin of every SRAM. Clock gates are ICG cells whose test enable is ``scan_en``.
+``clk`` enters at the north edge on M5. It runs at 1.0 GHz in the func mode and at 100 MHz (10 ns) while the scan chains shift. The clock tree reaches all registers and the clock pins of all SRAMs. Clock gates are ICG cells whose test enable is ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -207,16 +207,16 @@ Clock
      - 22,564
      - 013
 
-The insertion delays are the late arrivals at every register and SRAM clock pin, with the clock gates left out. The latest pins are those of the bank SRAM ``u_xbar.g_bank[5]`` at both corners.
+The insertion delays are the late arrivals at all register and SRAM clock pins, with the clock gates left out. The latest pins are those of the bank SRAM ``u_xbar.g_bank[5]`` at both corners.
 
 The port budgets count from the mean clock arrival at the registers, taken midway between early and late and without the SRAMs and clock gates. The constraints of ``make views`` stand for that mean with the register nearest to it, which is ``u_write0.items[0][57]`` on the layout of run 012. Its late arrival is 297.3 ps at SS and 181.0 ps at FF (run 013). The sign-off run 013 passed its check of the port registers against that mean.
 
 Reset and table walk
 --------------------
 
-``rst_n`` is active low and synchronous, and must reach the block already synchronized to ``clk``. No flop of the block has an asynchronous reset, so ``clk`` must run while ``rst_n`` is low. ``rst_n`` is registered at the north edge and passes one more register stage, so the block takes its reset state at the third edge at which ``rst_n`` is sampled low and leaves reset at the third edge at which it is sampled high again.
+``rst_n`` is active low and synchronous, and must reach the block already synchronized to ``clk``. Because no flop of the block has an asynchronous reset, ``clk`` must run while ``rst_n`` is low. ``rst_n`` is registered at the north edge and passes one more register stage. The block therefore takes its reset state at the third edge at which ``rst_n`` is sampled low and leaves reset at the third edge at which it is sampled high again.
 
-After reset a table walk writes every path, neighbor and sequence table word to zero in 256 cycles.
+After reset a table walk writes all path, neighbor and sequence table words to zero in 256 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -226,13 +226,13 @@ After reset a table walk writes every path, neighbor and sequence table word to 
    * - third edge with ``rst_n`` low
      - every ``tready``, ``tvalid`` and ``reg_ack`` low
    * - third edge with ``rst_n`` high
-     - the block leaves reset and the table walk runs, ``tready`` and ``reg_ack`` stay low
+     - the block leaves reset and the table walk runs, while ``tready`` and ``reg_ack`` stay low
    * - at most 262 cycles after ``rst_n`` rises
-     - every ``sP_axis_tready`` and the register port ready, ``STATUS.READY`` reads 1
+     - all ``sP_axis_tready`` outputs and the register port ready, and ``STATUS.READY`` reads 1
 
-A reset in the middle of traffic discards every stored frame. A frame partly sent on an egress is not completed, so the receiving MAC or host sees it end without ``tlast``. The packet banks and the link memory are not cleared. The Interface, section Reset, gives the rules in full.
+A reset in the middle of traffic discards all stored frames. A frame partly sent on an egress is not completed, and the receiving MAC or host sees it end without ``tlast``. The packet banks and the link memory are not cleared. The Interface, section Reset, gives the rules in full.
 
-A simulation in four-state mode starts the final netlist of run 012 from an unknown state and requires every ``tready``, ``tvalid``, ``tlast`` and ``reg_ack`` known from the third edge after ``rst_n`` falls to the 300th. It passed.
+A simulation in four-state mode starts the final netlist of run 012 from an unknown state and requires all ``tready``, ``tvalid``, ``tlast`` and ``reg_ack`` outputs to be known from the third edge after ``rst_n`` falls to the 300th. This simulation passed.
 
 Register port
 -------------
@@ -242,7 +242,7 @@ The register port is a request and acknowledge port on the north edge with a 12-
 Scan
 ----
 
-The block has 16 scan chains of mux-D scan flops. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains were stitched by placement and hold 22,541 flops, every flop of the block, and no SRAM.
+The block has 16 scan chains of mux-D scan flops. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are stitched by placement and hold all 22,541 flops of the block and no SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -257,16 +257,16 @@ The block has 16 scan chains of mux-D scan flops. Chain n runs from ``scan_in[n]
      - 1,409
      - inverted
 
-Each scan flop's only output is QN, so a bit is inverted once for each flop it passes. The lengths and polarities are those of the final netlist of run 012.
+The only output of each scan flop is QN, and a bit is therefore inverted once for each flop it passes. The lengths and polarities are those of the final netlist of run 012.
 
-To shift, ``scan_en`` is held at 1 for the whole shift and ``clk`` runs at 100 MHz. The scan mode gives every pin 4,000 ps (40% of the shift period) outside the block. While ``scan_en`` is 1 each SRAM wrapper holds its macro's enable low, so that shifting writes no table. Capture cycles run with ``scan_en`` at 0, which the func mode times. ``scan_out`` is the last flop of its chain, which can be a data register without reset, so its value is defined only while shifting.
+To shift, ``scan_en`` is held at 1 for the whole shift and ``clk`` runs at 100 MHz. The scan mode gives every pin 4,000 ps (40% of the shift period) outside the block. While ``scan_en`` is 1 each SRAM wrapper holds its macro's enable low, so that shifting writes no table. Capture cycles run with ``scan_en`` at 0, which the func mode times. Each ``scan_out`` is the last flop of its chain. Because that flop can be a data register without reset, the output is defined only while shifting.
 
-The shift simulation of the final netlist of run 012 (run 013) traced every chain, then shifted a walking one, an alternating run and a pseudo-random run through all 16 at a 10 ns period (4,251 shifts), and every chain passed.
+The shift simulation of the final netlist of run 012 (run 013) traced each chain and then shifted a walking one, an alternating run and a pseudo-random run through all 16 at a 10 ns period (4,251 shifts). All chains passed.
 
 Supply pins and grid
 --------------------
 
-The block has one supply pair, ``VDD`` and ``VSS``. Both have pin shapes on M9 and M8, taken from the block's own grid. The block's M8 and M9 straps are joined inside the block.
+The block has one supply pair, ``VDD`` and ``VSS``. Both have pin shapes on M9 and M8, taken from the grid of the block. The M8 and M9 straps of the block are joined inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -321,14 +321,14 @@ The block has one supply pair, ``VDD`` and ``VSS``. Both have pin shapes on M9 a
      - y 207.396 to 208.196
      - x 47.788 to 102.332
 
-The IR drop below was measured with all 15 M9 straps of each net held at the supply. The SoC grid must therefore connect to every one of them, either with M9 straps of its own laid on the block's straps at the same pitch or at their ends on the north and south edges, where each reaches the boundary. The M8 straps stop short of the west and east edges, so an SoC M8 strap cannot join them from the side. Because they are pins, an SoC M9 strap that crosses them may also drop vias onto them.
+The IR drop below was measured with all 15 M9 straps of each net held at the supply. The SoC grid must therefore connect to all of them, either with SoC M9 straps laid on the block straps at the same pitch or at their ends on the north and south edges, where each reaches the boundary. Because the M8 straps stop short of the west and east edges, an SoC M8 strap cannot join them from the side. Because they are pins, an SoC M9 strap that crosses them may also drop vias onto them.
 
 The abstract obstructs M1 to M7 over the whole block and leaves M8 and M9 free apart from the supply pins. SoC wires may cross the block on M8 and M9 in the 17.4 um between neighboring strap pairs.
 
 IR drop
 -------
 
-The block's share of the IR-drop budget is 3% of static drop on each rail, measured with ideal supplies at its M9 pins. The drop of the SoC grid on the way to those pins comes on top of it.
+The share of the block in the IR-drop budget is 3% of static drop on each rail, measured with ideal supplies at its M9 pins. The drop of the SoC grid on the way to those pins comes on top of it.
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +349,7 @@ The block's share of the IR-drop budget is 3% of static drop on each rail, measu
      - neighbor table (``u_lookup.u_neighbor_hi.u_macro``)
      - 013
 
-The analysis is static. Its power comes from the sign-off command's workload on the final netlist, with the SRAM power figures below, so the drop is an estimate as well.
+The analysis is static. Its power comes from the workload of the sign-off command on the final netlist, with the SRAM power figures below. The drop is therefore an estimate as well.
 
 Power
 -----
@@ -380,7 +380,7 @@ The sign-off adds a fixed figure at 1 GHz for each SRAM to what the SRAM librari
      - 1.0
      - 2.0
 
-The split below is that of run 008, on the older layout of run 007, from the sign-off's workload at TT in the func mode.
+The split below is that of run 008, on the older layout of run 007, from the workload of the sign-off at TT in the func mode.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +398,7 @@ The split below is that of run 008, on the older layout of run 007, from the sig
    * - total
      - 207.6
 
-The SRAM group holds the fixed figures above and what the SRAM libraries state, so it and the total are estimates. The activity comes from a simulation without cell delays, so glitch power is left out. The sign-off run 013 gave 208.4 mW on the layout of run 012, of which 149.3 mW in the SRAMs.
+The SRAM group holds the fixed figures above and what the SRAM libraries state, and both it and the total are therefore estimates. The activity comes from a simulation without cell delays, and glitch power is therefore left out. The sign-off run 013 gave 208.4 mW on the layout of run 012, of which 149.3 mW is in the SRAMs.
 
 Timing results
 --------------
@@ -443,12 +443,12 @@ The SRAMs have a timing view at the typical corner only, and the same view serve
 Not checked
 -----------
 
-* DRC judges 141 of the die's 704 windows of 10 um for each seed. On the layout of run 012 it ran with the default draw and with seeds 2 and 3 (run 013) and found no judged violation. Together they cover at most 423 of the 704 windows, since the draws may overlap. Markers in the rules that stock ASAP7 blocks also break (93,800 to 100,835) are not judged.
-* The kit has no LVS deck and no antenna rules. LVS traced the metal and vias to the cell pins without extracting devices, with the SRAMs as black boxes taken from their LEF pins (run 013).
-* One set of RC rules serves the slow and the fast corner, so ``mfe_slow.spef`` and ``mfe_fast.spef`` are one extraction.
+* DRC judges 141 of the 704 windows of 10 um of the die for each seed. On the layout of run 012 it ran with the default draw and with seeds 2 and 3 (run 013) and found no judged violation. Together they cover at most 423 of the 704 windows, since the draws may overlap. Markers in the rules that stock ASAP7 blocks also break (93,800 to 100,835) are not judged.
+* The PDK has no LVS deck and no antenna rules. LVS traced the metal and vias to the cell pins without extracting devices, with the SRAMs as black boxes taken from their LEF pins (run 013).
+* One set of RC rules serves the slow and the fast corner, and ``mfe_slow.spef`` and ``mfe_fast.spef`` are therefore one extraction.
 * Power and IR drop are estimates, and IR drop is static only. Dynamic drop was not analyzed.
 * No timing model is delivered at TT.
 * A change of ``scan_en`` between shift and capture is timed in neither mode, because each mode holds it constant.
-* No test patterns were generated, so the fault coverage of the scan chains is not measured. Only the shift was simulated.
+* No test patterns were generated, and the fault coverage of the scan chains is therefore not measured. Only the shift was simulated.
 * Equivalence of the netlist with the RTL was checked with ``scan_en`` at 0, and ``scan_out`` was not compared (run 013).
-* The bus plan check fails 2 of the 15 wide buses inside the block, as the Bus plan lists. It concerns placement inside the block and changes no pin or budget, but it stays open.
+* The bus plan check fails 2 of the 15 wide buses inside the block, as listed in the Bus plan, section Routed result. It concerns placement inside the block and changes no pin or budget, but it stays open.

@@ -104,16 +104,16 @@ Ports
    * - ``scan_out``
      - out
      - 16
-     - scan chain outputs; each is the last flop of its chain, which can be a data register without reset, so its value is defined only while shifting
+     - scan chain outputs, each the last flop of its chain. Because that flop can be a data register without reset, the output is defined only while shifting
 
 Port 0 is the 2.4 GHz access radio, port 1 the 5 GHz access radio, port 2 the 6 GHz backhaul radio and port 3 the host. Ports 0, 1 and 2 are the radio ports.
 
 Stream rules
 ------------
 
-A beat transfers at a rising edge of ``clk`` at which ``tvalid`` and ``tready`` are both high. Once the block raises ``mP_axis_tvalid`` it holds it, and holds ``tdata``, ``tkeep``, ``tuser`` and ``tlast``, until the beat transfers. ``tkeep`` is all ones on every beat but the last of a frame. On the last beat it is a run of ones from bit 0, and the frame length is taken from its highest set bit. The block drives the same rule on its egress. An ingress frame is one MPDU as received by the MAC, without FCS and already decrypted. Frames on one port never interleave.
+A beat transfers at a rising edge of ``clk`` at which ``tvalid`` and ``tready`` are both high. Once the block raises ``mP_axis_tvalid`` it holds it, and holds ``tdata``, ``tkeep``, ``tuser`` and ``tlast``, until the beat transfers. ``tkeep`` is all ones on every beat but the last of a frame. On the last beat it is a run of ones from bit 0, and the frame length is taken from its highest set bit. The block drives the same rule on its egress. An ingress frame is one MPDU as received by the MAC, without FCS and already decrypted. Frames on one port do not interleave.
 
-The block keeps ``sP_axis_tready`` low for up to a few cycles when its ingress buffer fills, but a frame is never refused as a whole by holding ``tready`` low: a frame that cannot be stored is read at line rate and dropped.
+The block keeps ``sP_axis_tready`` low for up to a few cycles when its ingress buffer fills. It does not refuse a whole frame by holding ``tready`` low. A frame that cannot be stored is read at line rate and dropped.
 
 Ingress frame format
 --------------------
@@ -170,16 +170,16 @@ A frame from a radio port takes the fast path when all of the following hold. Ot
 * The station index is below 64. An index of 64 or more marks a station that is not a mesh neighbor.
 * The fast-path bytes fit the header window (``HEADER_WINDOW_BYTES``, 48 in this design). The fast-path bytes are the MAC header, and with A-MSDU Present the first subframe header and the mesh control up to its TTL (48 bytes, or 52 with HT Control). Without A-MSDU Present they are the MAC header and the first two body bytes (34 or 38).
 
-Frames from the host port follow the same rules, except that the station index is ignored and the duplicate check is skipped. The decision is taken when byte 31 has arrived, so a frame of 32 bytes or less goes to the host whole. A whole MPDU for the host carries TID 0 in ``tuser``, and the station index of a radio port (0 for the host port).
+Frames from the host port follow the same rules, except that the station index is ignored and the duplicate check is skipped. Because the decision is taken when byte 31 has arrived, a frame of 32 bytes or less goes to the host whole. A whole MPDU for the host carries TID 0 in ``tuser``, and the station index of a radio port (0 for the host port).
 
-A fast-path frame is split into items, one for each subframe (or one for the whole MSDU without A-MSDU), and each item is looked up and queued on its own. An item that carries a Mesh TTL of 0 or 1 is not forwarded and goes to the host (reason 1), and so does an item too short to hold its TTL (a subframe with fewer than 16 bytes before ``tlast``, an MSDU whose body is shorter than 2 bytes). A TTL of 0 or 1 takes precedence over every lookup outcome. A subframe whose Length is below 2 or above 2304 is dropped and counted as malformed, and parsing goes on after its 14 + Length bytes and their padding. Bytes after the last subframe that cannot hold a subframe header are ignored.
+A fast-path frame is split into items, one for each subframe (or one for the whole MSDU without A-MSDU), and each item is looked up and queued on its own. An item that carries a Mesh TTL of 0 or 1 is not forwarded and goes to the host (reason 1), and so does an item too short to hold its TTL (a subframe with fewer than 16 bytes before ``tlast``, an MSDU whose body is shorter than 2 bytes). A TTL of 0 or 1 takes precedence over all lookup outcomes. A subframe whose Length is below 2 or above 2304 is dropped and counted as malformed, and parsing goes on after its 14 + Length bytes and their padding. Bytes after the last subframe that cannot hold a subframe header are ignored.
 
-A subframe that reaches ``tlast`` before its Length is complete is truncated, and every truncated item is counted, including items of a duplicate MPDU. A truncated item that is still being stored is dropped and counted. If it is already being sent (cut-through), the egress ends the frame at its last stored byte with the abort bit set (`Egress tuser`_). An item without a Length (an MSDU without A-MSDU, or a whole MPDU for the host) is stored up to 2,432 bytes, which for an MSDU includes its 16 stored bytes of addresses, so its body can be 2,416 bytes long. A longer one is truncated at that size and handled in the same way. ``TRUNCATED`` counts every item cut short, whether it was refused, belonged to a duplicate MPDU or was stored.
+A subframe that reaches ``tlast`` before its Length is complete is truncated, and all truncated items are counted, including items of a duplicate MPDU. A truncated item that is still being stored is dropped and counted. If it is already being sent (cut-through), the egress ends the frame at its last stored byte with the abort bit set (`Egress tuser`_). An item without a Length (an MSDU without A-MSDU, or a whole MPDU for the host) is stored up to 2,432 bytes, which for an MSDU includes its 16 stored bytes of addresses. The body of an MSDU can therefore be 2,416 bytes long. A longer one is truncated at that size and handled in the same way. ``TRUNCATED`` counts every item cut short, whether it was refused, belonged to a duplicate MPDU or was stored.
 
 Duplicate detection
 -------------------
 
-Every fast-path MPDU from a radio port is checked against the received-sequence entry of its station index and TID. The MPDU is a duplicate when its Retry bit is 1, the entry is valid and the entry's sequence number equals the MPDU's. A duplicate is dropped whole and counted, and the entry is left unchanged. Otherwise the entry is set to the MPDU's sequence number and marked valid. No item of an MPDU is sent or queued before its verdict. Frames from the host port neither read nor write the received-sequence table.
+Each fast-path MPDU from a radio port is checked against the received-sequence entry of its station index and TID. The MPDU is a duplicate when its Retry bit is 1, the entry is valid and the sequence number of the entry equals that of the MPDU. A duplicate is dropped whole and counted, and the entry is left unchanged. Otherwise the entry is set to the MPDU's sequence number and marked valid. No item of an MPDU is sent or queued before its verdict. Frames from the host port neither read nor write the received-sequence table.
 
 The host must write a neighbor's received-sequence entries as not valid before it gives that neighbor index to a new station, because the block cannot tell a stale entry from a current one.
 
@@ -226,12 +226,12 @@ The buffer holds 256 cells of 128 bytes. An item needs ceil(bytes / 128) cells, 
 2. Otherwise it is admitted on the shared pool if the queue's shared cells in use plus the item's cells do not exceed ``QUEUE_LIMIT[q]`` and all shared cells in use plus the item's cells do not exceed ``SHARED_POOL``.
 3. Otherwise it is dropped whole and counted on its ingress port, and the port goes on accepting words.
 
-In every case the block also refuses an item when all cells reserved by admitted items and not yet returned would exceed 252, so that a misprogrammed set of thresholds can never overrun the buffer. When an item's storing ends, the cells that it reserved but did not use are returned to its pool. Its other cells are returned once the egress has read the item from the buffer into its own pipeline, which holds up to 11 words ahead of the port (an 8-word input buffer, the two-word skid and the output register). Note that relays from port 2 to port 2 therefore always find their queue's reserve, whatever the access ports send to the backhaul, as long as the reserve holds at least the relay's cells (a 1,500-byte subframe takes 12).
+In all cases the block also refuses an item when all cells reserved by admitted items and not yet returned would exceed 252, so that a misprogrammed set of thresholds cannot overrun the buffer. When an item's storing ends, the cells that it reserved but did not use are returned to its pool. Its other cells are returned once the egress has read the item from the buffer into its pipeline, which holds up to 11 words ahead of the port (an 8-word input buffer, the two-word skid and the output register). Note that relays from port 2 to port 2 therefore always find their queue's reserve, whatever the access ports send to the backhaul, as long as the reserve holds at least the relay's cells (a 1,500-byte subframe takes 12).
 
 Egress frames
 -------------
 
-A radio egress sends each queued item inside a new MPDU. Consecutive subframes of one queue with the same next hop and TID are aggregated into one A-MSDU, up to ``MAX_AMSDU`` bytes of subframes including padding. The first subframe of a frame is always sent, whatever its length. A further subframe is appended only when it is completely stored, and an MSDU without A-MSDU is always sent alone. The MAC header of every egress frame is 32 bytes:
+A radio egress sends each queued item inside a new MPDU. Consecutive subframes of one queue with the same next hop and TID are aggregated into one A-MSDU, up to ``MAX_AMSDU`` bytes of subframes including padding. The first subframe of a frame is always sent, whatever its length. A further subframe is appended only when it is completely stored, and an MSDU without A-MSDU is always sent alone. The MAC header of each egress frame is 32 bytes:
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +255,7 @@ A radio egress sends each queued item inside a new MPDU. Consecutive subframes o
    * - 30 to 31
      - QoS Control: TID in bits 3:0, A-MSDU Present in bit 7, Mesh Control Present (bit 8) 1, all other bits 0
 
-The subframes follow, each with its Mesh TTL decremented by one and all other bytes unchanged, padded with zero bytes to a multiple of 4 bytes when another subframe follows. Bytes beyond ``tkeep`` on a last beat are 0. Without A-MSDU the MSDU follows the header with its TTL decremented. Every outgoing frame to one (next hop, TID) takes the next sequence number of that pair, which then advances by one modulo 4096.
+The subframes follow, each with its Mesh TTL decremented by one and all other bytes unchanged, padded with zero bytes to a multiple of 4 bytes when another subframe follows. Bytes beyond ``tkeep`` on a last beat are 0. Without A-MSDU the MSDU follows the header with its TTL decremented. Each outgoing frame to one (next hop, TID) takes the next sequence number of that pair, which then advances by one modulo 4096.
 
 The host egress sends no MAC header. It aggregates host items of one queue that share reason, ingress port, TID and station index, under the same rules and limit, and sends them as the bytes of an A-MSDU body (subframes with padding between them). An MSDU without A-MSDU goes to the host alone, as its stored form: the mesh DA, the mesh SA, four zero bytes (a Length of 0 marks this form) and the MSDU. A whole MPDU (reason 2) goes alone and unchanged. The host egress changes no byte of what it sends.
 
@@ -301,22 +301,22 @@ Where requests meet on one resource, the outcome is as follows.
    * - path or neighbor entry, a register write and lookups
      - a lookup sees either the whole old entry or the whole new one, in the order in which the lookup pipeline takes them
    * - received-sequence word, two requests
-     - served one at a time in arbitration order, the later one sees the earlier one's write, including the other entry of the word
+     - served one at a time in arbitration order, and the later one sees the write of the earlier one, including the other entry of the word
    * - send-sequence entry, two egress ports for one (next hop, TID)
      - each gets a distinct number, in arbitration order
    * - sequence entry, a register write and traffic
-     - the register write changes only its own 16-bit entry, in its slot, and traffic before it sees the old value and after it the new one
+     - the register write changes only its 16-bit entry, in its slot. Traffic before it sees the old value, and traffic after it the new one
    * - packet bank, a read and a write in one cycle
-     - the read is served first, the write waits; the order among readers, and among writers, rotates
+     - the read is served first and the write waits. The order among readers, and among writers, rotates
    * - admission, several ports in one cycle
-     - one admission a cycle, each seeing the pools as left by the one before; ports that ask in the same cycle are taken starting with the first port after the one taken last, in the order 0, 1, 2, 3, 0, and a refused item counts as taken
+     - one admission a cycle, each seeing the pools as left by the one before. Ports that ask in the same cycle are taken starting with the first port after the one taken last, in the order 0, 1, 2, 3, 0, and a refused item counts as taken
    * - egress queue, an item arriving as the egress starts a frame
-     - the item either starts the frame or waits; order within the queue is kept either way
+     - the item either starts the frame or waits, and order within the queue is kept either way
 
 Reset
 -----
 
-The block has one clock domain, so a reset is always of the whole block. ``rst_n`` passes through two registers, so the logic takes its reset state at the third clock edge at which ``rst_n`` is sampled low, and leaves reset at the third edge at which it is sampled high again. Every ``tready``, ``tvalid`` and ``reg_ack`` output is a register, so it is low from that third edge after ``rst_n`` falls until the table walk ends. A transfer at the first two edges after ``rst_n`` falls completes its handshake, and its data is then discarded with the rest. After reset a walk of 256 cycles writes every path, neighbor and sequence table word to zero (not valid). Every ``sP_axis_tready`` and ``reg_ack`` stays low until it ends, and the ports are ready at most 262 cycles after ``rst_n`` rises. ``STATUS.READY`` then reads 1, the buffer is empty, and every register holds its reset value. The packet banks and the link memory are not cleared, since every word is written before it is read. A reset in the middle of traffic discards every stored and partly transferred frame, and a frame that was partly sent on an egress is not completed, so the receiver sees it end without ``tlast``. The first beat or register request offered in the first cycle in which ``tready`` or the register port is ready again is accepted normally.
+Because the block has one clock domain, a reset always applies to the whole block. ``rst_n`` passes through two registers. The logic therefore takes its reset state at the third clock edge at which ``rst_n`` is sampled low, and leaves reset at the third edge at which it is sampled high again. Each ``tready``, ``tvalid`` and ``reg_ack`` output is a register and is low from that third edge after ``rst_n`` falls until the table walk ends. A transfer at the first two edges after ``rst_n`` falls completes its handshake, and its data is then discarded with the rest. After reset a walk of 256 cycles writes every path, neighbor and sequence table word to zero (not valid). All ``sP_axis_tready`` outputs and ``reg_ack`` stay low until it ends, and the ports are ready at most 262 cycles after ``rst_n`` rises. ``STATUS.READY`` then reads 1, the buffer is empty, and every register holds its reset value. The packet banks and the link memory are not cleared, since every word is written before it is read. A reset in the middle of traffic discards all stored and partly transferred frames. A frame that was partly sent on an egress is not completed, and the receiver sees it end without ``tlast``. The first beat or register request offered in the first cycle in which ``tready`` or the register port is ready again is accepted normally.
 
 Register port
 -------------
@@ -340,7 +340,7 @@ A request is presented by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and 
      - ``STATUS``
      - R
      - 
-     - bit 0 ``READY`` (table walk done), bits 24:16 free cells: cells held neither by an item nor as a write stream's spare (252 when the buffer is empty)
+     - bit 0 ``READY`` (table walk done), bits 24:16 free cells, which are the cells held neither by an item nor as the spare of a write stream (252 when the buffer is empty)
    * - 0x002
      - ``OWN_ADDRESS_LOW``
      - RW
@@ -375,22 +375,22 @@ A request is presented by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and 
      - ``REFUSED[p]``
      - RW
      - 0
-     - bits 15:0, items of ingress port p refused by admission; a write clears, and every counter wraps
+     - bits 15:0, items of ingress port p refused by admission, cleared by a write. All counters wrap
    * - 0x034 + p
      - ``DUPLICATES[p]``
      - RW
      - 0
-     - bits 15:0, MPDUs of port p dropped as duplicates; a write clears
+     - bits 15:0, MPDUs of port p dropped as duplicates, cleared by a write
    * - 0x038 + p
      - ``TRUNCATED[p]``
      - RW
      - 0
-     - bits 15:0, items of port p truncated by an early ``tlast`` or the size limit; a write clears
+     - bits 15:0, items of port p truncated by an early ``tlast`` or the size limit, cleared by a write
    * - 0x03C + p
      - ``MALFORMED[p]``
      - RW
      - 0
-     - bits 15:0, subframes of port p dropped for their Length; a write clears
+     - bits 15:0, subframes of port p dropped for their Length, cleared by a write
    * - 0x200 + 2n
      - ``NEIGHBOR_LOW[n]``
      - RW
@@ -400,7 +400,7 @@ A request is presented by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and 
      - ``NEIGHBOR_HIGH[n]``
      - RW
      - 0
-     - bit 31 valid, bits 17:16 egress port, bits 15:0 receiver address bytes 4 and 5; a write stores the entry whole
+     - bit 31 valid, bits 17:16 egress port, bits 15:0 receiver address bytes 4 and 5, and a write stores the entry whole
    * - 0x400 + 512w + 2s
      - ``PATH_LOW[w][s]``
      - RW
@@ -410,7 +410,7 @@ A request is presented by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and 
      - ``PATH_HIGH[w][s]``
      - RW
      - 0
-     - bit 31 valid, bits 21:16 neighbor, bits 15:0 DA bytes 4 and 5; a write stores the entry whole
+     - bit 31 valid, bits 21:16 neighbor, bits 15:0 DA bytes 4 and 5, and a write stores the entry whole
    * - 0x800 + 8n + t
      - ``RECEIVED[n][t]``
      - RW
@@ -422,4 +422,4 @@ A request is presented by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and 
      - 0
      - neighbor n, TID t: bits 11:0 next sequence number to send
 
-Addresses are stored with byte 0 in bits 7:0 of the ``LOW`` register, as for ``OWN_ADDRESS``. A write to a ``LOW`` register only stages its value. A write to the matching ``HIGH`` register then stores the staged value and its own as one entry, so that a lookup never sees half an entry. The neighbor and path tables have one staging register each. A read of either half reads the table. Each sequence entry has its own address, and a write to one is merged into its table word so that the other entry of that word is never changed. Bits that the table does not hold read as 0.
+Addresses are stored with byte 0 in bits 7:0 of the ``LOW`` register, as for ``OWN_ADDRESS``. A write to a ``LOW`` register only stages its value. A write to the matching ``HIGH`` register then stores the staged value and its own value as one entry, so that a lookup cannot see half an entry. The neighbor and path tables have one staging register each. A read of either half reads the table. Each sequence entry has a separate address. A write to one is merged into its table word, which leaves the other entry of that word unchanged. Bits that the table does not hold read as 0.

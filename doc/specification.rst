@@ -1,23 +1,23 @@
 Rosella-MFE specification
 =========================
 
-Rosella-MFE is the mesh backhaul forwarding engine of a tri-band Wi-Fi 7 access point SoC. It takes 802.11 mesh data frames from the 2.4 GHz and 5 GHz access radios, the 6 GHz backhaul radio and the host processor, splits each A-MSDU into subframes, looks up the next hop of each, buffers it and sends it on, re-aggregated towards its next hop. The block is one hardened level named ``mfe`` in ASAP7, with one 1.0 GHz clock, about 50,000 cells and 23 SRAMs. What is seen at its ports and registers is specified in the Rosella-MFE interface document. This document gives the implementation.
+Rosella-MFE is the mesh backhaul forwarding engine of a tri-band Wi-Fi 7 access point SoC. It takes 802.11 mesh data frames from the 2.4 GHz and 5 GHz access radios, the 6 GHz backhaul radio and the host processor, splits each A-MSDU into subframes, looks up the next hop of each, buffers it and sends it on, re-aggregated towards its next hop. The block is one hardened level named ``mfe`` in ASAP7, with one 1.0 GHz clock, about 50,000 cells and 23 SRAMs. The behaviour at its ports and registers is given in the Rosella-MFE interface, and this specification gives the implementation.
 
 Clocking, reset and modes
 -------------------------
 
 There is one clock, ``clk``, at 1.0 GHz from the fabric PLL. Two timing modes are signed off: ``func`` at 1.0 ns with ``scan_en`` at 0, and ``scan`` (shift) at 10 ns with ``scan_en`` at 1. Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 30 ps of setup and 8 ps of hold uncertainty, 5% OCV on cells and nets and 10% on the SRAMs, which have only a typical view. Port delays count from the mean clock arrival at the registers.
 
-Every flip-flop is a mux-D scan cell without asynchronous reset, so every reset is synchronous. ``rst_n`` is registered at the north edge (``u_reset``) and fanned out through one more register stage, one register for each unit, so that a unit sees reset 2 cycles after the pin. Scan uses 16 chains of about 1,100 flops, stitched by placement. Clock gates are ICG cells behind ``mfe_clock_gate``, with their test enable on ``scan_en``. The SRAMs are not in the chains, and each wrapper holds its macro's enable low while ``scan_en`` is 1, so that shifting writes no table.
+All flip-flops are mux-D scan cells without asynchronous reset, and all resets are therefore synchronous. ``rst_n`` is registered at the north edge (``u_reset``) and fanned out through one more register stage, one register for each unit, so that a unit sees reset 2 cycles after the pin. Scan uses 16 chains of equal length, stitched after placement (1,408 or 1,409 flops each on the final layout). Clock gates are ICG cells behind ``mfe_clock_gate``, with their test enable on ``scan_en``. The SRAMs are not in the chains, and each wrapper holds its macro's enable low while ``scan_en`` is 1, so that shifting writes no table.
 
-After reset the table walk (``u_lookup`` and ``u_seq``) writes zero to all 256 words of every path, neighbor and sequence table in 256 cycles and then raises ``init_done``. Every ingress ``tready`` and the register port stay low until then.
+After reset the table walk (``u_lookup`` and ``u_seq``) writes zero to all words of the path, neighbor and sequence tables in 256 cycles (the 64 neighbor table words four times over) and then raises ``init_done``. All ingress ``tready`` outputs and the register port stay low until then.
 
 Data path
 ---------
 
-An MPDU enters at its port's ingress parser. The parser holds the first ``HEADER_WINDOW_BYTES`` of the MPDU in its header window, checks the fast-path rules, and splits the body into items (subframes, a whole MSDU, or for the host a whole MPDU). A 4-byte realigner turns each item into cell words that start at byte 0 of a cell, two words a cycle at most, into a 16-word ingress FIFO. For each item the parser asks the lookup for the next hop, waits for the MPDU's duplicate verdict, and asks the buffer manager for admission. The FIFO holds the item's words until the answer. Admitted words then go to the port's write stream at the array, which allocates cells and writes the banks through the bank crossbar. Refused words are read out of the FIFO and dropped.
+An MPDU enters at the ingress parser of its port. The parser holds the first ``HEADER_WINDOW_BYTES`` of the MPDU in its header window, checks the fast-path rules, and splits the body into items (subframes, a whole MSDU, or for the host a whole MPDU). A 4-byte realigner turns each item into cell words that start at byte 0 of a cell, two words a cycle at most, into a 16-word ingress FIFO. For each item the parser asks the lookup for the next hop, waits for the MPDU's duplicate verdict, and asks the buffer manager for admission. The FIFO holds the item's words until the answer. Admitted words then go to the port's write stream at the array, which allocates cells and writes the banks through the bank crossbar. Refused words are read out of the FIFO and dropped.
 
-When an item's storing ends, the write stream reports it to the buffer manager, which appends it to its queue. An item that is admitted while its egress is idle and all of that egress's queues are empty is handed to the egress at once (cut-through), and its reader follows the write stream word by word. An egress takes items from its queues by strict priority, reads them through its read stream and the read hub, builds the MAC header, decrements each TTL, realigns the subframes to 4-byte padding and sends the frame through a two-word skid and the output register.
+When an item's storing ends, the write stream reports it to the buffer manager, which appends it to its queue. An item that is admitted while its egress is idle and all queues of that egress are empty is handed to the egress at once (cut-through), and its reader follows the write stream word by word. An egress takes items from its queues by strict priority, reads them through its read stream and the read hub, builds the MAC header, decrements each TTL, realigns the subframes to 4-byte padding and sends the frame through a two-word skid and the output register.
 
 Memories
 --------
@@ -48,22 +48,22 @@ Memories
    * - received sequence
      - ``fakeram7_256x32``
      - 1
-     - address {neighbor, TID[2:1]}, TID[0] selects bits 15:0 or 31:16; entry bit 15 valid, bits 11:0 sequence
+     - address {neighbor, TID[2:1]} and TID[0] selecting bits 15:0 or 31:16, with entry bit 15 valid and bits 11:0 sequence
    * - send sequence
      - ``fakeram7_256x32``
      - 1
-     - same organisation; entry bits 11:0 next sequence
+     - same organisation, with entry bits 11:0 next sequence
 
 A neighbor entry has 56 bits: the 48-bit receiver address, 2 bits of egress port, a valid bit and 5 unused bits. Bits 27:0 go to the low macro and bits 55:28 to the high one, with the address in bits 47:0, the port in bits 49:48 and valid in bit 50.
 
-Each macro sits behind a wrapper (``mfe_sram_256x64``, ``mfe_sram_256x32``, ``mfe_sram_64x28``) with ports ``clk``, ``scan_en``, ``enable``, ``write``, ``address``, ``write_data`` and ``read_data``. A read presented in cycle t returns its word in cycle t+1. A write in the same access returns the old word. The testbench uses its own macro models, because the kit's models are empty or OR their writes.
+Each macro sits behind a wrapper (``mfe_sram_256x64``, ``mfe_sram_256x32``, ``mfe_sram_64x28``) with ports ``clk``, ``scan_en``, ``enable``, ``write``, ``address``, ``write_data`` and ``read_data``. A read presented in cycle t returns its word in cycle t+1. A write in the same access returns the old word. The testbench uses separate macro models, because the PDK models are empty or OR their writes.
 
 Items and descriptors
 ---------------------
 
-A stored item starts at byte 0 of a cell and fills consecutive cell bytes. A subframe is stored from its header to its last MSDU byte, without padding. An MSDU without A-MSDU is stored as the mesh DA, the mesh SA, four zero bytes and the MSDU, so its TTL is cell byte 17. A whole MPDU for the host is stored from byte 0. A subframe's TTL is cell byte 15.
+A stored item starts at byte 0 of a cell and fills consecutive cell bytes. A subframe is stored from its header to its last MSDU byte, without padding. An MSDU without A-MSDU is stored as the mesh DA, the mesh SA, four zero bytes and the MSDU, which places its TTL at cell byte 17. A whole MPDU for the host is stored from byte 0. A subframe's TTL is cell byte 15.
 
-Every cell of one item has the same first bank b, the bank under the write stream's pointer when the item opened, so word w of an item is in bank (b + w) mod 16 and in the item's cell w / 16. An item holds at most 19 cells (2,432 bytes).
+All cells of one item have the same first bank b, which is the bank under the pointer of the write stream when the item opened. Word w of an item is therefore in bank (b + w) mod 16 and in cell w / 16 of the item. An item holds at most 19 cells (2,432 bytes).
 
 The descriptor is 56 bits, in this order from bit 55 down:
 
@@ -154,7 +154,7 @@ The package ``mfe_pkg`` holds the shared sizes, ``HEADER_WINDOW_BYTES`` and the 
 Unit interfaces
 ---------------
 
-All signals below are registered at their source unless marked combinational. A valid/ready pair transfers in a cycle in which both are high. Every unit resets on its own ``reset`` input and holds every valid output low during reset.
+All signals below are registered at their source unless marked combinational. A valid/ready pair transfers in a cycle in which both are high. Each unit resets on its ``reset`` input and holds all valid outputs low during reset.
 
 Ingress parser to lookup
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -195,7 +195,7 @@ Ingress parser to lookup
      - lookup to parser
      - neighbor index
 
-A parser has at most one lookup outstanding. The arbiter takes at most one request a cycle from the four parsers, the egress header requests and the register port, by rotating priority. The pipeline is: request taken in cycle t (both path ways read at the edge ending t), tags compared in t+1 (neighbor table read at the edge ending t+1), answer registered at the edge ending t+2 and valid in t+3.
+A parser has at most one lookup outstanding. The arbiter takes at most one request a cycle from the four parsers, the egress header requests and the register port, by rotating priority. A request is taken in cycle t, and both path ways are read at the edge ending t. The tags are compared in t+1, and the neighbor table is read at the edge ending t+1. The answer is registered at the edge ending t+2 and is valid in t+3.
 
 Ingress parser to sequence remap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,7 +228,7 @@ Ingress parser to sequence remap
      - sequence remap to parser
      - 1 when the MPDU is a duplicate
 
-Each sequence table serves one request every two cycles: a request taken in cycle t reads its word at the edge ending t, the unit forms the new word in t+1 and writes it at the edge ending t+1, and the next request can be taken in t+2, so it reads the written word. The verdict is valid in t+2. The received table's arbiter rotates among ports 0, 1, 2 and the register port. The send table's arbiter rotates among the header requests of egress 0, 1, 2 and the register port.
+Each sequence table serves one request every two cycles. A request taken in cycle t reads its word at the edge ending t. The unit forms the new word in t+1 and writes it at the edge ending t+1. The next request can be taken in t+2 and therefore reads the written word. The verdict is valid in t+2. The arbiter of the received table rotates among ports 0, 1, 2 and the register port. The arbiter of the send table rotates among the header requests of egress 0, 1, 2 and the register port.
 
 Ingress parser to buffer manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,11 +259,11 @@ Ingress parser to buffer manager
    * - ``admit_request_descriptor``
      - 56
      - parser to buffer manager
-     - descriptor with ``first_cell``, ``first_bank``, ``last_cell``, ``length`` and ``pool`` 0; ``length`` holds the expected bytes of a subframe and 0 for an item without a Length
+     - descriptor with ``first_cell``, ``first_bank``, ``last_cell``, ``length`` and ``pool`` 0, where ``length`` holds the expected bytes of a subframe and 0 for an item without a Length
    * - ``admit_request_tag``
      - 2
      - parser to buffer manager
-     - the item's tag: a count of this port's admission requests
+     - tag of the item, a count of the admission requests of this port
    * - ``admit_response_valid``
      - 1
      - buffer manager to parser
@@ -273,12 +273,12 @@ Ingress parser to buffer manager
      - buffer manager to parser
      - admitted, on the reserve, handed to the egress
 
-The buffer manager takes one admission a cycle, by rotating priority among the ports. A duplicate MPDU's items are dropped by the parser without an admission request. A parser has at most two items admitted whose storing has not ended. The parser passes ``pool``, ``handover``, the queue, the tag, the descriptor fields and the number of cells reserved to the write stream with the item's first word.
+The buffer manager takes one admission a cycle, by rotating priority among the ports. The items of a duplicate MPDU are dropped by the parser without an admission request. A parser has at most two items admitted whose storing has not ended. The parser passes ``pool``, ``handover``, the queue, the tag, the descriptor fields and the number of cells reserved to the write stream with the item's first word.
 
 Ingress parser to write stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each cycle the parser may send up to two words of admitted items, in order. The write stream has an 8-word station buffer and two request slots, and returns one credit for each word written to its bank, so the parser also knows when an item's storing has ended. The parser keeps a credit count (8 after reset) and sends only words it has credits for. The two words of one cycle never belong to two items.
+Each cycle the parser may send up to two words of admitted items, in order. The write stream has an 8-word station buffer and two request slots, and returns one credit for each word written to its bank. The credits also tell the parser when the storing of an item has ended. The parser keeps a credit count (8 after reset) and sends only words it has credits for. The two words sent in one cycle always belong to the same item.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +306,7 @@ Each cycle the parser may send up to two words of admitted items, in order. The 
    * - ``stream_truncated``
      - 2 x 1
      - parser to write stream
-     - with a last word: the item was truncated
+     - set with a last word when the item was truncated
    * - ``stream_item``
      - 2 x 68
      - parser to write stream
@@ -333,7 +333,7 @@ Write stream to bank crossbar
    * - ``write_request_bank``
      - 4
      - write stream to crossbar
-     - bank of word 0; word 1 goes to the next bank
+     - bank of word 0, with word 1 going to the next bank
    * - ``write_request_cell``
      - 2 x 8
      - write stream to crossbar
@@ -364,7 +364,7 @@ Read stream to bank crossbar
    * - ``read_request_bank``
      - 4
      - read stream to crossbar
-     - bank of word 0; word 1 comes from the next bank
+     - bank of word 0, with word 1 coming from the next bank
    * - ``read_request_cell``
      - 2 x 8
      - read stream to crossbar
@@ -376,13 +376,16 @@ Read stream to bank crossbar
    * - ``read_data_count``
      - 2
      - crossbar to read stream
-     - words returned this cycle: the grant count of two cycles before
+     - words returned this cycle, equal to the grant count of two cycles before
    * - ``read_data``
      - 2 x 64
      - crossbar to read stream
      - the words from the hub register
 
-Bank arbitration. Each bank grants one request a cycle. Requests are ranked by class, first every read stream's word 0, then every read stream's word 1, then every write stream's word 0, then every write stream's word 1. Within a class the streams rotate: in cycle n stream (n + k) mod 4 has rank k. A stream's word 1 can be granted only if its word 0 is granted, and a word 1 that is refused leaves its bank to the next class. The grant counts are 0, 1 or 2 accordingly.
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each bank grants one request a cycle. Requests are ranked by class: first word 0 of each read stream, then word 1 of each read stream, then word 0 of each write stream, then word 1 of each write stream. Within a class the streams rotate, and in cycle n stream (n + k) mod 4 has rank k. Word 1 of a stream can be granted only if its word 0 is granted, and a word 1 that is refused leaves its bank to the next class. The grant counts are 0, 1 or 2 accordingly.
 
 Write stream to buffer manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -427,7 +430,7 @@ Write stream to buffer manager
      - write stream to buffer manager
      - a cell of a truncated item that was not handed over is returned
 
-A write stream holds one spare cell, which it takes from the free map in advance, so opening a cell costs no cycle. It requests a new spare as soon as it uses one. Admission counts at most 252 reserved cells, which leaves one spare for each write stream. The write stream keeps the cells of its current item, and returns them itself when the item is truncated and was not handed over. It sends an item's link writes before its ``done`` and the buffer manager serves them in that order. ``done`` is sent only after the item's last word is written.
+A write stream holds one spare cell, taken from the free map in advance, and opening a cell therefore costs no cycle. It requests a new spare as soon as it uses one. Admission counts at most 252 reserved cells, which leaves one spare for each write stream. The write stream keeps the cells of its current item, and returns them itself when the item is truncated and was not handed over. It sends the link writes of an item before its ``done``, and the buffer manager serves them in that order. ``done`` is sent only after the item's last word is written.
 
 Writer report
 ~~~~~~~~~~~~~
@@ -448,12 +451,12 @@ Each write stream p broadcasts its progress to the read streams (all registered)
      - words of that item written so far
    * - ``writer_cell_valid``, ``writer_cell``, ``writer_bank``
      - 1, 8, 4
-     - pulse: the first word of this cell of item ``writer_tag`` was written in the cycle before; with the first cell of an item, ``writer_bank`` is its first bank
+     - pulse when the first word of this cell of item ``writer_tag`` was written in the cycle before, and with the first cell of an item, ``writer_bank`` is its first bank
    * - ``writer_done_valid``, ``writer_done_length``, ``writer_done_truncated``
      - 1, 12, 1
-     - pulse: the last word of item ``writer_tag`` was written in the cycle before
+     - pulse when the last word of item ``writer_tag`` was written in the cycle before
 
-A read stream that follows a handed-over item keeps its own list of the item's cells from the pulses. It reads a word only when ``writer_tag`` is its item's tag and ``writer_words`` is above the word's index, or once ``writer_done_valid`` has been seen for its item. The buffer manager hands an item over in the cycle in which it answers the parser, so a read stream is listening before the write stream writes the item's first word. Tags count admission requests, refused ones too, so an older item with the same tag can still be storing when the hand-over arrives. The read stream therefore starts following only at a cell pulse of its tag that comes with ``writer_words`` below 16, which only an item's first cell can give.
+A read stream that follows a handed-over item keeps a list of the cells of the item, built from the pulses. It reads a word only when ``writer_tag`` is its item's tag and ``writer_words`` is above the word's index, or once ``writer_done_valid`` has been seen for its item. The buffer manager hands an item over in the cycle in which it answers the parser, and a read stream is therefore listening before the write stream writes the first word of the item. Tags count all admission requests, including refused ones. An older item with the same tag can thus still be storing when the hand-over arrives, and for this reason the read stream starts following only at a cell pulse of its tag that comes with ``writer_words`` below 16, which only an item's first cell can give.
 
 Buffer manager to egress
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -478,7 +481,7 @@ The cell returns of the write streams and read streams are ``write_free_valid``,
    * - ``pop_valid``, ``pop_ac``
      - 1, 2
      - egress to buffer manager
-     - the egress takes the first item of that queue; the head then stays not valid for a few cycles while the next descriptor is read
+     - the egress takes the first item of that queue, and the head then stays not valid for a few cycles while the next descriptor is read
    * - ``egress_idle``
      - 1
      - egress to buffer manager
@@ -486,11 +489,11 @@ The cell returns of the write streams and read streams are ``write_free_valid``,
    * - ``handover_valid``, ``handover_descriptor``, ``handover_tag``, ``handover_ac``
      - 1, 56, 2, 2
      - buffer manager to egress
-     - an admitted item for an idle egress with empty queues; ``first_cell``, ``first_bank`` and ``last_cell`` are not yet known
+     - an admitted item for an idle egress with empty queues, whose ``first_cell``, ``first_bank`` and ``last_cell`` are not yet known
    * - ``release_valid``, ``release_queue``, ``release_pool``, ``release_cells``
      - 1, 4, 1, 5
      - egress to buffer manager
-     - an item has been sent; its cells leave their pool
+     - an item has been sent and its cells leave their pool
    * - ``free_valid``, ``free_cell``
      - 1, 8
      - read stream to buffer manager
@@ -504,7 +507,7 @@ The cell returns of the write streams and read streams are ``write_free_valid``,
      - buffer manager to read stream
      - the successor
 
-The buffer manager hands an item over only when the egress is idle, its four queues are empty, it was not handed an item in the cycle before (``egress_idle`` lags the hand-over by a cycle), and no admitted item for it is still being stored. The last condition keeps the items of one MPDU in order. The egress releases an item's cells when the read stream has been granted its last word. A freed cell that is the last cell of a taken item is held out of the free map until the next head has been read from it, so it cannot be relinked first. Cells returned to a pool count for admissions 3 cycles later, and a change of a threshold register 1 cycle later. The link memory is written in even cycles and read in odd ones. Queue linking uses the link word of the previous item's last cell: appending item Y behind tail X writes {Y's first cell, Y's descriptor} to X's last cell, and taking X reads that word to find the next head. Each queue keeps its head descriptor, its tail's last cell and a count in registers.
+The buffer manager hands an item over only when the egress is idle, its four queues are empty, it was not handed an item in the cycle before (``egress_idle`` lags the hand-over by a cycle), and no admitted item for it is still being stored. The last condition keeps the items of one MPDU in order. The egress releases an item's cells when the read stream has been granted its last word. A freed cell that is the last cell of a taken item is held out of the free map until the next head has been read from it, which keeps it from being relinked first. Cells returned to a pool count for admissions 3 cycles later, and a change of a threshold register 1 cycle later. The link memory is written in even cycles and read in odd ones. Queue linking uses the link word in the last cell of the previous item. Appending item Y behind tail X writes {Y's first cell, Y's descriptor} to X's last cell, and taking X reads that word to find the next head. Each queue keeps its head descriptor, its tail's last cell and a count in registers.
 
 Read stream to egress
 ~~~~~~~~~~~~~~~~~~~~~
@@ -521,7 +524,7 @@ The egress tells its read stream which item to read next, and the read stream re
    * - ``read_item_valid``
      - 1
      - egress to read stream
-     - a new item to read; the read stream holds at most two (current and next)
+     - a new item to read, of which the read stream holds at most two (current and next)
    * - ``read_item_handover``, ``read_item_tag``, ``read_item_port``
      - 1, 2, 2
      - egress to read stream
@@ -592,7 +595,7 @@ Register port and configuration
 Bank schedule
 -------------
 
-Four write streams and four read streams move about one word a cycle each against 16 banks. Each stream keeps a bank pointer that advances by one for each word it moves. A write stream opens a cell at the bank under its pointer and records it as the item's first bank, so one ingress stream fills consecutive banks across cells and items. Each cycle a stream asks for the bank under its pointer, and for the next bank too when it has a second word ready (write) or room for one (read), because a 68-byte subframe takes 9 cell words for 8.5 port words. Two streams that collide are one bank apart afterwards and stay apart while both stream. A read stream that follows a write stream in cut-through asks only for words reported written, so it can neither pass the writer nor block it.
+Four write streams and four read streams move about one word a cycle each against 16 banks. Each stream keeps a bank pointer that advances by one for each word it moves. A write stream opens a cell at the bank under its pointer and records it as the first bank of the item. One ingress stream therefore fills consecutive banks across cells and items. Each cycle a stream asks for the bank under its pointer, and for the next bank too when it has a second word ready (write) or room for one (read), because a 68-byte subframe takes 9 cell words for 8.5 port words. Two streams that collide are one bank apart afterwards and stay apart while both stream. A read stream that follows a write stream in cut-through asks only for words reported written, which keeps it from passing or blocking the writer.
 
 Bus plan
 --------
@@ -611,11 +614,11 @@ Bus plan
    * - bank write
      - write streams to each bank
      - 64 data, 8 address, enables
-     - 0, the mux is at the bank
+     - 0 (the mux is at the bank)
    * - bank read
      - each bank to the read hub
      - 16 x 64
-     - 0, the hub register
+     - 0 (the hub register)
    * - egress read 0 to 3
      - read stream at the array to egress at the port edge
      - 2 x 64
@@ -626,7 +629,7 @@ Bus plan
      - 0
    * - table read
      - path and neighbor tables to lookup
-     - 128, 56
+     - 110 and 51 read bits (23 more drive nothing)
      - 0
 
 Routed lengths and layers are recorded with the routed design.
@@ -664,21 +667,21 @@ Cycle 0 is the transfer of the first ingress word of an MPDU whose first subfram
    * - 21
      - first stored word on the port
 
-The design gives 17 cycles against the bound of 18, and 16 for an MSDU without A-MSDU, whose mesh DA comes earlier. The host egress sends no MAC header, so its first word is the first stored word. Three things bring that word to the host port by cycle 17 as well: the write stream sends a word that reaches an empty station to its bank in the same cycle, the read stream plans its requests from the live writer report, and a first word that reaches an empty host egress goes straight to the output register. Under contention each competing port can add up to 2 cycles at the duplicate check and 1 at each of the lookup, admission and header arbiters, so with all four ports starting MPDUs together the latency can reach 26 cycles. The bound is required only without contention.
+The design gives 17 cycles against the bound of 18, and 16 for an MSDU without A-MSDU, whose mesh DA comes earlier. Because the host egress sends no MAC header, its first word is the first stored word. Three things bring that word to the host port by cycle 17 as well: the write stream sends a word that reaches an empty station to its bank in the same cycle, the read stream plans its requests from the live writer report, and a first word that reaches an empty host egress goes straight to the output register. Under contention each competing port can add up to 2 cycles at the duplicate check and 1 at each of the lookup, admission and header arbiters. With all four ports starting MPDUs together, the latency can therefore reach 26 cycles. The bound is required only without contention.
 
 Throughput
 ----------
 
-All four ports move one word a cycle in each direction at once for subframes of 64 bytes or more. The lookup takes one request a cycle, twice the one decision every two cycles that the ports need. Each sequence table serves one request every two cycles, against one request each 12 cycles or more from each port. A write or read stream may move two words a cycle, which covers the 9 cell words of a 68-byte subframe against its 8.5 port words. The link memory serves one write and one read every two cycles, against at most one of each for each item on each port. An egress that falls behind aggregates more subframes a frame, up to ``MAX_AMSDU``, so its header overhead never exceeds the ingress's.
+All four ports move one word a cycle in each direction at once for subframes of 64 bytes or more. The lookup takes one request a cycle, twice the one decision every two cycles that the ports need. Each sequence table serves one request every two cycles, against one request each 12 cycles or more from each port. A write or read stream may move two words a cycle, which covers the 9 cell words of a 68-byte subframe against its 8.5 port words. The link memory serves one write and one read every two cycles, against at most one of each for each item on each port. An egress that falls behind aggregates more subframes a frame, up to ``MAX_AMSDU``, and its header overhead therefore does not exceed that of the ingress.
 
 Floorplan
 ---------
 
-The die is a 3:2 rectangle at 50% utilization, counting cells and macros. The macros take 14,218 um2 (nineteen 256x64 at 16.72 x 42.0 um, two 256x32 at 8.36 x 42.0 and two 64x28 at 14.63 x 6.0). The plan's estimate of about 17,600 scan flops at 0.36 um2 and 36,400 other cells at about 0.09 um2 gives about 9,600 um2 of cells, so the die is about (14,218 + 9,600) / 0.5 = 47,600 um2, or 267 x 178 um at 3:2. The outline is fixed at RTL freeze from the synthesized area with scan flops in. The frozen synthesis has 16,622 um2 of cells, which gives a die of 317.628 x 211.680 um (67,236 um2) with a core of 64,968 um2 inside a 2.16 um margin. The floorplan takes that die as given.
+The die is a 3:2 rectangle at 50% utilization, counting cells and macros. The macros take 14,218 um2 (nineteen 256x64 at 16.72 x 42.0 um, two 256x32 at 8.36 x 42.0 and two 64x28 at 14.63 x 6.0). The estimate before synthesis of about 17,600 scan flops at 0.36 um2 and 36,400 other cells at about 0.09 um2 gives about 9,600 um2 of cells, which puts the die at about (14,218 + 9,600) / 0.5 = 47,600 um2, or 267 x 178 um at 3:2. The outline is fixed at RTL freeze from the synthesized area with scan flops in. The frozen synthesis has 16,622 um2 of cells, or 18,265 um2 once its flops are scan cells. With the macros this is 50% of a core of 64,968 um2, which lies inside a 2.16 um margin of a die of 317.628 x 211.680 um (67,236 um2). The floorplan takes that die as given.
 
-The 42 um tall macros form two rows about a horizontal spine. Each bank's pins lie on one edge, so the banks are placed in facing pairs, one of each pair mirrored, around a pin channel that opens onto the spine. The spine holds the write and read streams, the crossbar and the buffer manager. The access ports' logic sits at the west edge, the backhaul's at the east and the host's at the south, each with its port registers next to its pins. Pins are placed by interface: ports 0 and 1 on the west edge, port 2 on the east edge, on M4 and M6; port 3 on the south edge and ``clk``, ``rst_n``, ``reg_*`` and ``scan_*`` on the north edge, on M5 and M7. Signals route on M1 to M7. M8 and M9 carry the power grid, with M9 straps as the block's supply pins and M5 and M6 straps over the macros. Static IR drop is at most 3% on each rail, with the SRAMs at 4 mW for each 256x64, 2.5 mW for each 256x32 and 1 mW for each 64x28 (83 mW in all).
+The 42 um tall macros form two rows about a horizontal spine. The pins of each bank lie on one edge, and the banks are therefore placed in facing pairs, one of each pair mirrored, around a pin channel that opens onto the spine. The spine holds the write and read streams, the crossbar and the buffer manager. The logic of the access ports is placed at the west edge, that of the backhaul at the east and that of the host at the south, each with its port registers next to its pins. Pins are placed by interface. Ports 0 and 1 are on the west edge and port 2 is on the east edge, on M4 and M6. Port 3 is on the south edge, and ``clk``, ``rst_n``, ``reg_*`` and ``scan_*`` are on the north edge, on M5 and M7. Signals route on M1 to M7. M8 and M9 carry the power grid, with M9 straps as the supply pins of the block and M5 and M6 straps over the macros. Static IR drop is at most 3% on each rail, with the SRAMs at 4 mW for each 256x64, 2.5 mW for each 256x32 and 1 mW for each 64x28 (83 mW in all).
 
 Sizing
 ------
 
-``HEADER_WINDOW_BYTES`` sets how many bytes of each MPDU a parser holds in registers. It is accepted from 48 to 64 in steps of 8, and set after the first synthesis to bring the block nearest 50,000 cells. At 48 only A-MSDUs with HT Control go to the host, at 56 and above none do.
+``HEADER_WINDOW_BYTES`` sets how many bytes of each MPDU a parser holds in registers. It is accepted from 48 to 64 in steps of 8, and set after the first synthesis to bring the block nearest 50,000 cells. At 48 only A-MSDUs with HT Control go to the host, and at 56 and above none do.
