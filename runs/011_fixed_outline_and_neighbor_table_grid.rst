@@ -1,5 +1,5 @@
 Run 011: fixed outline, neighbor table grid and the ECO stage
-============================================================
+=============================================================
 
 This layout is the flow of commit 556b922 with 8 threads (``make final``), from the synthesis of the frozen RTL (commit f81d2fb). Three things changed against run 007. The floorplan takes the die of 317.628 x 211.680 um as given instead of computing it from the synthesized area, and it comes out the same. The two neighbor tables moved 6 um down, under the top pair of M8 straps, with a power grid of their own. The ECO stage (run 009) now runs between routing and fill. The placement guides are those of run 007 (trial k of run 010).
 
