@@ -3,7 +3,7 @@ Rosella-MFE integration
 
 The ``mfe`` block is the mesh backhaul forwarding engine of the tri-band Wi-Fi 7 access point SoC. It is one hardened ASAP7 level of 317.628 x 211.680 um with one clock at 1.0 GHz, one supply pair and 23 SRAMs. Its final layout (run 012, flow of commit dd26625, RTL frozen at commit f81d2fb) contains 137,837 cells. Each figure below names the run it comes from. The layout comes from run 012, and run 013 is the whole sign-off run on it.
 
-The whole sign-off run 013 on this layout gave SIGNOFF PASS. The block is nevertheless not signed off, because the bus plan check fails 2 of its 15 buses inside the block (bank write and bank read). These failures change no pin or budget.
+The whole sign-off run 013 on this layout gave SIGNOFF PASS, and so did the release run 014 on commit d184066 (tag ``v1.0``), which rebuilt the layout from the sources and gave the same figures. The block is nevertheless not signed off, because the bus plan check fails 2 of its 15 buses inside the block (bank write and bank read). These failures change no pin or budget.
 
 Hand-off views
 --------------
