@@ -28,7 +28,7 @@ The abstract and the two timing models are committed. ``make views`` writes the 
    * - ``mfe.gds``, ``mfe.v``, ``mfe.def``
      - layout, netlist and DEF of the final layout
 
-The timing models are written in the func mode, with ``scan_en`` at 0. The sign-off run 013 rebuilt them from a clean checkout and found them equal to the committed ones.
+The timing models are written in the func mode, with ``scan_en`` at 0, and each in a session with its corner alone. They leave out the driving cell that the constraints put on every input, because the model would otherwise count that driver into each arc, including those from ``clk``, and the top level would count its real driver a second time. The sign-off runs 013 and 014 rebuilt them from a clean checkout and found them equal to the committed ones.
 
 Pins
 ----
