@@ -3,6 +3,8 @@ PNR ?= laypnr
 SIM ?= poppy
 EQUIV ?= eqcheck
 OPENROAD ?= openroad
+# the router's own commands that the layout scripts call
+PNR_HOOKS ?= tools/pnr_hooks.tcl
 
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACROS := fakeram_256x64 fakeram7_256x32 fakeram7_64x28
