@@ -49,10 +49,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # bus stations
 # the settings name which guides are used: a port's ingress and egress go to
-# a strip along its pins (ports), the read data registers to the spine (hub),
-# and the bank write multiplexers to a line at the middle of the spine
-# (banks). Each guide is a region that holds its members and leaves the rest
-# of the design free to enter.
+# a strip along its pins (ports), the read data registers beside the line
+# (hub), and the bank write multiplexers to a line at the middle of the spine
+# (banks). Each guide is a region that holds its members during global
+# placement, and the placer kept all other cells out of it (run 015).
 proc box_of {insts} {
   set x0 1e12
   set y0 1e12
@@ -184,17 +184,23 @@ for {set index 0} {$index < 16} {incr index} {
 }
 
 # read data
-# the read data registers take the spine above and below the multiplexers
-guide hub hub [list {u_xbar.read_data\[*}] [list $array_x0 $spine_y0 $array_x1 $mux_y0] \
-  [list $array_x0 $mux_y1 $array_x1 $spine_y1]
+# the cells of HUB_CELLS (the read data registers) take two bands along the
+# multiplexer line, one each side, only as deep as their area at the station
+# density needs: the placer keeps other cells out of a region, and a hub over
+# the whole spine pushed the units around it out of the array (run 015).
+set hub_cells [regexp -all -inline {\S+} $::env(HUB_CELLS)]
+set hub_depth [expr {round([cell_area $hub_cells] / $::env(STATION_DENSITY) / ($array_x1 - $array_x0) / 2)}]
+guide hub hub $hub_cells [list $array_x0 [expr {$mux_y0 - $hub_depth}] $array_x1 $mux_y0] \
+  [list $array_x0 $mux_y1 $array_x1 [expr {$mux_y1 + $hub_depth}]]
 
 # port strips
 # a port's ingress and egress share one strip along its pins, at least
 # PORT_STRIP_LENGTH long and deep enough to hold both at the station
 # density. Two ports on one edge split it half-way between their pins, so
 # that no two strips overlap, which the legalizer cannot resolve. The write
-# station registers of STATION_PORTS join their port's strip, since port 2's
-# settle west of it otherwise, drawn to the bank multiplexers they feed.
+# station registers of STATION_PORTS join their port's strip, since some of
+# them settle outside it otherwise, drawn to the bank multiplexers they feed
+# (runs 012 and 015).
 set core [$block getCoreArea]
 set strips {}
 for {set port 0} {$port < 4} {incr port} {
@@ -265,9 +271,9 @@ foreach strip $strips {
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 
 # crossbar padding
-# the placer packs the bank muxes of the whole array at its middle, near
-# their common inputs, and their outputs leave that spot side by side along
-# the spine. Free sites beside each crossbar cell thin that spot out.
+# the crossbar's multiplexers and their broadcast inputs are dense wherever
+# they stand, on the line or, without its guide, packed at the middle of the
+# spine. Free sites beside each crossbar cell thin them out.
 set crossbar [get_cells -quiet u_xbar.*]
 if {$::env(CROSSBAR_PADDING) > 0 && [llength $crossbar] > 0} {
   set_placement_padding -instances $crossbar -left $::env(CROSSBAR_PADDING) -right $::env(CROSSBAR_PADDING)

@@ -10,6 +10,8 @@ set block [ord::get_db_block]
 source $flow_dir/checks.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/near_loads.tcl
+source $flow_dir/bus_layers.tcl
+source $::env(PNR_HOOKS)
 
 # the timing graph is built ahead of the constraints, so that warnings of
 # the libraries stay out of the constraints' log
@@ -42,6 +44,8 @@ proc timing_summary {stage} {
 # metal above them, so the rule widens the spacing alone.
 create_ndr -name clock_double -spacing *2
 assign_ndr -ndr clock_double -all_clocks
+
+keep_buses_up
 
 # global route
 set start [clock seconds]
