@@ -22,14 +22,16 @@ The spine is the box between the two bank rows, as wide as the array (99.5 to 27
      - within 60 um of the port's edge
    * - spine
      - the read data registers (``u_xbar.read_data``)
-     - between the bank rows
+     - between the bank rows, held in two bands along the multiplexer line
    * - multiplexer line
      - each bank's write multiplexers (``u_xbar.g_bank[i].u_bank``)
      - under the bank at the middle of the spine, the north row's above the centre line and the south row's below it
 
 A write station counts as in its port strip when it lies west of the array for a west port, east of it for an east port, and below the spine for the south port. The multiplexers of a bank lie at most 48 um from the bank, the sum of half the spine height (43 um) and half a channel (5 um).
 
-The placement guides (``STATION_GUIDES`` in ``flow/layout.mk``) find their members by name and hold them to a region during global placement. The flow uses only the port strips (``ports``), as in run 007. The strips of the ports in ``STATION_PORTS`` (2 and 3) also hold their write station registers. Left free, the station registers of port 2 settle west of the east side of the array, and those of port 3 move into the spine once those of port 2 are held (run 012). The guides of the multiplexer line (``banks``) and of the read data registers (``hub``) are settings that all trials so far have had to leave off, because with them the layout missed setup at global routing or did not finish detailed routing (run 010). The layout therefore does not yet follow the plan for the bank write and bank read buses.
+The placement guides (``STATION_GUIDES`` in ``flow/layout.mk``) find their members by name and hold them to a region during global placement. The flow uses all three: the port strips (``ports``), the multiplexer line (``banks``) and the read data bands (``hub``), from run 015 on. The strips of the ports in ``STATION_PORTS`` (0, 2 and 3) also hold their write station registers. Left free, some station registers of these ports settle outside their strip, drawn to the multiplexers that read them (runs 012 and 015); those of port 1 stay in its strip unaided.
+
+Each bank's multiplexers are held in a box 16 um deep that starts at the middle of the spine and reaches toward the bank, as wide as the bank and half the channel on its pin side (``BANK_MUX_DEPTH``). The read data registers are held in two bands along the line, one each side, each only as deep as their area at the station density of 0.65 needs (0.8 um). The placer keeps all other cells out of a guide's region. With the read data registers held in the whole spine, as run 010 had it, the other units of the spine moved out of the array, and the crossbar's read multiplexers went to the south-east corner, 350 um from the far banks. With a line 8 um deep, the broadcasts along it did not finish detailed routing (run 015).
 
 Timing budget
 -------------
@@ -131,9 +133,9 @@ Stations
 
 The write station is not needed for reach. The bypass already takes a word from the stream register at the port edge to the bank pin in one cycle, over up to 318 um, with 125 ps of slack. The station buffer holds the words that lose bank arbitration and paces the parser by credits. It stands in the strip of its port, next to the ingress logic whose words it takes, because its outputs then start from the same place as the bypass. An earlier plan put the write stations in the spine. With the stations held there and the multiplexers beside their banks, the layout missed setup by 427 ps at global routing before repair, against 269 ps with the stations in the strips (run 010).
 
-The bank write multiplexers are not needed near their banks for reach either, since the path from a write station through the multiplexer to the bank pin has 355 um of reach. What sets their place is the broadcast of the four write streams to sixteen banks. With the multiplexers in the channels beside their banks or in bands along the bank edges, every stream bit had to reach sixteen places spread over two rows, and global routing missed setup by 85 to 115 ps after repair (run 010). On one line at the middle of the spine, under their banks, the broadcasts reach all sixteen banks along that line, each multiplexer drives the pins of its bank up to 48 um away, and global routing met setup with 17 ps to spare. That placement did not finish detailed routing, though. About 140 spacing violations on M2 stayed at the channel through which the multiplexer outputs of four banks and the read data of four banks leave the line. Without the guide, the placer packs the multiplexers at the middle of the spine, up to 100 um from their bank.
+The bank write multiplexers are not needed near their banks for reach either, since the path from a write station through the multiplexer to the bank pin has 355 um of reach. What sets their place is the broadcast of the four write streams to sixteen banks. With the multiplexers in the channels beside their banks or in bands along the bank edges, every stream bit had to reach sixteen places spread over two rows, and global routing missed setup by 85 to 115 ps after repair (run 010). On one line at the middle of the spine, under their banks, the broadcasts reach all sixteen banks along that line, and each multiplexer drives the pins of its bank up to 48 um away. Without the guide, the placer packs the multiplexers at the middle of the spine, up to 100 um from their bank (run 012). The line is 16 um deep, which gives the broadcasts twice the tracks of the 8 um line of run 010; the layout with it met setup after the ECO stage with 17.0 ps to spare (run 015).
 
-The read data registers are the station of the bank read and stand in the spine, where each is at most half the spine's height from the banks of both rows. The egress FIFO registers are the station of the egress read and stand within 60 um of their port's edge.
+The read data registers are the station of the bank read and stand in the spine, in the two bands along the multiplexer line, where each is at most half the spine's height from the banks of both rows. The egress FIFO registers are the station of the egress read and stand within 60 um of their port's edge.
 
 Buses
 -----
@@ -142,7 +144,7 @@ Width counts data bits. The check also counts the control bits that travel with 
 
 A bit is followed along its routed wires from the source pin to each bus load, and through each repeater onto the next net. That path may be at most 1.5 times the distance between the two pins plus 30 um. The detour is judged for each load because on a net with many loads the whole wire counts the branches to the other loads. A load that the wires of its net do not reach fails the bus.
 
-Upper layers are M4 to M7. Signals use M2 to M7 only.
+Upper layers are M4 to M7. Signals use M2 to M7 only. The route stage holds the lookup request nets and their repeaters to M4 to M7 (``BUS_LAYERS``), since they cross the die without a station and the router had put 55% of one of them on M2 (run 015). The other buses are not held to layers.
 
 .. list-table::
    :header-rows: 1
@@ -197,62 +199,90 @@ The check can also run on the global-route guides (``--guides``). Each guide box
 Routed result
 -------------
 
-The table compares the final layout of run 012 (the flow of commit dd26625, after the ECO stage) with the plan. The figures are the output of the check on the DEF of the ECO stage in the closing run 013, which gave the same lines as run 012 and as the release run 014. Thirteen buses pass and two fail. The layout therefore does not yet match the plan, and the bus plan stays open in the pending list of the sign-off.
+The table compares the final layout of run 015 (the flow of commit 73187fd, after the ECO stage) with the plan. The figures are the output of the check on the DEF of the ECO stage in the closing run 016, which gave the same lines as run 015. All 15 buses pass.
 
 .. list-table::
    :header-rows: 1
 
    * - Bus
+     - Width (bits, with control)
      - Routed mean / longest (um)
      - Layers (share of wire)
      - Result
    * - ingress write 0
-     - 12 / 56
-     - M4 44%, M2 30%, M3 17%, M6 6%
+     - 216
+     - 12 / 50
+     - M4 32%, M2 29%, M6 24%, M3 11%
      - pass
    * - ingress write 1
-     - 27 / 87
-     - M4 31%, M5 19%, M2 18%, M3 16%, M6 13%
+     - 216
+     - 29 / 89
+     - M4 29%, M5 25%, M2 16%, M3 15%, M6 11%
      - pass
    * - ingress write 2
-     - 14 / 60
-     - M4 32%, M2 24%, M6 20%, M3 16%, M5 8%
+     - 216
+     - 16 / 57
+     - M4 32%, M2 24%, M3 19%, M6 15%, M5 10%
      - pass
    * - ingress write 3
-     - 18 / 89
-     - M4 28%, M3 23%, M2 17%, M5 15%, M6 14%
+     - 216
+     - 19 / 90
+     - M3 26%, M5 22%, M4 21%, M2 15%, M7 8%, M6 8%
      - pass
    * - bank write
-     - 31 / 90
-     - M6 46%, M7 30%, M5 15%, M4 7%
-     - fails: 290 of 1,024 multiplexer outputs stand more than 48 um from their bank
+     - 1024
+     - 36 / 46
+     - M7 47%, M5 42%, M3 7%
+     - pass
    * - bank read
-     - 118 / 200
-     - M5 35%, M6 22%, M3 15%, M4 14%, M2 7%, M7 7%
-     - fails: 37 of 512 read data registers stand outside the spine, among them a group below it near x 165 um
+     - 1024
+     - 122 / 240
+     - M6 32%, M5 23%, M7 19%, M3 11%, M4 9%, M2 6%
+     - pass
    * - egress read 0
-     - 176 / 226
-     - M4 44%, M6 28%, M2 18%
+     - 128
+     - 146 / 211
+     - M2 35%, M4 32%, M6 20%, M3 10%
      - pass
    * - egress read 1
-     - 160 / 238
-     - M4 47%, M2 25%, M6 21%
+     - 128
+     - 123 / 181
+     - M4 40%, M2 27%, M6 22%, M3 8%
      - pass
    * - egress read 2
-     - 61 / 88
-     - M4 46%, M2 28%, M3 13%, M6 9%, M5 5%
+     - 128
+     - 62 / 123
+     - M4 37%, M6 22%, M5 22%, M3 10%, M2 9%
      - pass
    * - egress read 3
-     - 127 / 218
-     - M5 30%, M2 21%, M4 17%, M6 15%, M3 11%, M7 7%
+     - 128
+     - 111 / 167
+     - M5 41%, M7 18%, M3 17%, M6 10%, M4 9%
      - pass
-   * - lookup request 0 to 3
-     - 66 to 131 / 104 to 221
-     - mostly M4 and M5
+   * - lookup request 0
+     - 49
+     - 47 / 58
+     - M5 40%, M6 33%, M4 25%
+     - pass
+   * - lookup request 1
+     - 49
+     - 111 / 130
+     - M7 37%, M5 37%, M6 15%, M4 11%
+     - pass
+   * - lookup request 2
+     - 49
+     - 241 / 306
+     - M6 54%, M4 36%, M5 7%
+     - pass
+   * - lookup request 3
+     - 49
+     - 116 / 139
+     - M5 66%, M7 28%
      - pass
    * - table read
-     - 22 / 97
-     - M5 36%, M3 25%, M4 17%, M7 17%
+     - 161
+     - 25 / 77
+     - M5 38%, M3 31%, M4 17%, M7 11%
      - pass
 
 The detours of run 011 were not routing detours. The repair on global routes had hung loads beside the source on the far end of a repeater chain, and the path to them therefore ran out to the far loads and back. The route stage now moves such loads back up their chains (run 012).

@@ -11,3 +11,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,cell_a
 012,dd26625,eco,41.9,0,12.3,0,0,137837,,53.1,012_ingress_write_stations_and_near_loads.rst
 013,1737803,signoff,42.0,0,12.0,0,0,137837,19988,53.1,013_closing_signoff_run.rst
 014,d184066,signoff,42.0,0,12.0,0,0,137837,19988,53.1,014_release_run.rst
+015,73187fd,eco,17.0,0,12.5,0,0,141811,,53.5,015_bus_plan_guides.rst
