@@ -1,9 +1,11 @@
 Rosella-MFE integration
 =======================
 
-The ``mfe`` block is the mesh backhaul forwarding engine of the tri-band Wi-Fi 7 access point SoC. It is one hardened ASAP7 level of 317.628 x 211.680 um with one clock at 1.0 GHz, one supply pair and 23 SRAMs. Its final layout (run 012, flow of commit dd26625, RTL frozen at commit f81d2fb) contains 137,837 cells. Each figure below names the run it comes from. The layout comes from run 012, and run 013 is the whole sign-off run on it.
+The ``mfe`` block is the mesh backhaul forwarding engine of the tri-band Wi-Fi 7 access point SoC. It is one hardened ASAP7 level of 317.628 x 211.680 um with one clock at 1.0 GHz, one supply pair and 23 SRAMs. Its final layout (run 015, flow of commit 73187fd, RTL frozen at commit f81d2fb) contains 141,811 cells. Each figure below names the run it comes from. The layout comes from run 015, and run 016 is the whole sign-off run on it.
 
-The whole sign-off run 013 on this layout gave SIGNOFF PASS, and so did the release run 014 on commit d184066 (tag ``v1.0``), which rebuilt the layout from the sources and gave the same figures. The block is nevertheless not signed off, because the bus plan check fails 2 of its 15 buses inside the block (bank write and bank read). These failures change no pin or budget.
+The whole sign-off run 016 on this layout, from a clean checkout of commit b058a6e, gave SIGNOFF PASS in both modes at every corner, and every check of the project's own passed, the bus plan check with all 15 buses. The block is signed off on that commit.
+
+Release 1.0 (tag ``v1.0``, commit d184066, release run 014) holds the earlier layout of run 012, whose bus plan check failed 2 of its 15 buses inside the block. The layout of run 015 places those buses as the plan says. It has the same pins, abstract and budgets, and new timing models.
 
 Hand-off views
 --------------
@@ -28,7 +30,7 @@ The abstract and the two timing models are committed. ``make views`` writes the 
    * - ``mfe.gds``, ``mfe.v``, ``mfe.def``
      - layout, netlist and DEF of the final layout
 
-The timing models are written in the func mode, with ``scan_en`` at 0, and each in a session with its corner alone. They leave out the driving cell that the constraints put on every input, because the model would otherwise count that driver into each arc, including those from ``clk``, and the top level would count its real driver a second time. The sign-off runs 013 and 014 rebuilt them from a clean checkout and found them equal to the committed ones.
+The timing models are written in the func mode, with ``scan_en`` at 0, and each in a session with its corner alone. They leave out the driving cell that the constraints put on every input, because the model would otherwise count that driver into each arc, including those from ``clk``, and the top level would count its real driver a second time. The sign-off run 016 rebuilt them from a clean checkout and found them equal to the committed ones.
 
 Pins
 ----
@@ -195,21 +197,21 @@ Clock
      - Clock pins
      - Run
    * - SS
-     - 289.1
-     - 320.4
-     - 31.3
+     - 302.1
+     - 324.2
+     - 22.1
      - 22,564
-     - 013
+     - 016
    * - FF
-     - 172.6
-     - 196.8
-     - 24.2
+     - 181.4
+     - 200.8
+     - 19.3
      - 22,564
-     - 013
+     - 016
 
-The insertion delays are the late arrivals at all register and SRAM clock pins, with the clock gates left out. The latest pins are those of the bank SRAM ``u_xbar.g_bank[5]`` at both corners.
+The insertion delays are the late arrivals at all register and SRAM clock pins, with the clock gates left out. The latest pin is a register of port 1's ingress (``u_ingress1.window[146]``) at SS and the bank SRAM ``u_xbar.g_bank[6]`` at FF.
 
-The port budgets count from the mean clock arrival at the registers, taken midway between early and late and without the SRAMs and clock gates. The constraints of ``make views`` stand for that mean with the register nearest to it, which is ``u_write0.items[0][57]`` on the layout of run 012. Its late arrival is 297.3 ps at SS and 181.0 ps at FF (run 013). The sign-off run 013 passed its check of the port registers against that mean.
+The port budgets count from the mean clock arrival at the registers, taken midway between early and late and without the SRAMs and clock gates. The constraints of ``make views`` stand for that mean with the register nearest to it, which is ``u_write3.writer_cell[5]`` on the layout of run 015. Its late arrival is 310.5 ps at SS and 189.1 ps at FF (run 016). The sign-off run 016 passed its check of the port registers against that mean.
 
 Reset and table walk
 --------------------
@@ -232,7 +234,7 @@ After reset a table walk writes all path, neighbor and sequence table words to z
 
 A reset in the middle of traffic discards all stored frames. A frame partly sent on an egress is not completed, and the receiving MAC or host sees it end without ``tlast``. The packet banks and the link memory are not cleared. The Interface, section Reset, gives the rules in full.
 
-A simulation in four-state mode starts the final netlist of run 012 from an unknown state and requires all ``tready``, ``tvalid``, ``tlast`` and ``reg_ack`` outputs to be known from the third edge after ``rst_n`` falls to the 300th. This simulation passed.
+A simulation in four-state mode starts the final netlist of run 015 from an unknown state and requires all ``tready``, ``tvalid``, ``tlast`` and ``reg_ack`` outputs to be known from the third edge after ``rst_n`` falls to the 300th. This simulation passed.
 
 Register port
 -------------
@@ -257,11 +259,11 @@ The block has 16 scan chains of mux-D scan flops. Chain n runs from ``scan_in[n]
      - 1,409
      - inverted
 
-The only output of each scan flop is QN, and a bit is therefore inverted once for each flop it passes. The lengths and polarities are those of the final netlist of run 012.
+The only output of each scan flop is QN, and a bit is therefore inverted once for each flop it passes. The lengths and polarities are those of the final netlist of run 015.
 
 To shift, ``scan_en`` is held at 1 for the whole shift and ``clk`` runs at 100 MHz. The scan mode gives every pin 4,000 ps (40% of the shift period) outside the block. While ``scan_en`` is 1 each SRAM wrapper holds its macro's enable low, so that shifting writes no table. Capture cycles run with ``scan_en`` at 0, which the func mode times. Each ``scan_out`` is the last flop of its chain. Because that flop can be a data register without reset, the output is defined only while shifting.
 
-The shift simulation of the final netlist of run 012 (run 013) traced each chain and then shifted a walking one, an alternating run and a pseudo-random run through all 16 at a 10 ns period (4,251 shifts). All chains passed.
+The shift simulation of the final netlist of run 015 (run 016) traced each chain and then shifted a walking one, an alternating run and a pseudo-random run through all 16 at a 10 ns period (4,251 shifts). All chains passed.
 
 Supply pins and grid
 --------------------
@@ -340,14 +342,14 @@ The share of the block in the IR-drop budget is 3% of static drop on each rail, 
      - Run
    * - ``VDD``
      - 3%
-     - 1.69% (11.9 mV)
+     - 1.68% (11.8 mV)
      - link memory (``u_bufmgr.u_link.u_macro``)
-     - 013
+     - 016
    * - ``VSS``
      - 3%
-     - 1.25% (8.8 mV)
+     - 1.25% (8.75 mV)
      - neighbor table (``u_lookup.u_neighbor_hi.u_macro``)
-     - 013
+     - 016
 
 The analysis is static. Its power comes from the workload of the sign-off command on the final netlist, with the SRAM power figures below. The drop is therefore an estimate as well.
 
@@ -380,7 +382,7 @@ The sign-off adds a fixed figure at 1 GHz for each SRAM to what the SRAM librari
      - 1.0
      - 2.0
 
-The split below is that of run 008, on the older layout of run 007, from the workload of the sign-off at TT in the func mode.
+The split below is that of the sign-off run 016, from its workload at TT in the func mode.
 
 .. list-table::
    :header-rows: 1
@@ -392,13 +394,13 @@ The split below is that of run 008, on the older layout of run 007, from the wor
    * - sequential
      - 29.0
    * - combinational
-     - 18.8
+     - 21.2
    * - clock
-     - 10.6
+     - 11.0
    * - total
-     - 207.6
+     - 210.5
 
-The SRAM group holds the fixed figures above and what the SRAM libraries state, and both it and the total are therefore estimates. The activity comes from a simulation without cell delays, and glitch power is therefore left out. The sign-off run 013 gave 208.4 mW on the layout of run 012, of which 149.3 mW is in the SRAMs.
+The SRAM group holds the fixed figures above and what the SRAM libraries state, and both it and the total are therefore estimates. The activity comes from a simulation without cell delays, and glitch power is therefore left out.
 
 Timing results
 --------------
@@ -410,25 +412,25 @@ Timing results
      - Value
      - Run
    * - setup WNS, func, SS
-     - +41.9 ps, TNS 0
-     - 012
+     - +17.0 ps, TNS 0
+     - 015
    * - hold WNS, func, SS
-     - +29.9 ps
-     - 012
+     - +30.3 ps
+     - 015
    * - hold WNS, func, FF
-     - +12.3 ps
-     - 012
+     - +12.5 ps
+     - 015
    * - slew and capacitance violations
      - 0
-     - 012
+     - 015
    * - worst setup slack of the sign-off, func, SS
-     - +42.0 ps
-     - 013
+     - +13.5 ps
+     - 016
    * - worst hold slack of the sign-off, func, FF
      - +12.0 ps
-     - 013
+     - 016
 
-The figures of run 012 are those of the router's extraction after the post-route ECO stage. The sign-off run 013 gave a worst setup slack of +42.0 ps and a worst hold slack of +12.0 ps over both modes and every corner.
+The figures of run 015 are those of the router's extraction after the post-route ECO stage. The sign-off run 016 gave a worst setup slack of +13.5 ps and a worst hold slack of +12.0 ps over both modes and every corner.
 
 Figures on typical SRAM models
 ------------------------------
@@ -437,18 +439,17 @@ The SRAMs have a timing view at the typical corner only, and the same view serve
 
 * every setup and hold slack of a path that starts or ends at an SRAM, at SS and FF
 * the clock arrival at the SRAM clock pins, among them the latest pins of the clock tree
-* the SRAM power and the total power of runs 008 and 013
-* the IR drop of run 013, which uses the same SRAM figures
+* the SRAM power and the total power of run 016
+* the IR drop of run 016, which uses the same SRAM figures
 
 Not checked
 -----------
 
-* DRC judges 141 of the 704 windows of 10 um of the die for each seed. On the layout of run 012 it ran with the default draw and with seeds 2 and 3 (run 013) and found no judged violation. Together they cover at most 423 of the 704 windows, since the draws may overlap. Markers in the rules that stock ASAP7 blocks also break (93,800 to 100,835) are not judged.
-* The PDK has no LVS deck and no antenna rules. LVS traced the metal and vias to the cell pins without extracting devices, with the SRAMs as black boxes taken from their LEF pins (run 013).
+* DRC judges 141 of the 704 windows of 10 um of the die for each seed. On the layout of run 015 it ran with the default draw and with seeds 2 and 3 (run 016) and found no judged violation. Together they cover at most 423 of the 704 windows, since the draws may overlap. Markers in the rules that stock ASAP7 blocks also break (103,139 to 106,147) are not judged.
+* The PDK has no LVS deck and no antenna rules. LVS traced the metal and vias to the cell pins without extracting devices, with the SRAMs as black boxes taken from their LEF pins (run 016).
 * One set of RC rules serves the slow and the fast corner, and ``mfe_slow.spef`` and ``mfe_fast.spef`` are therefore one extraction.
 * Power and IR drop are estimates, and IR drop is static only. Dynamic drop was not analyzed.
 * No timing model is delivered at TT.
 * A change of ``scan_en`` between shift and capture is timed in neither mode, because each mode holds it constant.
 * No test patterns were generated, and the fault coverage of the scan chains is therefore not measured. Only the shift was simulated.
-* Equivalence of the netlist with the RTL was checked with ``scan_en`` at 0, and ``scan_out`` was not compared (run 013).
-* The bus plan check fails 2 of the 15 wide buses inside the block, as listed in the Bus plan, section Routed result. It concerns placement inside the block and changes no pin or budget, but it stays open.
+* Equivalence of the netlist with the RTL was checked with ``scan_en`` at 0, and ``scan_out`` was not compared (run 016).

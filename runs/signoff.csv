@@ -1,15 +1,15 @@
 name,figure,value
 mfe,bench_cut_through_cycles,17
 mfe,bench_line_rate_pct,100
-mfe,cell_area_um2,19988
+mfe,cell_area_um2,20293.1
 mfe,core_area_um2,64967.5
 mfe,die_area_um2,67235.5
 mfe,excepted_endpoints,0
 mfe,exceptions,2
-mfe,hold_slack_ns,0.011995
+mfe,hold_slack_ns,0.011955
 mfe,period_ns,1
-mfe,power_mw,208.443
-mfe,setup_slack_ns,0.04197
+mfe,power_mw,210.506
+mfe,setup_slack_ns,0.013451
 mfe,synth_cells,118452
 mfe,timed_endpoints,94055
-mfe,wire_length_um,1.42447e+06
+mfe,wire_length_um,1.59068e+06

@@ -4,38 +4,40 @@ Rosella-MFE is the mesh backhaul forwarding engine of a tri-band Wi-Fi 7 access 
 
 ![Routed block](doc/images/mfe_routed.png)
 
-The picture shows the final layout of run 012, which the release run 014 rebuilt unchanged: two rows of SRAMs about the spine, the 16 packet banks in facing pairs, the neighbor tables under the top M8 straps by the north edge, each port's logic and write station in a strip along its pins (ports 0 and 1 west, port 2 east, port 3 south), and the signal wiring on M2 to M7 under the M8 and M9 grid. `doc/images/mfe_placed.png` is the placed block.
+The picture shows the final layout of run 015, which the closing run 016 rebuilt unchanged: two rows of SRAMs about the spine, the 16 packet banks in facing pairs with their write multiplexers on a line at the middle of the spine, the neighbor tables under the top M8 straps by the north edge, each port's logic and write station in a strip along its pins (ports 0 and 1 west, port 2 east, port 3 south), and the signal wiring on M2 to M7 under the M8 and M9 grid. `doc/images/mfe_placed.png` is the placed block.
 
 ## Status
 
-Release 1.0 is commit `d184066`, tagged `v1.0`. The whole sign-off run with the release bars on a clean checkout of it (run 014, `make signoff SIGNOFF_FLAGS=--release`) gave SIGNOFF PASS for `mfe` (30 checks passed, 4 not applicable), with every recorded figure equal to that of the closing run 013. The block is still not signed off, because the bus plan check among the project's own checks fails 2 of its 15 buses (bank write and bank read). That miss stays in `signoff/pending` with its cause, and the release was made from this layout, the best routed one so far.
+The block is signed off on commit `b058a6e`. The whole sign-off run on a clean checkout of it (run 016, `make signoff SIGNOFF_FLAGS=--record`) gave SIGNOFF PASS for `mfe` in both modes at every corner, and every check of the project's own (`make own-checks`) passed, the bus plan check with all 15 buses. `signoff/pending` is empty.
+
+Release 1.0 is commit `d184066`, tagged `v1.0`, with the earlier layout of run 012. Its whole sign-off run with the release bars (run 014, `make signoff SIGNOFF_FLAGS=--release`) gave SIGNOFF PASS for `mfe` (30 checks passed, 4 not applicable), but the bus plan check failed 2 of its 15 buses there (bank write and bank read), so that release was not signed off. The layout of run 015 places those buses as the plan says, with the same pins, abstract and budgets. It has not yet had a run with the release bars, which the next release needs.
 
 ## Targets and results
 
-Each figure names its run and commit. Run 014 rebuilt the whole flow from an empty build folder at the release commit `d184066`, whose layout flow is that of commit `1737803` (run 012). The RTL is frozen at commit `f81d2fb`.
+Each figure names its run and commit. Run 016 rebuilt the whole flow from an empty build folder at commit `b058a6e`, whose layout flow is that of commit `73187fd` (run 015). The RTL is frozen at commit `f81d2fb`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS in both modes at every corner, with the release bars | SIGNOFF PASS, 30 checks passed, 4 not applicable (frozen, antenna, levels, faults), record 16 of 16 | 014 | `d184066` |
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | worst setup slack +42.0 ps in the sign-off's slack check (36 of 36 items), and +41.9 ps at SS in the flow after the ECO stage | 014 | `d184066` |
-| Hold at SS and FF | 8 ps uncertainty | worst hold slack +12.0 ps in the sign-off, and +29.9 ps at SS and +12.3 ps at FF in the flow after the ECO stage | 014 | `d184066` |
-| Cells | about 50,000, with 118,000 planned in the limits as the size of the frozen synthesis | 118,452 cells and 22,541 flops after synthesis, 137,837 in the final layout | 014 | `d184066` |
+| Sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS, 29 checks passed, 5 not applicable (frozen, antenna, levels, faults, and record, whose 14 figures this run wrote) | 016 | `b058a6e` |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | worst setup slack +13.5 ps in the sign-off's slack check (36 of 36 items), and +17.0 ps at SS in the flow after the ECO stage | 016 | `b058a6e` |
+| Hold at SS and FF | 8 ps uncertainty | worst hold slack +12.0 ps in the sign-off, and +30.3 ps at SS and +12.5 ps at FF in the flow after the ECO stage | 016 | `b058a6e` |
+| Cells | about 50,000, with 118,000 planned in the limits as the size of the frozen synthesis | 118,452 cells and 22,541 flops after synthesis, 141,811 in the final layout | 016 | `b058a6e` |
 | Header window | 48 to 64 bytes, nearest 50,000 cells | 48 bytes (116,736 cells, against 118,168 at 56 and 117,784 at 64) | 001 | `18ad0d8` |
-| Outline and utilization | 3:2 at 50% starting utilization, fixed at RTL freeze | die 317.628 x 211.680 um (67,236 um2), fixed, at 50.0% at the floorplan and 53.1% final | 014 | `d184066` |
-| Routing | no overflow, no violations, signals on M1 to M7 | 0 tracks of overflow at global route, 0 violations after detailed route and the ECO, routing check 5 of 5, 1,424,475 um of signal wire | 014 | `d184066` |
-| Clock tree | skew and insertion delay measured at every corner | SS 289.1 to 320.4 ps (skew 31.3 ps), FF 172.6 to 196.8 ps (skew 24.2 ps) over 22,564 clock pins | 014 | `d184066` |
-| Line rate | 100% on every port | 100.0% (`line_rate_pct`) on the RTL and on the final netlist | 014 | `d184066` |
-| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`) on the RTL, and 17 in each of the four seeds of `+test=latency` on the final netlist (gate-level run of the sign-off) | 014 | `d184066` |
-| SLVT share | at most 35% of cells | 12.7% of the cells of the final layout | 014 | `d184066` |
-| IR drop | at most 3% per rail | 1.69% VDD (11.9 mV, link memory), 1.25% VSS (8.75 mV, neighbor table), static | 014 | `d184066` |
-| DRC and LVS | no error class beyond a stock block's | DRC passed on 141 of 704 windows, LVS passed, and DRC with seeds 2 and 3 passed on the same layout | 014, 013 | `d184066`, `1737803` |
-| Bus plan | every bus between the port edges, tables and bank array checked against the layout | 13 of 15 buses pass, while bank write and bank read fail (`doc/bus_plan.rst`) | 014 | `d184066` |
+| Outline and utilization | 3:2 at 50% starting utilization, fixed at RTL freeze | die 317.628 x 211.680 um (67,236 um2), fixed, at 50.0% at the floorplan and 53.5% final | 016 | `b058a6e` |
+| Routing | no overflow, no violations, signals on M1 to M7 | 0 tracks of overflow at global route, 0 violations after detailed route and the ECO, routing check 5 of 5, 1,590,681 um of signal wire | 016 | `b058a6e` |
+| Clock tree | skew and insertion delay measured at every corner | SS 302.1 to 324.2 ps (skew 22.1 ps), FF 181.4 to 200.8 ps (skew 19.3 ps) over 22,564 clock pins | 016 | `b058a6e` |
+| Line rate | 100% on every port | 100.0% (`line_rate_pct`) on the RTL and on the final netlist | 016 | `b058a6e` |
+| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`) on the RTL, and 17 in each of the four seeds of `+test=latency` on the final netlist (gate-level run of the sign-off) | 016 | `b058a6e` |
+| SLVT share | at most 35% of cells | 14.0% of the cells of the final layout | 016 | `b058a6e` |
+| IR drop | at most 3% per rail | 1.68% VDD (11.8 mV, link memory), 1.25% VSS (8.75 mV, neighbor table), static | 016 | `b058a6e` |
+| DRC and LVS | no error class beyond a stock block's | DRC passed on 141 of 704 windows with the default draw and with seeds 2 and 3, LVS passed | 016 | `b058a6e` |
+| Bus plan | every bus between the port edges, tables and bank array checked against the layout | 15 of 15 buses pass (`doc/bus_plan.rst`) | 016 | `b058a6e` |
 
 ## Closed and open
 
-Closed: the specification, the Murphi models of the sequence remap, the RTL of every unit, the testbench and reference model, the constraints in both modes, synthesis, the fixed outline, floorplan and placement with 16 stitched and balanced scan chains and a scan enable buffer tree, the clock tree with the SRAM clock pins on the register tree, global and detailed routing, the post-route ECO stage, fill and the GDS, the hand-off views, equivalence of the placed netlist with the RTL, coverage of 98.7% of lines and 99.1% of branches in CI, and release 1.0 (run 014).
+Closed: the specification, the Murphi models of the sequence remap, the RTL of every unit, the testbench and reference model, the constraints in both modes, synthesis, the fixed outline, floorplan and placement with 16 stitched and balanced scan chains and a scan enable buffer tree, the clock tree with the SRAM clock pins on the register tree, global and detailed routing, the post-route ECO stage, fill and the GDS, the hand-off views, equivalence of the placed netlist with the RTL, coverage of 98.7% of lines and 99.1% of branches in CI, release 1.0 (run 014), and the bus plan, whose 15 buses all pass on the layout of run 015 (`doc/bus_plan.rst`).
 
-Open: the bus plan's bank write and bank read buses (`signoff/pending`, `doc/bus_plan.rst`). The SRAMs have typical timing views only, so every path that touches them is an estimate, and power and IR drop rest on estimated SRAM figures (`doc/integration.rst`).
+Open: a release of the layout of run 015, which needs a whole run with the release bars. The SRAMs have typical timing views only, so every path that touches them is an estimate, and power and IR drop rest on estimated SRAM figures (`doc/integration.rst`).
 
 ## Hand-off views
 
@@ -60,7 +62,7 @@ The project needs the sign-off command `signoff` and the tools named in `tools/R
 | `make place` | floorplan and placement in `build/mfe/place` |
 | `make cts route eco final` | clock tree, routing, the post-route ECO (repair on extracted wires, incremental routing, extraction again, with a report of what it changed), fill, the final DEF, netlist and GDS in `build/mfe/final` |
 | `make views` | the hand-off views in `build/mfe/views`, read back |
-| `make signoff` | rebuilds to the GDS and the views, runs `signoff run signoff/mfe.toml` in both modes at every corner, then the project's own checks (2.3 hours from an empty build folder with `SIGNOFF_JOBS=8` on 15 cores in run 014, and about 4 hours with 6 jobs on the slower machine of run 008). `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | rebuilds to the GDS and the views, runs `signoff run signoff/mfe.toml` in both modes at every corner, then the project's own checks (2.3 hours from an empty build folder with `SIGNOFF_JOBS=8` on 15 cores in run 014, and 3.8 hours in run 016, which shared the cores with two more DRC runs). `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make own-checks` | the scan shift simulation of the final netlist, the four-state reset simulation of the RTL and of the final netlist, the targets check (SLVT share, utilization, clock skew and insertion delay at SS and FF) and the bus plan check, each with its case on a bad input |
 | `make bench` | every run of the testbench on the RTL, ending with `bench: N passed, N failed` |
 | `make equiv` | equivalence of the synthesized and placed netlists with the RTL |
@@ -82,4 +84,4 @@ The scan shift simulation traces each chain in the netlist from `scan_out` back 
 - `doc/design_review.rst`: the review findings and the test or run of each.
 - `doc/sequence_model.rst`: the Murphi models and what they found.
 - `tb/test_plan.rst`: the testbench runs.
-- `runs/`: the run table (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures of the closing run 013, generated by the sign-off command (`make signoff SIGNOFF_FLAGS=--record`) and compared by its record check in every later run.
+- `runs/`: the run table (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures of the closing run 016, generated by the sign-off command (`make signoff SIGNOFF_FLAGS=--record`) and compared by its record check in every later run.
