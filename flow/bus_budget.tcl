@@ -142,6 +142,7 @@ close $handle
 # repeater's own plus the wire to the load, from the late arrivals of both
 # edges, which are those of the slow corner.
 set stages {}
+set untimed 0
 foreach cell [get_cells * -filter "is_buffer || is_inverter"] {
   set output [get_pins -of_objects $cell -filter "direction == output"]
   set input [get_pins -of_objects $cell -filter "direction == input"]
@@ -161,6 +162,11 @@ foreach cell [get_cells * -filter "is_buffer || is_inverter"] {
   set arrivals {}
   foreach pin [list $input $load] {
     lappend arrivals [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]
+  }
+  # a pin that no clock reaches has an infinite arrival: the stage is untimed
+  if {[lsearch -exact -not [lmap a $arrivals {expr {abs($a) < 1e20}}] 1] >= 0} {
+    incr untimed
+    continue
   }
   lassign $arrivals input_rise input_fall load_rise load_fall
   if {[get_property $cell is_inverter]} {
@@ -190,7 +196,7 @@ while {[gets $handle line] >= 0} {
   }
 }
 close $handle
-puts "bus budget: [dict size $stages] repeater stages, [dict size $lengths] with routed lengths"
+puts "bus budget: [dict size $stages] repeater stages, [dict size $lengths] with routed lengths, $untimed untimed left out"
 
 # delay per 100 um on stages mostly on one layer pair
 set long_stage 60.0
