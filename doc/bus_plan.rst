@@ -36,7 +36,7 @@ Each bank's multiplexers are held in a box 16 um deep that starts at the middle 
 Timing budget
 -------------
 
-The reach of a bus is what one clock cycle leaves for wire at the slow corner (SS, 0.63 V, 100 C), where setup is signed off. The figures were measured with ``make bus-budget`` on the routed layout of run 007. Times include the derate unless given as library values.
+The reach of a bus is what one clock cycle leaves for wire at the slow corner (SS, 0.63 V, 100 C), where setup is signed off. The figures were measured with ``make bus-budget`` on the routed layout of run 015, before the ECO stage, as the release run 017 rebuilt it (the same routed DEF byte for byte). Times include the derate unless given as library values. An earlier version of this table came from the routed layout of run 007, at 1.1 ps per um.
 
 .. list-table::
    :header-rows: 1
@@ -50,9 +50,9 @@ The reach of a bus is what one clock cycle leaves for wire at the slow corner (S
    * - late derate
      - 5% on cells and wires, 10% on the SRAMs
    * - clock to Q of an SDFHx1 register
-     - 66 in the library, 70 as timed (up to 157 on the heavily loaded read data registers)
+     - 65 in the library, 69 as timed (up to 165 on the heavily loaded read data registers)
    * - register setup
-     - 15 to 36
+     - 17 to 39
    * - SRAM setup (``wd_in``, ``addr_in``)
      - 50
    * - SRAM access (``clk`` to ``rd_out``)
@@ -60,9 +60,9 @@ The reach of a bus is what one clock cycle leaves for wire at the slow corner (S
 
 Because the SRAMs have a typical view only, the access of 218 ps is the same at both corners. The 10% derate (240 ps) stands in for the slow corner and is not a characterized figure.
 
-Long nets are driven by repeaters about every 80 um. A stage of at least 60 um with 80% of its wire on one pair of layers costs 111 ps per 100 um on M4 and M5 (143 stages, 33 ps standard deviation) and 85 ps per 100 um on M6 and M7 (287 stages, 31 ps). Because most bus wire lies on M4 and M5, the budget takes 1.1 ps per um. The RC of the wire itself is only 15 ps of the 111, and the repeaters, not the wire, therefore set the delay per length. The larger SLVT repeaters that the repair uses on critical nets reach 55 to 66 ps per 100 um.
+Long nets are driven by repeaters about every 80 um. A stage of at least 60 um with 80% of its wire on one pair of layers costs 106 ps per 100 um on M4 and M5 (143 stages, 30 ps standard deviation) and 80 ps per 100 um on M6 and M7 (289 stages, 31 ps). On run 007 these were 111 and 85 ps. Because most bus wire lies on M4 and M5, the budget takes 1.06 ps per um. The RC of the wire itself is only 15 ps of the 109 ps of an unbuffered 100 um on M4 and M5, and the repeaters, not the wire, therefore set the delay per length. The SLVT repeaters that the repair uses on critical nets average 63 ps per 100 um on M6 and M7.
 
-The reach that one cycle allows is (1000 - 30 - launch - setup - logic) / 1.1 ps per um. Launch is the clock to Q or the SRAM access, and logic is the delay of the gates of the bus on its worst path. Clock skew (7 to 36 ps on these paths) is not counted.
+The reach that one cycle allows is (1000 - 30 - launch - setup - logic) / 1.06 ps per um. Launch is the clock to Q or the SRAM access, and logic is the delay of the gates of the bus on its worst path. Clock skew (2 to 38 ps on these paths) is not counted.
 
 .. list-table::
    :header-rows: 1
@@ -75,65 +75,65 @@ The reach that one cycle allows is (1000 - 30 - launch - setup - logic) / 1.1 ps
      - Reach allowed (um)
      - Cycle in the cut-through latency
    * - ingress write 0 to 3
-     - 125 to 135
-     - 70 to 93
-     - 308 to 397 (8 to 12)
-     - 247 to 318
-     - 392 to 469
+     - 77 to 129
+     - 69 to 112
+     - 374 to 412 (10 to 11)
+     - 235 to 313
+     - 405 to 438
      - 10 and on, shared with the bank write
    * - bank write
-     - 75
-     - 65
-     - 462 (10)
-     - 311
-     - 355
+     - 47
+     - 55
+     - 455 (10)
+     - 352
+     - 386
      - shared with the ingress write
    * - bank read
-     - 281
+     - 166
      - 240
-     - 247 (3)
-     - 234
-     - 405
+     - 181 (3)
+     - 321
+     - 480
      - one
    * - egress read 0 to 3
-     - 147 to 255
-     - 112 to 157
-     - 205 to 453 (3 to 11)
-     - 65 to 217
-     - 341 to 571
+     - 148 to 348
+     - 147 to 165
+     - 141 to 450 (3 to 10)
+     - 138 to 179
+     - 330 to 618
      - one
    * - lookup request 0 to 3
-     - 131 to 146
-     - 87 to 94
-     - 361 to 402 (10 to 11)
-     - 455 to 552
-     - 388 to 420
+     - 116 to 181
+     - 89 to 111
+     - 447 to 458 (9)
+     - 155 to 341
+     - 330 to 361
      - 6
    * - table read, path ways
-     - 160
+     - 208
      - 240
-     - 473 (7)
-     - 120
-     - 187
+     - 312 (7)
+     - 111
+     - 347
      - 7
    * - table read, neighbor table
-     - 527
+     - 523
      - 240
-     - 131 (2)
-     - 62
-     - 520
+     - 147 (2)
+     - 61
+     - 522
      - 8
 
-The die is 317.6 x 211.7 um, and its longest run in x plus y is therefore about 530 um. All buses but the path-way read reach 340 um or more in one cycle, which covers any run from a port strip to the far end of the array. The lookup request runs up to 552 um because the repair gives it SLVT repeaters. Because the path-way read reaches only 187 um after its tag compare, the path tables stay beside the lookup logic (120 um runs today).
+The die is 317.6 x 211.7 um, and its longest run in x plus y is therefore about 530 um. Every bus reaches 330 um or more in one cycle, which covers any run from a port strip to the far end of the array. The lookup request has the least reach at the mean delay, since its logic takes 447 to 458 ps, and the longest runs: its longest path runs 341 um with 116 ps to spare, because the repair gives it SLVT repeaters (73 ps per 100 um on that path, and a reach of 560 to 612 um at the SLVT mean). The check's reach of 400 um for the lookup request rests on those repeaters. The path tables stay beside the lookup logic (111 um runs), since the tag compare takes most of the path-way read's cycle.
 
-Each bus crossing takes one cycle of the 17 in the cut-through latency, against the bound of 18 in the Specification, section Cut-through latency. The testbench measures 17 cycles (``cut_through_cycles``) on the RTL and on the final netlist of the layout of run 015, in each of the four seeds of the gate-level run of the sign-off run 016, as it did on the layout of run 012 in runs 013 and 014. The lookup request is taken in cycle 6, the path ways are read and their tags compared in cycle 7, and the neighbor table answers in cycle 8. The data words cross three buses after admission: the ingress write and the bank write share one cycle through the bypass of an empty station, the bank read carries a word to its read data register, and the egress read carries it to the egress. Because no bus needs a second cycle for reach, no station adds a cycle.
+Each bus crossing takes one cycle of the 17 in the cut-through latency, against the bound of 18 in the Specification, section Cut-through latency. The testbench measures 17 cycles (``cut_through_cycles``) on the RTL and on the final netlist of the layout of run 015, in each of the four seeds of the gate-level runs of the sign-off runs 016 and 017, as it did on the layout of run 012 in runs 013 and 014. The lookup request is taken in cycle 6, the path ways are read and their tags compared in cycle 7, and the neighbor table answers in cycle 8. The data words cross three buses after admission: the ingress write and the bank write share one cycle through the bypass of an empty station, the bank read carries a word to its read data register, and the egress read carries it to the egress. Because no bus needs a second cycle for reach, no station adds a cycle.
 
 Stations
 --------
 
-The write station is not needed for reach. The bypass already takes a word from the stream register at the port edge to the bank pin in one cycle, over up to 318 um, with 125 ps of slack. The station buffer holds the words that lose bank arbitration and paces the parser by credits. It stands in the strip of its port, next to the ingress logic whose words it takes, because its outputs then start from the same place as the bypass. An earlier plan put the write stations in the spine. With the stations held there and the multiplexers beside their banks, the layout missed setup by 427 ps at global routing before repair, against 269 ps with the stations in the strips (run 010).
+The write station is not needed for reach. The bypass already takes a word from the stream register at the port edge to the bank pin in one cycle, over up to 313 um, with 77 to 129 ps of slack before the ECO stage. The station buffer holds the words that lose bank arbitration and paces the parser by credits. It stands in the strip of its port, next to the ingress logic whose words it takes, because its outputs then start from the same place as the bypass. An earlier plan put the write stations in the spine. With the stations held there and the multiplexers beside their banks, the layout missed setup by 427 ps at global routing before repair, against 269 ps with the stations in the strips (run 010).
 
-The bank write multiplexers are not needed near their banks for reach either, since the path from a write station through the multiplexer to the bank pin has 355 um of reach. What sets their place is the broadcast of the four write streams to sixteen banks. With the multiplexers in the channels beside their banks or in bands along the bank edges, every stream bit had to reach sixteen places spread over two rows, and global routing missed setup by 85 to 115 ps after repair (run 010). On one line at the middle of the spine, under their banks, the broadcasts reach all sixteen banks along that line, and each multiplexer drives the pins of its bank up to 48 um away. Without the guide, the placer packs the multiplexers at the middle of the spine, up to 100 um from their bank (run 012). The line is 16 um deep, which gives the broadcasts twice the tracks of the 8 um line of run 010; the layout with it met setup after the ECO stage with 17.0 ps to spare (run 015).
+The bank write multiplexers are not needed near their banks for reach either, since the path from a write station through the multiplexer to the bank pin has 386 um of reach. What sets their place is the broadcast of the four write streams to sixteen banks. With the multiplexers in the channels beside their banks or in bands along the bank edges, every stream bit had to reach sixteen places spread over two rows, and global routing missed setup by 85 to 115 ps after repair (run 010). On one line at the middle of the spine, under their banks, the broadcasts reach all sixteen banks along that line, and each multiplexer drives the pins of its bank up to 48 um away. Without the guide, the placer packs the multiplexers at the middle of the spine, up to 100 um from their bank (run 012). The line is 16 um deep, which gives the broadcasts twice the tracks of the 8 um line of run 010; the layout with it met setup after the ECO stage with 17.0 ps to spare (run 015).
 
 The read data registers are the station of the bank read and stand in the spine, in the two bands along the multiplexer line, where each is at most half the spine's height from the banks of both rows. The egress FIFO registers are the station of the egress read and stand within 60 um of their port's edge.
 
@@ -199,7 +199,7 @@ The check can also run on the global-route guides (``--guides``). Each guide box
 Routed result
 -------------
 
-The table compares the final layout of run 015 (the flow of commit 73187fd, after the ECO stage) with the plan. The figures are the output of the check on the DEF of the ECO stage in the closing run 016, which gave the same lines as run 015. All 15 buses pass.
+The table compares the final layout of run 015 (the flow of commit 73187fd, after the ECO stage) with the plan. The figures are the output of the check on the DEF of the ECO stage in the closing run 016, which gave the same lines as run 015 and as the release run 017. All 15 buses pass.
 
 .. list-table::
    :header-rows: 1
