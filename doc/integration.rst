@@ -1,14 +1,11 @@
 Rosella-MFE integration
 =======================
 
-The ``mfe`` block is the mesh backhaul forwarding engine of the tri-band Wi-Fi 7 access point SoC. It is one hardened ASAP7 level of 317.628 x 211.680 um with one clock at 1.0 GHz, one supply pair and 23 SRAMs. Its final layout (run 015, flow of commit 73187fd, RTL frozen at commit f81d2fb) contains 141,811 cells. Each figure below names the run it comes from. The layout comes from run 015, and run 016 is the whole sign-off run on it.
+The ``mfe`` block is the mesh backhaul forwarding engine of the tri-band Wi-Fi 7 access point SoC. It is one hardened ASAP7 level of 317.628 x 211.680 um with one clock at 1.0 GHz, one supply pair and 23 SRAMs. Its final layout (run 015, flow of commit 73187fd, RTL frozen at commit f81d2fb) contains 141,811 cells. Each figure below names the run it comes from. The layout comes from run 015, run 016 is the closing sign-off run on it, and run 017 is the release run.
 
-The whole sign-off run 016 on this layout, from a clean checkout of commit b058a6e, gave SIGNOFF PASS in both modes at every corner, and every check of the project's own passed, the bus plan check with all 15 buses. The block is signed off on that commit.
+Release 1.1 (tag ``v1.1``, commit dc48ecc) holds this layout. The whole sign-off run with the release bars on a clean checkout of it (run 017) gave SIGNOFF PASS in both modes at every corner, with the same figures as run 016, and every check of the project's own passed, the bus plan check with all 15 buses. The block is signed off on that commit.
 
-Release 1.0 (tag ``v1.0``, commit d184066, release run 014) holds the earlier layout of run 012, whose bus plan check failed 2 of its 15 buses inside the block. The layout of run 015 places those buses as the plan says. It has the same pins, abstract and budgets, and new timing models.
-
-Hand-off views
---------------
+Release 1.0 (tag ``v1.0``, commit d184066, release run 014) holds the earlier layout of run 012, whose bus plan check failed 2 of its 15 buses inside the block. Release 1.1 has the same pins, abstract and budgets, and new timing models.
 
 The abstract and the two timing models are committed. ``make views`` writes the rest to ``build/mfe/views`` from the final layout and reads the abstract and models back in a fresh session.
 
@@ -30,7 +27,7 @@ The abstract and the two timing models are committed. ``make views`` writes the 
    * - ``mfe.gds``, ``mfe.v``, ``mfe.def``
      - layout, netlist and DEF of the final layout
 
-The timing models are written in the func mode, with ``scan_en`` at 0, and each in a session with its corner alone. They leave out the driving cell that the constraints put on every input, because the model would otherwise count that driver into each arc, including those from ``clk``, and the top level would count its real driver a second time. The sign-off run 016 rebuilt them from a clean checkout and found them equal to the committed ones.
+The timing models are written in the func mode, with ``scan_en`` at 0, and each in a session with its corner alone. They leave out the driving cell that the constraints put on every input, because the model would otherwise count that driver into each arc, including those from ``clk``, and the top level would count its real driver a second time. The release run 017 rebuilt them from a clean checkout of commit dc48ecc and found them equal to the committed ones.
 
 Pins
 ----
@@ -211,7 +208,7 @@ Clock
 
 The insertion delays are the late arrivals at all register and SRAM clock pins, with the clock gates left out. The latest pin is a register of port 1's ingress (``u_ingress1.window[146]``) at SS and the bank SRAM ``u_xbar.g_bank[6]`` at FF.
 
-The port budgets count from the mean clock arrival at the registers, taken midway between early and late and without the SRAMs and clock gates. The constraints of ``make views`` stand for that mean with the register nearest to it, which is ``u_write3.writer_cell[5]`` on the layout of run 015. Its late arrival is 310.5 ps at SS and 189.1 ps at FF (run 016). The sign-off run 016 passed its check of the port registers against that mean.
+The port budgets count from the mean clock arrival at the registers, taken midway between early and late and without the SRAMs and clock gates. The constraints of ``make views`` stand for that mean with the register nearest to it, which is ``u_write3.writer_cell[5]`` on the layout of run 015. Its late arrival is 310.5 ps at SS and 189.1 ps at FF (run 016). The release run 017 passed its check of the port registers against that mean.
 
 Reset and table walk
 --------------------
@@ -263,7 +260,7 @@ The only output of each scan flop is QN, and a bit is therefore inverted once fo
 
 To shift, ``scan_en`` is held at 1 for the whole shift and ``clk`` runs at 100 MHz. The scan mode gives every pin 4,000 ps (40% of the shift period) outside the block. While ``scan_en`` is 1 each SRAM wrapper holds its macro's enable low, so that shifting writes no table. Capture cycles run with ``scan_en`` at 0, which the func mode times. Each ``scan_out`` is the last flop of its chain. Because that flop can be a data register without reset, the output is defined only while shifting.
 
-The shift simulation of the final netlist of run 015 (run 016) traced each chain and then shifted a walking one, an alternating run and a pseudo-random run through all 16 at a 10 ns period (4,251 shifts). All chains passed.
+The shift simulation of the final netlist of run 015 (runs 016 and 017) traced each chain and then shifted a walking one, an alternating run and a pseudo-random run through all 16 at a 10 ns period (4,251 shifts). All chains passed.
 
 Supply pins and grid
 --------------------
@@ -382,7 +379,7 @@ The sign-off adds a fixed figure at 1 GHz for each SRAM to what the SRAM librari
      - 1.0
      - 2.0
 
-The split below is that of the sign-off run 016, from its workload at TT in the func mode.
+The split below is that of the release run 017, equal to that of run 016, from its workload at TT in the func mode.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +427,7 @@ Timing results
      - +12.0 ps
      - 016
 
-The figures of run 015 are those of the router's extraction after the post-route ECO stage. The sign-off run 016 gave a worst setup slack of +13.5 ps and a worst hold slack of +12.0 ps over both modes and every corner.
+The figures of run 015 are those of the router's extraction after the post-route ECO stage. The release run 017 gave a worst setup slack of +13.5 ps and a worst hold slack of +12.0 ps over both modes and every corner, as run 016 did.
 
 Figures on typical SRAM models
 ------------------------------
@@ -439,17 +436,17 @@ The SRAMs have a timing view at the typical corner only, and the same view serve
 
 * every setup and hold slack of a path that starts or ends at an SRAM, at SS and FF
 * the clock arrival at the SRAM clock pins, among them the latest pins of the clock tree
-* the SRAM power and the total power of run 016
-* the IR drop of run 016, which uses the same SRAM figures
+* the SRAM power and the total power of run 017
+* the IR drop of run 017, which uses the same SRAM figures
 
 Not checked
 -----------
 
 * DRC judges 141 of the 704 windows of 10 um of the die for each seed. On the layout of run 015 it ran with the default draw and with seeds 2 and 3 (run 016) and found no judged violation. Together they cover at most 423 of the 704 windows, since the draws may overlap. Markers in the rules that stock ASAP7 blocks also break (103,139 to 106,147) are not judged.
-* The PDK has no LVS deck and no antenna rules. LVS traced the metal and vias to the cell pins without extracting devices, with the SRAMs as black boxes taken from their LEF pins (run 016).
+* The PDK has no LVS deck and no antenna rules. LVS traced the metal and vias to the cell pins without extracting devices, with the SRAMs as black boxes taken from their LEF pins (run 017).
 * One set of RC rules serves the slow and the fast corner, and ``mfe_slow.spef`` and ``mfe_fast.spef`` are therefore one extraction.
 * Power and IR drop are estimates, and IR drop is static only. Dynamic drop was not analyzed.
 * No timing model is delivered at TT.
 * A change of ``scan_en`` between shift and capture is timed in neither mode, because each mode holds it constant.
 * No test patterns were generated, and the fault coverage of the scan chains is therefore not measured. Only the shift was simulated.
-* Equivalence of the netlist with the RTL was checked with ``scan_en`` at 0, and ``scan_out`` was not compared (run 016).
+* Equivalence of the netlist with the RTL was checked with ``scan_en`` at 0, and ``scan_out`` was not compared (run 017).

@@ -4,40 +4,40 @@ Rosella-MFE is the mesh backhaul forwarding engine of a tri-band Wi-Fi 7 access 
 
 ![Routed block](doc/images/mfe_routed.png)
 
-The picture shows the final layout of run 015, which the closing run 016 rebuilt unchanged: two rows of SRAMs about the spine, the 16 packet banks in facing pairs with their write multiplexers on a line at the middle of the spine, the neighbor tables under the top M8 straps by the north edge, each port's logic and write station in a strip along its pins (ports 0 and 1 west, port 2 east, port 3 south), and the signal wiring on M2 to M7 under the M8 and M9 grid. `doc/images/mfe_placed.png` is the placed block.
+The picture shows the final layout of run 015, which the closing run 016 and the release run 017 rebuilt unchanged: two rows of SRAMs about the spine, the 16 packet banks in facing pairs with their write multiplexers on a line at the middle of the spine, the neighbor tables under the top M8 straps by the north edge, each port's logic and write station in a strip along its pins (ports 0 and 1 west, port 2 east, port 3 south), and the signal wiring on M2 to M7 under the M8 and M9 grid. `doc/images/mfe_placed.png` is the placed block.
 
 ## Status
 
-The block is signed off on commit `b058a6e`. The whole sign-off run on a clean checkout of it (run 016, `make signoff SIGNOFF_FLAGS=--record`) gave SIGNOFF PASS for `mfe` in both modes at every corner, and every check of the project's own (`make own-checks`) passed, the bus plan check with all 15 buses. `signoff/pending` is empty.
+Release 1.1 is commit `dc48ecc`, tagged `v1.1`. The whole sign-off run with the release bars on a clean checkout of it (run 017, `make signoff SIGNOFF_FLAGS=--release`) gave SIGNOFF PASS for `mfe` in both modes at every corner (30 checks passed, 4 not applicable), and every check of the project's own (`make own-checks`) passed, the bus plan check with all 15 buses. The block is signed off, and `signoff/pending` is empty. The layout is that of run 015; the closing run 016 on commit `b058a6e` first signed it off and wrote the figures in `runs/signoff.csv`, which run 017 matched.
 
-Release 1.0 is commit `d184066`, tagged `v1.0`, with the earlier layout of run 012. Its whole sign-off run with the release bars (run 014, `make signoff SIGNOFF_FLAGS=--release`) gave SIGNOFF PASS for `mfe` (30 checks passed, 4 not applicable), but the bus plan check failed 2 of its 15 buses there (bank write and bank read), so that release was not signed off. The layout of run 015 places those buses as the plan says, with the same pins, abstract and budgets. It has not yet had a run with the release bars, which the next release needs.
+Release 1.0 (commit `d184066`, tag `v1.0`, release run 014) holds the earlier layout of run 012, whose bus plan check failed 2 of its 15 buses. Release 1.1 replaces it with the same pins, abstract and budgets, and new timing models.
 
 ## Targets and results
 
-Each figure names its run and commit. Run 016 rebuilt the whole flow from an empty build folder at commit `b058a6e`, whose layout flow is that of commit `73187fd` (run 015). The RTL is frozen at commit `f81d2fb`.
+Each figure names its run and commit. The release run 017 rebuilt the whole flow from an empty build folder at commit `dc48ecc`, whose layout flow is that of commit `73187fd` (run 015). The RTL is frozen at commit `f81d2fb`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS, 29 checks passed, 5 not applicable (frozen, antenna, levels, faults, and record, whose 14 figures this run wrote) | 016 | `b058a6e` |
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | worst setup slack +13.5 ps in the sign-off's slack check (36 of 36 items), and +17.0 ps at SS in the flow after the ECO stage | 016 | `b058a6e` |
-| Hold at SS and FF | 8 ps uncertainty | worst hold slack +12.0 ps in the sign-off, and +30.3 ps at SS and +12.5 ps at FF in the flow after the ECO stage | 016 | `b058a6e` |
-| Cells | about 50,000, with 118,000 planned in the limits as the size of the frozen synthesis | 118,452 cells and 22,541 flops after synthesis, 141,811 in the final layout | 016 | `b058a6e` |
+| Sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS with the release bars, 30 checks passed, 4 not applicable (frozen, antenna, levels, faults), the record check within its bounds of run 016 | 017 | `dc48ecc` |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | worst setup slack +13.5 ps in the sign-off's slack check (36 of 36 items), and +17.0 ps at SS in the flow after the ECO stage | 017 | `dc48ecc` |
+| Hold at SS and FF | 8 ps uncertainty | worst hold slack +12.0 ps in the sign-off, and +30.3 ps at SS and +12.5 ps at FF in the flow after the ECO stage | 017 | `dc48ecc` |
+| Cells | about 50,000, with 118,000 planned in the limits as the size of the frozen synthesis | 118,452 cells and 22,541 flops after synthesis, 141,811 in the final layout | 017 | `dc48ecc` |
 | Header window | 48 to 64 bytes, nearest 50,000 cells | 48 bytes (116,736 cells, against 118,168 at 56 and 117,784 at 64) | 001 | `18ad0d8` |
-| Outline and utilization | 3:2 at 50% starting utilization, fixed at RTL freeze | die 317.628 x 211.680 um (67,236 um2), fixed, at 50.0% at the floorplan and 53.5% final | 016 | `b058a6e` |
-| Routing | no overflow, no violations, signals on M1 to M7 | 0 tracks of overflow at global route, 0 violations after detailed route and the ECO, routing check 5 of 5, 1,590,681 um of signal wire | 016 | `b058a6e` |
-| Clock tree | skew and insertion delay measured at every corner | SS 302.1 to 324.2 ps (skew 22.1 ps), FF 181.4 to 200.8 ps (skew 19.3 ps) over 22,564 clock pins | 016 | `b058a6e` |
-| Line rate | 100% on every port | 100.0% (`line_rate_pct`) on the RTL and on the final netlist | 016 | `b058a6e` |
-| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`) on the RTL, and 17 in each of the four seeds of `+test=latency` on the final netlist (gate-level run of the sign-off) | 016 | `b058a6e` |
-| SLVT share | at most 35% of cells | 14.0% of the cells of the final layout | 016 | `b058a6e` |
-| IR drop | at most 3% per rail | 1.68% VDD (11.8 mV, link memory), 1.25% VSS (8.75 mV, neighbor table), static | 016 | `b058a6e` |
-| DRC and LVS | no error class beyond a stock block's | DRC passed on 141 of 704 windows with the default draw and with seeds 2 and 3, LVS passed | 016 | `b058a6e` |
-| Bus plan | every bus between the port edges, tables and bank array checked against the layout | 15 of 15 buses pass (`doc/bus_plan.rst`) | 016 | `b058a6e` |
+| Outline and utilization | 3:2 at 50% starting utilization, fixed at RTL freeze | die 317.628 x 211.680 um (67,236 um2), fixed, at 50.0% at the floorplan and 53.5% final | 017 | `dc48ecc` |
+| Routing | no overflow, no violations, signals on M1 to M7 | 0 tracks of overflow at global route, 0 violations after detailed route and the ECO, routing check 5 of 5, 1,590,681 um of signal wire | 017 | `dc48ecc` |
+| Clock tree | skew and insertion delay measured at every corner | SS 302.1 to 324.2 ps (skew 22.1 ps), FF 181.4 to 200.8 ps (skew 19.3 ps) over 22,564 clock pins | 017 | `dc48ecc` |
+| Line rate | 100% on every port | 100.0% (`line_rate_pct`) on the RTL and on the final netlist | 017 | `dc48ecc` |
+| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`) on the RTL, and 17 in each of the four seeds of `+test=latency` on the final netlist (gate-level run of the release sign-off) | 017 | `dc48ecc` |
+| SLVT share | at most 35% of cells | 14.0% of the cells of the final layout | 017 | `dc48ecc` |
+| IR drop | at most 3% per rail | 1.68% VDD (11.8 mV, link memory), 1.25% VSS (8.75 mV, neighbor table), static | 017 | `dc48ecc` |
+| DRC and LVS | no error class beyond a stock block's | DRC passed on 141 of 704 windows with the default draw (run 017) and with seeds 2 and 3 (run 016, same layout), LVS passed | 017 | `dc48ecc` |
+| Bus plan | every bus between the port edges, tables and bank array checked against the layout | 15 of 15 buses pass (`doc/bus_plan.rst`) | 017 | `dc48ecc` |
 
 ## Closed and open
 
-Closed: the specification, the Murphi models of the sequence remap, the RTL of every unit, the testbench and reference model, the constraints in both modes, synthesis, the fixed outline, floorplan and placement with 16 stitched and balanced scan chains and a scan enable buffer tree, the clock tree with the SRAM clock pins on the register tree, global and detailed routing, the post-route ECO stage, fill and the GDS, the hand-off views, equivalence of the placed netlist with the RTL, coverage of 98.7% of lines and 99.1% of branches in CI, release 1.0 (run 014), and the bus plan, whose 15 buses all pass on the layout of run 015 (`doc/bus_plan.rst`).
+Closed: the specification, the Murphi models of the sequence remap, the RTL of every unit, the testbench and reference model, the constraints in both modes, synthesis, the fixed outline, floorplan and placement with 16 stitched and balanced scan chains and a scan enable buffer tree, the clock tree with the SRAM clock pins on the register tree, global and detailed routing, the post-route ECO stage, fill and the GDS, the hand-off views, equivalence of the placed netlist with the RTL, coverage of 98.7% of lines and 99.1% of branches in CI, the bus plan, whose 15 buses all pass on the layout of run 015 (`doc/bus_plan.rst`), and release 1.1 of that layout (run 017).
 
-Open: a release of the layout of run 015, which needs a whole run with the release bars. The SRAMs have typical timing views only, so every path that touches them is an estimate, and power and IR drop rest on estimated SRAM figures (`doc/integration.rst`).
+Open: nothing in `signoff/pending`. The SRAMs have typical timing views only, so every path that touches them is an estimate, and power and IR drop rest on estimated SRAM figures (`doc/integration.rst`).
 
 ## Hand-off views
 
@@ -62,7 +62,7 @@ The project needs the sign-off command `signoff` and the tools named in `tools/R
 | `make place` | floorplan and placement in `build/mfe/place` |
 | `make cts route eco final` | clock tree, routing, the post-route ECO (repair on extracted wires, incremental routing, extraction again, with a report of what it changed), fill, the final DEF, netlist and GDS in `build/mfe/final` |
 | `make views` | the hand-off views in `build/mfe/views`, read back |
-| `make signoff` | rebuilds to the GDS and the views, runs `signoff run signoff/mfe.toml` in both modes at every corner, then the project's own checks (2.3 hours from an empty build folder with `SIGNOFF_JOBS=8` on 15 cores in run 014, and 3.8 hours in run 016, which shared the cores with two more DRC runs). `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | rebuilds to the GDS and the views, runs `signoff run signoff/mfe.toml` in both modes at every corner, then the project's own checks (3.7 hours from an empty build folder with `SIGNOFF_JOBS=8` on 15 cores in run 017, most of it in the constraint audits at SS, which run on one thread each). `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make own-checks` | the scan shift simulation of the final netlist, the four-state reset simulation of the RTL and of the final netlist, the targets check (SLVT share, utilization, clock skew and insertion delay at SS and FF) and the bus plan check, each with its case on a bad input |
 | `make bench` | every run of the testbench on the RTL, ending with `bench: N passed, N failed` |
 | `make equiv` | equivalence of the synthesized and placed netlists with the RTL |
