@@ -159,7 +159,8 @@ module mfe_ingress
   logic [WINDOW_BEATS-1:0][63:0] window;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign capturing = consume & (beat < 3'(WINDOW_BEATS));
+  // compared at full width, because a 64-byte window has 8 beats
+  assign capturing = consume & (int'(beat) < WINDOW_BEATS);
 
   mfe_clock_gate u_window_gate (
     .clk       (clk),
