@@ -72,7 +72,7 @@ output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# line rate on every ingress port
+# line rate on every port, in each direction
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 100.0
