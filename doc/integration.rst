@@ -213,7 +213,7 @@ The port budgets count from the mean clock arrival at the registers, taken midwa
 Reset and table walk
 --------------------
 
-``rst_n`` is active low and synchronous, and must reach the block already synchronized to ``clk``. Because no flop of the block has an asynchronous reset, ``clk`` must run while ``rst_n`` is low. ``rst_n`` is registered at the north edge and passes one more register stage. The block therefore takes its reset state at the third edge at which ``rst_n`` is sampled low and leaves reset at the third edge at which it is sampled high again.
+``rst_n`` is active low and synchronous, and must reach the block already synchronized to ``clk``. Because no flop of the block has an asynchronous reset, ``clk`` must run while ``rst_n`` is low. ``rst_n`` is registered at the north edge and passes one more register stage. The block therefore takes its reset state at the third edge at which ``rst_n`` is sampled low and leaves reset at the third edge at which it is sampled high again. ``rst_n`` must be held low for at least three edges.
 
 After reset a table walk writes all path, neighbor and sequence table words to zero in 256 cycles.
 
@@ -226,7 +226,7 @@ After reset a table walk writes all path, neighbor and sequence table words to z
      - every ``tready``, ``tvalid`` and ``reg_ack`` low
    * - third edge with ``rst_n`` high
      - the block leaves reset and the table walk runs, while ``tready`` and ``reg_ack`` stay low
-   * - at most 262 cycles after ``rst_n`` rises
+   * - by the 262nd edge after the last edge at which ``rst_n`` is sampled low
      - all ``sP_axis_tready`` outputs and the register port ready, and ``STATUS.READY`` reads 1
 
 A reset in the middle of traffic discards all stored frames. A frame partly sent on an egress is not completed, and the receiving MAC or host sees it end without ``tlast``. The packet banks and the link memory are not cleared. The Interface, section Reset, gives the rules in full.

@@ -257,7 +257,7 @@ A radio egress sends each queued item inside a new MPDU. Consecutive subframes o
 
 The subframes follow, each with its Mesh TTL decremented by one and all other bytes unchanged, padded with zero bytes to a multiple of 4 bytes when another subframe follows. Bytes beyond ``tkeep`` on a last beat are 0. Without A-MSDU the MSDU follows the header with its TTL decremented. Each outgoing frame to one (next hop, TID) takes the next sequence number of that pair, which then advances by one modulo 4096.
 
-The host egress sends no MAC header. It aggregates host items of one queue that share reason, ingress port, TID and station index, under the same rules and limit, and sends them as the bytes of an A-MSDU body (subframes with padding between them). An MSDU without A-MSDU goes to the host alone, as its stored form: the mesh DA, the mesh SA, four zero bytes (a Length of 0 marks this form) and the MSDU. A whole MPDU (reason 2) goes alone and unchanged. The host egress changes no byte of what it sends.
+The host egress sends no MAC header. It aggregates host items of one queue that share reason, ingress port, TID and station index, under the same rules and limit, and sends them as the bytes of an A-MSDU body (subframes with zero bytes of padding between them). An MSDU without A-MSDU goes to the host alone, as its stored form: the mesh DA, the mesh SA, four zero bytes (a Length of 0 marks this form) and the MSDU. A whole MPDU (reason 2) goes alone and unchanged. The host egress changes no byte of what it sends.
 
 Egress tuser
 ------------
@@ -316,7 +316,7 @@ Where requests meet on one resource, the outcome is as follows.
 Reset
 -----
 
-Because the block has one clock domain, a reset always applies to the whole block. ``rst_n`` passes through two registers. The logic therefore takes its reset state at the third clock edge at which ``rst_n`` is sampled low, and leaves reset at the third edge at which it is sampled high again. Each ``tready``, ``tvalid`` and ``reg_ack`` output is a register and is low from that third edge after ``rst_n`` falls until the table walk ends. A transfer at the first two edges after ``rst_n`` falls completes its handshake, and its data is then discarded with the rest. After reset a walk of 256 cycles writes every path, neighbor and sequence table word to zero (not valid). All ``sP_axis_tready`` outputs and ``reg_ack`` stay low until it ends, and the ports are ready at most 262 cycles after ``rst_n`` rises. ``STATUS.READY`` then reads 1, the buffer is empty, and every register holds its reset value. The packet banks and the link memory are not cleared, since every word is written before it is read. A reset in the middle of traffic discards all stored and partly transferred frames. A frame that was partly sent on an egress is not completed, and the receiver sees it end without ``tlast``. The first beat or register request offered in the first cycle in which ``tready`` or the register port is ready again is accepted normally.
+Because the block has one clock domain, a reset always applies to the whole block. ``rst_n`` passes through two registers. The logic therefore takes its reset state at the third clock edge at which ``rst_n`` is sampled low, and leaves reset at the third edge at which it is sampled high again. ``rst_n`` must be held low for at least three edges. Each ``tready``, ``tvalid`` and ``reg_ack`` output is a register and is low from that third edge after ``rst_n`` falls until the table walk ends. A transfer at the first three edges after ``rst_n`` falls completes its handshake, and its data is then discarded with the rest. After reset a walk of 256 cycles writes every path, neighbor and sequence table word to zero (not valid). All ``sP_axis_tready`` outputs and ``reg_ack`` stay low until it ends, and every ``sP_axis_tready`` is high by the 262nd edge after the last edge at which ``rst_n`` is sampled low. ``STATUS.READY`` then reads 1, the buffer is empty, and every register holds its reset value. The packet banks and the link memory are not cleared, since every word is written before it is read. A reset in the middle of traffic discards all stored and partly transferred frames. A frame that was partly sent on an egress is not completed, and the receiver sees it end without ``tlast``. The first beat or register request offered in the first cycle in which ``tready`` or the register port is ready again is accepted normally.
 
 Register port
 -------------
@@ -350,7 +350,7 @@ A request is presented by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and 
      - ``OWN_ADDRESS_HIGH``
      - RW
      - 0
-     - bytes 4 and 5 in bits 15:0
+     - bytes 4 and 5 in bits 15:0. A frame built while ``OWN_ADDRESS`` changes may carry any mix of its old and new bytes in Addresses 2 and 4
    * - 0x004
      - ``MAX_AMSDU``
      - RW
@@ -390,7 +390,7 @@ A request is presented by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and 
      - ``MALFORMED[p]``
      - RW
      - 0
-     - bits 15:0, subframes of port p dropped for their Length, cleared by a write
+     - bits 15:0, subframes of port p dropped for their Length, including those of a duplicate MPDU, cleared by a write
    * - 0x200 + 2n
      - ``NEIGHBOR_LOW[n]``
      - RW
@@ -415,11 +415,11 @@ A request is presented by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and 
      - ``RECEIVED[n][t]``
      - RW
      - 0
-     - neighbor n, TID t: bit 15 valid, bits 11:0 last sequence number received
+     - neighbor n, TID t: bit 15 valid, bits 11:0 last sequence number received, bits 14:12 are not stored and read as 0
    * - 0xA00 + 8n + t
      - ``SEND[n][t]``
      - RW
      - 0
-     - neighbor n, TID t: bits 11:0 next sequence number to send
+     - neighbor n, TID t: bits 11:0 next sequence number to send, bits 15:12 are not stored and read as 0
 
-Addresses are stored with byte 0 in bits 7:0 of the ``LOW`` register, as for ``OWN_ADDRESS``. A write to a ``LOW`` register only stages its value. A write to the matching ``HIGH`` register then stores the staged value and its own value as one entry, so that a lookup cannot see half an entry. The neighbor and path tables have one staging register each. A read of either half reads the table. Each sequence entry has a separate address. A write to one is merged into its table word, which leaves the other entry of that word unchanged. Bits that the table does not hold read as 0.
+Addresses are stored with byte 0 in bits 7:0 of the ``LOW`` register, as for ``OWN_ADDRESS``. A write to a ``LOW`` register only stages its value. A write to the matching ``HIGH`` register then stores the staged value and its own value as one entry, so that a lookup cannot see half an entry. The neighbor and path tables have one staging register each. Both staging registers are 0 after reset. A read of either half reads the table. Each sequence entry has a separate address. A write to one is merged into its table word, which leaves the other entry of that word unchanged. Bits that the table does not hold read as 0.

@@ -82,7 +82,7 @@ The following rules are not fixed by the architecture and were decided for the m
 #. An egress port has at most one number request outstanding, and an A-MSDU aggregates only consecutive subframes of one queue with the same next hop and TID.
 #. The register port has one access outstanding over both tables, and its acknowledge comes with the reply of its slot.
 #. A register read takes a full slot, and its write cycle leaves the SRAM unchanged.
-#. A register write replaces the addressed 16-bit entry whole. A traffic update of the received table writes bit 15 set, bits 14 to 12 clear and bits 11 to 0 with the sequence number. A traffic update of the send table changes bits 11 to 0 only, keeps bits 15 to 12 and does not look at bit 15.
+#. A register write stores bit 15 and bits 11:0 of a received entry, or bits 11:0 of a send entry, and clears the other bits. A traffic update of the received table writes bit 15 set, bits 14 to 12 clear and bits 11 to 0 with the sequence number. A traffic update of the send table changes bits 11 to 0 only and does not look at bit 15.
 #. The arbiter pointer starts at port 0 after reset and moves to the requester after the one granted. A request holds its fields until it is granted.
 #. The host must write a received entry not valid before it gives the neighbor index to a new neighbor. The block cannot tell a stale entry from a current one (see counterexample M3).
 

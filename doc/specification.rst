@@ -672,7 +672,7 @@ The design gives 17 cycles against the bound of 18, and 16 for an MSDU without A
 Throughput
 ----------
 
-All four ports move one word a cycle in each direction at once for subframes of 64 bytes or more. The lookup takes one request a cycle, twice the one decision every two cycles that the ports need. Each sequence table serves one request every two cycles, against one request each 12 cycles or more from each port. A write or read stream may move two words a cycle, which covers the 9 cell words of a 68-byte subframe against its 8.5 port words. The link memory serves one write and one read every two cycles, against at most one of each for each item on each port. An egress that falls behind aggregates more subframes a frame, up to ``MAX_AMSDU``, and its header overhead therefore does not exceed that of the ingress.
+All four ports move one word a cycle in each direction at once for subframes of 64 bytes or more and MSDUs without A-MSDU of 64 bytes or more. The lookup takes one request a cycle, twice the one decision every two cycles that the ports need. Each sequence table serves one request every two cycles, against one request each 12 cycles or more from each port. A write or read stream may move two words a cycle, which covers the 9 cell words of a 68-byte subframe against its 8.5 port words. The link memory serves one write and one read every two cycles, against at most one of each for each item on each port. An egress that falls behind aggregates more subframes a frame, up to ``MAX_AMSDU``, and its header overhead therefore does not exceed that of the ingress.
 
 Floorplan
 ---------
