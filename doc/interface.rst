@@ -307,7 +307,7 @@ Where requests meet on one resource, the outcome is as follows.
    * - sequence entry, a register write and traffic
      - the register write changes only its 16-bit entry, in its slot. Traffic before it sees the old value, and traffic after it the new one
    * - packet bank, a read and a write in one cycle
-     - the read is served first and the write waits. The order among readers, and among writers, rotates
+     - the read is served first and the write waits, except that a stream refused its second word 8 times since it last moved two words is served ahead of both until it stops asking for two. The order among readers, and among writers, rotates
    * - admission, several ports in one cycle
      - one admission a cycle, each seeing the pools as left by the one before. Ports that ask in the same cycle are taken starting with the first port after the one taken last, in the order 0, 1, 2, 3, 0, and a refused item counts as taken
    * - egress queue, an item arriving as the egress starts a frame

@@ -273,7 +273,7 @@ Ingress parser to buffer manager
      - buffer manager to parser
      - admitted, on the reserve, handed to the egress
 
-The buffer manager takes one admission a cycle, by rotating priority among the ports. The items of a duplicate MPDU are dropped by the parser without an admission request. A parser has at most two items admitted whose storing has not ended. The parser passes ``pool``, ``handover``, the queue, the tag, the descriptor fields and the number of cells reserved to the write stream with the item's first word.
+The buffer manager takes one admission a cycle, by rotating priority among the ports. The items of a duplicate MPDU are dropped by the parser without an admission request. A parser has at most three items admitted whose storing has not ended. The parser passes ``pool``, ``handover``, the queue, the tag, the descriptor fields and the number of cells reserved to the write stream with the item's first word.
 
 Ingress parser to write stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,6 +386,8 @@ Bank arbitration
 ~~~~~~~~~~~~~~~~
 
 Each bank grants one request a cycle. Requests are ranked by class: first word 0 of each read stream, then word 1 of each read stream, then word 0 of each write stream, then word 1 of each write stream. Within a class the streams rotate, and in cycle n stream (n + k) mod 4 has rank k. Word 1 of a stream can be granted only if its word 0 is granted, and a word 1 that is refused leaves its bank to the next class. The grant counts are 0, 1 or 2 accordingly.
+
+A stream whose word 1 has been refused 8 times since it last moved two words is boosted: from the next cycle both its words are granted ahead of every class, until two cycles in a row pass in which it asks for no word 1. One stream is boosted at a time, and when both kinds wait the turn passes between read and write streams. Without the boost, a stream that runs one bank behind another is refused word 1 for as long as both stream, and cannot work off a backlog.
 
 Write stream to buffer manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -595,7 +597,7 @@ Register port and configuration
 Bank schedule
 -------------
 
-Four write streams and four read streams move about one word a cycle each against 16 banks. Each stream keeps a bank pointer that advances by one for each word it moves. A write stream opens a cell at the bank under its pointer and records it as the first bank of the item. One ingress stream therefore fills consecutive banks across cells and items. Each cycle a stream asks for the bank under its pointer, and for the next bank too when it has a second word ready (write) or room for one (read), because a 68-byte subframe takes 9 cell words for 8.5 port words. Two streams that collide are one bank apart afterwards and stay apart while both stream. A read stream that follows a write stream in cut-through asks only for words reported written, which keeps it from passing or blocking the writer.
+Four write streams and four read streams move about one word a cycle each against 16 banks. Each stream keeps a bank pointer that advances by one for each word it moves. A write stream opens a cell at the bank under its pointer and records it as the first bank of the item. One ingress stream therefore fills consecutive banks across cells and items. Each cycle a stream asks for the bank under its pointer, and for the next bank too when it has a second word ready (write) or room for one (read), because a 68-byte subframe takes 9 cell words for 8.5 port words. Two streams that collide are one bank apart afterwards, and the one behind gets no second word until its boost (see Bank arbitration). A read stream that follows a write stream in cut-through asks only for words reported written, which keeps it from passing or blocking the writer.
 
 Bus plan
 --------

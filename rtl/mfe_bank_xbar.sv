@@ -59,6 +59,77 @@ module mfe_bank_xbar (
     end
   end
 
+  // boost: a stream whose second word has been refused STUCK_REFUSALS times
+  // since its last two-word grant is served first, both words, until two
+  // cycles in a row pass without a two-word request. A stream that runs one
+  // bank behind another could otherwise never catch up on its backlog. Only
+  // one stream is boosted at a time, so boosted words never meet, and the
+  // turn passes between read and write streams.
+  localparam int STUCK_REFUSALS = 8;
+
+  logic [7:0] two;
+  logic [7:0] second_granted;
+  logic [7:0][BANKS-1:0] first_mask;
+  logic [7:0][3:0] refused;
+  logic [7:0] stuck;
+  logic [7:0] boost;
+  logic [7:0] boost_pick;
+  logic pick_write;
+  logic write_turn;
+  logic boost_ending;
+  logic [7:0][BANKS-1:0] boost_first_mask;
+  logic [7:0][BANKS-1:0] boost_second_mask;
+
+  // streams 0 to 3 read, 4 to 7 write
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      two[s] = read_two[s];
+      two[s + 4] = write_two[s];
+      second_granted[s] = read_grant_count[s][1];
+      second_granted[s + 4] = write_grant_count[s][1];
+      first_mask[s] = read_first_mask[s];
+      first_mask[s + 4] = write_first_mask[s];
+    end
+    for (int s = 0; s < 8; s++) begin
+      stuck[s] = refused[s] == 4'(STUCK_REFUSALS);
+      for (int b = 0; b < BANKS; b++) begin
+        boost_first_mask[s][b] = boost[s] & first_mask[s][b];
+        boost_second_mask[s][b] = boost[s] & two[s] & first_mask[s][(b + BANKS - 1) % BANKS];
+      end
+    end
+    pick_write = (|stuck[7:4]) & (~|stuck[3:0] | write_turn);
+    for (int s = 0; s < 4; s++) begin
+      boost_pick[s] = ~|boost & ~pick_write & stuck[s] & ~|(stuck[3:0] & ahead[s]);
+      boost_pick[s + 4] = ~|boost & pick_write & stuck[s + 4] & ~|(stuck[7:4] & ahead[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refused <= '0;
+      boost <= '0;
+      write_turn <= 1'b0;
+      boost_ending <= 1'b0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        if (second_granted[s] | boost_pick[s]) begin
+          refused[s] <= '0;
+        end else if (two[s] & ~stuck[s]) begin
+          refused[s] <= refused[s] + 4'd1;
+        end
+      end
+      boost_ending <= |(boost & ~two);
+      if (|(boost & ~two) & boost_ending) begin
+        boost <= '0;
+      end else if (~|boost) begin
+        boost <= boost_pick;
+      end
+      if (|boost_pick) begin
+        write_turn <= ~pick_write;
+      end
+    end
+  end
+
   // per-bank grants
   logic [BANKS-1:0][3:0] grant_read_first;
   logic [BANKS-1:0][3:0] grant_read_second;
@@ -73,6 +144,10 @@ module mfe_bank_xbar (
     logic [3:0] read_second;
     logic [3:0] write_first;
     logic [3:0] write_second;
+    logic [3:0] boost_read_first;
+    logic [3:0] boost_read_second;
+    logic [3:0] boost_write_first;
+    logic [3:0] boost_write_second;
     logic enable;
     logic write;
     logic [7:0] address;
@@ -84,6 +159,10 @@ module mfe_bank_xbar (
         write_first[s] = write_first_mask[s][i];
         read_second[s] = grant_read_first[PREVIOUS][s] & read_two[s];
         write_second[s] = grant_write_first[PREVIOUS][s] & write_two[s];
+        boost_read_first[s] = boost_first_mask[s][i];
+        boost_read_second[s] = boost_second_mask[s][i];
+        boost_write_first[s] = boost_first_mask[s + 4][i];
+        boost_write_second[s] = boost_second_mask[s + 4][i];
       end
     end
 
@@ -92,6 +171,10 @@ module mfe_bank_xbar (
       .read_second        (read_second),
       .write_first        (write_first),
       .write_second       (write_second),
+      .boost_read_first   (boost_read_first),
+      .boost_read_second  (boost_read_second),
+      .boost_write_first  (boost_write_first),
+      .boost_write_second (boost_write_second),
       .ahead              (ahead),
       .grant_read_first   (grant_read_first[i]),
       .grant_read_second  (grant_read_second[i]),
@@ -102,7 +185,7 @@ module mfe_bank_xbar (
     // bank pins: enable from the requests, address and data from the grants
     always_comb begin
       enable = |{read_first, read_second, write_first, write_second};
-      write = ~|{read_first, read_second} & (|{write_first, write_second});
+      write = |{boost_write_first, boost_write_second} | (~|{read_first, read_second} & (|{write_first, write_second}));
       address = '0;
       write_data = '0;
       for (int s = 0; s < 4; s++) begin

@@ -690,7 +690,7 @@ module mfe_ingress
     endcase
     entry_complete = entry_valid & ~entry_discarded & entry_lookup_ok & entry_fields_ok & ((entry_kind == KIND_MPDU) | verdict_valid);
     entry_duplicate = (entry_kind != KIND_MPDU) & verdict_duplicate;
-    entry_to_admit = entry_complete & ~entry_duplicate & (~admit_busy | admit_response_valid) & ((busy != 2'd2) | (returned_last != 2'd0)) & ((ready_count + {1'b0, admit_busy}) <= 2'd1);
+    entry_to_admit = entry_complete & ~entry_duplicate & (~admit_busy | admit_response_valid) & ((busy != 2'(STORING_ITEMS)) | (returned_last != 2'd0)) & ((ready_count + {1'b0, admit_busy}) <= 2'd1);
     entry_to_drop = entry_complete & entry_duplicate & ~admit_busy & (ready_count != 2'd2);
     entry_release = entry_valid & entry_discarded & ~lookup_request_valid & (~entry_lookup_wait | lookup_response_valid);
   end

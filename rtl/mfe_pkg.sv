@@ -14,6 +14,7 @@ package mfe_pkg;
   localparam int ADMIT_CELL_LIMIT = CELLS - PORTS;
   localparam int FIFO_WORDS = 16;
   localparam int STATION_WORDS = 8;
+  localparam int STORING_ITEMS = 3;
 
   // item kinds
   localparam logic [1:0] KIND_SUBFRAME = 2'd0;

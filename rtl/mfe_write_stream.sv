@@ -62,9 +62,9 @@ module mfe_write_stream
   logic [3:0]  station_read;
   logic [3:0]  station_write;
   logic [3:0]  station_used;
-  item_t       items [2];
-  logic        item_write;
-  logic        item_read;
+  item_t       items [STORING_ITEMS];
+  logic [1:0]  item_write;
+  logic [1:0]  item_read;
 
   assign station_used = station_write - station_read;
 
@@ -350,8 +350,8 @@ module mfe_write_stream
     if (reset) begin
       station_read <= 4'd0;
       station_write <= 4'd0;
-      item_write <= 1'b0;
-      item_read <= 1'b0;
+      item_write <= 2'd0;
+      item_read <= 2'd0;
       stream_credit <= 2'd0;
     end else begin
       station_write <= station_write + {2'd0, to_station};
@@ -359,10 +359,10 @@ module mfe_write_stream
         station_read <= station_read + {2'd0, loaded};
       end
       if (((stream_count != 2'd0) & stream_first[0]) | ((stream_count == 2'd2) & stream_first[1])) begin
-        item_write <= ~item_write;
+        item_write <= (item_write == 2'(STORING_ITEMS - 1)) ? 2'd0 : item_write + 2'd1;
       end
       if (grant_last) begin
-        item_read <= ~item_read;
+        item_read <= (item_read == 2'(STORING_ITEMS - 1)) ? 2'd0 : item_read + 2'd1;
       end
       stream_credit <= grant;
     end
