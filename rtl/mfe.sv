@@ -194,6 +194,7 @@ module mfe
   // buffer manager to egress
   logic [3:0][3:0]        head_valid;
   descriptor_t [3:0][3:0] head_descriptor;
+  logic [3:0][3:0]        head_waiting;
   logic [3:0]             pop_valid;
   logic [3:0][1:0]        pop_ac;
   logic [3:0]             egress_idle;
@@ -237,6 +238,7 @@ module mfe
   logic [3:0][7:0]   read_item_last_cell;
   logic [3:0][11:0]  read_item_length;
   logic [3:0]        read_done_valid;
+  logic [3:0]        read_last_request;
   logic [3:0][4:0]   read_done_cells;
   logic [3:0]        read_final_valid;
   logic [3:0][11:0]  read_final_length;
@@ -675,6 +677,7 @@ module mfe
     .read_item_length         (read_item_length[0]),
     .read_done_valid          (read_done_valid[0]),
     .read_done_cells          (read_done_cells[0]),
+    .read_last_request        (read_last_request[0]),
     .read_final_valid         (read_final_valid[0]),
     .read_final_length        (read_final_length[0]),
     .read_final_truncated     (read_final_truncated[0]),
@@ -723,6 +726,7 @@ module mfe
     .read_item_length         (read_item_length[1]),
     .read_done_valid          (read_done_valid[1]),
     .read_done_cells          (read_done_cells[1]),
+    .read_last_request        (read_last_request[1]),
     .read_final_valid         (read_final_valid[1]),
     .read_final_length        (read_final_length[1]),
     .read_final_truncated     (read_final_truncated[1]),
@@ -771,6 +775,7 @@ module mfe
     .read_item_length         (read_item_length[2]),
     .read_done_valid          (read_done_valid[2]),
     .read_done_cells          (read_done_cells[2]),
+    .read_last_request        (read_last_request[2]),
     .read_final_valid         (read_final_valid[2]),
     .read_final_length        (read_final_length[2]),
     .read_final_truncated     (read_final_truncated[2]),
@@ -819,6 +824,7 @@ module mfe
     .read_item_length         (read_item_length[3]),
     .read_done_valid          (read_done_valid[3]),
     .read_done_cells          (read_done_cells[3]),
+    .read_last_request        (read_last_request[3]),
     .read_final_valid         (read_final_valid[3]),
     .read_final_length        (read_final_length[3]),
     .read_final_truncated     (read_final_truncated[3]),
@@ -867,6 +873,7 @@ module mfe
     .m_axis_tready            (m0_axis_tready),
     .head_valid               (head_valid[0]),
     .head_descriptor          (head_descriptor[0]),
+    .head_waiting             (head_waiting[0]),
     .pop_valid                (pop_valid[0]),
     .pop_ac                   (pop_ac[0]),
     .egress_idle              (egress_idle[0]),
@@ -896,6 +903,7 @@ module mfe
     .read_item_length         (read_item_length[0]),
     .read_done_valid          (read_done_valid[0]),
     .read_done_cells          (read_done_cells[0]),
+    .read_last_request        (read_last_request[0]),
     .read_final_valid         (read_final_valid[0]),
     .read_final_length        (read_final_length[0]),
     .read_final_truncated     (read_final_truncated[0]),
@@ -923,6 +931,7 @@ module mfe
     .m_axis_tready            (m1_axis_tready),
     .head_valid               (head_valid[1]),
     .head_descriptor          (head_descriptor[1]),
+    .head_waiting             (head_waiting[1]),
     .pop_valid                (pop_valid[1]),
     .pop_ac                   (pop_ac[1]),
     .egress_idle              (egress_idle[1]),
@@ -952,6 +961,7 @@ module mfe
     .read_item_length         (read_item_length[1]),
     .read_done_valid          (read_done_valid[1]),
     .read_done_cells          (read_done_cells[1]),
+    .read_last_request        (read_last_request[1]),
     .read_final_valid         (read_final_valid[1]),
     .read_final_length        (read_final_length[1]),
     .read_final_truncated     (read_final_truncated[1]),
@@ -979,6 +989,7 @@ module mfe
     .m_axis_tready            (m2_axis_tready),
     .head_valid               (head_valid[2]),
     .head_descriptor          (head_descriptor[2]),
+    .head_waiting             (head_waiting[2]),
     .pop_valid                (pop_valid[2]),
     .pop_ac                   (pop_ac[2]),
     .egress_idle              (egress_idle[2]),
@@ -1008,6 +1019,7 @@ module mfe
     .read_item_length         (read_item_length[2]),
     .read_done_valid          (read_done_valid[2]),
     .read_done_cells          (read_done_cells[2]),
+    .read_last_request        (read_last_request[2]),
     .read_final_valid         (read_final_valid[2]),
     .read_final_length        (read_final_length[2]),
     .read_final_truncated     (read_final_truncated[2]),
@@ -1035,6 +1047,7 @@ module mfe
     .m_axis_tready            (m3_axis_tready),
     .head_valid               (head_valid[3]),
     .head_descriptor          (head_descriptor[3]),
+    .head_waiting             (head_waiting[3]),
     .pop_valid                (pop_valid[3]),
     .pop_ac                   (pop_ac[3]),
     .egress_idle              (egress_idle[3]),
@@ -1064,6 +1077,7 @@ module mfe
     .read_item_length         (read_item_length[3]),
     .read_done_valid          (read_done_valid[3]),
     .read_done_cells          (read_done_cells[3]),
+    .read_last_request        (read_last_request[3]),
     .read_final_valid         (read_final_valid[3]),
     .read_final_length        (read_final_length[3]),
     .read_final_truncated     (read_final_truncated[3]),
@@ -1173,6 +1187,7 @@ module mfe
     .write_free_cell          (write_free_cell),
     .head_valid               (head_valid),
     .head_descriptor          (head_descriptor),
+    .head_waiting             (head_waiting),
     .pop_valid                (pop_valid),
     .pop_ac                   (pop_ac),
     .egress_idle              (egress_idle),

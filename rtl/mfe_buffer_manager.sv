@@ -38,6 +38,7 @@ module mfe_buffer_manager
   // egress
   output logic [3:0][3:0]        head_valid,
   output descriptor_t [3:0][3:0] head_descriptor,
+  output logic [3:0][3:0]        head_waiting,
   input  logic [3:0]             pop_valid,
   input  logic [3:0][1:0]        pop_ac,
   input  logic [3:0]             egress_idle,
@@ -138,6 +139,7 @@ module mfe_buffer_manager
     .done_truncated           (done_truncated),
     .head_valid               (head_valid),
     .head_descriptor          (head_descriptor),
+    .head_waiting             (head_waiting),
     .pop_valid                (pop_valid),
     .pop_ac                   (pop_ac),
     .queues_empty             (queues_empty),

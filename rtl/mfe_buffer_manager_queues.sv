@@ -19,6 +19,7 @@ module mfe_buffer_manager_queues
   // egress
   output logic [3:0][3:0]      head_valid,
   output descriptor_t [3:0][3:0] head_descriptor,
+  output logic [3:0][3:0]      head_waiting,
   input  logic [3:0]           pop_valid,
   input  logic [3:0][1:0]      pop_ac,
   output logic [3:0]           queues_empty,
@@ -46,6 +47,7 @@ module mfe_buffer_manager_queues
   // queue state
   descriptor_t [15:0] head;
   logic [15:0] head_ready;
+  logic [15:0] head_fetching;
   logic [15:0][7:0] tail_cell;
   logic [15:0][7:0] count;
   logic [15:0] fetch_pending;
@@ -57,6 +59,7 @@ module mfe_buffer_manager_queues
       occupied[q] = |count[q];
       single[q] = (count[q] == 8'd1);
       head_valid[q / 4][q % 4] = head_ready[q];
+      head_waiting[q / 4][q % 4] = head_fetching[q];
       head_descriptor[q / 4][q % 4] = head[q];
     end
     for (int e = 0; e < 4; e++) begin
@@ -334,6 +337,7 @@ module mfe_buffer_manager_queues
   always_ff @(posedge clk) begin
     if (reset) begin
       head_ready <= '0;
+      head_fetching <= '0;
       count <= '0;
       fetch_pending <= '0;
       held <= '0;
@@ -357,6 +361,11 @@ module mfe_buffer_manager_queues
           fetch_pending[q] <= 1'b1;
         end else if (fetch_taken[q]) begin
           fetch_pending[q] <= 1'b0;
+        end
+        if (pop[q] & ~single[q]) begin
+          head_fetching[q] <= 1'b1;
+        end else if (answer_hot[q]) begin
+          head_fetching[q] <= 1'b0;
         end
       end
     end

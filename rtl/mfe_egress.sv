@@ -20,6 +20,7 @@ module mfe_egress
   // buffer manager
   input  logic [3:0]        head_valid,
   input  logic [4*56-1:0]   head_descriptor,
+  input  logic [3:0]        head_waiting,
   output logic              pop_valid,
   output logic [1:0]        pop_ac,
   output logic              egress_idle,
@@ -53,6 +54,7 @@ module mfe_egress
   output logic [11:0]       read_item_length,
   input  logic              read_done_valid,
   input  logic [4:0]        read_done_cells,
+  input  logic              read_last_request,
   input  logic              read_final_valid,
   input  logic [11:0]       read_final_length,
   input  logic              read_final_truncated,
@@ -94,6 +96,7 @@ module mfe_egress
   descriptor_t heads [4];
   logic [3:0]  eligible;
   logic [1:0]  pick;
+  logic        pick_ready;
   logic        go;
   logic        close_now;
 
@@ -101,6 +104,8 @@ module mfe_egress
   logic        frame_open;
   logic        frame_waiting;
   logic [1:0]  frame_ac;
+  // frame_ac as a mask, which keeps the choice of the next frame short
+  logic [3:0]  frame_queue;
   logic [12:0] frame_bytes;
   logic [5:0]  frame_neighbor;
   logic [2:0]  frame_tid;
@@ -142,10 +147,15 @@ module mfe_egress
     end
     // the head of a queue popped last cycle is still shown this cycle
     eligible = head_valid & ~({4{pop_valid}} & (4'b0001 << pop_ac));
+    // a queue whose next head is still being read holds back every queue below it
     pick = 2'd0;
+    pick_ready = 1'b0;
     for (int a = 0; a < 4; a++) begin
       if (eligible[a]) begin
         pick = 2'(a);
+        pick_ready = 1'b1;
+      end else if (head_waiting[a]) begin
+        pick_ready = 1'b0;
       end
     end
   end
@@ -155,6 +165,8 @@ module mfe_egress
   logic        fits;
   logic        appendable;
   logic        room;
+  logic        read_ending;
+  logic        give_way;
   logic        can_start;
   logic        start_queued;
   logic        start;
@@ -175,12 +187,17 @@ module mfe_egress
     fits = round_up4(frame_bytes) + {1'b0, tail_head.length} <= {1'b0, max_amsdu};
     appendable = tail_head.kind == KIND_SUBFRAME && key_match && fits;
     room = info_count < 4'(INFO_ITEMS) && read_count < 2'd2;
-    can_start = init_done && !frame_open && record_count < 2'd2 && room
+    // the next frame is chosen once the read stream asks for the last word of
+    // the frame before it, late enough for items stored meanwhile to take part
+    read_ending = read_count == 2'd0 || (read_count == 2'd1 && (read_last_request || read_done_valid));
+    // an open frame whose queue is empty then gives way to another queue
+    give_way = read_ending && ((eligible | head_waiting) & frame_queue) == 4'd0 && (eligible | head_waiting) != 4'd0;
+    can_start = init_done && (!frame_open || give_way) && read_ending && record_count < 2'd2 && room
                 && (HOST || (!header_request_valid && !header_waiting));
-    start_queued = can_start && !egress_idle && eligible != 4'd0;
+    start_queued = can_start && !egress_idle && pick_ready;
     start = start_queued || handover_valid;
     append = frame_open && !frame_waiting && eligible[frame_ac] && appendable && room && !close_now;
-    close = frame_open && ((!frame_waiting && eligible[frame_ac] && !appendable) || close_now
+    close = frame_open && ((!frame_waiting && eligible[frame_ac] && !appendable) || close_now || give_way
                            || (frame_waiting && read_final_valid && read_final_truncated));
     chosen = handover_valid ? handover_descriptor : heads[pick];
     chosen_ac = handover_valid ? handover_ac : pick;
@@ -206,6 +223,7 @@ module mfe_egress
   always_ff @(posedge clk) begin
     if (start) begin
       frame_ac <= chosen_ac;
+      frame_queue <= 4'b0001 << chosen_ac;
       frame_bytes <= {1'b0, chosen.length};
       frame_neighbor <= chosen.neighbor;
       frame_tid <= chosen.tid;

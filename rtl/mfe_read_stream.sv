@@ -18,6 +18,7 @@ module mfe_read_stream
   input  logic [11:0]                read_item_length,
   output logic                       read_done_valid,
   output logic [4:0]                 read_done_cells,
+  output logic                       read_last_request,
   output logic                       read_final_valid,
   output logic [11:0]                read_final_length,
   output logic                       read_final_truncated,
@@ -552,6 +553,7 @@ module mfe_read_stream
   end
 
   always_comb begin
+    read_last_request = |request.last;
     read_request_count = request.count;
     read_request_bank = request.bank;
     read_request_cell = {request.cell1, request.cell0};
