@@ -193,6 +193,7 @@ module mfe_write_stream
   logic [1:0]  request_cell_first;
   logic [1:0]  bypass_count;
   item_t       item_now;
+  item_t       item_stored;
 
   always_comb begin
     bypass_count = 2'd0;
@@ -216,7 +217,13 @@ module mfe_write_stream
     request_cell[1] = bypass ? cell1 : slot_cell[1];
     request_cell_first = bypass ? {index1_new, index0_new} : slot_cell_first;
     // the facts of an item whose first word is bypassed are still on the bus
-    item_now = (bypass & candidate[0].first) ? stream_item[67:0] : items[item_read];
+    // three entries under a 2-bit pointer, so the unused code reads entry 0
+    case (item_read)
+      2'd1: item_stored = items[1];
+      2'd2: item_stored = items[2];
+      default: item_stored = items[0];
+    endcase
+    item_now = (bypass & candidate[0].first) ? stream_item[67:0] : item_stored;
   end
 
   always_comb begin
