@@ -113,7 +113,7 @@ Stream rules
 
 A beat transfers at a rising edge of ``clk`` at which ``tvalid`` and ``tready`` are both high. Once the block raises ``mP_axis_tvalid`` it holds it, and holds ``tdata``, ``tkeep``, ``tuser`` and ``tlast``, until the beat transfers. ``tkeep`` is all ones on every beat but the last of a frame. On the last beat it is a run of ones from bit 0, and the frame length is taken from its highest set bit. The block drives the same rule on its egress. An ingress frame is one MPDU as received by the MAC, without FCS and already decrypted. Frames on one port do not interleave.
 
-The block keeps ``sP_axis_tready`` low for up to a few cycles when its ingress buffer fills. It does not refuse a whole frame by holding ``tready`` low. A frame that cannot be stored is read at line rate and dropped.
+The block keeps ``sP_axis_tready`` low for at most 15 cycles in a row while its parser waits for a lookup, a duplicate check, an admission or the storing of earlier items. It does not refuse a whole frame by holding ``tready`` low. A frame that cannot be stored is read at line rate and dropped.
 
 Ingress frame format
 --------------------
@@ -289,7 +289,7 @@ Bits 14:0 are constant over a frame. A frame with the abort bit set must be drop
 Order
 -----
 
-Items of one queue leave in the order in which their storing ended, except that an item handed to an idle egress (cut-through) leaves as soon as it is admitted. Items of one ingress MPDU for one queue therefore keep their order. There is no order between queues. An egress serves its queues by strict priority (AC 3 first) at the start of each frame and finishes the frame from the queue it started.
+Items of one queue leave in the order in which their storing ended, except that an item handed to an idle egress (cut-through) leaves as soon as it is admitted. Items of one ingress MPDU for one queue therefore keep their order. There is no order between queues. An egress serves its queues by strict priority (AC 3 first) at the start of each frame and finishes the frame from the queue it started. It chooses the next frame at most 18 cycles with ``tready`` high before the last beat of the frame before it transfers, and every item stored by then takes part. A frame whose queue then holds no further item ends there if another queue holds an item, and otherwise stays open for subframes appended later.
 
 Where requests meet on one resource, the outcome is as follows.
 

@@ -480,6 +480,10 @@ The cell returns of the write streams and read streams are ``write_free_valid``,
      - 4 x 56
      - buffer manager to egress
      - descriptor of each queue's first item
+   * - ``head_waiting``
+     - 4
+     - buffer manager to egress
+     - queue AC of this egress holds items, and the descriptor of its first item is still being read
    * - ``pop_valid``, ``pop_ac``
      - 1, 2
      - egress to buffer manager
@@ -535,6 +539,10 @@ The egress tells its read stream which item to read next, and the read stream re
      - 2, 8, 4, 8, 12
      - egress to read stream
      - descriptor fields of a queued item
+   * - ``read_last_request``
+     - 1
+     - read stream to egress
+     - the read stream is asking for the last word of its current item
    * - ``read_done_valid``, ``read_done_cells``
      - 1, 5
      - read stream to egress
@@ -559,6 +567,8 @@ The egress tells its read stream which item to read next, and the read stream re
      - 2 x 1, 2 x 1
      - read stream to egress
      - decrement byte 7 or byte 1 of this word (radio ports only)
+
+The egress chooses its next frame in the first cycle in which the read stream holds no other item of the frame before and asks for, or has just been granted, that frame's last word. It takes the highest queue whose head is valid, and while a higher queue holds items whose head is still being read (``head_waiting``) it waits instead. An open frame whose queue shows no head and reads none is closed in that cycle when another queue holds an item. With ``tready`` high the choice comes 1 to 7 cycles before the last word of the frame before leaves, and 7 while the port streams. That covers the header request and its answer of 4 to 6 cycles without contention, and on the host port the read of the next item's first word. Under a stalling ``tready`` the words still to leave at the choice are at most 2 not yet granted, 8 in the input buffer or on the bus, 1 in the realigner, 4 of MAC header and 3 in the skid and the output register, which bounds the choice at 18 cycles with ``tready`` high before that last word.
 
 Egress to lookup and sequence remap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -675,6 +685,8 @@ Throughput
 ----------
 
 All four ports move one word a cycle in each direction at once for subframes of 64 bytes or more and MSDUs without A-MSDU of 64 bytes or more. The lookup takes one request a cycle, twice the one decision every two cycles that the ports need. Each sequence table serves one request every two cycles, against one request each 12 cycles or more from each port. A write or read stream may move two words a cycle, which covers the 9 cell words of a 68-byte subframe against its 8.5 port words. The link memory serves one write and one read every two cycles, against at most one of each for each item on each port. An egress that falls behind aggregates more subframes a frame, up to ``MAX_AMSDU``, and its header overhead therefore does not exceed that of the ingress.
+
+A parser holds a beat, and its port keeps ``tready`` low, only while it waits for one of three things, and the waits overlap rather than add. The single lookup entry takes the next item's DA 2 beats after it was loaded at the earliest. Until then it waits up to 9 cycles for the lookup (1 to raise the request, up to 5 behind the other requesters and 3 for the answer), up to 9 for a new MPDU's sequence verdict (up to 6 behind the three other users of a table that serves one request every two cycles, and 3) and up to 5 for the answer to the admission before, so the entry holds the parser for at most 7 cycles. A decision beat waits at most 4 cycles for the duplicate check of the MPDU before it. With three items admitted and still storing, the next admission waits for the oldest item's last word. That word waits up to 7 cycles for the completion report of the item before it (linked reports go one every other cycle, in turn over the four streams) or 3 for a spare cell, then up to 7 cycles for its bank, which the four read streams and three other write streams take at most once each, and its credit is seen 1 cycle after the grant. The port therefore holds ``tready`` low for at most 7 + 7 + 1 = 15 cycles in a row.
 
 Floorplan
 ---------
