@@ -3,7 +3,7 @@ CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/e
 SRAM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x28.sv
 NETLIST_SIM_OPTIONS := -nospecify
 
-.PHONY: bench scan-sim xcheck-sim
+.PHONY: bench bench-window scan-sim xcheck-sim
 
 # the testbench on the RTL, one run for each plusargs entry of the bench in design.json
 # each run must exit 0 and print BENCH PASS, and none may print BENCH FAIL
@@ -36,6 +36,41 @@ bench:
 	  fi; \
 	done < $(BENCH_DIR)/runs.txt; \
 	echo "bench: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the parser run at other header windows, each built with a copy of the package that differs only in the window
+WINDOWS ?= 56 64
+WINDOW_DIR ?= $(BUILD)/bench_window
+WINDOW_PACKAGE := $(filter %/mfe_pkg.sv,$(RTL_FILES))
+
+bench-window:
+	@test -n "$(WINDOW_PACKAGE)" -a -n "$(BENCH_TOP)" -a -n "$(BENCH_FILES)" -a -n "$(BENCH_PERIOD_NS)" -a -n "$(WINDOWS)" \
+	  || { echo "bench-window: no package, bench, clock or window read" >&2; exit 1; }
+	@for file in $(BENCH_SOURCES); do test -f $$file || { echo "bench-window: $$file is missing" >&2; exit 1; }; done
+	@passed=0; failed=0; \
+	for window in $(WINDOWS); do \
+	  dir=$(WINDOW_DIR)/$$window; \
+	  mkdir -p $$dir; \
+	  sed -E "s/(HEADER_WINDOW_BYTES = )[0-9]+;/\1$$window;/" $(WINDOW_PACKAGE) > $$dir/mfe_pkg.sv; \
+	  if cmp -s $(WINDOW_PACKAGE) $$dir/mfe_pkg.sv || ! grep -q "HEADER_WINDOW_BYTES = $$window;" $$dir/mfe_pkg.sv; then \
+	    failed=$$((failed + 1)); \
+	    echo "bench-window: the package copy does not set a window of $$window bytes"; \
+	    continue; \
+	  fi; \
+	  log=$$dir/parser.log; \
+	  $(SIM) sim --top $(BENCH_TOP) --seed 1 $$dir/mfe_pkg.sv $(filter-out $(WINDOW_PACKAGE),$(BENCH_SOURCES)) \
+	    +test=parser +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "header window $$window bytes" $$log && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); \
+	    echo "bench-window: parser at $$window bytes passed"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "bench-window: parser at $$window bytes FAILED, exit $$status, log $$log"; \
+	    grep -m 3 -i 'error\|fail' $$log; \
+	  fi; \
+	done; \
+	echo "bench-window: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # scan shift through every chain of a netlist, from an unknown start
