@@ -154,6 +154,7 @@ equiv                  equivalence of the synthesized and placed netlists with t
 equiv-synth            equivalence of the synthesized netlist with the RTL
 equiv-placed           equivalence of the placed netlist with the RTL (PLACED_NETLIST picks another)
 bench                  every run of the testbench on the RTL, ending with a line N passed, N failed
+bench-window           the bench's parser run at header windows of 56 and 64 bytes (WINDOWS picks others)
 model                  the Murphi models (needs the Debian package rumur)
 scan-sim               shifts patterns through the 16 scan chains of the placed netlist (SCAN_NETLIST picks another)
 xcheck-sim             resets the RTL from an unknown start and requires every control output known (XCHECK_NETLIST runs a netlist)

@@ -24,6 +24,7 @@ step() {
 }
 
 step "sign-off on the sources" make signoff-sources THREADS=$threads
+step "parser cases at header windows of 56 and 64 bytes" make bench-window
 step "synthesis" make synth THREADS=$threads
 step "floorplan and placement" make place THREADS=$threads
 step "floorplan check" make check-floorplan

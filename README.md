@@ -53,7 +53,7 @@ Open: nothing in `signoff/pending`. The SRAMs have typical timing views only, so
 
 ## Using the repository
 
-The project needs the sign-off command `signoff` and the tools named in `tools/README.rst`, which also says which tool runs each step. `make check` runs what CI runs: the sign-off groups on the sources (lock, design, bench, coverage, mutants), synthesis, the floorplan and placement, the floorplan check and its negative case, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed design. Every tool runs with 8 threads (`THREADS`), since the layout repeats exactly only at a fixed count. `build/` may be a symbolic link to a cache folder, and each stage is redone only when the content of its inputs changes.
+The project needs the sign-off command `signoff` and the tools named in `tools/README.rst`, which also says which tool runs each step. `make check` runs what CI runs: the sign-off groups on the sources (lock, design, bench, coverage, mutants), the parser cases at header windows of 56 and 64 bytes (`make bench-window`), synthesis, the floorplan and placement, the floorplan check and its negative case, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed design. Every tool runs with 8 threads (`THREADS`), since the layout repeats exactly only at a fixed count. `build/` may be a symbolic link to a cache folder, and each stage is redone only when the content of its inputs changes.
 
 | Command | Result |
 |---|---|
