@@ -387,7 +387,7 @@ Bank arbitration
 
 Each bank grants one request a cycle. Requests are ranked by class: first word 0 of each read stream, then word 1 of each read stream, then word 0 of each write stream, then word 1 of each write stream. Within a class the streams rotate, and in cycle n stream (n + k) mod 4 has rank k. Word 1 of a stream can be granted only if its word 0 is granted, and a word 1 that is refused leaves its bank to the next class. The grant counts are 0, 1 or 2 accordingly.
 
-A stream whose word 1 has been refused 8 times since it last moved two words is boosted: from the next cycle both its words are granted ahead of every class, until two cycles in a row pass in which it asks for no word 1. One stream is boosted at a time, and when both kinds wait the turn passes between read and write streams. Without the boost, a stream that runs one bank behind another is refused word 1 for as long as both stream, and cannot work off a backlog.
+A stream whose word 1 has been refused 8 times since it last moved two words is boosted: from the next cycle its banks are held for it, and both its words are granted ahead of every class, until a cycle in which it asks for no word 1. The held banks are decoded from registers alone, the bank pointer and, for a read stream, the request count, so that no late request reaches the other streams' grants. A boosted write stream therefore holds the bank under its pointer and the next one even when it asks for one word. One stream is boosted at a time, and when both kinds wait the turn passes between read and write streams. Without the boost, a stream that runs one bank behind another is refused word 1 for as long as both stream, and cannot work off a backlog.
 
 Write stream to buffer manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

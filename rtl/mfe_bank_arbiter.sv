@@ -7,6 +7,7 @@ module mfe_bank_arbiter (
   input  logic [3:0]      boost_read_second,
   input  logic [3:0]      boost_write_first,
   input  logic [3:0]      boost_write_second,
+  input  logic            reserved,
   input  logic [3:0][3:0] ahead,
   output logic [3:0]      grant_read_first,
   output logic [3:0]      grant_read_second,
@@ -20,14 +21,12 @@ module mfe_bank_arbiter (
   logic write_first_any;
   logic taken_by_read;
   logic taken_by_write_first;
-  logic taken_by_boost;
 
   assign read_first_any = |read_first;
   assign read_second_any = |read_second;
   assign write_first_any = |write_first;
   assign taken_by_read = read_first_any | read_second_any;
   assign taken_by_write_first = taken_by_read | write_first_any;
-  assign taken_by_boost = |{boost_read_first, boost_read_second, boost_write_first, boost_write_second};
 
   // a second word only follows its own first word at the previous bank, and
   // one bank grants one first word, so each second-word class holds at most
@@ -35,10 +34,10 @@ module mfe_bank_arbiter (
   // every class.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      grant_read_first[s] = boost_read_first[s] | (read_first[s] & ~taken_by_boost & ~|(read_first & ahead[s]));
-      grant_read_second[s] = boost_read_second[s] | (read_second[s] & ~taken_by_boost & ~read_first_any);
-      grant_write_first[s] = boost_write_first[s] | (write_first[s] & ~taken_by_boost & ~taken_by_read & ~|(write_first & ahead[s]));
-      grant_write_second[s] = boost_write_second[s] | (write_second[s] & ~taken_by_boost & ~taken_by_write_first);
+      grant_read_first[s] = boost_read_first[s] | (read_first[s] & ~reserved & ~|(read_first & ahead[s]));
+      grant_read_second[s] = boost_read_second[s] | (read_second[s] & ~reserved & ~read_first_any);
+      grant_write_first[s] = boost_write_first[s] | (write_first[s] & ~reserved & ~taken_by_read & ~|(write_first & ahead[s]));
+      grant_write_second[s] = boost_write_second[s] | (write_second[s] & ~reserved & ~taken_by_write_first);
     end
   end
 

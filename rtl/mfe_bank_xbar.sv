@@ -60,8 +60,8 @@ module mfe_bank_xbar (
   end
 
   // boost: a stream whose second word has been refused STUCK_REFUSALS times
-  // since its last two-word grant is served first, both words, until two
-  // cycles in a row pass without a two-word request. A stream that runs one
+  // since its last two-word grant is served first, both words, until a
+  // cycle passes without a two-word request. A stream that runs one
   // bank behind another could otherwise never catch up on its backlog. Only
   // one stream is boosted at a time, so boosted words never meet, and the
   // turn passes between read and write streams.
@@ -76,9 +76,12 @@ module mfe_bank_xbar (
   logic [7:0] boost_pick;
   logic pick_write;
   logic write_turn;
-  logic boost_ending;
   logic [7:0][BANKS-1:0] boost_first_mask;
   logic [7:0][BANKS-1:0] boost_second_mask;
+  logic [7:0][3:0] stream_bank;
+  logic [BANKS-1:0] reserved;
+  logic [7:0] hold_first;
+  logic [7:0] hold_second;
 
   // streams 0 to 3 read, 4 to 7 write
   always_comb begin
@@ -89,6 +92,26 @@ module mfe_bank_xbar (
       second_granted[s + 4] = write_grant_count[s][1];
       first_mask[s] = read_first_mask[s];
       first_mask[s + 4] = write_first_mask[s];
+      stream_bank[s] = read_request_bank[s];
+      stream_bank[s + 4] = write_request_bank[s];
+    end
+    // the boosted stream's banks are held for it from its registered bank
+    // pointer, which keeps its late request out of the other streams' grants.
+    // A read stream's count is registered, so only the banks it asks for are held.
+    for (int s = 0; s < 4; s++) begin
+      hold_first[s] = |read_request_count[s];
+      hold_second[s] = read_request_count[s][1];
+      hold_first[s + 4] = 1'b1;
+      hold_second[s + 4] = 1'b1;
+    end
+    reserved = '0;
+    for (int s = 0; s < 8; s++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (boost[s] & (((stream_bank[s] == 4'(b)) & hold_first[s])
+                        | ((stream_bank[s] == 4'((b + BANKS - 1) % BANKS)) & hold_second[s]))) begin
+          reserved[b] = 1'b1;
+        end
+      end
     end
     for (int s = 0; s < 8; s++) begin
       stuck[s] = refused[s] == 4'(STUCK_REFUSALS);
@@ -109,7 +132,6 @@ module mfe_bank_xbar (
       refused <= '0;
       boost <= '0;
       write_turn <= 1'b0;
-      boost_ending <= 1'b0;
     end else begin
       for (int s = 0; s < 8; s++) begin
         if (second_granted[s] | boost_pick[s]) begin
@@ -118,8 +140,7 @@ module mfe_bank_xbar (
           refused[s] <= refused[s] + 4'd1;
         end
       end
-      boost_ending <= |(boost & ~two);
-      if (|(boost & ~two) & boost_ending) begin
+      if (|(boost & ~two)) begin
         boost <= '0;
       end else if (~|boost) begin
         boost <= boost_pick;
@@ -175,6 +196,7 @@ module mfe_bank_xbar (
       .boost_read_second  (boost_read_second),
       .boost_write_first  (boost_write_first),
       .boost_write_second (boost_write_second),
+      .reserved           (reserved[i]),
       .ahead              (ahead),
       .grant_read_first   (grant_read_first[i]),
       .grant_read_second  (grant_read_second[i]),
@@ -182,10 +204,10 @@ module mfe_bank_xbar (
       .grant_write_second (grant_write_second[i])
     );
 
-    // bank pins: enable from the requests, address and data from the grants
+    // bank pins from the grants, since a reserved bank may refuse every request
     always_comb begin
-      enable = |{read_first, read_second, write_first, write_second};
-      write = |{boost_write_first, boost_write_second} | (~|{read_first, read_second} & (|{write_first, write_second}));
+      enable = |{grant_read_first[i], grant_read_second[i], grant_write_first[i], grant_write_second[i]};
+      write = |{grant_write_first[i], grant_write_second[i]};
       address = '0;
       write_data = '0;
       for (int s = 0; s < 4; s++) begin
