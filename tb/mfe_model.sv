@@ -56,6 +56,11 @@ package mfe_model;
     int neighbor[2];
     int reason[2];
     bit passed[2];
+
+    // port timing for the line rate
+    int ingress_end;
+    longint last_accept;
+    longint departure;
   endclass
 
   class mfe_reference;
@@ -307,6 +312,9 @@ package mfe_model;
       item.destinations = 1;
       item.passed[0] = 1'b0;
       item.passed[1] = 1'b0;
+      item.ingress_end = 0;
+      item.last_accept = -1;
+      item.departure = -1;
       return item;
     endfunction
 
@@ -377,6 +385,7 @@ package mfe_model;
         for (int k = 0; k < length && k < MAX_ITEM_BYTES; k++) item.stored.push_back(frame[k]);
         item.truncated = length > MAX_ITEM_BYTES;
         item.cells = MAX_ITEM_CELLS;
+        item.ingress_end = length;
         item.da = '0;
         item.sa = '0;
         item.queue[0] = 4 * HOST_PORT + 1;
@@ -410,6 +419,7 @@ package mfe_model;
         for (int k = body; k < length && item.stored.size() < MAX_ITEM_BYTES; k++) item.stored.push_back(frame[k]);
         item.truncated = (length - body + 16) > MAX_ITEM_BYTES;
         item.cells = MAX_ITEM_CELLS;
+        item.ingress_end = length;
         route(item, length > body + 1 ? frame[body + 1] : 0);
         if (item.truncated) truncated[port]++;
         if (!duplicate) items.push_back(item);
@@ -421,7 +431,7 @@ package mfe_model;
       while (length - offset >= 14) begin
         subframe_length = {frame[offset + 12], frame[offset + 13]};
         if (subframe_length < 2 || subframe_length > MAX_MSDU_BYTES) begin
-          if (!duplicate) malformed[port]++;
+          malformed[port]++;
           offset = round_up4(offset + 14 + subframe_length);
           continue;
         end
@@ -433,6 +443,7 @@ package mfe_model;
           truncated[port]++;
         end
         for (int k = offset; k < stop; k++) item.stored.push_back(frame[k]);
+        item.ingress_end = stop;
         item.da = address_at(frame, offset);
         item.sa = address_at(frame, offset + 6);
         item.cells = (14 + subframe_length + CELL_BYTES - 1) / CELL_BYTES;
@@ -548,6 +559,11 @@ package mfe_model;
     int overtakes;
     int last_access_category[PORTS];
     int verbose;
+
+    // items of the last frame and their byte ranges
+    expected_item frame_items[$];
+    int frame_item_starts[$];
+    int frame_item_ends[$];
 
     function new(mfe_reference reference);
       model = reference;
@@ -765,6 +781,9 @@ package mfe_model;
 
       length = frame.size();
       frames[egress]++;
+      frame_items.delete();
+      frame_item_starts.delete();
+      frame_item_ends.delete();
       if (abort) aborts[egress]++;
       if (verbose > 0) begin
         $display("frame egress %0d: %0d bytes, tuser %04x%s", egress, length, tuser, abort ? ", aborted" : "");
@@ -838,6 +857,11 @@ package mfe_model;
         got.delete();
         for (int k = offset; k < length; k++) got.push_back(frame[k]);
         item = take(egress, queue, kind, neighbor, tid, reason, station, port, got, abort, 1'b1);
+        if (item != null) begin
+          frame_items.push_back(item);
+          frame_item_starts.push_back(offset);
+          frame_item_ends.push_back(length);
+        end
         if (item != null && kind == KIND_MSDU && egress != HOST_PORT) begin
           if (address_at(frame, 16) != item.da) fail($sformatf("egress %0d: address 3 %s is not the mesh DA of item %0d", egress, address_text(address_at(frame, 16)), item.id));
           if (address_at(frame, 24) != item.sa) fail($sformatf("egress %0d: address 4 %s is not the mesh SA of item %0d", egress, address_text(address_at(frame, 24)), item.id));
@@ -869,6 +893,11 @@ package mfe_model;
           for (int k = offset; k < stop; k++) got.push_back(frame[k]);
           item = take(egress, queue, kind, neighbor, tid, reason, station, port, got, abort && stop == length,
                       count == 0);
+          if (item != null) begin
+            frame_items.push_back(item);
+            frame_item_starts.push_back(offset);
+            frame_item_ends.push_back(stop);
+          end
           if (item != null && item.truncated && count > 0) begin
             fail($sformatf("egress %0d: truncated item %0d appended behind another subframe", egress, item.id));
           end

@@ -152,8 +152,12 @@ module mfe_tb;
   bit flush_ingress;
   longint words_accepted[PORTS];
   int mpdus_started[PORTS];
+  localparam int STALL_BOUND = 15;
   int stall_run[PORTS];
   int stall_max[PORTS];
+  int accept_next[PORTS];
+  bit ready_strict;
+  int ready_drops[PORTS];
 
   // egress monitors
   int ready_pct[PORTS];
@@ -167,7 +171,27 @@ module mfe_tb;
   longint egress_last_activity;
   int egress_frames[PORTS];
   int frame_access_category[PORTS][$];
+  longint frame_first_cycle[PORTS][$];
   int host_frame_ports[$];
+  int idle_cycles[PORTS];
+  int frame_idle[PORTS][$];
+  longint beat_cycles[PORTS][$];
+  longint last_transfer[PORTS];
+
+  // line rate window
+  // an item counts as stored once its last ingress word was accepted more than STORED_LAG cycles before
+  localparam int STORED_LAG = 18;
+  longint measure_from;
+  longint measure_to;
+  longint window_offered[PORTS];
+  longint window_accepted[PORTS];
+  longint window_sent[PORTS];
+  int window_lost[PORTS];
+  int window_lost_between[PORTS];
+  int gap_beats[PORTS][$];
+  longint gap_cycles[PORTS][$];
+  longint between_cycles[PORTS][$];
+  longint between_previous[PORTS][$];
 
   // register port
   register_request register_queue[$];
@@ -254,10 +278,20 @@ module mfe_tb;
         if (s_tvalid[p] && !s_tready[p] && block_ready) begin
           stall_run[p]++;
           if (stall_run[p] > stall_max[p]) stall_max[p] = stall_run[p];
-          if (stall_run[p] == 2000) fail($sformatf("ingress %0d: tready low for 2000 cycles at beat %0d of an MPDU of %0d bytes", p,
-                                                   beat[p], current[p].bytes.size()));
+          if (stall_run[p] == STALL_BOUND + 1) begin
+            fail($sformatf("ingress %0d: tready low with tvalid high for more than %0d cycles in a row from cycle %0d, at beat %0d of an MPDU of %0d bytes",
+                           p, STALL_BOUND, cycle - STALL_BOUND, beat[p], current[p].bytes.size()));
+          end
         end else begin
           stall_run[p] = 0;
+        end
+        if (ready_strict && s_tvalid[p] && !s_tready[p]) begin
+          ready_drops[p]++;
+          if (ready_drops[p] <= 4) $display("ingress %0d: tready low with tvalid high in cycle %0d", p, cycle);
+        end
+        if (s_tvalid[p] && cycle >= measure_from && cycle < measure_to) begin
+          window_offered[p]++;
+          if (s_tready[p]) window_accepted[p]++;
         end
         if (s_tvalid[p] && s_tready[p]) begin
           words_accepted[p]++;
@@ -271,7 +305,15 @@ module mfe_tb;
             scoreboard.expect_mpdu(p, mpdu_bytes, current[p].station);
             model.allow_refusal = saved_refusal;
             current[p].item_count = scoreboard.items.size() - current[p].first_item;
+            accept_next[p] = current[p].first_item;
             mpdus_started[p]++;
+          end
+
+          // items whose last word is in this beat
+          while (accept_next[p] < current[p].first_item + current[p].item_count && accept_next[p] < scoreboard.items.size()) begin
+            if (scoreboard.items[accept_next[p]].ingress_end > 8 * (beat[p] + 1)) break;
+            scoreboard.items[accept_next[p]].last_accept = cycle;
+            accept_next[p]++;
           end
           beat[p]++;
           if (8 * beat[p] >= current[p].bytes.size()) begin
@@ -314,6 +356,79 @@ module mfe_tb;
     end
   endfunction
 
+  function automatic void count_lost(input int e, input longint lost_cycle, input expected_item item, input string where);
+    window_lost[e]++;
+    if (where == "between frames") window_lost_between[e]++;
+    if (window_lost[e] <= 4) begin
+      $display("egress %0d: cycle %0d lost %s, item %0d stored since cycle %0d", e, lost_cycle, where, item.id,
+               item.last_accept + STORED_LAG + 1);
+    end
+  endfunction
+
+  // item departures and idle cycles of a finished frame
+  // an idle cycle inside a frame is lost when every item with bytes in the next beat was stored, and a beat of
+  // header or padding alone counts for the item that follows
+  function automatic void settle_frame(input int e);
+    int last_beat;
+    int first_byte;
+    int next;
+    bit stored;
+    foreach (scoreboard.frame_items[i]) begin
+      last_beat = (scoreboard.frame_item_ends[i] - 1) / 8;
+      if (last_beat < beat_cycles[e].size()) scoreboard.frame_items[i].departure = beat_cycles[e][last_beat];
+    end
+    foreach (gap_cycles[e][g]) begin
+      first_byte = 8 * gap_beats[e][g];
+      next = -1;
+      stored = 1'b1;
+      foreach (scoreboard.frame_items[i]) begin
+        if (scoreboard.frame_item_ends[i] <= first_byte) continue;
+        if (next < 0) next = i;
+        else if (scoreboard.frame_item_starts[i] >= first_byte + 8) break;
+        if (scoreboard.frame_items[i].last_accept < 0 || gap_cycles[e][g] <= scoreboard.frame_items[i].last_accept + STORED_LAG) stored = 1'b0;
+      end
+      if (next >= 0 && stored) count_lost(e, gap_cycles[e][g], scoreboard.frame_items[next], "inside a frame");
+      if (next >= 0 && stored && scoreboard.verbose > 0) begin
+        $display("  frame of beats in cycles %0d to %0d, idle before beat %0d", beat_cycles[e][0],
+                 beat_cycles[e][beat_cycles[e].size() - 1], gap_beats[e][g]);
+        foreach (scoreboard.frame_items[i]) begin
+          $display("  item %0d: bytes %0d to %0d, last word accepted in cycle %0d, sent in cycle %0d", scoreboard.frame_items[i].id,
+                   scoreboard.frame_item_starts[i], scoreboard.frame_item_ends[i] - 1, scoreboard.frame_items[i].last_accept,
+                   scoreboard.frame_items[i].departure);
+        end
+      end
+    end
+    beat_cycles[e].delete();
+    gap_beats[e].delete();
+    gap_cycles[e].delete();
+  endfunction
+
+  // idle cycles between frames
+  // such a cycle is lost when an item still to be sent was stored by the last beat before it, or had been stored
+  // for more than STORED_LAG cycles
+  function automatic void settle_between_frames();
+    expected_item item;
+    for (int e = 0; e < PORTS; e++) begin
+      foreach (between_cycles[e][g]) begin
+        foreach (scoreboard.items[i]) begin
+          item = scoreboard.items[i];
+          if (!item.received || item.queue[0] / 4 != e || item.last_accept < 0) continue;
+          if (item.departure <= between_cycles[e][g] || item.last_accept + STORED_LAG >= between_cycles[e][g]) continue;
+          if (between_previous[e][g] > item.last_accept + STORED_LAG) begin
+            count_lost(e, between_cycles[e][g], item, "between frames");
+            break;
+          end
+          if (between_cycles[e][g] > item.last_accept + 2 * STORED_LAG) begin
+            count_lost(e, between_cycles[e][g], item, "between frames");
+            break;
+          end
+        end
+      end
+      between_cycles[e].delete();
+      between_previous[e].delete();
+    end
+  endfunction
+
   always @(posedge clk) begin
     byte_queue_t frame_bytes;
     for (int e = 0; e < PORTS; e++) begin
@@ -321,13 +436,34 @@ module mfe_tb;
         egress_data[e].delete();
         egress_busy[e] = 1'b0;
         egress_held[e] = 1'b0;
+        beat_cycles[e].delete();
+        gap_beats[e].delete();
+        gap_cycles[e].delete();
       end else begin
         if ($isunknown(m_tvalid[e])) fail($sformatf("egress %0d: tvalid unknown", e));
+
+        // idle cycles, judged once their items have left
+        if (m_tready[e] && m_tvalid[e] !== 1'b1) begin
+          idle_cycles[e]++;
+          if (cycle >= measure_from && cycle < measure_to) begin
+            if (egress_busy[e]) begin
+              gap_beats[e].push_back(egress_data[e].size() / 8);
+              gap_cycles[e].push_back(cycle);
+            end else begin
+              between_cycles[e].push_back(cycle);
+              between_previous[e].push_back(last_transfer[e]);
+            end
+          end
+        end
+
         if (egress_held[e] && (m_tvalid[e] !== 1'b1 || {m_tdata[e], m_tkeep[e], m_tuser[e], m_tlast[e]} !== egress_held_beat[e])) begin
           fail($sformatf("egress %0d: beat changed or withdrawn before it transferred", e));
         end
         if (m_tvalid[e] === 1'b1 && m_tready[e]) begin
           egress_last_activity = cycle;
+          last_transfer[e] = cycle;
+          beat_cycles[e].push_back(cycle);
+          if (cycle >= measure_from && cycle < measure_to) window_sent[e]++;
           if ($isunknown({m_tkeep[e], m_tuser[e], m_tlast[e]})) fail($sformatf("egress %0d: unknown tkeep, tuser or tlast", e));
           if (!egress_busy[e]) begin
             egress_busy[e] = 1'b1;
@@ -346,7 +482,11 @@ module mfe_tb;
             frame_bytes = egress_data[e];
             scoreboard.check_frame(e, frame_bytes, {m_tuser[e][15], egress_user[e][14:0]}, m_tuser[e][15]);
             frame_access_category[e].push_back(scoreboard.last_access_category[e]);
+            frame_first_cycle[e].push_back(beat_cycles[e][0]);
             if (e == HOST_PORT) host_frame_ports.push_back(egress_user[e][12:11]);
+            settle_frame(e);
+            frame_idle[e].push_back(idle_cycles[e]);
+            idle_cycles[e] = 0;
             egress_frames[e]++;
             egress_data[e].delete();
             egress_busy[e] = 1'b0;
@@ -845,6 +985,8 @@ module mfe_tb;
   endtask
 
   task automatic finish_bench();
+    $display("ingress tready low with tvalid high: longest run %0d, %0d, %0d and %0d cycles on ports 0 to 3", stall_max[0],
+             stall_max[1], stall_max[2], stall_max[3]);
     if (scoreboard.errors == 0) begin
       $display("test %s: %0d frames, %0d items checked, %0d overtakes", test_name,
                egress_frames[0] + egress_frames[1] + egress_frames[2] + egress_frames[3],
@@ -883,79 +1025,150 @@ module mfe_tb;
 
   // tests
 
+  // fewest items, and fewest TIDs among them, that an egress held stored and unsent in a cycle of the window
+  function automatic void backlog_low(input int e, output int fewest_items, output int fewest_tids);
+    int change[8][];
+    int held[8];
+    int span;
+    longint from;
+    longint to;
+    int items;
+    int tids;
+    expected_item item;
+    span = measure_to - measure_from;
+    foreach (change[t]) begin
+      change[t] = new[span + 1];
+      held[t] = 0;
+    end
+    foreach (scoreboard.items[i]) begin
+      item = scoreboard.items[i];
+      if (!item.received || item.queue[0] / 4 != e || item.last_accept < 0 || item.departure < 0) continue;
+      from = item.last_accept + STORED_LAG + 1;
+      to = item.departure;
+      if (from < measure_from) from = measure_from;
+      if (to > measure_to) to = measure_to;
+      if (from >= to) continue;
+      change[item.tid][from - measure_from]++;
+      change[item.tid][to - measure_from]--;
+    end
+    fewest_items = -1;
+    fewest_tids = -1;
+    for (int c = 0; c < span; c++) begin
+      items = 0;
+      tids = 0;
+      for (int t = 0; t < 8; t++) begin
+        held[t] += change[t][c];
+        items += held[t];
+        if (held[t] > 0) tids++;
+      end
+      if (fewest_items < 0 || items < fewest_items) fewest_items = items;
+      if (fewest_tids < 0 || tids < fewest_tids) fewest_tids = tids;
+    end
+  endfunction
+
   task automatic test_workload();
     localparam int WINDOW = 5000;
+    localparam int BACKLOG_CYCLES = 400;
+    localparam int BACKLOG_TIDS = 2;
     int destination[PORTS];
-    int mpdu_index[PORTS];
+    int mpdus_queued[PORTS];
     longint start;
-    longint window_start;
-    longint window_end;
-    longint count_start[PORTS];
-    longint count_end[PORTS];
+    longint release_cycle;
+    longint traffic_end;
+    longint traffic_cycles;
     real lowest;
     real rate;
     ingress_job job;
+    mac_header_t header;
     int station;
     int tid;
-    int length;
     logic [47:0] da;
-    mac_header_t header;
-    int body;
+    bit mixed;
+    int fewest_items;
+    int fewest_tids;
 
     watchdog_cycles = 40000;
     set_ready_all(100);
     start_block();
     destination[0] = 5;
     destination[1] = 9;
-    destination[2] = LOCAL_NEIGHBOR;
-    destination[3] = 1;
-    for (int p = 0; p < PORTS; p++) mpdu_index[p] = 0;
+    destination[2] = 1;
+    destination[3] = LOCAL_NEIGHBOR;
+
+    // the backlog sits in whichever queues the TIDs pick, so no queue limit may refuse it
+    reg_write(16'h005, 252);
+    for (int q = 0; q < QUEUES; q++) reg_write(16'h020 + q, 252);
+
+    // every egress held at first, so that it stays backlogged through the window
+    for (int e = 0; e < PORTS; e++) ready_hold[e] = 1'b1;
+    for (int p = 0; p < PORTS; p++) mpdus_queued[p] = 0;
     start = -1;
-    window_start = -1;
-    window_end = -1;
+    release_cycle = -1;
+    traffic_end = -1;
     forever begin
       for (int p = 0; p < PORTS; p++) begin
-        if (jobs[p].size() < 2 && (window_end < 0 || cycle < window_end)) begin
+        if (jobs[p].size() < 2 && (traffic_end < 0 || cycle < traffic_end)) begin
           station = 20 * p + 3;
-          tid = (3 * mpdu_index[p] + p) % 8;
-          da = da_of(destination[p] + (mpdu_index[p] % 2 == 1 && p != 2 ? 1 : 0), mpdu_index[p] % 2);
+          // the TID steps through all eight, so that the backlog of every egress holds two TIDs or more
+          tid = (3 * mpdus_queued[p] + p) % 8;
+          mpdus_queued[p]++;
+          da = da_of(destination[p] + $urandom_range(1, 0) * (p == HOST_PORT ? 2 : 1), $urandom_range(1, 0));
           job = new_job(station);
           header = qos_header(1'b1, tid, take_sequence(station, tid));
           put_header(job.bytes, header);
-          body = 0;
-          for (int i = 0; body + 64 <= 3839; i++) begin
-            length = (i % 2 == 0) ? 50 : 54;
-            if (body + 14 + length > 3839) break;
-            put_subframe(job.bytes, da, source_of(p, i), length, 20, i % 3, new_tag(), 1'b1);
-            body += 14 + length;
+          mixed = $urandom_range(1, 0);
+          for (int i = 0; i < 24; i++) begin
+            put_subframe(job.bytes, da, source_of(p, i), mixed && i % 2 == 1 ? 54 : 50, 20, i % 3, new_tag(), i < 23);
           end
           send(p, job);
-          mpdu_index[p]++;
         end
       end
       @(posedge clk);
       if (start < 0 && mpdus_started[0] + mpdus_started[1] + mpdus_started[2] + mpdus_started[3] > 0) begin
         start = cycle;
-        window_start = start + 1000;
-        window_end = window_start + WINDOW;
+        ready_strict = 1'b1;
+        release_cycle = start + BACKLOG_CYCLES;
+        measure_from = start + 1000;
+        measure_to = measure_from + WINDOW;
+        traffic_end = measure_to;
       end
-      if (cycle == window_start) begin
-        for (int p = 0; p < PORTS; p++) count_start[p] = words_accepted[p];
+      if (release_cycle >= 0 && cycle == release_cycle) begin
+        for (int e = 0; e < PORTS; e++) ready_hold[e] = 1'b0;
       end
-      if (cycle == window_end) begin
-        for (int p = 0; p < PORTS; p++) count_end[p] = words_accepted[p];
-        break;
-      end
+      if (start >= 0 && cycle >= traffic_end) break;
     end
+    while (!ingress_idle()) @(posedge clk);
+    ready_strict = 1'b0;
+    traffic_cycles = cycle - start;
+    drain(20000);
+    settle_between_frames();
+
+    // window rates and figure
     lowest = 100.0;
     for (int p = 0; p < PORTS; p++) begin
-      rate = 100.0 * real'(count_end[p] - count_start[p]) / real'(WINDOW);
-      $display("ingress %0d: %0d words in %0d cycles, %0.1f%%, longest stall %0d cycles", p,
-               count_end[p] - count_start[p], WINDOW, rate, stall_max[p]);
+      if (window_offered[p] != WINDOW) fail($sformatf("bench: ingress %0d offered words in %0d of %0d cycles", p, window_offered[p], WINDOW));
+      rate = 100.0 * real'(window_accepted[p]) / real'(window_offered[p]);
+      $display("ingress %0d: %0d of %0d words accepted, %0.3f%%, tready low with tvalid high in %0d of %0d cycles of traffic",
+               p, window_accepted[p], window_offered[p], rate, ready_drops[p], traffic_cycles);
       if (rate < lowest) lowest = rate;
+      if (ready_drops[p] > 0) fail($sformatf("ingress %0d: tready low with tvalid high in %0d cycles at line rate", p, ready_drops[p]));
     end
-    $display("FIGURE line_rate_pct %0.1f", lowest);
-    end_test(1'b0);
+    for (int e = 0; e < PORTS; e++) begin
+      backlog_low(e, fewest_items, fewest_tids);
+      if (window_sent[e] == 0) fail($sformatf("bench: egress %0d sent nothing in the window", e));
+      rate = 100.0 * real'(window_sent[e]) / real'(window_sent[e] + window_lost[e]);
+      $display("egress %0d: %0d words sent, %0d cycles lost (%0d inside frames, %0d between frames), %0.3f%%, at least %0d stored items of %0d TIDs in every cycle",
+               e, window_sent[e], window_lost[e], window_lost[e] - window_lost_between[e], window_lost_between[e], rate,
+               fewest_items, fewest_tids);
+      if (rate < lowest) lowest = rate;
+      if (fewest_tids < BACKLOG_TIDS) begin
+        fail($sformatf("bench: egress %0d held stored items of only %0d TIDs in some cycle of the window", e, fewest_tids));
+      end
+    end
+    $display("FIGURE line_rate_pct %0.3f", lowest);
+    check_counters(1'b0);
+    clear_counters();
+    finish_bench();
   endtask
 
   task automatic test_latency();
@@ -1529,6 +1742,17 @@ module mfe_tb;
     job = msdu_job(42, 4, 301, da_of(1, 0), 67);
     set_retry(job);
     send(2, job);
+
+    // the malformed subframes of a duplicate are counted
+    job = new_job(42);
+    header = qos_header(1'b1, 4, 301);
+    header.retry = 1'b1;
+    put_header(job.bytes, header);
+    put_raw_subframe_header(job.bytes, da_of(1, 0), source_of(2, 1), 0);
+    job.bytes.push_back(8'h00);
+    job.bytes.push_back(8'h00);
+    put_subframe(job.bytes, da_of(1, 0), source_of(2, 2), 68, 40, 0, new_tag(), 1'b0);
+    send(2, job);
     drain(20000);
     reg_expect_model(16'h800 + 8 * 42 + 4);
     reg_expect_model(16'h800 + 8 * 42 + 5);
@@ -1550,7 +1774,7 @@ module mfe_tb;
     set_retry(job);
     send(2, job);
     drain(20000);
-    if (model.duplicates[2] != 4) fail($sformatf("model counts %0d duplicates on port 2, expected 4", model.duplicates[2]));
+    if (model.duplicates[2] != 5) fail($sformatf("model counts %0d duplicates on port 2, expected 5", model.duplicates[2]));
 
     // host egress forms
     for (int p = 0; p < PORTS; p++) begin
@@ -1896,7 +2120,6 @@ module mfe_tb;
     send(2, job);
     while (!job.finished) @(posedge clk);
     wait_cycles(300);
-    if (stall_max[2] > 16) fail($sformatf("ingress 2 held tready low for %0d cycles while items were refused", stall_max[2]));
     stalled = '{0};
     if (admission_outcomes(first, 58, stalled) != 52) fail("bench: queue 1 should admit 50 subframes and the relay 2");
     expect_refused(first, 58, 2, "queue 1 full");
@@ -1974,13 +2197,9 @@ module mfe_tb;
     model.allow_refusal = 1'b1;
     ready_hold[1] = 1'b1;
     first = scoreboard.items.size();
-    stall_max[0] = 0;
     for (int m = 0; m < 10; m++) send(0, amsdu_job(6, 3, take_sequence(6, 3), da_of(7, m % 2), 26, 50));
-    while (!ingress_idle() && stall_max[0] <= 16) @(posedge clk);
-    if (stall_max[0] > 16) begin
-      fail("ingress 0 held tready low for more than 16 cycles while 252 cells were filled");
-      finish_bench();
-    end
+    while (!ingress_idle() && stall_max[0] <= STALL_BOUND) @(posedge clk);
+    if (stall_max[0] > STALL_BOUND) finish_bench();
     wait_cycles(100);
     stalled = '{1};
     if (admission_outcomes(first, 260, stalled) != 252) fail("bench: 252 items of one cell should be admitted");
@@ -2193,12 +2412,152 @@ module mfe_tb;
     end_test(1'b1);
   endtask
 
+  function automatic string list_text(input int values[$]);
+    string text;
+    text = "";
+    foreach (values[i]) text = {text, i > 0 ? ", " : "", $sformatf("%0d", values[i])};
+    return text;
+  endfunction
+
+  // frames of a held egress, released in cycle rise
+  // the frames must leave in the expected access categories, and with gapless set no cycle with tready high may
+  // be idle after the first frame
+  task automatic held_egress_case(input string what, input int egress, input int ports[$], input ingress_job cases[$],
+                                  input int arrivals[$], input int rise, input int expected[$], input bit gapless);
+    longint start;
+    string starts;
+    bit order_kept;
+    int idle[$];
+
+    drain(4000);
+    ready_hold[egress] = 1'b1;
+    wait_cycles(4);
+    frame_access_category[egress].delete();
+    frame_idle[egress].delete();
+    barrier_open = 1'b0;
+    foreach (cases[i]) begin
+      if (arrivals[i] == 0) begin
+        cases[i].wait_barrier = 1'b1;
+        send(ports[i], cases[i]);
+      end
+    end
+    barrier_open = 1'b1;
+    while (!cases[0].started) @(posedge clk);
+    barrier_open = 1'b0;
+    start = cases[0].start_cycle;
+
+    // a job queued in one cycle is accepted in the next
+    foreach (cases[i]) begin
+      if (arrivals[i] > 0) begin
+        while (cycle < start + arrivals[i] - 1) @(posedge clk);
+        send(ports[i], cases[i]);
+      end
+    end
+    while (cycle < start + rise) @(posedge clk);
+    ready_hold[egress] = 1'b0;
+    drain(4000);
+
+    starts = "";
+    foreach (cases[i]) starts = {starts, $sformatf(" %0d", cases[i].start_cycle - start)};
+    idle = frame_idle[egress];
+    if (idle.size() > 0) idle.pop_front();
+    $display("%s, egress %0d: MPDUs started in cycles%s, tready high from cycle %0d, frames of access categories %s, idle cycles before the end of each later frame %s",
+             what, egress, starts, rise, list_text(frame_access_category[egress]), list_text(idle));
+    order_kept = frame_access_category[egress].size() == expected.size();
+    foreach (expected[i]) begin
+      if (order_kept && frame_access_category[egress][i] != expected[i]) order_kept = 1'b0;
+    end
+    if (!order_kept) begin
+      fail($sformatf("%s, egress %0d: frames of access categories %s, expected %s", what, egress,
+                     list_text(frame_access_category[egress]), list_text(expected)));
+    end
+    if (gapless) begin
+      for (int i = 1; i < frame_idle[egress].size(); i++) begin
+        if (frame_idle[egress][i] != 0) begin
+          fail($sformatf("%s, egress %0d: %0d idle cycles with tready high before the end of frame %0d", what, egress,
+                         frame_idle[egress][i], i + 1));
+        end
+      end
+    end
+  endtask
+
+  // strict priority while a popped queue fetches its next head
+  // an MSDU frame ends a few words after its pop, so the next frame is chosen while the head behind the MSDU is
+  // still read from the link memory, which the other egress ports and the ingress load keep busy
+  task automatic fetch_case(input int groups, input int group_msdus);
+    int first_item;
+    int first_frame[PORTS];
+    int first_start[PORTS];
+    int station;
+    longint release_cycle;
+    expected_item item;
+    logic [47:0] hop[3];
+
+    // an MSDU holds 19 cells until it is stored, so the ports load one at a time, and the pool and limits are
+    // raised so that nothing is refused
+    drain(4000);
+    reg_write(16'h005, 252);
+    for (int q = 0; q < QUEUES; q++) reg_write(16'h020 + q, 252);
+    for (int e = 0; e < PORTS; e++) begin
+      ready_hold[e] = 1'b1;
+      first_frame[e] = frame_access_category[e].size();
+      first_start[e] = frame_first_cycle[e].size();
+    end
+    wait_cycles(4);
+    first_item = scoreboard.items.size();
+    for (int p = 0; p < PORTS; p++) begin
+      station = 20 * p + 17;
+      for (int k = 0; k < 3; k++) hop[k] = p == HOST_PORT ? unknown_da(60 + k) : da_of(4 * p + 1 + k, 1);
+      send(p, amsdu_job(station, 6, take_sequence(station, 6), hop[0], 1, 400));
+      for (int g = 0; g < groups; g++) begin
+        for (int i = 0; i < group_msdus; i++) send(p, msdu_job(station, 5, take_sequence(station, 5), hop[1], 6));
+        send(p, amsdu_job(station, 4, take_sequence(station, 4), hop[1], 1, 300));
+      end
+      send(p, amsdu_job(station, 0, take_sequence(station, 0), hop[2], 1, 100));
+      send(p, amsdu_job(station, 3, take_sequence(station, 3), hop[2], 1, 100));
+      while (!ingress_idle()) @(posedge clk);
+    end
+    wait_cycles(100);
+
+    // ingress load of 6-cell subframes on every port while the queues drain
+    for (int p = 0; p < PORTS; p++) begin
+      station = 20 * p + 18;
+      for (int m = 0; m < 2; m++) begin
+        send(p, amsdu_job(station, 1, take_sequence(station, 1), p == HOST_PORT ? unknown_da(63) : da_of(4 * p + 4, 1), 2, 700));
+      end
+    end
+    release_cycle = cycle;
+    for (int e = 0; e < PORTS; e++) ready_hold[e] = 1'b0;
+    drain(10000);
+    reg_write(16'h005, 172);
+    for (int q = 0; q < QUEUES; q++) reg_write(16'h020 + q, 96);
+
+    for (int e = 0; e < PORTS; e++) begin
+      $display("queue fetch, egress %0d: frames of access categories %s", e,
+               list_text(frame_access_category[e][first_frame[e]:frame_access_category[e].size() - 1]));
+      for (int f = 0; first_frame[e] + f < frame_access_category[e].size(); f++) begin
+        for (int i = first_item; i < scoreboard.items.size(); i++) begin
+          item = scoreboard.items[i];
+          if (item.queue[0] / 4 != e || item.last_accept >= release_cycle) continue;
+          if (item.queue[0] % 4 > frame_access_category[e][first_frame[e] + f] && item.departure > frame_first_cycle[e][first_start[e] + f]) begin
+            fail($sformatf("queue fetch, egress %0d: frame %0d of access category %0d started in cycle %0d while item %0d of queue %0d waited",
+                           e, f + 1, frame_access_category[e][first_frame[e] + f], frame_first_cycle[e][first_start[e] + f], item.id,
+                           item.queue[0]));
+            break;
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic test_aggregation();
     ingress_job job;
     mac_header_t header;
     int frames_before;
     int items;
     int first;
+    ingress_job cases[$];
+    logic [47:0] held_da[3];
 
     watchdog_cycles = 60000;
     set_ready_all(100);
@@ -2267,6 +2626,35 @@ module mfe_tb;
                        frame_access_category[2][i - 1]));
       end
     end
+
+    // strict priority and no gaps behind a held egress
+    for (int e = 0; e < PORTS; e++) begin
+      for (int k = 0; k < 3; k++) held_da[k] = e == HOST_PORT ? unknown_da(40 + k) : da_of(4 * e + 1 + k, 0);
+      cases.delete();
+      cases.push_back(amsdu_job(13, 1, take_sequence(13, 1), held_da[0], 1, 300));
+      cases.push_back(amsdu_job(33, 1, take_sequence(33, 1), held_da[1], 1, 300));
+      cases.push_back(amsdu_job(53, 6, take_sequence(53, 6), held_da[2], 1, 300));
+      held_egress_case("voice arriving behind a held background frame", e, '{0, 1, 2}, cases, '{0, 0, 60}, 260,
+                       '{0, 3, 0}, 1'b0);
+    end
+    cases.delete();
+    cases.push_back(amsdu_job(13, 2, take_sequence(13, 2), unknown_da(43), 1, 300));
+    cases.push_back(msdu_job(33, 4, take_sequence(33, 4), unknown_da(44), 300));
+    cases.push_back(amsdu_job(53, 5, take_sequence(53, 5), unknown_da(45), 1, 300));
+    cases.push_back(amsdu_job(73, 0, take_sequence(73, 0), unknown_da(46), 1, 300));
+    held_egress_case("video behind a video MSDU on the held host egress", HOST_PORT, '{0, 1, 2, 3}, cases,
+                     '{0, 60, 120, 180}, 380, '{0, 2, 2, 1}, 1'b0);
+    for (int e = 0; e < PORTS; e++) begin
+      for (int k = 0; k < 3; k++) held_da[k] = e == HOST_PORT ? unknown_da(47 + k) : da_of(4 * e + 1 + k, 1);
+      cases.delete();
+      cases.push_back(amsdu_job(13, 7, take_sequence(13, 7), held_da[0], 1, 300));
+      cases.push_back(amsdu_job(33, 2, take_sequence(33, 2), held_da[1], 1, 300));
+      cases.push_back(amsdu_job(53, 3, take_sequence(53, 3), held_da[2], 1, 300));
+      held_egress_case("stored items behind a held voice frame", e, '{0, 1, 2}, cases, '{0, 60, 60}, 260,
+                       '{3, 1, 0}, 1'b1);
+    end
+
+    fetch_case(4, 4);
 
     // host items share a frame only with the same reason, ingress port, TID and station
     ready_hold[3] = 1'b1;
@@ -2342,6 +2730,9 @@ module mfe_tb;
     initial_free = 0;
     tag_counter = 0;
     egress_last_activity = 0;
+    measure_from = -1;
+    measure_to = -1;
+    ready_strict = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       current[p] = null;
       beat[p] = 0;
@@ -2351,6 +2742,15 @@ module mfe_tb;
       mpdus_started[p] = 0;
       stall_run[p] = 0;
       stall_max[p] = 0;
+      accept_next[p] = 0;
+      ready_drops[p] = 0;
+      idle_cycles[p] = 0;
+      last_transfer[p] = -1;
+      window_offered[p] = 0;
+      window_accepted[p] = 0;
+      window_sent[p] = 0;
+      window_lost[p] = 0;
+      window_lost_between[p] = 0;
       ready_pct[p] = 100;
       ready_hold[p] = 1'b0;
       egress_busy[p] = 1'b0;
