@@ -102,3 +102,33 @@ Before design work, concrete cases were worked through the design plan, with onl
      - moderate
      - The host port skips the duplicate check and neither reads nor writes the received-sequence table.
      - ``parser``: neighbor 0, TID 0 at sequence 57, a host frame with sequence 900, then a retry of 57 that must be dropped
+
+Review of the port mends
+------------------------
+
+The mends of the ports changed the architecture in three places: the bank arbitration's boost, three admitted items storing for each parser, and the moment at which an egress chooses its next frame. They were reviewed in the same way, against the requirements, the Specification and the Interface, with concrete cases worked cycle by cycle and random cases simulated on a copy of the RTL. Cases that found nothing: a bank written without a grant, a double grant, starvation or deadlock under the boost, a boosted cut-through reader passing its writer, an overflow of the write stream's three item entries, the order of one MPDU's items, a frame that never closes, an aggregation rule broken by the early choice, and the bound of 18 cycles on that choice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - P1
+     - A bound of 15 cycles on a held ingress ``tready``, derived from single waits, was broken: with 2-byte and 115- to 250-byte subframes on all four ports into backlogged queues, 5 of 1,000 random cases held ``tready`` low for 16 to 18 cycles. The admission also waits while two admitted items have words left in the FIFO, and a completion report that needs a link write first waits two turns of the link slot.
+     - moderate
+     - None yet. The Interface gives no bound, and states the longest run seen.
+     - None in the bench, whose traffic holds ``tready`` low for at most 6 cycles
+   * - P2
+     - A boosted write stream that asks for one word in its last boosted cycle holds its next bank unused, then takes that bank as word 0 in the next cycle, so a writer waiting there loses two cycles to it.
+     - minor
+     - None yet. It adds to P1.
+     - None, shown by the cycle sequence only
+   * - P3
+     - An item joins its queue only when its completion report is taken, up to 51 cycles after its last ingress beat with the egress held, so a testbench cannot tell from the ports when an item takes part in the choice of the next frame.
+     - moderate
+     - The Interface ties the choice to the end of storing, as it ties the order of items. The bench judges an egress's idle cycles only while it holds a backlog of older items.
+     - ``workload``: every egress holds stored items of at least two TIDs through the window

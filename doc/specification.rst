@@ -686,7 +686,7 @@ Throughput
 
 All four ports move one word a cycle in each direction at once for subframes of 64 bytes or more and MSDUs without A-MSDU of 64 bytes or more. The lookup takes one request a cycle, twice the one decision every two cycles that the ports need. Each sequence table serves one request every two cycles, against one request each 12 cycles or more from each port. A write or read stream may move two words a cycle, which covers the 9 cell words of a 68-byte subframe against its 8.5 port words. The link memory serves one write and one read every two cycles, against at most one of each for each item on each port. An egress that falls behind aggregates more subframes a frame, up to ``MAX_AMSDU``, and its header overhead therefore does not exceed that of the ingress.
 
-A parser holds a beat, and its port keeps ``tready`` low, only while it waits for one of three things, and the waits overlap rather than add. The single lookup entry takes the next item's DA 2 beats after it was loaded at the earliest. Until then it waits up to 9 cycles for the lookup (1 to raise the request, up to 5 behind the other requesters and 3 for the answer), up to 9 for a new MPDU's sequence verdict (up to 6 behind the three other users of a table that serves one request every two cycles, and 3) and up to 5 for the answer to the admission before, so the entry holds the parser for at most 7 cycles. A decision beat waits at most 4 cycles for the duplicate check of the MPDU before it. With three items admitted and still storing, the next admission waits for the oldest item's last word. That word waits up to 7 cycles for the completion report of the item before it (linked reports go one every other cycle, in turn over the four streams) or 3 for a spare cell, then up to 7 cycles for its bank, which the four read streams and three other write streams take at most once each, and its credit is seen 1 cycle after the grant. The port therefore holds ``tready`` low for at most 7 + 7 + 1 = 15 cycles in a row.
+A parser holds a beat, and its port keeps ``tready`` low, only while it waits for one of three things. The single lookup entry takes the next item's DA 2 beats after it was loaded at the earliest, and until then waits up to 9 cycles for the lookup (1 to raise the request, up to 5 behind the other requesters and 3 for the answer), up to 9 for a new MPDU's sequence verdict (up to 6 behind the three other users of a table that serves one request every two cycles, and 3) and up to 5 for the answer to the admission before. A decision beat waits at most 4 cycles for the duplicate check of the MPDU before it. With three items admitted and still storing, or two admitted items with words left in the FIFO, the next admission waits for storing to move on. That wait has no bound derived here: the oldest item's last word can wait for its bank behind every other stream, a boosted writer ending its boost can take one bank twice, and the completion report can wait two turns of the link slot when it needs a link write first. Runs of 16 to 18 cycles were seen in 5 of 1,000 random cases with 2-byte and 115- to 250-byte subframes on all four ports into backlogged queues.
 
 Floorplan
 ---------
