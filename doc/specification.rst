@@ -278,7 +278,7 @@ The buffer manager takes one admission a cycle, by rotating priority among the p
 Ingress parser to write stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each cycle the parser may send up to two words of admitted items, in order. The write stream has an 8-word station buffer and two request slots, and returns one credit for each word written to its bank. The credits also tell the parser when the storing of an item has ended. The parser keeps a credit count (8 after reset) and sends only words it has credits for. The two words sent in one cycle always belong to the same item.
+Each cycle the parser may send up to two words of admitted items, in order. The write stream has a 16-word station buffer and two request slots, and returns one credit for each word written to its bank. The credits also tell the parser when the storing of an item has ended. The parser keeps a credit count (16 after reset) and sends only words it has credits for. The two words sent in one cycle always belong to the same item.
 
 .. list-table::
    :header-rows: 1
@@ -607,7 +607,7 @@ Register port and configuration
 Bank schedule
 -------------
 
-Four write streams and four read streams move about one word a cycle each against 16 banks. Each stream keeps a bank pointer that advances by one for each word it moves. A write stream opens a cell at the bank under its pointer and records it as the first bank of the item. One ingress stream therefore fills consecutive banks across cells and items. Each cycle a stream asks for the bank under its pointer, and for the next bank too when it has a second word ready (write) or room for one (read), because a 68-byte subframe takes 9 cell words for 8.5 port words. Two streams that collide are one bank apart afterwards, and the one behind gets no second word until its boost (see Bank arbitration). A read stream that follows a write stream in cut-through asks only for words reported written, which keeps it from passing or blocking the writer.
+Four write streams and four read streams move about one word a cycle each against 16 banks. Each stream keeps a bank pointer that advances by one for each word it moves. A write stream opens a cell at the bank under its pointer and records it as the first bank of the item. One ingress stream therefore fills consecutive banks across cells and items. Each cycle a stream asks for the bank under its pointer, and for the next bank too when it has a second word ready (write) or room for one (read), because a 68-byte subframe takes 9 cell words for 8.5 port words. Two streams that collide are one bank apart afterwards, and the one behind gets no second word until its boost (see Bank arbitration). Until then a write stream one bank behind another stores about one word a cycle, fewer than its port brings, and the words wait in its station buffer of 16 words, which is sized for that backlog. Over 100 random workloads the parser FIFO and the station together held at most 26 words, against about 30 at which ``tready`` falls. A read stream that follows a write stream in cut-through asks only for words reported written, which keeps it from passing or blocking the writer.
 
 Bus plan
 --------

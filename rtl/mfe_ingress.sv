@@ -956,22 +956,22 @@ module mfe_ingress
   end
 
   // reader: admitted words to the write stream, others dropped
-  logic [3:0]  send_pointer;
-  logic [3:0]  return_pointer;
-  logic [3:0]  in_flight;
-  logic [3:0]  credits;
-  logic [7:0]  last_ring;
+  logic [4:0]  send_pointer;
+  logic [4:0]  return_pointer;
+  logic [4:0]  in_flight;
+  logic [4:0]  credits;
+  logic [15:0] last_ring;
   logic        item_started;
   logic [1:0]  read_limit;
   logic [1:0]  read_count;
   logic        read_last;
 
   assign in_flight = send_pointer - return_pointer;
-  assign credits = 4'(STATION_WORDS) - in_flight + {2'd0, stream_credit};
+  assign credits = 5'(STATION_WORDS) - in_flight + {3'd0, stream_credit};
 
   always_comb begin
     read_limit = 2'd2;
-    if (head_send & (credits < 4'd2)) begin
+    if (head_send & (credits < 5'd2)) begin
       read_limit = credits[1:0];
     end
     if (fifo_used < 5'd2) begin
@@ -997,27 +997,27 @@ module mfe_ingress
   always_comb begin
     returned_last = 2'd0;
     if (stream_credit != 2'd0) begin
-      returned_last = {1'b0, last_ring[return_pointer[2:0]]};
+      returned_last = {1'b0, last_ring[return_pointer[3:0]]};
     end
     if (stream_credit == 2'd2) begin
-      returned_last = returned_last + {1'b0, last_ring[3'(return_pointer[2:0] + 3'd1)]};
+      returned_last = returned_last + {1'b0, last_ring[4'(return_pointer[3:0] + 4'd1)]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      send_pointer <= 4'd0;
-      return_pointer <= 4'd0;
+      send_pointer <= 5'd0;
+      return_pointer <= 5'd0;
       item_started <= 1'b0;
       stream_count <= 2'd0;
       busy <= 2'd0;
     end else begin
-      return_pointer <= return_pointer + {2'd0, stream_credit};
+      return_pointer <= return_pointer + {3'd0, stream_credit};
       stream_count <= 2'd0;
       if (read_count != 2'd0) begin
         item_started <= ~read_last;
         if (head_send) begin
-          send_pointer <= send_pointer + {2'd0, read_count};
+          send_pointer <= send_pointer + {3'd0, read_count};
           stream_count <= read_count;
         end
       end
@@ -1027,9 +1027,9 @@ module mfe_ingress
 
   always_ff @(posedge clk) begin
     if ((read_count != 2'd0) & head_send) begin
-      last_ring[send_pointer[2:0]] <= fifo_read_word0[68];
+      last_ring[send_pointer[3:0]] <= fifo_read_word0[68];
       if (read_count == 2'd2) begin
-        last_ring[3'(send_pointer[2:0] + 3'd1)] <= fifo_read_word1[68];
+        last_ring[4'(send_pointer[3:0] + 4'd1)] <= fifo_read_word1[68];
       end
       stream_data <= {fifo_read_word1[63:0], fifo_read_word0[63:0]};
       stream_bytes <= {fifo_read_word1[67:64], fifo_read_word0[67:64]};

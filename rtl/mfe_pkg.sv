@@ -13,7 +13,7 @@ package mfe_pkg;
   localparam int QUEUES = 16;
   localparam int ADMIT_CELL_LIMIT = CELLS - PORTS;
   localparam int FIFO_WORDS = 16;
-  localparam int STATION_WORDS = 8;
+  localparam int STATION_WORDS = 16;
   localparam int STORING_ITEMS = 3;
 
   // item kinds

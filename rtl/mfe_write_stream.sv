@@ -59,9 +59,9 @@ module mfe_write_stream
 
   // station buffer
   word_t       station [STATION_WORDS];
-  logic [3:0]  station_read;
-  logic [3:0]  station_write;
-  logic [3:0]  station_used;
+  logic [4:0]  station_read;
+  logic [4:0]  station_write;
+  logic [4:0]  station_used;
   item_t       items [STORING_ITEMS];
   logic [1:0]  item_write;
   logic [1:0]  item_read;
@@ -140,14 +140,14 @@ module mfe_write_stream
   logic [7:0]  link_from;
 
   always_comb begin
-    from_station = station_used != 4'd0;
+    from_station = station_used != 5'd0;
     candidate[0] = incoming[0];
     candidate[1] = incoming[1];
     offered = stream_count;
     if (from_station) begin
-      candidate[0] = station[station_read[2:0]];
-      candidate[1] = station[3'(station_read[2:0] + 3'd1)];
-      offered = (station_used >= 4'd2) ? 2'd2 : 2'd1;
+      candidate[0] = station[station_read[3:0]];
+      candidate[1] = station[4'(station_read[3:0] + 4'd1)];
+      offered = (station_used >= 5'd2) ? 2'd2 : 2'd1;
     end
 
     // a first word opens a cell, and so does every sixteenth word
@@ -341,10 +341,10 @@ module mfe_write_stream
 
   always_ff @(posedge clk) begin
     if (to_station != 2'd0) begin
-      station[station_write[2:0]] <= incoming[skip_incoming[0]];
+      station[station_write[3:0]] <= incoming[skip_incoming[0]];
     end
     if (to_station == 2'd2) begin
-      station[3'(station_write[2:0] + 3'd1)] <= incoming[1];
+      station[4'(station_write[3:0] + 4'd1)] <= incoming[1];
     end
     if ((stream_count != 2'd0) & stream_first[0]) begin
       items[item_write] <= stream_item[67:0];
@@ -355,15 +355,15 @@ module mfe_write_stream
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      station_read <= 4'd0;
-      station_write <= 4'd0;
+      station_read <= 5'd0;
+      station_write <= 5'd0;
       item_write <= 2'd0;
       item_read <= 2'd0;
       stream_credit <= 2'd0;
     end else begin
-      station_write <= station_write + {2'd0, to_station};
+      station_write <= station_write + {3'd0, to_station};
       if (from_station) begin
-        station_read <= station_read + {2'd0, loaded};
+        station_read <= station_read + {3'd0, loaded};
       end
       if (((stream_count != 2'd0) & stream_first[0]) | ((stream_count == 2'd2) & stream_first[1])) begin
         item_write <= (item_write == 2'(STORING_ITEMS - 1)) ? 2'd0 : item_write + 2'd1;
