@@ -7,7 +7,8 @@ work="$2"
 mkdir -p "$work"
 bad_def="$work/detour.def"
 bus="egress read 2"
-source="u_xbar.read_data\\[256\\]\$_DFF_P_"
+chosen_file="$work/detour_source.txt"
+rm -f "$chosen_file"
 
 python3 scripts/check_bus_plan.py "$good_def" > "$work/good.log" 2>&1
 if ! grep -q "^pass $bus:" "$work/good.log"; then
@@ -17,11 +18,11 @@ fi
 
 # follow the bit through its buffers to the first net of two pins joined at two M1 vias, and route that net
 # again from the first via up to M4, 100 um out and 100 um back, and down at the second via
-python3 - "$good_def" "$bad_def" "$source" <<'EOF'
+python3 - "$good_def" "$bad_def" "$chosen_file" <<'EOF'
 import re
 import sys
 
-good_def, bad_def, source = sys.argv[1:]
+good_def, bad_def, chosen_file = sys.argv[1:]
 lines = open(good_def).readlines()
 
 masters = {}
@@ -47,20 +48,27 @@ for number, line in enumerate(lines):
             name = None
 
 net_of = {member: net for net, data in nets.items() for member in data["members"]}
-driver = (source, "QN")
+
+# the first bit of the bus, from 256 on, whose path has such a net
 chosen = None
-while driver in net_of and chosen is None:
-    data = nets[net_of[driver]]
-    routing = "".join(lines[data["routing"]:data["last"] + 1])
-    vias = re.findall(r"M1 \( (-?\d+) (-?\d+) \) VIA12", routing)
-    if len(data["members"]) == 2 and len(vias) == 2:
-        chosen = net_of[driver]
+for bit in range(256, 384):
+    source = f"u_xbar.read_data\\[{bit}\\]$_DFF_P_"
+    driver = (source, "QN")
+    while driver in net_of and chosen is None:
+        data = nets[net_of[driver]]
+        routing = "".join(lines[data["routing"]:data["last"] + 1])
+        vias = re.findall(r"M1 \( (-?\d+) (-?\d+) \) VIA12", routing)
+        if len(data["members"]) == 2 and len(vias) == 2:
+            chosen = net_of[driver]
+            break
+        buffers = [inst for inst, pin in data["members"]
+                   if pin == "A" and re.match(r"(BUF|INV|HB)", masters.get(inst, ""))]
+        driver = (buffers[0], "Y") if buffers else None
+    if chosen is not None:
         break
-    buffers = [inst for inst, pin in data["members"]
-               if pin == "A" and re.match(r"(BUF|INV|HB)", masters.get(inst, ""))]
-    driver = (buffers[0], "Y") if buffers else None
 if chosen is None:
-    sys.exit(f"no net of two pins joined at two M1 vias on the way from {source}")
+    sys.exit("no net of two pins joined at two M1 vias on the way from any bit of read_data 256 to 383")
+open(chosen_file, "w").write(f"{bit}\n")
 
 data = nets[chosen]
 (first_x, first_y), (second_x, second_y) = [(int(x), int(y)) for x, y in
@@ -80,10 +88,11 @@ lines[data["routing"]:data["last"] + 1] = loop
 open(bad_def, "w").writelines(lines)
 print(f"bus_plan_detour: net {chosen} of {source} now loops 100 um out and back on M4")
 EOF
-if [ $? -ne 0 ] || cmp -s "$good_def" "$bad_def"; then
-    echo "bus_plan_detour: no net of $source was rerouted" >&2
+if [ $? -ne 0 ] || cmp -s "$good_def" "$bad_def" || [ ! -s "$chosen_file" ]; then
+    echo "bus_plan_detour: no net of egress read 2 was rerouted" >&2
     exit 1
 fi
+bit=$(cat "$chosen_file")
 
 python3 scripts/check_bus_plan.py "$bad_def" > "$work/detour.log" 2>&1
 status=$?
@@ -92,9 +101,9 @@ if [ "$status" -ne 1 ]; then
     echo "bus_plan_detour: the check exited $status, expected 1" >&2
     exit 1
 fi
-detour="^ *u_xbar.read_data\[256\]\$_DFF_P_/QN: .* um routed to "
+detour="^ *u_xbar.read_data\\[$bit\\]\$_DFF_P_/QN: .* um routed to "
 if ! grep -A10 "^FAIL $bus:" "$work/detour.log" | grep -q "$detour"; then
-    echo "bus_plan_detour: the check did not name the detour of $source" >&2
+    echo "bus_plan_detour: the check did not name the detour of read_data[$bit]" >&2
     exit 1
 fi
 echo "bus_plan_detour: the check failed as it must"
