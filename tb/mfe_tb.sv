@@ -2595,6 +2595,27 @@ module mfe_tb;
     wait_cycles(100);
     ready_hold[0] = 1'b0;
     drain(10000);
+
+    // a cut-through subframe counts at its stored length
+    reg_write(16'h004, 600);
+    send_and_wait(0, amsdu_job(60, 5, take_sequence(60, 5), da_of(10, 0), 1, 40));
+    drain(10000);
+    ready_hold[2] = 1'b1;
+    frames_before = egress_frames[2];
+    job = new_job(60);
+    header = qos_header(1'b1, 5, take_sequence(60, 5));
+    put_header(job.bytes, header);
+    put_subframe(job.bytes, da_of(10, 0), source_of(0, 1), 500, 8, 0, new_tag(), 1'b1);
+    put_subframe(job.bytes, da_of(10, 0), source_of(0, 2), 100, 8, 0, new_tag(), 1'b0);
+    send(0, job);
+    while (!job.finished) @(posedge clk);
+    wait_cycles(100);
+    ready_hold[2] = 1'b0;
+    drain(10000);
+    if (egress_frames[2] - frames_before != 2) begin
+      fail($sformatf("a 514-byte cut-through subframe and a 114-byte one left egress 2 in %0d frames with MAX_AMSDU 600",
+                     egress_frames[2] - frames_before));
+    end
     reg_write(16'h004, 3839);
 
     // next hop, TID and kind changes split frames
