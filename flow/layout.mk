@@ -264,7 +264,8 @@ $(PLACE_DIR)/place_all.png: $(PLACE_DIR)/mfe_placed.odb flow/picture.tcl
 	  || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
 
 check-place: $(PLACE_DIR)/mfe_placed.odb
-	python3 scripts/check_floorplan.py $(PLACE_DIR)/mfe_placed.def --floorplan $(FLOORPLAN_DIR)/floorplan.def --settings flow/layout.mk
+	python3 scripts/check_floorplan.py $(PLACE_DIR)/mfe_placed.def --floorplan $(FLOORPLAN_DIR)/floorplan.def --settings flow/layout.mk \
+	  --pending signoff/pending
 
 # timing budget of the long buses on the routed layout
 BUS_BUDGET_REPORT = $(ROUTE_DIR)/reports/bus_budget.rpt

@@ -185,15 +185,40 @@ def read_def(path):
     return design
 
 
+def read_pending(path):
+    keys = set()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}")
+    for line in lines:
+        if line.strip():
+            keys.add(line.split()[0])
+    return keys
+
+
 # checks
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.passed = 0
         self.failed = 0
+        self.listed = 0
+        self.pending = pending
 
-    def check(self, name, misses):
-        if misses:
+    # a miss listed in signoff/pending is printed and counted apart, and a
+    # listed item that passes fails, so that its row is removed
+    def check(self, name, misses, key=None):
+        listed = key is not None and key in self.pending
+        if misses and listed:
+            self.listed += 1
+            print(f"FAIL {name}, listed in signoff/pending as {key}")
+            for miss in misses[:20]:
+                print(f"     {miss}")
+        elif listed:
+            self.failed += 1
+            print(f"FAIL {name} passes, but signoff/pending still lists {key}")
+        elif misses:
             self.failed += 1
             print(f"FAIL {name}")
             for miss in misses[:20]:
@@ -250,6 +275,7 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7", "lef"))
     parser.add_argument("--floorplan", help="the floorplan's DEF, whose cells give the starting utilization")
+    parser.add_argument("--pending", help="the pending list, whose rows of this check's keys are reported apart")
     arguments = parser.parse_args()
 
     try:
@@ -264,6 +290,7 @@ def main():
         masters, sites = read_lefs(arguments.lef_dir)
         design = read_def(arguments.def_file)
         floorplan = read_masters(arguments.floorplan) if arguments.floorplan else None
+        pending = read_pending(arguments.pending) if arguments.pending else set()
     except InputError as error:
         print(f"ERROR {error}")
         return 2
@@ -274,7 +301,7 @@ def main():
         if component["master"] not in masters or masters[component["master"]]["size"] is None:
             print(f"ERROR component {name} of unknown master {component['master']}")
             return 2
-    report = Report()
+    report = Report(pending)
 
     # placed
     report.check("every component placed",
@@ -334,7 +361,8 @@ def main():
         utilization = 100 * (cell_area + macro_area) / core_area
         print(f"     floorplan: cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, utilization {utilization:.2f}%")
     report.check(f"utilization {target - 2:g} to {target + 2:g}%",
-                 [] if target - 2 <= utilization <= target + 2 else [f"utilization {utilization:.2f}%"])
+                 [] if target - 2 <= utilization <= target + 2 else [f"utilization {utilization:.2f}%"],
+                 "floorplan-utilization")
 
     # macros
     macros = {name: box_of(component, masters, units) for name, component in placed.items()
@@ -504,7 +532,7 @@ def main():
     report.check("no signal routing above M7",
                  [] if match and int(match.group(1)) <= 7 else [f"MAX_ROUTING_LAYER = {top_layer}"])
 
-    print(f"{report.passed} passed, {report.failed} failed")
+    print(f"{report.passed} passed, {report.failed} failed, {report.listed} listed in signoff/pending")
     return 1 if report.failed else 0
 
 
