@@ -199,7 +199,7 @@ The check can also run on the global-route guides (``--guides``). Each guide box
 Routed result
 -------------
 
-The table compares the final layout of run 015 (the flow of commit 73187fd, after the ECO stage) with the plan. The figures are the output of the check on the DEF of the ECO stage in the closing run 016, which gave the same lines as run 015 and as the release run 017. All 15 buses pass.
+The table compares the final layout of run 018 (commit d4a419e, after the ECO stage) with the plan. The figures are the output of the check on the DEF of the ECO stage. Thirteen of the 15 buses pass. Ingress write 2 and ingress write 3 fail the detour bound on a few nets each, such as ``u_ingress2.stream_count[0]`` (99.1 um routed to a load 38.5 um away) and ``u_ingress3.stream_data[66]`` (97.0 um routed to a load 42.3 um away). They were not mended.
 
 .. list-table::
    :header-rows: 1
@@ -211,78 +211,78 @@ The table compares the final layout of run 015 (the flow of commit 73187fd, afte
      - Result
    * - ingress write 0
      - 216
-     - 12 / 50
-     - M4 32%, M2 29%, M6 24%, M3 11%
+     - 31 / 81
+     - M4 27%, M6 22%, M2 21%, M5 15%, M3 14%
      - pass
    * - ingress write 1
      - 216
-     - 29 / 89
-     - M4 29%, M5 25%, M2 16%, M3 15%, M6 11%
+     - 73 / 159
+     - M5 31%, M4 19%, M6 17%, M3 15%, M2 10%, M7 8%
      - pass
    * - ingress write 2
      - 216
-     - 16 / 57
-     - M4 32%, M2 24%, M3 19%, M6 15%, M5 10%
-     - pass
+     - 41 / 99
+     - M4 26%, M2 25%, M3 21%, M6 13%, M5 12%
+     - fail
    * - ingress write 3
      - 216
-     - 19 / 90
-     - M3 26%, M5 22%, M4 21%, M2 15%, M7 8%, M6 8%
-     - pass
+     - 42 / 133
+     - M3 21%, M5 21%, M6 20%, M4 18%, M2 14%, M7 6%
+     - fail
    * - bank write
      - 1024
-     - 36 / 46
-     - M7 47%, M5 42%, M3 7%
+     - 37 / 46
+     - M7 53%, M5 36%, M3 6%
      - pass
    * - bank read
      - 1024
-     - 122 / 240
-     - M6 32%, M5 23%, M7 19%, M3 11%, M4 9%, M2 6%
+     - 121 / 236
+     - M5 29%, M6 28%, M7 14%, M3 11%, M4 11%, M2 7%
      - pass
    * - egress read 0
      - 128
-     - 146 / 211
-     - M2 35%, M4 32%, M6 20%, M3 10%
+     - 156 / 251
+     - M4 36%, M2 29%, M6 19%, M3 10%
      - pass
    * - egress read 1
      - 128
-     - 123 / 181
-     - M4 40%, M2 27%, M6 22%, M3 8%
+     - 122 / 200
+     - M4 40%, M2 30%, M6 19%, M3 8%
      - pass
    * - egress read 2
      - 128
-     - 62 / 123
-     - M4 37%, M6 22%, M5 22%, M3 10%, M2 9%
+     - 62 / 133
+     - M4 34%, M5 20%, M6 19%, M2 14%, M3 10%
      - pass
    * - egress read 3
      - 128
-     - 111 / 167
-     - M5 41%, M7 18%, M3 17%, M6 10%, M4 9%
+     - 106 / 161
+     - M5 47%, M3 16%, M7 16%, M6 8%, M4 8%
      - pass
    * - lookup request 0
      - 49
-     - 47 / 58
-     - M5 40%, M6 33%, M4 25%
+     - 58 / 72
+     - M6 49%, M5 29%, M4 19%
      - pass
    * - lookup request 1
      - 49
-     - 111 / 130
-     - M7 37%, M5 37%, M6 15%, M4 11%
+     - 137 / 168
+     - M5 40%, M7 27%, M6 23%, M4 10%
      - pass
    * - lookup request 2
      - 49
-     - 241 / 306
-     - M6 54%, M4 36%, M5 7%
+     - 262 / 369
+     - M6 51%, M4 27%, M5 11%, M7 10%
      - pass
    * - lookup request 3
      - 49
-     - 116 / 139
-     - M5 66%, M7 28%
+     - 123 / 144
+     - M5 67%, M7 25%
      - pass
    * - table read
      - 161
-     - 25 / 77
-     - M5 38%, M3 31%, M4 17%, M7 11%
+     - 24 / 76
+     - M5 33%, M3 33%, M4 16%, M7 14%
      - pass
 
 The detours of run 011 were not routing detours. The repair on global routes had hung loads beside the source on the far end of a repeater chain, and the path to them therefore ran out to the far loads and back. The route stage now moves such loads back up their chains (run 012).

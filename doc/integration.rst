@@ -1,11 +1,9 @@
 Rosella-MFE integration
 =======================
 
-The ``mfe`` block is the mesh backhaul forwarding engine of the tri-band Wi-Fi 7 access point SoC. It is one hardened ASAP7 level of 317.628 x 211.680 um with one clock at 1.0 GHz, one supply pair and 23 SRAMs. Its final layout (run 015, flow of commit 73187fd, RTL frozen at commit f81d2fb) contains 141,811 cells. Each figure below names the run it comes from. The layout comes from run 015, run 016 is the closing sign-off run on it, and run 017 is the release run.
+The ``mfe`` block is the mesh backhaul forwarding engine of the tri-band Wi-Fi 7 access point SoC. It is one hardened ASAP7 level of 317.628 x 211.680 um with one clock at 1.0 GHz, one supply pair and 23 SRAMs. Its final layout (run 018, RTL and flow of commit d4a419e) contains 156,339 cells. Each figure below names the run it comes from.
 
-Release 1.1 (tag ``v1.1``, commit dc48ecc) holds this layout. The whole sign-off run with the release bars on a clean checkout of it (run 017) gave SIGNOFF PASS in both modes at every corner, with the same figures as run 016, and every check of the project's own passed, the bus plan check with all 15 buses. The block is signed off on that commit.
-
-Release 1.0 (tag ``v1.0``, commit d184066, release run 014) holds the earlier layout of run 012, whose bus plan check failed 2 of its 15 buses inside the block. Release 1.1 has the same pins, abstract and budgets, and new timing models.
+The layout of run 018 holds the mends of the ports made after release 1.1. It is not signed off: the sign-off command ran on it without the constraint audits at SS, and its line rate (99.740% against 100%), its bus plan check (13 of 15 buses) and its starting utilization (53.2% of the fixed outline) stand in ``signoff/pending``. Its pins keep the edges, segments and layers of release 1.1 and moved within their segments, so a top level must read the new abstract and timing models. Release 1.1 (tag ``v1.1``, commit dc48ecc, release run 017) is the last signed-off release, and release 1.0 (tag ``v1.0``, commit d184066, release run 014) the one before it.
 
 The abstract and the two timing models are committed. ``make views`` writes the rest to ``build/mfe/views`` from the final layout and reads the abstract and models back in a fresh session.
 
@@ -27,7 +25,7 @@ The abstract and the two timing models are committed. ``make views`` writes the 
    * - ``mfe.gds``, ``mfe.v``, ``mfe.def``
      - layout, netlist and DEF of the final layout
 
-The timing models are written in the func mode, with ``scan_en`` at 0, and each in a session with its corner alone. They leave out the driving cell that the constraints put on every input, because the model would otherwise count that driver into each arc, including those from ``clk``, and the top level would count its real driver a second time. The release run 017 rebuilt them from a clean checkout of commit dc48ecc and found them equal to the committed ones.
+The timing models are written in the func mode, with ``scan_en`` at 0, and each in a session with its corner alone. They leave out the driving cell that the constraints put on every input, because the model would otherwise count that driver into each arc, including those from ``clk``, and the top level would count its real driver a second time. The sign-off run on the layout of run 018 found them equal to the views that ``make views`` built (``rebuilt``, 3 of 3).
 
 Pins
 ----
@@ -42,28 +40,28 @@ Signal pins lie on the die edge, on M4 and M6 at the west and east edges and on 
      - Pins
    * - west
      - M4
-     - 189
+     - 188
    * - west
      - M6
-     - 175
+     - 176
    * - east
      - M4
-     - 94
+     - 91
    * - east
      - M6
-     - 88
-   * - south
-     - M5
      - 91
    * - south
+     - M5
+     - 90
+   * - south
      - M7
-     - 91
+     - 92
    * - north
      - M5
-     - 63
+     - 61
    * - north
      - M7
-     - 51
+     - 53
 
 .. list-table::
    :header-rows: 1
@@ -78,50 +76,50 @@ Signal pins lie on the die edge, on M4 and M6 at the west and east edges and on 
      - west
      - 91
      - 91
-     - 95 on M4, 87 on M6
-     - 127.07 to 190.48
+     - 94 on M4, 88 on M6
+     - 127.07 to 148.43
    * - port 1 (``s1_axis_*``, ``m1_axis_*``), 5 GHz access radio
      - west
      - 91
      - 91
      - 94 on M4, 88 on M6
-     - 61.20 to 84.59
+     - 52.24 to 84.59
    * - port 2 (``s2_axis_*``, ``m2_axis_*``), 6 GHz backhaul radio
      - east
      - 91
      - 91
-     - 94 on M4, 88 on M6
-     - 82.91 to 148.19
+     - 91 on M4, 91 on M6
+     - 67.09 to 140.03
    * - port 3 (``s3_axis_*``, ``m3_axis_*``), host
      - south
      - 91
      - 91
-     - 91 on M5, 91 on M7
-     - 123.23 to 234.35
+     - 90 on M5, 92 on M7
+     - 109.31 to 262.91
    * - ``clk``
      - north
      - 1
      -
-     - M5
-     - 149.63
+     - M7
+     - 148.75
    * - ``rst_n``
      - north
      - 1
      -
      - M5
-     - 71.15
+     - 64.91
    * - register port (``reg_*``)
      - north
      - 46
      - 33
      - 41 on M5, 38 on M7
-     - 52.75 to 79.07
+     - 61.71 to 79.38
    * - ``scan_en``
      - north
      - 1
      -
      - M7
-     - 142.35
+     - 138.00
    * - ``scan_in``
      - north
      - 16
@@ -132,10 +130,10 @@ Signal pins lie on the die edge, on M4 and M6 at the west and east edges and on 
      - north
      -
      - 16
-     - 10 on M5, 6 on M7
+     - 9 on M5, 7 on M7
      - 19.79 to 297.95
 
-The ports, their widths and the frame formats are given in the Interface, section Ports. Each switching pin meets a buffer just inside the block, so that its load and drive are known to the SoC. ``clk`` and ``scan_en`` are the exceptions, because each drives a separate tree. ``scan_en`` therefore presents 18.6 fF at SS and 19.0 fF at FF, and ``clk`` 2.43 fF at SS and 2.89 fF at FF (``views/mfe_slow.lib``, ``views/mfe_fast.lib``).
+The ports, their widths and the frame formats are given in the Interface, section Ports. Each switching pin meets a buffer just inside the block, so that its load and drive are known to the SoC. ``clk`` and ``scan_en`` are the exceptions, because each drives a separate tree. ``scan_en`` therefore presents 19.0 fF at SS and 19.5 fF at FF, and ``clk`` 2.53 fF at SS and 2.99 fF at FF (``views/mfe_slow.lib``, ``views/mfe_fast.lib``).
 
 The block reads 44 of its inputs nowhere: bit 0 of every ingress ``tkeep``, bits 15 to 8 of ``s0_axis_tuser``, ``s1_axis_tuser`` and ``s2_axis_tuser``, and all of ``s3_axis_tuser``. These pins have no connection inside the block and stand apart from the rest of their port, and they are therefore left out of the positions above.
 
@@ -182,7 +180,7 @@ The constraints hold no false path, multicycle path or path delay. Besides the b
 Clock
 -----
 
-``clk`` enters at the north edge on M5. It runs at 1.0 GHz in the func mode and at 100 MHz (10 ns) while the scan chains shift. The clock tree reaches all registers and the clock pins of all SRAMs. Clock gates are ICG cells whose test enable is ``scan_en``.
+``clk`` enters at the north edge on M7. It runs at 1.0 GHz in the func mode and at 100 MHz (10 ns) while the scan chains shift. The clock tree reaches all registers and the clock pins of all SRAMs. Clock gates are ICG cells whose test enable is ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -194,21 +192,21 @@ Clock
      - Clock pins
      - Run
    * - SS
-     - 302.1
-     - 324.2
-     - 22.1
-     - 22,564
-     - 016
+     - 307.1
+     - 335.7
+     - 28.6
+     - 25,109
+     - 018
    * - FF
-     - 181.4
-     - 200.8
-     - 19.3
-     - 22,564
-     - 016
+     - 185.6
+     - 210.8
+     - 25.2
+     - 25,109
+     - 018
 
-The insertion delays are the late arrivals at all register and SRAM clock pins, with the clock gates left out. The latest pin is a register of port 1's ingress (``u_ingress1.window[146]``) at SS and the bank SRAM ``u_xbar.g_bank[6]`` at FF.
+The insertion delays are the late arrivals at all register and SRAM clock pins, with the clock gates left out. The latest pin is a station register of port 3's write stream (``u_write3.station[0][40]``) at SS and a register of read stream 3 (``u_read3.follow_list[112]``) at FF.
 
-The port budgets count from the mean clock arrival at the registers, taken midway between early and late and without the SRAMs and clock gates. The constraints of ``make views`` stand for that mean with the register nearest to it, which is ``u_write3.writer_cell[5]`` on the layout of run 015. Its late arrival is 310.5 ps at SS and 189.1 ps at FF (run 016). The release run 017 passed its check of the port registers against that mean.
+The port budgets count from the mean clock arrival at the registers, taken midway between early and late and without the SRAMs and clock gates. The constraints of ``make views`` stand for that mean with the register nearest to it, which is ``u_egress2.fifo_data[347]`` on the layout of run 018.
 
 Reset and table walk
 --------------------
@@ -231,7 +229,7 @@ After reset a table walk writes all path, neighbor and sequence table words to z
 
 A reset in the middle of traffic discards all stored frames. A frame partly sent on an egress is not completed, and the receiving MAC or host sees it end without ``tlast``. The packet banks and the link memory are not cleared. The Interface, section Reset, gives the rules in full.
 
-A simulation in four-state mode starts the final netlist of run 015 from an unknown state and requires all ``tready``, ``tvalid``, ``tlast`` and ``reg_ack`` outputs to be known from the third edge after ``rst_n`` falls to the 300th. This simulation passed.
+A simulation in four-state mode starts the final netlist of run 018 from an unknown state and requires all ``tready``, ``tvalid``, ``tlast`` and ``reg_ack`` outputs to be known from the third edge after ``rst_n`` falls to the 300th. This simulation passed.
 
 Register port
 -------------
@@ -241,7 +239,7 @@ The register port is a request and acknowledge port on the north edge with a 12-
 Scan
 ----
 
-The block has 16 scan chains of mux-D scan flops. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are stitched by placement and hold all 22,541 flops of the block and no SRAM.
+The block has 16 scan chains of mux-D scan flops. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are stitched by placement and hold all 25,086 flops of the block and no SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -249,18 +247,18 @@ The block has 16 scan chains of mux-D scan flops. Chain n runs from ``scan_in[n]
    * - Chains
      - Flops in each
      - Value at ``scan_out``
-   * - 0, 5, 10
-     - 1,408
-     - as shifted in
-   * - 1 to 4, 6 to 9, 11 to 15
-     - 1,409
+   * - 0, 8
+     - 1,567
      - inverted
+   * - 1 to 7, 9 to 15
+     - 1,568
+     - as shifted in
 
-The only output of each scan flop is QN, and a bit is therefore inverted once for each flop it passes. The lengths and polarities are those of the final netlist of run 015.
+The only output of each scan flop is QN, and a bit is therefore inverted once for each flop it passes. The lengths and polarities are those of the final netlist of run 018.
 
 To shift, ``scan_en`` is held at 1 for the whole shift and ``clk`` runs at 100 MHz. The scan mode gives every pin 4,000 ps (40% of the shift period) outside the block. While ``scan_en`` is 1 each SRAM wrapper holds its macro's enable low, so that shifting writes no table. Capture cycles run with ``scan_en`` at 0, which the func mode times. Each ``scan_out`` is the last flop of its chain. Because that flop can be a data register without reset, the output is defined only while shifting.
 
-The shift simulation of the final netlist of run 015 (runs 016 and 017) traced each chain and then shifted a walking one, an alternating run and a pseudo-random run through all 16 at a 10 ns period (4,251 shifts). All chains passed.
+The shift simulation of the final netlist of run 018 traced each chain and then shifted a walking one, an alternating run and a pseudo-random run through all 16 at a 10 ns period (4,728 shifts). All chains passed.
 
 Supply pins and grid
 --------------------
@@ -379,7 +377,7 @@ The sign-off adds a fixed figure at 1 GHz for each SRAM to what the SRAM librari
      - 1.0
      - 2.0
 
-The split below is that of the release run 017, equal to that of run 016, from its workload at TT in the func mode.
+The split below is that of the release run 017 on the layout of release 1.1, from its workload at TT in the func mode. The power check passed on the layout of run 018 (3 of 3 items), whose figures were not yet read out. The layout of run 018 has about 10% more cells and a workload that keeps every egress busy, so its power is higher.
 
 .. list-table::
    :header-rows: 1
@@ -409,25 +407,25 @@ Timing results
      - Value
      - Run
    * - setup WNS, func, SS
-     - +17.0 ps, TNS 0
-     - 015
+     - +17.5 ps, TNS 0
+     - 018
    * - hold WNS, func, SS
-     - +30.3 ps
-     - 015
+     - +30.6 ps
+     - 018
    * - hold WNS, func, FF
-     - +12.5 ps
-     - 015
+     - +12.6 ps
+     - 018
    * - slew and capacitance violations
      - 0
-     - 015
+     - 018
    * - worst setup slack of the sign-off, func, SS
-     - +13.5 ps
-     - 016
+     - +13.0 ps
+     - 018
    * - worst hold slack of the sign-off, func, FF
      - +12.0 ps
-     - 016
+     - 018
 
-The figures of run 015 are those of the router's extraction after the post-route ECO stage. The release run 017 gave a worst setup slack of +13.5 ps and a worst hold slack of +12.0 ps over both modes and every corner, as run 016 did.
+The flow's figures are those of the router's extraction after the post-route ECO stage. The sign-off figures are the worst over both modes and every corner.
 
 Figures on typical SRAM models
 ------------------------------
@@ -436,17 +434,18 @@ The SRAMs have a timing view at the typical corner only, and the same view serve
 
 * every setup and hold slack of a path that starts or ends at an SRAM, at SS and FF
 * the clock arrival at the SRAM clock pins, among them the latest pins of the clock tree
-* the SRAM power and the total power of run 017
-* the IR drop of run 017, which uses the same SRAM figures
+* the SRAM power and the total power of runs 017 and 018
+* the IR drop of runs 017 and 018, which use the same SRAM figures
 
 Not checked
 -----------
 
-* DRC judges 141 of the 704 windows of 10 um of the die for each seed. On the layout of run 015 it ran with the default draw and with seeds 2 and 3 (run 016) and found no judged violation. Together they cover at most 423 of the 704 windows, since the draws may overlap. Markers in the rules that stock ASAP7 blocks also break (103,139 to 106,147) are not judged.
-* The PDK has no LVS deck and no antenna rules. LVS traced the metal and vias to the cell pins without extracting devices, with the SRAMs as black boxes taken from their LEF pins (run 017).
+* DRC judges 141 of the 704 windows of 10 um of the die for each seed. On the layout of run 018 it ran with the default draw only and found no judged violation. Markers in the rules that stock ASAP7 blocks also break (103,139 to 106,147) are not judged.
+* The PDK has no LVS deck and no antenna rules. LVS traced the metal and vias to the cell pins without extracting devices, with the SRAMs as black boxes taken from their LEF pins (run 018).
 * One set of RC rules serves the slow and the fast corner, and ``mfe_slow.spef`` and ``mfe_fast.spef`` are therefore one extraction.
 * Power and IR drop are estimates, and IR drop is static only. Dynamic drop was not analyzed.
 * No timing model is delivered at TT.
+* The constraint audits of the sign-off command at SS were not run on the layout of run 018. They passed on the layout of release 1.1 with the same constraints.
 * A change of ``scan_en`` between shift and capture is timed in neither mode, because each mode holds it constant.
 * No test patterns were generated, and the fault coverage of the scan chains is therefore not measured. Only the shift was simulated.
-* Equivalence of the netlist with the RTL was checked with ``scan_en`` at 0, and ``scan_out`` was not compared (run 017).
+* Equivalence of the netlist with the RTL was checked with ``scan_en`` at 0, and ``scan_out`` was not compared (run 018).

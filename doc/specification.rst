@@ -8,7 +8,7 @@ Clocking, reset and modes
 
 There is one clock, ``clk``, at 1.0 GHz from the fabric PLL. Two timing modes are signed off: ``func`` at 1.0 ns with ``scan_en`` at 0, and ``scan`` (shift) at 10 ns with ``scan_en`` at 1. Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 30 ps of setup and 8 ps of hold uncertainty, 5% OCV on cells and nets and 10% on the SRAMs, which have only a typical view. Port delays count from the mean clock arrival at the registers.
 
-All flip-flops are mux-D scan cells without asynchronous reset, and all resets are therefore synchronous. ``rst_n`` is registered at the north edge (``u_reset``) and fanned out through one more register stage, one register for each unit, so that a unit sees reset 2 cycles after the pin. Scan uses 16 chains of equal length, stitched after placement (1,408 or 1,409 flops each on the final layout). Clock gates are ICG cells behind ``mfe_clock_gate``, with their test enable on ``scan_en``. The SRAMs are not in the chains, and each wrapper holds its macro's enable low while ``scan_en`` is 1, so that shifting writes no table.
+All flip-flops are mux-D scan cells without asynchronous reset, and all resets are therefore synchronous. ``rst_n`` is registered at the north edge (``u_reset``) and fanned out through one more register stage, one register for each unit, so that a unit sees reset 2 cycles after the pin. Scan uses 16 chains of equal length, stitched after placement (1,567 or 1,568 flops each on the final layout). Clock gates are ICG cells behind ``mfe_clock_gate``, with their test enable on ``scan_en``. The SRAMs are not in the chains, and each wrapper holds its macro's enable low while ``scan_en`` is 1, so that shifting writes no table.
 
 After reset the table walk (``u_lookup`` and ``u_seq``) writes zero to all words of the path, neighbor and sequence tables in 256 cycles (the 64 neighbor table words four times over) and then raises ``init_done``. All ingress ``tready`` outputs and the register port stay low until then.
 

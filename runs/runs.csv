@@ -14,3 +14,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,cell_a
 015,73187fd,eco,17.0,0,12.5,0,0,141811,,53.5,015_bus_plan_guides.rst
 016,b058a6e,signoff,13.5,0,12.0,,0,141811,20293,53.5,016_closing_signoff_run.rst
 017,dc48ecc,signoff,13.5,0,12.0,,0,141811,20293,53.5,017_release_run.rst
+018,d4a419e,eco,17.5,0,12.6,0,0,156339,,57.0,018_port_mends.rst
