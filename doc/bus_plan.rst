@@ -126,7 +126,7 @@ The reach that one cycle allows is (1000 - 30 - launch - setup - logic) / 1.06 p
 
 The die is 317.6 x 211.7 um, and its longest run in x plus y is therefore about 530 um. Every bus reaches 330 um or more in one cycle, which covers any run from a port strip to the far end of the array. The lookup request has the least reach at the mean delay, since its logic takes 447 to 458 ps, and the longest runs: its longest path runs 341 um with 116 ps to spare, because the repair gives it SLVT repeaters (73 ps per 100 um on that path, and a reach of 560 to 612 um at the SLVT mean). The check's reach of 400 um for the lookup request rests on those repeaters. The path tables stay beside the lookup logic (111 um runs), since the tag compare takes most of the path-way read's cycle.
 
-Each bus crossing takes one cycle of the 17 in the cut-through latency, against the bound of 18 in the Specification, section Cut-through latency. The testbench measures 17 cycles (``cut_through_cycles``) on the RTL and on the final netlist of the layout of run 015, in each of the four seeds of the gate-level runs of the sign-off runs 016 and 017, as it did on the layout of run 012 in runs 013 and 014. The lookup request is taken in cycle 6, the path ways are read and their tags compared in cycle 7, and the neighbor table answers in cycle 8. The data words cross three buses after admission: the ingress write and the bank write share one cycle through the bypass of an empty station, the bank read carries a word to its read data register, and the egress read carries it to the egress. Because no bus needs a second cycle for reach, no station adds a cycle.
+Each bus crossing takes one cycle of the 17 in the cut-through latency, against the bound of 18 in the Specification, section Cut-through latency. The testbench measures 17 cycles (``cut_through_cycles``) on the RTL and on the final netlist of the layout of run 018, in each of the four seeds of the gate-level runs of its sign-off run, as it did on the layouts of runs 012 and 015. The lookup request is taken in cycle 6, the path ways are read and their tags compared in cycle 7, and the neighbor table answers in cycle 8. The data words cross three buses after admission: the ingress write and the bank write share one cycle through the bypass of an empty station, the bank read carries a word to its read data register, and the egress read carries it to the egress. Because no bus needs a second cycle for reach, no station adds a cycle.
 
 Stations
 --------
