@@ -3,7 +3,7 @@ Rosella-MFE integration
 
 The ``mfe`` block is the mesh backhaul forwarding engine of the tri-band Wi-Fi 7 access point SoC. It is one hardened ASAP7 level of 317.628 x 211.680 um with one clock at 1.0 GHz, one supply pair and 23 SRAMs. Its final layout (run 018, RTL and flow of commit d4a419e) contains 156,339 cells. Each figure below names the run it comes from.
 
-The layout of run 018 holds the mends of the ports made after release 1.1. It is not signed off: the sign-off command ran on it without the constraint audits at SS, and its line rate (99.740% against 100%), its bus plan check (13 of 15 buses) and its starting utilization (53.2% of the fixed outline) stand in ``signoff/pending``. Its pins keep the edges, segments and layers of release 1.1 and moved within their segments, so a top level must read the new abstract and timing models. Release 1.1 (tag ``v1.1``, commit dc48ecc, release run 017) is the last signed-off release, and release 1.0 (tag ``v1.0``, commit d184066, release run 014) the one before it.
+The layout of run 018 holds the mends of the ports made after release 1.1. It is not signed off: the whole sign-off run on it (run 019) ended SIGNOFF OPEN, with every group passed but the line-rate goal, and its line rate (99.740% against 100%), its bus plan check (13 of 15 buses) and its starting utilization (53.2% of the fixed outline) stand in ``signoff/pending``. Its pins keep the edges, segments and layers of release 1.1 and moved within their segments, so a top level must read the new abstract and timing models. Release 1.1 (tag ``v1.1``, commit dc48ecc, release run 017) is the last signed-off release, and release 1.0 (tag ``v1.0``, commit d184066, release run 014) the one before it.
 
 The abstract and the two timing models are committed. ``make views`` writes the rest to ``build/mfe/views`` from the final layout and reads the abstract and models back in a fresh session.
 
@@ -25,7 +25,7 @@ The abstract and the two timing models are committed. ``make views`` writes the 
    * - ``mfe.gds``, ``mfe.v``, ``mfe.def``
      - layout, netlist and DEF of the final layout
 
-The timing models are written in the func mode, with ``scan_en`` at 0, and each in a session with its corner alone. They leave out the driving cell that the constraints put on every input, because the model would otherwise count that driver into each arc, including those from ``clk``, and the top level would count its real driver a second time. The sign-off run on the layout of run 018 found them equal to the views that ``make views`` built (``rebuilt``, 3 of 3).
+The timing models are written in the func mode, with ``scan_en`` at 0, and each in a session with its corner alone. They leave out the driving cell that the constraints put on every input, because the model would otherwise count that driver into each arc, including those from ``clk``, and the top level would count its real driver a second time. The sign-off run 019 on the layout of run 018 found them equal to the views that ``make views`` built (``rebuilt``, 3 of 3).
 
 Pins
 ----
@@ -337,14 +337,14 @@ The share of the block in the IR-drop budget is 3% of static drop on each rail, 
      - Run
    * - ``VDD``
      - 3%
-     - 1.68% (11.8 mV)
+     - 1.69% (11.8 mV)
      - link memory (``u_bufmgr.u_link.u_macro``)
-     - 016
+     - 019
    * - ``VSS``
      - 3%
      - 1.25% (8.75 mV)
      - neighbor table (``u_lookup.u_neighbor_hi.u_macro``)
-     - 016
+     - 019
 
 The analysis is static. Its power comes from the workload of the sign-off command on the final netlist, with the SRAM power figures below. The drop is therefore an estimate as well.
 
@@ -377,7 +377,7 @@ The sign-off adds a fixed figure at 1 GHz for each SRAM to what the SRAM librari
      - 1.0
      - 2.0
 
-The split below is that of the release run 017 on the layout of release 1.1, from its workload at TT in the func mode. The power check passed on the layout of run 018 (3 of 3 items), whose figures were not yet read out. The layout of run 018 has about 10% more cells and a workload that keeps every egress busy, so its power is higher.
+The split below is that of the sign-off run 019 on the layout of run 018, from its workload at TT in the func mode.
 
 .. list-table::
    :header-rows: 1
@@ -387,13 +387,13 @@ The split below is that of the release run 017 on the layout of release 1.1, fro
    * - SRAMs (estimate)
      - 149.3
    * - sequential
-     - 29.0
+     - 31.6
    * - combinational
-     - 21.2
+     - 19.8
    * - clock
-     - 11.0
+     - 13.0
    * - total
-     - 210.5
+     - 213.7
 
 The SRAM group holds the fixed figures above and what the SRAM libraries state, and both it and the total are therefore estimates. The activity comes from a simulation without cell delays, and glitch power is therefore left out.
 
@@ -420,10 +420,10 @@ Timing results
      - 018
    * - worst setup slack of the sign-off, func, SS
      - +13.0 ps
-     - 018
+     - 019
    * - worst hold slack of the sign-off, func, FF
      - +12.0 ps
-     - 018
+     - 019
 
 The flow's figures are those of the router's extraction after the post-route ECO stage. The sign-off figures are the worst over both modes and every corner.
 
@@ -434,18 +434,17 @@ The SRAMs have a timing view at the typical corner only, and the same view serve
 
 * every setup and hold slack of a path that starts or ends at an SRAM, at SS and FF
 * the clock arrival at the SRAM clock pins, among them the latest pins of the clock tree
-* the SRAM power and the total power of runs 017 and 018
-* the IR drop of runs 017 and 018, which use the same SRAM figures
+* the SRAM power and the total power of run 019
+* the IR drop of run 019, which uses the same SRAM figures
 
 Not checked
 -----------
 
-* DRC judges 141 of the 704 windows of 10 um of the die for each seed. On the layout of run 018 it ran with the default draw only and found no judged violation. Markers in the rules that stock ASAP7 blocks also break (103,139 to 106,147) are not judged.
-* The PDK has no LVS deck and no antenna rules. LVS traced the metal and vias to the cell pins without extracting devices, with the SRAMs as black boxes taken from their LEF pins (run 018).
+* DRC judges 141 of the 704 windows of 10 um of the die for each seed. Runs 018 and 019 on the layout of run 018 used the default draw only and found no judged violation. Markers in the rules that stock ASAP7 blocks also break (111,712 in 15 rules in run 019) are not judged.
+* The PDK has no LVS deck and no antenna rules. LVS traced the metal and vias to the cell pins without extracting devices, with the SRAMs as black boxes taken from their LEF pins (run 019).
 * One set of RC rules serves the slow and the fast corner, and ``mfe_slow.spef`` and ``mfe_fast.spef`` are therefore one extraction.
 * Power and IR drop are estimates, and IR drop is static only. Dynamic drop was not analyzed.
 * No timing model is delivered at TT.
-* The constraint audits of the sign-off command at SS were not run on the layout of run 018. They passed on the layout of release 1.1 with the same constraints.
 * A change of ``scan_en`` between shift and capture is timed in neither mode, because each mode holds it constant.
 * No test patterns were generated, and the fault coverage of the scan chains is therefore not measured. Only the shift was simulated.
-* Equivalence of the netlist with the RTL was checked with ``scan_en`` at 0, and ``scan_out`` was not compared (run 018).
+* Equivalence of the netlist with the RTL was checked with ``scan_en`` at 0, and ``scan_out`` was not compared (run 019).

@@ -1,15 +1,15 @@
 name,figure,value
 mfe,bench_cut_through_cycles,17
-mfe,bench_line_rate_pct,100
-mfe,cell_area_um2,20293.1
+mfe,bench_line_rate_pct,99.74
+mfe,cell_area_um2,22554.3
 mfe,core_area_um2,64967.5
 mfe,die_area_um2,67235.5
 mfe,excepted_endpoints,0
 mfe,exceptions,2
-mfe,hold_slack_ns,0.011955
+mfe,hold_slack_ns,0.012036
 mfe,period_ns,1
-mfe,power_mw,210.506
-mfe,setup_slack_ns,0.013451
-mfe,synth_cells,118452
-mfe,timed_endpoints,94055
-mfe,wire_length_um,1.59068e+06
+mfe,power_mw,213.654
+mfe,setup_slack_ns,0.012994
+mfe,synth_cells,129876
+mfe,timed_endpoints,104235
+mfe,wire_length_um,1.7946e+06
