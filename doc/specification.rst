@@ -686,7 +686,9 @@ Throughput
 
 All four ports move one word a cycle in each direction at once for subframes of 64 bytes or more and MSDUs without A-MSDU of 64 bytes or more. The lookup takes one request a cycle, twice the one decision every two cycles that the ports need. Each sequence table serves one request every two cycles, against one request each 12 cycles or more from each port. A write or read stream may move two words a cycle, which covers the 9 cell words of a 68-byte subframe against its 8.5 port words. The link memory serves one write and one read every two cycles, against at most one of each for each item on each port. An egress that falls behind aggregates more subframes a frame, up to ``MAX_AMSDU``, and its header overhead therefore does not exceed that of the ingress.
 
-A parser holds a beat, and its port keeps ``tready`` low, only while it waits for one of three things. The single lookup entry takes the next item's DA 2 beats after it was loaded at the earliest, and until then waits up to 9 cycles for the lookup (1 to raise the request, up to 5 behind the other requesters and 3 for the answer), up to 9 for a new MPDU's sequence verdict (up to 6 behind the three other users of a table that serves one request every two cycles, and 3) and up to 5 for the answer to the admission before. A decision beat waits at most 4 cycles for the duplicate check of the MPDU before it. With three items admitted and still storing, or two admitted items with words left in the FIFO, the next admission waits for storing to move on. That wait has no bound derived here: the oldest item's last word can wait for its bank behind every other stream, a boosted writer ending its boost can take one bank twice, and the completion report can wait two turns of the link slot when it needs a link write first. Runs of 16 to 18 cycles were seen in 5 of 1,000 random cases with 2-byte and 115- to 250-byte subframes on all four ports into backlogged queues.
+A parser holds a beat, and its port keeps ``tready`` low, only while that beat waits. Because ``tready`` is registered from the number of beats held, a run of low ``tready`` ends in the cycle after the held beat is taken, and it is never longer than the wait of that one beat. While a beat waits, nothing enters the FIFO, the lookup entry takes no new item and no duplicate check starts. Each cause of the wait can therefore only clear, and the beat waits for the longest cause, not for their sum. A decision beat waits at most 4 cycles for the duplicate check of the MPDU before it. A beat that needs the single lookup entry waits until the entry's item is admitted or dropped. The entry takes the next item's DA 2 beats after it was loaded at the earliest, and until then waits up to 9 cycles for the lookup (1 to raise the request, up to 5 behind the other requesters, of which a register access is one, and 3 for the answer), up to 9 for a new MPDU's sequence verdict (up to 6 behind the three other users of a table that serves one request every two cycles, and 3) and up to 5 for the answer to the admission before.
+
+The admission also waits for storing, in parallel with those waits, while three admitted items are storing or two answered items have words left in the FIFO. An item is admitted only when at most one answered item has words left in the FIFO, so with three items storing the oldest has left the FIFO whole, and its last word is among the 16 words that the write stream holds or has been sent. With two answered items in the FIFO, the older one's last word leaves once at most 12 more words are written, because the FIFO also holds the newer item and the entry's item, of at least 2 words each. A beat that finds the FIFO full waits for the same storing, then up to 5 cycles for the admission of the entry's item and for 2 more words to be written. The storing wait therefore ends 1 cycle after the write stream has written at most 16 more words, which hold at most one item's first word, one cell boundary and one item's last word. The first word and the boundary wait for a spare cell. While the free map holds a free cell, it gives one 3 cycles after the previous one was taken, or up to 3 cycles later when only one quarter of the map holds free cells. The boundary also waits up to 8 cycles (four turns of the link slot) for the link write of the cell before, and the last word waits up to 16 cycles (two rounds of four turns) for the completion report of the item before when that report needs a link write first. Each word then waits for its bank, and for that wait no bound is derived. A write word is refused its bank in every cycle in which a read stream or a write stream of higher rank takes that bank, or a boosted stream holds it. A stream takes a given bank at most once in 8 cycles, but seven other streams and the last cycles of boosted writers can together keep one bank taken for longer, and the boost of a waiting writer can be deferred behind the boosts of other streams, so no bound on a held ``tready`` is derived. A random search of 14,718 cases found runs of up to 19 cycles, with A-MSDUs of 16 to 40 subframes on all four ports, 70% of them of 3 to 9 bytes and the rest of 115 bytes. A 115-byte subframe takes 129 bytes, so its last word opens a second cell. In the longest run the last word of the oldest item waited 12 cycles for the completion report of the item before, which needed a link write and lost a turn of the link slot to a cell boundary of the same stream, and its bank then refused it three times.
 
 Floorplan
 ---------
