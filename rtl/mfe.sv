@@ -150,6 +150,7 @@ module mfe
 
   // write streams to crossbar
   logic [3:0][1:0]   write_request_count;
+  logic [3:0][1:0]   write_request_held;
   logic [3:0][3:0]   write_request_bank;
   logic [3:0][15:0]  write_request_cell;
   logic [3:0][127:0] write_request_data;
@@ -507,6 +508,7 @@ module mfe
     .stream_item           (stream_item[0]),
     .stream_credit         (stream_credit[0]),
     .write_request_count   (write_request_count[0]),
+    .write_request_held    (write_request_held[0]),
     .write_request_bank    (write_request_bank[0]),
     .write_request_cell    (write_request_cell[0]),
     .write_request_data    (write_request_data[0]),
@@ -549,6 +551,7 @@ module mfe
     .stream_item           (stream_item[1]),
     .stream_credit         (stream_credit[1]),
     .write_request_count   (write_request_count[1]),
+    .write_request_held    (write_request_held[1]),
     .write_request_bank    (write_request_bank[1]),
     .write_request_cell    (write_request_cell[1]),
     .write_request_data    (write_request_data[1]),
@@ -591,6 +594,7 @@ module mfe
     .stream_item           (stream_item[2]),
     .stream_credit         (stream_credit[2]),
     .write_request_count   (write_request_count[2]),
+    .write_request_held    (write_request_held[2]),
     .write_request_bank    (write_request_bank[2]),
     .write_request_cell    (write_request_cell[2]),
     .write_request_data    (write_request_data[2]),
@@ -633,6 +637,7 @@ module mfe
     .stream_item           (stream_item[3]),
     .stream_credit         (stream_credit[3]),
     .write_request_count   (write_request_count[3]),
+    .write_request_held    (write_request_held[3]),
     .write_request_bank    (write_request_bank[3]),
     .write_request_cell    (write_request_cell[3]),
     .write_request_data    (write_request_data[3]),
@@ -1218,6 +1223,7 @@ module mfe
     .reset               (unit_reset[RESET_XBAR]),
     .scan_en             (scan_en),
     .write_request_count (write_request_count),
+    .write_request_held  (write_request_held),
     .write_request_bank  (write_request_bank),
     .write_request_cell  (write_request_cell),
     .write_request_data  (write_request_data),

@@ -7,6 +7,7 @@ module mfe_bank_arbiter (
   input  logic [3:0]      boost_read_second,
   input  logic [3:0]      boost_write_first,
   input  logic [3:0]      boost_write_second,
+  input  logic [3:0]      urgent_write_first,
   input  logic            reserved,
   input  logic [3:0][3:0] ahead,
   output logic [3:0]      grant_read_first,
@@ -30,13 +31,15 @@ module mfe_bank_arbiter (
 
   // a second word only follows its own first word at the previous bank, and
   // one bank grants one first word, so each second-word class holds at most
-  // one request here and needs no ranking. A boosted stream comes before
-  // every class.
+  // one request here and needs no ranking. An urgent write stream comes
+  // first, then a boosted stream, then the classes; reserved covers both.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       grant_read_first[s] = boost_read_first[s] | (read_first[s] & ~reserved & ~|(read_first & ahead[s]));
       grant_read_second[s] = boost_read_second[s] | (read_second[s] & ~reserved & ~read_first_any);
-      grant_write_first[s] = boost_write_first[s] | (write_first[s] & ~reserved & ~taken_by_read & ~|(write_first & ahead[s]));
+      grant_write_first[s] = (urgent_write_first[s] & ~|(urgent_write_first & ahead[s]))
+                             | boost_write_first[s]
+                             | (write_first[s] & ~reserved & ~taken_by_read & ~|(write_first & ahead[s]));
       grant_write_second[s] = boost_write_second[s] | (write_second[s] & ~reserved & ~taken_by_write_first);
     end
   end

@@ -5,6 +5,7 @@ module mfe_bank_xbar (
 
   // write streams
   input  logic [3:0][1:0]       write_request_count,
+  input  logic [3:0][1:0]       write_request_held,
   input  logic [3:0][3:0]       write_request_bank,
   input  logic [3:0][1:0][7:0]  write_request_cell,
   input  logic [3:0][1:0][63:0] write_request_data,
@@ -59,6 +60,43 @@ module mfe_bank_xbar (
     end
   end
 
+  // urgency: a write stream whose word 0 has been refused URGENT_REFUSALS
+  // cycles in a row takes that bank from the next cycle ahead of every other
+  // request, boosts included, which bounds the wait of each write word.
+  // Urgent streams at one bank are ranked by the rotation.
+  localparam int URGENT_REFUSALS = 4;
+
+  logic [3:0][2:0] waited;
+  logic [3:0] urgent;
+  logic [BANKS-1:0][3:0] urgent_first;
+  logic [BANKS-1:0] urgent_bank;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      urgent[s] = waited[s] == 3'(URGENT_REFUSALS);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < 4; s++) begin
+        urgent_first[b][s] = urgent[s] & (|write_request_held[s]) & (write_request_bank[s] == 4'(b));
+      end
+      urgent_bank[b] = |urgent_first[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waited <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if ((write_request_count[s] == 2'd0) | (write_grant_count[s] != 2'd0)) begin
+          waited[s] <= '0;
+        end else if (~urgent[s]) begin
+          waited[s] <= waited[s] + 3'd1;
+        end
+      end
+    end
+  end
+
   // boost: a stream whose second word has been refused STUCK_REFUSALS times
   // since its last two-word grant is served first, both words, until a
   // cycle passes without a two-word request. A stream that runs one
@@ -69,7 +107,6 @@ module mfe_bank_xbar (
 
   logic [7:0] two;
   logic [7:0] second_granted;
-  logic [7:0][BANKS-1:0] first_mask;
   logic [7:0][3:0] refused;
   logic [7:0] stuck;
   logic [7:0] boost;
@@ -90,19 +127,18 @@ module mfe_bank_xbar (
       two[s + 4] = write_two[s];
       second_granted[s] = read_grant_count[s][1];
       second_granted[s + 4] = write_grant_count[s][1];
-      first_mask[s] = read_first_mask[s];
-      first_mask[s + 4] = write_first_mask[s];
       stream_bank[s] = read_request_bank[s];
       stream_bank[s + 4] = write_request_bank[s];
     end
-    // the boosted stream's banks are held for it from its registered bank
-    // pointer, which keeps its late request out of the other streams' grants.
-    // A read stream's count is registered, so only the banks it asks for are held.
+    // the boosted stream's banks are held for it from registers alone, its
+    // bank pointer and its count, which keeps its late request out of the other
+    // streams' grants. A write stream's words that bypass its slots are not held
+    // and not boosted, so a boosted stream takes every bank it holds.
     for (int s = 0; s < 4; s++) begin
       hold_first[s] = |read_request_count[s];
       hold_second[s] = read_request_count[s][1];
-      hold_first[s + 4] = 1'b1;
-      hold_second[s + 4] = 1'b1;
+      hold_first[s + 4] = |write_request_held[s];
+      hold_second[s + 4] = write_request_held[s][1];
     end
     reserved = '0;
     for (int s = 0; s < 8; s++) begin
@@ -116,8 +152,9 @@ module mfe_bank_xbar (
     for (int s = 0; s < 8; s++) begin
       stuck[s] = refused[s] == 4'(STUCK_REFUSALS);
       for (int b = 0; b < BANKS; b++) begin
-        boost_first_mask[s][b] = boost[s] & first_mask[s][b];
-        boost_second_mask[s][b] = boost[s] & two[s] & first_mask[s][(b + BANKS - 1) % BANKS];
+        boost_first_mask[s][b] = boost[s] & hold_first[s] & (stream_bank[s] == 4'(b)) & ~urgent_bank[b];
+        boost_second_mask[s][b] = boost[s] & hold_second[s] & (stream_bank[s] == 4'((b + BANKS - 1) % BANKS))
+                                  & ~urgent_bank[b] & ~urgent_bank[(b + BANKS - 1) % BANKS];
       end
     end
     pick_write = (|stuck[7:4]) & (~|stuck[3:0] | write_turn);
@@ -196,7 +233,8 @@ module mfe_bank_xbar (
       .boost_read_second  (boost_read_second),
       .boost_write_first  (boost_write_first),
       .boost_write_second (boost_write_second),
-      .reserved           (reserved[i]),
+      .urgent_write_first (urgent_first[i]),
+      .reserved           (reserved[i] | urgent_bank[i]),
       .ahead              (ahead),
       .grant_read_first   (grant_read_first[i]),
       .grant_read_second  (grant_read_second[i]),

@@ -14,6 +14,7 @@ module mfe_write_stream
   output logic [1:0]   stream_credit,
 
   output logic [1:0]   write_request_count,
+  output logic [1:0]   write_request_held,
   output logic [3:0]   write_request_bank,
   output logic [15:0]  write_request_cell,
   output logic [127:0] write_request_data,
@@ -397,6 +398,7 @@ module mfe_write_stream
   end
 
   assign write_request_count = bypass ? bypass_count : request_count;
+  assign write_request_held = request_count;
   assign write_request_bank = bank;
   assign write_request_cell = {request_cell[1], request_cell[0]};
   assign write_request_data = {request_word[1].data, request_word[0].data};
