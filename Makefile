@@ -19,7 +19,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: help own-checks $(OWN_CHECKS) all synth equiv equiv-synth equiv-placed early bench bench-negative model signoff signoff-sources check check-floorplan check-floorplan-negative check-views check-views-negative doc-picture FORCE
+.PHONY: help own-checks $(OWN_CHECKS) all synth equiv equiv-synth equiv-placed early bench bench-negative formal formal-negative model signoff signoff-sources check check-floorplan check-floorplan-negative check-views check-views-negative doc-picture FORCE
 all: synth
 
 include tools/tools.mk
@@ -41,6 +41,21 @@ early:
 # the bench must fail with a copy of the reference model that lowers the mesh TTL by 2
 bench-negative:
 	bash tests/cases/bench_broken_model.sh $(BUILD)/negative
+
+# the crossbar's write-word wait and its one grant per bank, proven with empty banks
+FORMAL_DIR ?= $(BUILD)/formal
+
+formal:
+	@mkdir -p $(FORMAL_DIR)
+	@FORMAL_XBAR=rtl/mfe_bank_xbar.sv sby -f -d $(FORMAL_DIR)/bank_xbar formal/bank_xbar.sby \
+	  < /dev/null > $(FORMAL_DIR)/bank_xbar.log 2>&1; \
+	  status=$$?; \
+	  grep 'summary: .*failed assertion\|DONE' $(FORMAL_DIR)/bank_xbar.log; \
+	  test $$status -eq 0 || { echo "formal: the proof exited $$status, log $(FORMAL_DIR)/bank_xbar.log" >&2; exit 1; }
+
+# the proof must fail the refusal bound on a copy of the crossbar whose write streams turn urgent one refusal later
+formal-negative:
+	bash formal/urgent_refusals_negative.sh $(FORMAL_DIR)/negative
 
 model:
 	$(MAKE) -C model
@@ -155,6 +170,7 @@ equiv-synth            equivalence of the synthesized netlist with the RTL
 equiv-placed           equivalence of the placed netlist with the RTL (PLACED_NETLIST picks another)
 bench                  every run of the testbench on the RTL, ending with a line N passed, N failed
 bench-window           the bench's parser run at header windows of 56 and 64 bytes (WINDOWS picks others)
+formal                 proves the crossbar's bound on a write word's bank wait and one grant per bank, in build/mfe/formal
 model                  the Murphi models (needs the Debian package rumur)
 scan-sim               shifts patterns through the 16 scan chains of the placed netlist (SCAN_NETLIST picks another)
 xcheck-sim             resets the RTL from an unknown start and requires every control output known (XCHECK_NETLIST runs a netlist)

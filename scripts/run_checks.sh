@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# the checks of every landing: sign-off on the sources, the flow to global placement, equivalence, early sign-off
+# the checks of every landing: sign-off on the sources, the crossbar proof, the flow to global placement, equivalence, early sign-off
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -24,6 +24,8 @@ step() {
 }
 
 step "sign-off on the sources" make signoff-sources THREADS=$threads
+step "crossbar proof" make formal
+step "crossbar proof fails on a bad input" make formal-negative
 step "parser cases at header windows of 56 and 64 bytes" make bench-window
 step "synthesis" make synth THREADS=$threads
 step "floorplan and placement" make place THREADS=$threads
