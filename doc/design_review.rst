@@ -120,13 +120,13 @@ The mends of the ports changed the architecture in three places: the bank arbitr
    * - P1
      - A bound of 15 cycles on a held ingress ``tready``, derived from single waits, was broken: with 2-byte and 115- to 250-byte subframes on all four ports into backlogged queues, 5 of 1,000 random cases held ``tready`` low for 16 to 18 cycles. The admission also waits while two admitted items have words left in the FIFO, and a completion report that needs a link write first waits two turns of the link slot.
      - moderate
-     - None yet. The Specification, section Throughput, bounds every wait but that of a write word for its bank, for which no bound is derived. The Interface gives no bound and states the longest run seen, 19 cycles.
-     - A random search outside the bench, 14,718 cases of up to 30,000 cycles. The bench's traffic holds ``tready`` low for at most 6 cycles
+     - A write stream whose word 0 is refused 4 cycles in a row is urgent and takes its bank ahead of every other request, so a write word waits at most 7 cycles for its bank. The Specification, section Throughput, adds every wait to a bound of 246 cycles, which the Interface states.
+     - The crossbar proof (testbench plan, section Crossbar proof), and a random search outside the bench, 400 cases of 12,000 cycles, with runs of up to 18 cycles. The bench's traffic holds ``tready`` low for at most 6 cycles
    * - P2
      - A boosted write stream that asks for one word in its last boosted cycle holds its next bank unused, then takes that bank as word 0 in the next cycle, so a writer waiting there loses two cycles to it.
      - minor
-     - None yet. It adds to P1. Holding only the banks that the boosted writer's registered count can reach cut the read words refused on unused held banks by about 60%, but left the ``workload`` figure unchanged over 140 seeds, so that change was not taken.
-     - None, shown by the cycle sequence only
+     - A boosted write stream holds only the banks of the words in its request slots, a registered count, and words that bypass the slots are not boosted. A boosted stream therefore takes every bank it holds.
+     - The crossbar proof, whose single grant for each bank covers the held banks, and ``workload`` at 99.78%
    * - P3
      - An item joins its queue only when its completion report is taken, up to 51 cycles after its last ingress beat with the egress held, so a testbench cannot tell from the ports when an item takes part in the choice of the next frame.
      - moderate

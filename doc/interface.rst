@@ -113,7 +113,7 @@ Stream rules
 
 A beat transfers at a rising edge of ``clk`` at which ``tvalid`` and ``tready`` are both high. Once the block raises ``mP_axis_tvalid`` it holds it, and holds ``tdata``, ``tkeep``, ``tuser`` and ``tlast``, until the beat transfers. ``tkeep`` is all ones on every beat but the last of a frame. On the last beat it is a run of ones from bit 0, and the frame length is taken from its highest set bit. The block drives the same rule on its egress. An ingress frame is one MPDU as received by the MAC, without FCS and already decrypted. Frames on one port do not interleave.
 
-The block keeps ``sP_axis_tready`` low for runs of cycles while its parser waits for a lookup, a duplicate check, an admission or the storing of earlier items. No bound on such a run is given. Runs of up to 19 cycles have been seen, with A-MSDUs of 3- to 9-byte and 115-byte subframes on all four ports, and a MAC buffer must be sized with margin over that. It does not refuse a whole frame by holding ``tready`` low. A frame that cannot be stored is read at line rate and dropped.
+The block keeps ``sP_axis_tready`` low for runs of cycles while its parser waits for a lookup, a duplicate check, an admission or the storing of earlier items, for at most 246 cycles in a row. That bound adds every wait at its worst. Random traffic with A-MSDUs of 3- to 9-byte and 115-byte subframes on all four ports held it low for at most 18 cycles. It does not refuse a whole frame by holding ``tready`` low. A frame that cannot be stored is read at line rate and dropped.
 
 Ingress frame format
 --------------------
@@ -307,7 +307,7 @@ Where requests meet on one resource, the outcome is as follows.
    * - sequence entry, a register write and traffic
      - the register write changes only its 16-bit entry, in its slot. Traffic before it sees the old value, and traffic after it the new one
    * - packet bank, a read and a write in one cycle
-     - the read is served first and the write waits, except that a stream refused its second word 8 times since it last moved two words is served ahead of both until it stops asking for two. The order among readers, and among writers, rotates
+     - the read is served first and the write waits, except that a stream refused its second word 8 times since it last moved two words is served ahead of both until it stops asking for two, and a write refused 4 cycles in a row is served ahead of every other request. The order among readers, and among writers, rotates
    * - admission, several ports in one cycle
      - one admission a cycle, each seeing the pools as left by the one before. Ports that ask in the same cycle are taken starting with the first port after the one taken last, in the order 0, 1, 2, 3, 0, and a refused item counts as taken
    * - egress queue, an item arriving as the egress starts a frame

@@ -387,7 +387,9 @@ Bank arbitration
 
 Each bank grants one request a cycle. Requests are ranked by class: first word 0 of each read stream, then word 1 of each read stream, then word 0 of each write stream, then word 1 of each write stream. Within a class the streams rotate, and in cycle n stream (n + k) mod 4 has rank k. Word 1 of a stream can be granted only if its word 0 is granted, and a word 1 that is refused leaves its bank to the next class. The grant counts are 0, 1 or 2 accordingly.
 
-A stream whose word 1 has been refused 8 times since it last moved two words is boosted: from the next cycle its banks are held for it, and both its words are granted ahead of every class, until a cycle in which it asks for no word 1. The held banks are decoded from registers alone, the bank pointer and, for a read stream, the request count, so that no late request reaches the other streams' grants. A boosted write stream therefore holds the bank under its pointer and the next one even when it asks for one word. One stream is boosted at a time, and when both kinds wait the turn passes between read and write streams. Without the boost, a stream that runs one bank behind another is refused word 1 for as long as both stream, and cannot work off a backlog.
+A stream whose word 1 has been refused 8 times since it last moved two words is boosted: from the next cycle its banks are held for it, and both its words are granted ahead of every class, until a cycle in which it asks for no word 1. The held banks are decoded from registers alone, the bank pointer and the request count, so that no late request reaches the other streams' grants. For a write stream that count is ``write_request_held``, the words held in its request slots. Words that bypass the slots are neither held nor boosted, so a boosted stream takes every bank that it holds. One stream is boosted at a time, and when both kinds wait the turn passes between read and write streams. Without the boost, a stream that runs one bank behind another is refused word 1 for as long as both stream, and cannot work off a backlog.
+
+A write stream whose word 0 has been refused 4 cycles in a row is urgent. From the next cycle its word 0 is granted ahead of every other request at that bank, a boosted stream's included, and urgent streams at one bank are ranked by the rotation. A refused word stays in the write stream's slots, so the stream keeps asking for it, and the rotation gives it rank 0 within 4 cycles. A write word 0 is therefore refused at most 7 cycles in a row and granted by the 8th cycle in which it asks. The crossbar's model check (testbench plan, section Crossbar proof) proves this bound and a single grant for each bank, from the ports of ``u_xbar`` with any read requests.
 
 Write stream to buffer manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -688,7 +690,9 @@ All four ports move one word a cycle in each direction at once for subframes of 
 
 A parser holds a beat, and its port keeps ``tready`` low, only while that beat waits. Because ``tready`` is registered from the number of beats held, a run of low ``tready`` ends in the cycle after the held beat is taken, and it is never longer than the wait of that one beat. While a beat waits, nothing enters the FIFO, the lookup entry takes no new item and no duplicate check starts. Each cause of the wait can therefore only clear, and the beat waits for the longest cause, not for their sum. A decision beat waits at most 4 cycles for the duplicate check of the MPDU before it. A beat that needs the single lookup entry waits until the entry's item is admitted or dropped. The entry takes the next item's DA 2 beats after it was loaded at the earliest, and until then waits up to 9 cycles for the lookup (1 to raise the request, up to 5 behind the other requesters, of which a register access is one, and 3 for the answer), up to 9 for a new MPDU's sequence verdict (up to 6 behind the three other users of a table that serves one request every two cycles, and 3) and up to 5 for the answer to the admission before.
 
-The admission also waits for storing, in parallel with those waits, while three admitted items are storing or two answered items have words left in the FIFO. An item is admitted only when at most one answered item has words left in the FIFO, so with three items storing the oldest has left the FIFO whole, and its last word is among the 16 words that the write stream holds or has been sent. With two answered items in the FIFO, the older one's last word leaves once at most 12 more words are written, because the FIFO also holds the newer item and the entry's item, of at least 2 words each. A beat that finds the FIFO full waits for the same storing, then up to 5 cycles for the admission of the entry's item and for 2 more words to be written. The storing wait therefore ends 1 cycle after the write stream has written at most 16 more words, which hold at most one item's first word, one cell boundary and one item's last word. The first word and the boundary wait for a spare cell. While the free map holds a free cell, it gives one 3 cycles after the previous one was taken, or up to 3 cycles later when only one quarter of the map holds free cells. The boundary also waits up to 8 cycles (four turns of the link slot) for the link write of the cell before, and the last word waits up to 16 cycles (two rounds of four turns) for the completion report of the item before when that report needs a link write first. Each word then waits for its bank, and for that wait no bound is derived. A write word is refused its bank in every cycle in which a read stream or a write stream of higher rank takes that bank, or a boosted stream holds it. A stream takes a given bank at most once in 8 cycles, but seven other streams and the last cycles of boosted writers can together keep one bank taken for longer, and the boost of a waiting writer can be deferred behind the boosts of other streams, so no bound on a held ``tready`` is derived. A random search of 14,718 cases found runs of up to 19 cycles, with A-MSDUs of 16 to 40 subframes on all four ports, 70% of them of 3 to 9 bytes and the rest of 115 bytes. A 115-byte subframe takes 129 bytes, so its last word opens a second cell. In the longest run the last word of the oldest item waited 12 cycles for the completion report of the item before, which needed a link write and lost a turn of the link slot to a cell boundary of the same stream, and its bank then refused it three times.
+The admission also waits for storing, in parallel with those waits, while three admitted items are storing or two answered items have words left in the FIFO. An item is admitted only when at most one answered item has words left in the FIFO, so with three items storing the oldest has left the FIFO whole, and its last word is among the 16 words that the write stream holds or has been sent. With two answered items in the FIFO, the older one's last word leaves once at most 12 more words are written, because the FIFO also holds the newer item and the entry's item, of at least 2 words each. A beat that finds the FIFO full waits for the same storing, then up to 5 cycles for the admission of the entry's item and for 2 more words to be written. The storing wait therefore ends 1 cycle after the write stream has written at most 16 more words, which hold at most one item's first word, one cell boundary and one item's last word. The first word and the boundary wait for a spare cell. While the free map holds a free cell, it gives one 3 cycles after the previous one was taken, or up to 3 cycles later when only one quarter of the map holds free cells. The boundary also waits up to 8 cycles (four turns of the link slot) for the link write of the cell before, and the last word waits up to 16 cycles (two rounds of four turns) for the completion report of the item before when that report needs a link write first. Each word then waits for its bank, and as word 0 it is granted by the 8th cycle in which it asks, because an urgent write stream takes its bank (Bank arbitration). The 16 words are therefore written within 16 x 8 = 128 cycles of bank waits and grants, 6 cycles for the first word's spare cell, 14 for the boundary's spare cell and link write, and 16 for the last word's report, so the storing wait ends at most 165 cycles after it begins. A beat that finds the FIFO full then waits up to 5 cycles more for the admission and for 2 more words. Each of these may be a boundary that is also an item's last word, which waits at most 6 + 8 + 16 + 8 = 38 cycles. No beat is held longer than 165 + 5 + 2 x 38 = 246 cycles, and ``tready`` is low for at most 246 cycles in a row.
+
+The bound adds every wait at its worst, and traffic stays far below it. A random search outside the bench, 400 cases of 12,000 cycles with A-MSDUs of mostly 16 to 40 subframes on all four ports, most of them of 3 to 9 bytes and the rest of 115 bytes, held ``tready`` low for at most 18 cycles in a row. A 115-byte subframe takes 129 bytes, so its last word opens a second cell, and the longest runs come from a last word that waits for the completion report of the item before while that report waits for a link write.
 
 Floorplan
 ---------
