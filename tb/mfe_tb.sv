@@ -1171,11 +1171,34 @@ module mfe_tb;
     finish_bench();
   endtask
 
+  // cell words of a job's items, by which its write stream's bank pointer advances
+  function automatic int stored_words(ingress_job job);
+    int words;
+    words = 0;
+    for (int i = job.first_item; i < job.first_item + job.item_count; i++) begin
+      words += (scoreboard.items[i].stored.size() + 7) / 8;
+    end
+    return words;
+  endfunction
+
+  // first ingress word to first egress word, on an idle block
+  task automatic first_word_latency(input int port, input int egress, input ingress_job job, output int latency);
+    drain(4000);
+    wait_cycles(20);
+    egress_first_beat[egress] = -1;
+    send_and_wait(port, job);
+    while (egress_first_beat[egress] < 0 && cycle - job.start_cycle < 2000) @(posedge clk);
+    latency = egress_first_beat[egress] - job.start_cycle;
+    if (egress_first_beat[egress] < 0) fail($sformatf("no frame on egress %0d", egress));
+  endtask
+
   task automatic test_latency();
     int destination[PORTS];
+    int words[PORTS];
     int worst;
     int latency;
     int station;
+    int bank;
     ingress_job job;
     mac_header_t header;
     string form;
@@ -1189,6 +1212,7 @@ module mfe_tb;
     destination[1] = 5;
     destination[2] = 9;
     destination[3] = LOCAL_NEIGHBOR;
+    words = '{default: 0};
     worst = 0;
     for (int variant = 0; variant < 3; variant++) begin
       over_window = variant == 2 && fast_path_bytes(1'b1, 1'b1) > HEADER_WINDOW_BYTES;
@@ -1196,10 +1220,7 @@ module mfe_tb;
         for (int e = 0; e < PORTS; e++) begin
           if (over_window && e > 0) continue;
           egress = over_window ? HOST_PORT : e;
-          drain(4000);
-          wait_cycles(20);
           station = 20 * p + e;
-          egress_first_beat[egress] = -1;
           if (variant == 1) begin
             job = msdu_job(station, 0, take_sequence(station, 0), da_of(destination[e], 0), 300);
             form = "MSDU";
@@ -1212,14 +1233,27 @@ module mfe_tb;
             put_subframe(job.bytes, da_of(destination[e], 0), source_of(p, e), 100, 9, 0, new_tag(), 1'b0);
             form = variant == 2 ? "A-MSDU with HT Control" : "A-MSDU";
           end
-          send_and_wait(p, job);
-          while (egress_first_beat[egress] < 0 && cycle - job.start_cycle < 2000) @(posedge clk);
-          latency = egress_first_beat[egress] - job.start_cycle;
+          first_word_latency(p, egress, job, latency);
+          words[p] += stored_words(job);
           if (over_window) $display("latency %s ingress %0d, whole MPDU to the host: %0d cycles", form, p, latency);
           else $display("latency %s ingress %0d to egress %0d: %0d cycles", form, p, e, latency);
-          if (egress_first_beat[egress] < 0) fail($sformatf("no frame on egress %0d", egress));
-          else if (variant < 2 && latency > worst) worst = latency;
+          if (egress_first_beat[egress] >= 0 && variant < 2 && latency > worst) worst = latency;
         end
+      end
+    end
+
+    // a 122-byte subframe is stored as 17 words, so each item starts one bank
+    // further on. The items go to the host egress, because a radio egress sends
+    // its MAC header first and hides a late grant of word 0 of up to 4 cycles.
+    for (int p = 0; p < PORTS; p++) begin
+      station = 20 * p + HOST_PORT;
+      for (int k = 0; k < BANKS; k++) begin
+        bank = words[p] % BANKS;
+        job = amsdu_job(station, 5, take_sequence(station, 5), da_of(LOCAL_NEIGHBOR, k % 2), 1, 122);
+        first_word_latency(p, HOST_PORT, job, latency);
+        words[p] += stored_words(job);
+        $display("latency A-MSDU ingress %0d to egress %0d from bank %0d: %0d cycles", p, HOST_PORT, bank, latency);
+        if (egress_first_beat[HOST_PORT] >= 0 && latency > worst) worst = latency;
       end
     end
     drain(4000);
