@@ -113,7 +113,7 @@ Stream rules
 
 A beat transfers at a rising edge of ``clk`` at which ``tvalid`` and ``tready`` are both high. Once the block raises ``mP_axis_tvalid`` it holds it, and holds ``tdata``, ``tkeep``, ``tuser`` and ``tlast``, until the beat transfers. ``tkeep`` is all ones on every beat but the last of a frame. On the last beat it is a run of ones from bit 0, and the frame length is taken from its highest set bit. The block drives the same rule on its egress. An ingress frame is one MPDU as received by the MAC, without FCS and already decrypted. Frames on one port do not interleave.
 
-The block keeps ``sP_axis_tready`` low for runs of cycles while its parser waits for a lookup, a duplicate check, an admission or the storing of earlier items, for at most 246 cycles in a row. That bound adds every wait at its worst. Random traffic with A-MSDUs of 3- to 9-byte and 115-byte subframes on all four ports held it low for at most 18 cycles. It does not refuse a whole frame by holding ``tready`` low. A frame that cannot be stored is read at line rate and dropped.
+The block keeps ``sP_axis_tready`` low for runs of cycles while its parser waits for a lookup, a duplicate check, an admission or the storing of earlier items, for at most 246 cycles in a row. That bound adds every wait at its worst. Random traffic held it low for at most 19 cycles, with A-MSDUs of 3- to 9-byte and 115-byte subframes on all four ports. It does not refuse a whole frame by holding ``tready`` low. A frame that cannot be stored is read at line rate and dropped.
 
 Ingress frame format
 --------------------

@@ -692,7 +692,7 @@ A parser holds a beat, and its port keeps ``tready`` low, only while that beat w
 
 The admission also waits for storing, in parallel with those waits, while three admitted items are storing or two answered items have words left in the FIFO. An item is admitted only when at most one answered item has words left in the FIFO, so with three items storing the oldest has left the FIFO whole, and its last word is among the 16 words that the write stream holds or has been sent. With two answered items in the FIFO, the older one's last word leaves once at most 12 more words are written, because the FIFO also holds the newer item and the entry's item, of at least 2 words each. A beat that finds the FIFO full waits for the same storing, then up to 5 cycles for the admission of the entry's item and for 2 more words to be written. The storing wait therefore ends 1 cycle after the write stream has written at most 16 more words, which hold at most one item's first word, one cell boundary and one item's last word. The first word and the boundary wait for a spare cell. While the free map holds a free cell, it gives one 3 cycles after the previous one was taken, or up to 3 cycles later when only one quarter of the map holds free cells. The boundary also waits up to 8 cycles (four turns of the link slot) for the link write of the cell before, and the last word waits up to 16 cycles (two rounds of four turns) for the completion report of the item before when that report needs a link write first. Each word then waits for its bank, and as word 0 it is granted by the 8th cycle in which it asks, because an urgent write stream takes its bank (Bank arbitration). The 16 words are therefore written within 16 x 8 = 128 cycles of bank waits and grants, 6 cycles for the first word's spare cell, 14 for the boundary's spare cell and link write, and 16 for the last word's report, so the storing wait ends at most 165 cycles after it begins. A beat that finds the FIFO full then waits up to 5 cycles more for the admission and for 2 more words. Each of these may be a boundary that is also an item's last word, which waits at most 6 + 8 + 16 + 8 = 38 cycles. No beat is held longer than 165 + 5 + 2 x 38 = 246 cycles, and ``tready`` is low for at most 246 cycles in a row.
 
-The bound adds every wait at its worst, and traffic stays far below it. A random search outside the bench, 400 cases of 12,000 cycles with A-MSDUs of mostly 16 to 40 subframes on all four ports, most of them of 3 to 9 bytes and the rest of 115 bytes, held ``tready`` low for at most 18 cycles in a row. A 115-byte subframe takes 129 bytes, so its last word opens a second cell, and the longest runs come from a last word that waits for the completion report of the item before while that report waits for a link write.
+The bound adds every wait at its worst, and traffic stays far below it. A random search outside the bench, 18,600 cases of 12,000 cycles with random mixes of subframe sizes, MSDUs, whole MPDUs, duplicates, truncated items and register writes on all four ports, held ``tready`` low for at most 19 cycles in a row. The longest runs come with A-MSDUs of 16 or more subframes, most of them of 3 to 9 bytes and the rest of 115 bytes. A 115-byte subframe takes 129 bytes, so its last word opens a second cell, and the longest runs come from a last word that waits for the completion report of the item before while that report waits for a link write.
 
 Floorplan
 ---------
