@@ -59,7 +59,7 @@ Open: the three rows of `signoff/pending` (line rate, bus plan and starting util
 
 ## Using the repository
 
-The project needs the sign-off command `signoff` and the tools named in `tools/README.rst`, which also says which tool runs each step. `make check` runs what CI runs: the sign-off groups on the sources (lock, design, bench, coverage, mutants), the parser cases at header windows of 56 and 64 bytes (`make bench-window`), synthesis, the floorplan and placement, the floorplan check and its negative case, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed design. Every tool runs with 8 threads (`THREADS`), since the layout repeats exactly only at a fixed count. `build/` may be a symbolic link to a cache folder, and each stage is redone only when the content of its inputs changes.
+The project needs the sign-off command `signoff` and the tools named in `tools/README.rst`, which also says which tool runs each step. The crossbar proof runs on SymbiYosys and Yosys. `make check` runs what CI runs: the sign-off groups on the sources (lock, design, bench, coverage, mutants), the crossbar proof and its case on a bad input, the parser cases at header windows of 56 and 64 bytes (`make bench-window`), synthesis, the floorplan and placement, the floorplan check and its negative case, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed design. Every tool runs with 8 threads (`THREADS`), since the layout repeats exactly only at a fixed count. `build/` may be a symbolic link to a cache folder, and each stage is redone only when the content of its inputs changes.
 
 | Command | Result |
 |---|---|
@@ -76,6 +76,7 @@ The project needs the sign-off command `signoff` and the tools named in `tools/R
 | `make scan-sim`, `make xcheck-sim` | the scan shift and reset simulations on the placed netlist or the RTL (`SCAN_NETLIST`, `XCHECK_NETLIST` pick another) |
 | `make bus-budget` | the timing budget of the long buses at SS on the routed layout |
 | `make picture`, `make route-picture` | pictures of the placed and routed block |
+| `make formal` | the model check of the bank crossbar: a write word 0 refused at most 7 cycles in a row, and one grant for each bank (`make formal-negative` is its case on a bad input) |
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make help` | every target with one line on what it does |
 
