@@ -126,7 +126,7 @@ The reach that one cycle allows is (1000 - 30 - launch - setup - logic) / 1.06 p
 
 The die is 317.6 x 211.7 um, and its longest run in x plus y is therefore about 530 um. Every bus reaches 330 um or more in one cycle, which covers any run from a port strip to the far end of the array. The lookup request has the least reach at the mean delay, since its logic takes 447 to 458 ps, and the longest runs: its longest path runs 341 um with 116 ps to spare, because the repair gives it SLVT repeaters (73 ps per 100 um on that path, and a reach of 560 to 612 um at the SLVT mean). The check's reach of 400 um for the lookup request rests on those repeaters. The path tables stay beside the lookup logic (111 um runs), since the tag compare takes most of the path-way read's cycle.
 
-Each bus crossing takes one cycle of the 17 in the cut-through latency, against the bound of 18 in the Specification, section Cut-through latency. The testbench measures 17 cycles (``cut_through_cycles``) on the RTL and on the final netlist of the layout of run 018, in each of the four seeds of the gate-level runs of its sign-off run, as it did on the layouts of runs 012 and 015. The lookup request is taken in cycle 6, the path ways are read and their tags compared in cycle 7, and the neighbor table answers in cycle 8. The data words cross three buses after admission: the ingress write and the bank write share one cycle through the bypass of an empty station, the bank read carries a word to its read data register, and the egress read carries it to the egress. Because no bus needs a second cycle for reach, no station adds a cycle.
+Each bus crossing takes one cycle of the 17 in the cut-through latency, against the bound of 18 in the Specification, section Cut-through latency. The testbench measures 17 cycles (``cut_through_cycles``) on the RTL and on the final netlist of the layout of run 020, in each of the four seeds of the gate-level runs of its sign-off run, as it did on the layouts of runs 012, 015 and 018. The lookup request is taken in cycle 6, the path ways are read and their tags compared in cycle 7, and the neighbor table answers in cycle 8. The data words cross three buses after admission: the ingress write and the bank write share one cycle through the bypass of an empty station, the bank read carries a word to its read data register, and the egress read carries it to the egress. Because no bus needs a second cycle for reach, no station adds a cycle.
 
 Stations
 --------
@@ -199,7 +199,7 @@ The check can also run on the global-route guides (``--guides``). Each guide box
 Routed result
 -------------
 
-The table compares the final layout of run 018 (commit d4a419e, after the ECO stage) with the plan. The figures are the output of the check on the DEF of the ECO stage. Thirteen of the 15 buses pass. Ingress write 2 and ingress write 3 fail the detour bound on a few nets each, such as ``u_ingress2.stream_count[0]`` (99.1 um routed to a load 38.5 um away) and ``u_ingress3.stream_data[66]`` (97.0 um routed to a load 42.3 um away). They were not mended.
+The table compares the final layout of run 020 (commit e453f7d, after the ECO stage) with the plan. The figures are the output of the check on the DEF of the ECO stage. Eleven of the 15 buses pass. Ingress write 0, 1 and 3 fail the detour bound on a few nets each, such as ``u_ingress1.stream_count[1]`` (109.9 um routed to a load 15.6 um away), and one station register of ingress write 2 (``u_write2.station[0][0]``, at x = 279.7 um) lies outside the east strip. They were not mended.
 
 .. list-table::
    :header-rows: 1
@@ -211,78 +211,78 @@ The table compares the final layout of run 018 (commit d4a419e, after the ECO st
      - Result
    * - ingress write 0
      - 216
-     - 31 / 81
-     - M4 27%, M6 22%, M2 21%, M5 15%, M3 14%
-     - pass
+     - 30 / 94
+     - M4 28%, M2 21%, M6 20%, M3 17%, M5 13%
+     - fail
    * - ingress write 1
      - 216
-     - 73 / 159
-     - M5 31%, M4 19%, M6 17%, M3 15%, M2 10%, M7 8%
-     - pass
+     - 68 / 148
+     - M5 34%, M6 18%, M4 15%, M3 12%, M7 12%, M2 10%
+     - fail
    * - ingress write 2
      - 216
-     - 41 / 99
-     - M4 26%, M2 25%, M3 21%, M6 13%, M5 12%
+     - 37 / 82
+     - M4 25%, M5 22%, M3 18%, M2 17%, M6 13%, M7 5%
      - fail
    * - ingress write 3
      - 216
-     - 42 / 133
-     - M3 21%, M5 21%, M6 20%, M4 18%, M2 14%, M7 6%
+     - 36 / 196
+     - M3 22%, M4 19%, M6 19%, M5 18%, M2 15%, M7 6%
      - fail
    * - bank write
      - 1024
-     - 37 / 46
-     - M7 53%, M5 36%, M3 6%
+     - 36 / 46
+     - M7 50%, M5 40%, M3 5%
      - pass
    * - bank read
      - 1024
-     - 121 / 236
-     - M5 29%, M6 28%, M7 14%, M3 11%, M4 11%, M2 7%
+     - 124 / 268
+     - M5 29%, M6 27%, M3 13%, M7 12%, M4 11%, M2 8%
      - pass
    * - egress read 0
      - 128
-     - 156 / 251
-     - M4 36%, M2 29%, M6 19%, M3 10%
+     - 149 / 230
+     - M4 33%, M2 30%, M6 17%, M3 11%, M5 7%
      - pass
    * - egress read 1
      - 128
-     - 122 / 200
-     - M4 40%, M2 30%, M6 19%, M3 8%
+     - 130 / 227
+     - M4 39%, M2 28%, M6 19%, M3 7%, M5 5%
      - pass
    * - egress read 2
      - 128
-     - 62 / 133
-     - M4 34%, M5 20%, M6 19%, M2 14%, M3 10%
+     - 66 / 136
+     - M4 34%, M5 23%, M6 15%, M2 14%, M3 12%
      - pass
    * - egress read 3
      - 128
-     - 106 / 161
-     - M5 47%, M3 16%, M7 16%, M6 8%, M4 8%
+     - 108 / 159
+     - M5 48%, M3 16%, M7 15%, M4 10%, M2 6%
      - pass
    * - lookup request 0
      - 49
-     - 58 / 72
-     - M6 49%, M5 29%, M4 19%
+     - 46 / 239
+     - M6 48%, M5 29%, M4 21%
      - pass
    * - lookup request 1
      - 49
-     - 137 / 168
-     - M5 40%, M7 27%, M6 23%, M4 10%
+     - 129 / 323
+     - M5 56%, M7 18%, M6 17%, M4 8%
      - pass
    * - lookup request 2
      - 49
-     - 262 / 369
-     - M6 51%, M4 27%, M5 11%, M7 10%
+     - 230 / 262
+     - M6 66%, M4 23%, M5 7%
      - pass
    * - lookup request 3
      - 49
-     - 123 / 144
-     - M5 67%, M7 25%
+     - 135 / 158
+     - M5 62%, M7 30%
      - pass
    * - table read
      - 161
-     - 24 / 76
-     - M5 33%, M3 33%, M4 16%, M7 14%
+     - 24 / 83
+     - M5 37%, M3 32%, M4 16%, M7 11%
      - pass
 
 The detours of run 011 were not routing detours. The repair on global routes had hung loads beside the source on the far end of a repeater chain, and the path to them therefore ran out to the far loads and back. The route stage now moves such loads back up their chains (run 012).

@@ -1,9 +1,9 @@
 Rosella-MFE integration
 =======================
 
-The ``mfe`` block is the mesh backhaul forwarding engine of the tri-band Wi-Fi 7 access point SoC. It is one hardened ASAP7 level of 317.628 x 211.680 um with one clock at 1.0 GHz, one supply pair and 23 SRAMs. Its final layout (run 018, RTL and flow of commit d4a419e) contains 156,339 cells. Each figure below names the run it comes from.
+The ``mfe`` block is the mesh backhaul forwarding engine of the tri-band Wi-Fi 7 access point SoC. It is one hardened ASAP7 level of 317.628 x 211.680 um with one clock at 1.0 GHz, one supply pair and 23 SRAMs. Its final layout (run 020, RTL and flow of commit e453f7d) contains 160,624 cells. Each figure below names the run it comes from.
 
-The layout of run 018 holds the mends of the ports made after release 1.1. It is not signed off: the whole sign-off run on it (run 019) ended SIGNOFF OPEN, with every group passed but the line-rate goal, and its line rate (99.740% against 100%), its bus plan check (13 of 15 buses) and its starting utilization (53.2% of the fixed outline) stand in ``signoff/pending``. Its pins keep the edges, segments and layers of release 1.1 and moved within their segments, so a top level must read the new abstract and timing models. Release 1.1 (tag ``v1.1``, commit dc48ecc, release run 017) is the last signed-off release, and release 1.0 (tag ``v1.0``, commit d184066, release run 014) the one before it.
+The layout of run 020 holds the mends of the ports made after release 1.1 and the urgent write streams of the bank arbitration. It is not signed off: the whole sign-off run on it (run 020) ended SIGNOFF OPEN, with every group passed but the line-rate goal, and its line rate (99.780% against 100%), its bus plan check (11 of 15 buses) and its starting utilization (53.6% of the fixed outline) stand in ``signoff/pending``. Its pins keep the edges and segments of release 1.1 and moved within their segments, so a top level must read the new abstract and timing models. Release 1.1 (tag ``v1.1``, commit dc48ecc, release run 017) is the last signed-off release, and release 1.0 (tag ``v1.0``, commit d184066, release run 014) the one before it.
 
 The abstract and the two timing models are committed. ``make views`` writes the rest to ``build/mfe/views`` from the final layout and reads the abstract and models back in a fresh session.
 
@@ -25,7 +25,7 @@ The abstract and the two timing models are committed. ``make views`` writes the 
    * - ``mfe.gds``, ``mfe.v``, ``mfe.def``
      - layout, netlist and DEF of the final layout
 
-The timing models are written in the func mode, with ``scan_en`` at 0, and each in a session with its corner alone. They leave out the driving cell that the constraints put on every input, because the model would otherwise count that driver into each arc, including those from ``clk``, and the top level would count its real driver a second time. The sign-off run 019 on the layout of run 018 found them equal to the views that ``make views`` built (``rebuilt``, 3 of 3).
+The timing models are written in the func mode, with ``scan_en`` at 0, and each in a session with its corner alone. They leave out the driving cell that the constraints put on every input, because the model would otherwise count that driver into each arc, including those from ``clk``, and the top level would count its real driver a second time. The sign-off run 020 on the layout of run 020 found them equal to the views that ``make views`` built (``rebuilt``, 3 of 3).
 
 Pins
 ----
@@ -192,21 +192,21 @@ Clock
      - Clock pins
      - Run
    * - SS
-     - 307.1
-     - 335.7
-     - 28.6
-     - 25,109
-     - 018
+     - 314.2
+     - 334.9
+     - 20.6
+     - 25,121
+     - 020
    * - FF
-     - 185.6
-     - 210.8
-     - 25.2
-     - 25,109
-     - 018
+     - 190.4
+     - 211.3
+     - 20.9
+     - 25,121
+     - 020
 
-The insertion delays are the late arrivals at all register and SRAM clock pins, with the clock gates left out. The latest pin is a station register of port 3's write stream (``u_write3.station[0][40]``) at SS and a register of read stream 3 (``u_read3.follow_list[112]``) at FF.
+The insertion delays are the late arrivals at all register and SRAM clock pins, with the clock gates left out. The latest pin is a register of the crossbar's read hub (``u_xbar.returning_second_bank[11]``) at SS and at FF.
 
-The port budgets count from the mean clock arrival at the registers, taken midway between early and late and without the SRAMs and clock gates. The constraints of ``make views`` stand for that mean with the register nearest to it, which is ``u_egress2.fifo_data[347]`` on the layout of run 018.
+The port budgets count from the mean clock arrival at the registers, taken midway between early and late and without the SRAMs and clock gates. The constraints of ``make views`` stand for that mean with the register nearest to it, which is ``u_ingress3.u_fifo.even_words[503]`` on the layout of run 020.
 
 Reset and table walk
 --------------------
@@ -229,7 +229,7 @@ After reset a table walk writes all path, neighbor and sequence table words to z
 
 A reset in the middle of traffic discards all stored frames. A frame partly sent on an egress is not completed, and the receiving MAC or host sees it end without ``tlast``. The packet banks and the link memory are not cleared. The Interface, section Reset, gives the rules in full.
 
-A simulation in four-state mode starts the final netlist of run 018 from an unknown state and requires all ``tready``, ``tvalid``, ``tlast`` and ``reg_ack`` outputs to be known from the third edge after ``rst_n`` falls to the 300th. This simulation passed.
+A simulation in four-state mode starts the final netlist of run 020 from an unknown state and requires all ``tready``, ``tvalid``, ``tlast`` and ``reg_ack`` outputs to be known from the third edge after ``rst_n`` falls to the 300th. This simulation passed.
 
 Register port
 -------------
@@ -239,7 +239,7 @@ The register port is a request and acknowledge port on the north edge with a 12-
 Scan
 ----
 
-The block has 16 scan chains of mux-D scan flops. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are stitched by placement and hold all 25,086 flops of the block and no SRAM.
+The block has 16 scan chains of mux-D scan flops. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are stitched by placement and hold all 25,098 flops of the block and no SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -247,18 +247,18 @@ The block has 16 scan chains of mux-D scan flops. Chain n runs from ``scan_in[n]
    * - Chains
      - Flops in each
      - Value at ``scan_out``
-   * - 0, 8
-     - 1,567
-     - inverted
-   * - 1 to 7, 9 to 15
+   * - 0, 2, 5, 8, 10, 13
      - 1,568
      - as shifted in
+   * - 1, 3, 4, 6, 7, 9, 11, 12, 14, 15
+     - 1,569
+     - inverted
 
-The only output of each scan flop is QN, and a bit is therefore inverted once for each flop it passes. The lengths and polarities are those of the final netlist of run 018.
+The only output of each scan flop is QN, and a bit is therefore inverted once for each flop it passes. The lengths and polarities are those of the final netlist of run 020.
 
 To shift, ``scan_en`` is held at 1 for the whole shift and ``clk`` runs at 100 MHz. The scan mode gives every pin 4,000 ps (40% of the shift period) outside the block. While ``scan_en`` is 1 each SRAM wrapper holds its macro's enable low, so that shifting writes no table. Capture cycles run with ``scan_en`` at 0, which the func mode times. Each ``scan_out`` is the last flop of its chain. Because that flop can be a data register without reset, the output is defined only while shifting.
 
-The shift simulation of the final netlist of run 018 traced each chain and then shifted a walking one, an alternating run and a pseudo-random run through all 16 at a 10 ns period (4,728 shifts). All chains passed.
+The shift simulation of the final netlist of run 020 traced each chain and then shifted a walking one, an alternating run and a pseudo-random run through all 16 at a 10 ns period. All chains passed.
 
 Supply pins and grid
 --------------------
@@ -337,14 +337,14 @@ The share of the block in the IR-drop budget is 3% of static drop on each rail, 
      - Run
    * - ``VDD``
      - 3%
-     - 1.69% (11.8 mV)
+     - 1.68% (11.8 mV)
      - link memory (``u_bufmgr.u_link.u_macro``)
-     - 019
+     - 020
    * - ``VSS``
      - 3%
      - 1.25% (8.75 mV)
      - neighbor table (``u_lookup.u_neighbor_hi.u_macro``)
-     - 019
+     - 020
 
 The analysis is static. Its power comes from the workload of the sign-off command on the final netlist, with the SRAM power figures below. The drop is therefore an estimate as well.
 
@@ -377,7 +377,7 @@ The sign-off adds a fixed figure at 1 GHz for each SRAM to what the SRAM librari
      - 1.0
      - 2.0
 
-The split below is that of the sign-off run 019 on the layout of run 018, from its workload at TT in the func mode.
+The split below is that of the sign-off run 019 on the layout of run 018, from its workload at TT in the func mode. The sign-off run 020 on the present layout gave a total of 213.2 mW, and its split was not taken.
 
 .. list-table::
    :header-rows: 1
@@ -407,23 +407,23 @@ Timing results
      - Value
      - Run
    * - setup WNS, func, SS
-     - +17.5 ps, TNS 0
-     - 018
+     - +19.3 ps, TNS 0
+     - 020
    * - hold WNS, func, SS
-     - +30.6 ps
-     - 018
+     - +29.9 ps
+     - 020
    * - hold WNS, func, FF
-     - +12.6 ps
-     - 018
+     - +12.3 ps
+     - 020
    * - slew and capacitance violations
      - 0
-     - 018
+     - 020
    * - worst setup slack of the sign-off, func, SS
-     - +13.0 ps
-     - 019
+     - +16.7 ps
+     - 020
    * - worst hold slack of the sign-off, func, FF
      - +12.0 ps
-     - 019
+     - 020
 
 The flow's figures are those of the router's extraction after the post-route ECO stage. The sign-off figures are the worst over both modes and every corner.
 
@@ -434,17 +434,17 @@ The SRAMs have a timing view at the typical corner only, and the same view serve
 
 * every setup and hold slack of a path that starts or ends at an SRAM, at SS and FF
 * the clock arrival at the SRAM clock pins, among them the latest pins of the clock tree
-* the SRAM power and the total power of run 019
-* the IR drop of run 019, which uses the same SRAM figures
+* the SRAM power and the total power of runs 019 and 020
+* the IR drop of run 020, which uses the same SRAM figures
 
 Not checked
 -----------
 
-* DRC judges 141 of the 704 windows of 10 um of the die for each seed. Runs 018 and 019 on the layout of run 018 used the default draw only and found no judged violation. Markers in the rules that stock ASAP7 blocks also break (111,712 in 15 rules in run 019) are not judged.
-* The PDK has no LVS deck and no antenna rules. LVS traced the metal and vias to the cell pins without extracting devices, with the SRAMs as black boxes taken from their LEF pins (run 019).
+* DRC judges 141 of the 704 windows of 10 um of the die for each seed. Run 020 used the default draw only and found no judged violation. Markers in the rules that stock ASAP7 blocks also break (111,994 in 15 rules in run 020) are not judged.
+* The PDK has no LVS deck and no antenna rules. LVS traced the metal and vias to the cell pins without extracting devices, with the SRAMs as black boxes taken from their LEF pins (run 020).
 * One set of RC rules serves the slow and the fast corner, and ``mfe_slow.spef`` and ``mfe_fast.spef`` are therefore one extraction.
 * Power and IR drop are estimates, and IR drop is static only. Dynamic drop was not analyzed.
 * No timing model is delivered at TT.
 * A change of ``scan_en`` between shift and capture is timed in neither mode, because each mode holds it constant.
 * No test patterns were generated, and the fault coverage of the scan chains is therefore not measured. Only the shift was simulated.
-* Equivalence of the netlist with the RTL was checked with ``scan_en`` at 0, and ``scan_out`` was not compared (run 019).
+* Equivalence of the netlist with the RTL was checked with ``scan_en`` at 0, and ``scan_out`` was not compared (run 020).

@@ -4,46 +4,46 @@ Rosella-MFE is the mesh backhaul forwarding engine of a tri-band Wi-Fi 7 access 
 
 ![Routed block](doc/images/mfe_routed.png)
 
-The picture shows the final layout of run 018: two rows of SRAMs about the spine, the 16 packet banks in facing pairs with their write multiplexers on a line at the middle of the spine, the neighbor tables under the top M8 straps by the north edge, each port's logic and write station in a strip along its pins (ports 0 and 1 west, port 2 east, port 3 south), and the signal wiring on M2 to M7 under the M8 and M9 grid. `doc/images/mfe_placed.png` is the placed block.
+The picture shows the final layout of run 020: two rows of SRAMs about the spine, the 16 packet banks in facing pairs with their write multiplexers on a line at the middle of the spine, the neighbor tables under the top M8 straps by the north edge, each port's logic and write station in a strip along its pins (ports 0 and 1 west, port 2 east, port 3 south), and the signal wiring on M2 to M7 under the M8 and M9 grid. `doc/images/mfe_placed.png` is the placed block.
 
 ## Status
 
-The RTL at the head of main mends four defects at the ports of release 1.1: a header window of 64 bytes, strict priority at the start of an egress frame, idle cycles of a backlogged egress between frames, and single lost ingress cycles at line rate. Its layout (run 018) went through the whole sign-off command in both modes at every corner (run 019, `runs/019_closing_signoff_run.rst`). The verdict is SIGNOFF OPEN: 28 groups passed, and the one open item is the line-rate goal, which `signoff/pending` lists. The layout is therefore not signed off. Three items stand in `signoff/pending`:
+The RTL at the head of main mends four defects at the ports of release 1.1 (a header window of 64 bytes, strict priority at the start of an egress frame, idle cycles of a backlogged egress between frames, and single lost ingress cycles at line rate), and makes a write stream urgent once its word 0 has been refused 4 cycles in a row, which bounds a held ingress `tready` at 246 cycles (`doc/specification.rst`, section Throughput). Its layout (run 020) went through the whole sign-off command in both modes at every corner (`runs/020_urgent_write_streams.rst`). The verdict is SIGNOFF OPEN: 28 groups passed, and the one open item is the line-rate goal, which `signoff/pending` lists. The layout is therefore not signed off. Three items stand in `signoff/pending`:
 
-- the line rate (`bench_line_rate_pct`) is 99.740%, against 100.0: every ingress port takes every word, but the backlogged host egress loses 13 of 5,000 cycles;
-- the bus plan check passes 13 of the 15 buses, because ingress write 2 and 3 each have a few nets routed beyond the detour bound;
-- the starting utilization is 53.2% of the outline fixed at RTL freeze at 50.0%, because the mends added about 1,650 um2 of cells; the floorplan check reports it apart as listed.
+- the line rate (`bench_line_rate_pct`) is 99.780%, against 100.0: every ingress port takes every word, but the backlogged host egress loses 11 of 5,000 cycles;
+- the bus plan check passes 11 of the 15 buses, because ingress write 0, 1 and 3 each have a few nets routed beyond the detour bound and one station register of write stream 2 lies outside its strip;
+- the starting utilization is 53.6% of the outline fixed at RTL freeze at 50.0%, because the mends added cells to the fixed outline; the floorplan check reports it apart as listed.
 
-The pins keep their edges, segments and layers but moved within their segments, so the abstract and timing models in `views/` differ from those of release 1.1. The own checks other than the bus plan pass on the layout of run 018 (`make own-checks`, run 019).
+The pins keep their edges and segments but moved within their segments, so the abstract and timing models in `views/` differ from those of release 1.1. The own checks other than the bus plan pass on the layout of run 020 (`make own-checks`, run 020).
 
 Release 1.1 (commit `dc48ecc`, tag `v1.1`, release run 017) is the last signed-off release: SIGNOFF PASS in both modes at every corner with every own check passing. Release 1.0 (commit `d184066`, tag `v1.0`, release run 014) holds the earlier layout of run 012.
 
 ## Targets and results
 
-Each figure names its run and commit. Run 018 laid out the mended RTL of commit `d4a419e` with the flow of release 1.1 unchanged, and run 019 is the whole sign-off run on that layout. Release 1.1 (run 017) holds the last signed-off figures.
+Each figure names its run and commit. Run 020 laid out the RTL with urgent write streams with the flow of release 1.1 unchanged and ran the whole sign-off on that layout (commit `e453f7d`). Release 1.1 (run 017) holds the last signed-off figures.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF OPEN: 28 groups passed, the line-rate goal is open and listed in `signoff/pending` | 019 | `e076891` |
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | worst setup slack +13.0 ps (func, SS) in the sign-off's slack check (36 of 36 items), and +17.5 ps at SS in the flow after the ECO stage | 019, 018 | `e076891`, `d4a419e` |
-| Hold at SS and FF | 8 ps uncertainty | worst hold slack +12.0 ps (FF) in the sign-off, and +30.6 ps at SS and +12.6 ps at FF in the flow after the ECO stage | 019, 018 | `e076891`, `d4a419e` |
-| Cells | about 50,000, with 118,000 planned in the limits as the size of the frozen synthesis | 129,876 cells and 25,086 flops after synthesis, 156,339 in the final layout | 018 | `d4a419e` |
+| Sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF OPEN: 28 groups passed, the line-rate goal is open and listed in `signoff/pending` | 020 | `e453f7d` |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | worst setup slack +16.7 ps (func, SS) in the sign-off's slack check (36 of 36 items), and +19.3 ps at SS in the flow after the ECO stage | 020 | `e453f7d` |
+| Hold at SS and FF | 8 ps uncertainty | worst hold slack +12.0 ps (FF) in the sign-off, and +29.9 ps at SS and +12.3 ps at FF in the flow after the ECO stage | 020 | `e453f7d` |
+| Cells | about 50,000, with 118,000 planned in the limits as the size of the frozen synthesis | 134,013 cells and 25,098 flops after synthesis, 160,624 in the final layout | 020 | `e453f7d` |
 | Header window | 48 to 64 bytes, nearest 50,000 cells | 48 bytes (116,736 cells at the first synthesis, against 118,168 at 56 and 117,784 at 64); the parser cases pass at 56 and 64 (`make bench-window`) | 001, 018 | `18ad0d8`, `d4a419e` |
-| Outline and utilization | 3:2 at 50% starting utilization, fixed at RTL freeze | die 317.628 x 211.680 um (67,236 um2), fixed at RTL freeze at 50.0%; the mended RTL fills it to 53.2% at the floorplan and 57.0% final | 018 | `d4a419e` |
-| Routing | no overflow, no violations, signals on M1 to M7 | 0 tracks of overflow at global route, 0 violations after detailed route and the ECO | 018 | `d4a419e` |
-| Clock tree | skew and insertion delay measured at every corner | SS 307.1 to 335.7 ps (skew 28.6 ps), FF 185.6 to 210.8 ps (skew 25.2 ps) over 25,109 clock pins | 018 | `d4a419e` |
-| Line rate | 100% on every port, in each direction | 99.740% (`line_rate_pct`, the host egress with 13 of 5,000 cycles lost while backlogged); every ingress port 100.000%. Listed in `signoff/pending` | 019 | `e076891` |
-| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`) on the RTL, and 17 in each of the four seeds of `+test=latency` on the final netlist | 019 | `e076891` |
-| SLVT share | at most 35% of cells | 14.5% of the cells of the final layout | 018 | `d4a419e` |
-| IR drop | at most 3% per rail | 1.69% VDD (11.8 mV) and 1.25% VSS (8.75 mV), static, at 213.7 mW | 019 | `e076891` |
-| DRC and LVS | no error class beyond a stock block's | DRC passed on 141 of 704 windows with the default draw, LVS passed | 019 | `e076891` |
-| Bus plan | every bus between the port edges, tables and bank array checked against the layout | 13 of 15 buses pass; ingress write 2 and 3 fail the detour bound (`doc/bus_plan.rst`). Listed in `signoff/pending` | 018 | `d4a419e` |
+| Outline and utilization | 3:2 at 50% starting utilization, fixed at RTL freeze | die 317.628 x 211.680 um (67,236 um2), fixed at RTL freeze at 50.0%; the present RTL fills it to 53.6% at the floorplan and 57.5% final | 020 | `e453f7d` |
+| Routing | no overflow, no violations, signals on M1 to M7 | 0 violations after detailed route and the ECO | 020 | `e453f7d` |
+| Clock tree | skew and insertion delay measured at every corner | SS 314.2 to 334.9 ps (skew 20.6 ps), FF 190.4 to 211.3 ps (skew 20.9 ps) over 25,121 clock pins | 020 | `e453f7d` |
+| Line rate | 100% on every port, in each direction | 99.780% (`line_rate_pct`, the host egress with 11 of 5,000 cycles lost while backlogged); every ingress port 100.000%. Listed in `signoff/pending` | 020 | `e453f7d` |
+| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`) on the RTL, and 17 in each of the four seeds of `+test=latency` on the final netlist | 020 | `e453f7d` |
+| SLVT share | at most 35% of cells | 16.5% of the cells of the final layout | 020 | `e453f7d` |
+| IR drop | at most 3% per rail | 1.68% VDD (11.8 mV) and 1.25% VSS (8.75 mV), static, at 213.2 mW | 020 | `e453f7d` |
+| DRC and LVS | no error class beyond a stock block's | DRC passed on 141 of 704 windows with the default draw, LVS passed | 020 | `e453f7d` |
+| Bus plan | every bus between the port edges, tables and bank array checked against the layout | 11 of 15 buses pass; ingress write 0, 1 and 3 fail the detour bound and ingress write 2 has a station register outside its strip (`doc/bus_plan.rst`). Listed in `signoff/pending` | 020 | `e453f7d` |
 
 ## Closed and open
 
-Closed: the specification, the Murphi models of the sequence remap, the RTL of every unit, the testbench and reference model, the constraints in both modes, synthesis, the fixed outline, floorplan and placement with 16 stitched and balanced scan chains and a scan enable buffer tree, the clock tree with the SRAM clock pins on the register tree, global and detailed routing, the post-route ECO stage, fill and the GDS, the hand-off views, equivalence of the placed netlist with the RTL, and release 1.1 (run 017).
+Closed: the specification, the Murphi models of the sequence remap, the model check of the bank crossbar, the RTL of every unit, the testbench and reference model, the constraints in both modes, synthesis, the fixed outline, floorplan and placement with 16 stitched and balanced scan chains and a scan enable buffer tree, the clock tree with the SRAM clock pins on the register tree, global and detailed routing, the post-route ECO stage, fill and the GDS, the hand-off views, equivalence of the placed netlist with the RTL, and release 1.1 (run 017).
 
-Open: the three rows of `signoff/pending` (line rate, bus plan and starting utilization), and a release of the layout of run 018, which needs them closed; a bound on how long an ingress port holds `tready` low, for which the wait of a write word for its bank has no bound derived (`doc/specification.rst`, section Throughput, and `doc/design_review.rst`, P1). The longest run seen is 19 cycles. The SRAMs have typical timing views only, so every path that touches them is an estimate, and power and IR drop rest on estimated SRAM figures (`doc/integration.rst`).
+Open: the three rows of `signoff/pending` (line rate, bus plan and starting utilization), and a release of the layout of run 020, which needs them closed. The bound of 246 cycles on a held ingress `tready` is a sum of worst cases, of which the crossbar proof covers the bank wait only; the longest run seen is 19 cycles. The SRAMs have typical timing views only, so every path that touches them is an estimate, and power and IR drop rest on estimated SRAM figures (`doc/integration.rst`).
 
 ## Hand-off views
 
@@ -68,7 +68,7 @@ The project needs the sign-off command `signoff` and the tools named in `tools/R
 | `make place` | floorplan and placement in `build/mfe/place` |
 | `make cts route eco final` | clock tree, routing, the post-route ECO (repair on extracted wires, incremental routing, extraction again, with a report of what it changed), fill, the final DEF, netlist and GDS in `build/mfe/final` |
 | `make views` | the hand-off views in `build/mfe/views`, read back |
-| `make signoff` | rebuilds to the GDS and the views, runs `signoff run signoff/mfe.toml` in both modes at every corner, then the project's own checks (3.7 hours from an empty build folder with `SIGNOFF_JOBS=8` on 15 cores in run 017, and 4.1 hours for the sign-off command alone in run 019 on the larger layout of run 018, most of it in the constraint audits at SS, which ran one after the other on one thread each). `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | rebuilds to the GDS and the views, runs `signoff run signoff/mfe.toml` in both modes at every corner, then the project's own checks (3.7 hours from an empty build folder with `SIGNOFF_JOBS=8` on 15 cores in run 017, and 4.0 to 4.1 hours for the sign-off command alone in runs 019 and 020 on the larger layouts since run 018, most of it in the constraint audits at SS, which ran one after the other on one thread each). `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make own-checks` | the scan shift simulation of the final netlist, the four-state reset simulation of the RTL and of the final netlist, the targets check (SLVT share, utilization, clock skew and insertion delay at SS and FF) and the bus plan check, each with its case on a bad input |
 | `make bench` | every run of the testbench on the RTL, ending with `bench: N passed, N failed` |
 | `make equiv` | equivalence of the synthesized and placed netlists with the RTL |
