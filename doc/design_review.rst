@@ -121,7 +121,7 @@ The mends of the ports changed the architecture in three places: the bank arbitr
      - A bound of 15 cycles on a held ingress ``tready``, derived from single waits, was broken: with 2-byte and 115- to 250-byte subframes on all four ports into backlogged queues, 5 of 1,000 random cases held ``tready`` low for 16 to 18 cycles. The admission also waits while two admitted items have words left in the FIFO, and a completion report that needs a link write first waits two turns of the link slot.
      - moderate
      - A write stream whose word 0 is refused 4 cycles in a row is urgent and takes its bank ahead of every other request, so a write word waits at most 7 cycles for its bank. The Specification, section Throughput, adds every wait to a bound of 246 cycles, which the Interface states.
-     - The crossbar proof (testbench plan, section Crossbar proof), and a random search outside the bench, 18,600 cases of 12,000 cycles, with runs of up to 19 cycles. The bench's traffic holds ``tready`` low for at most 6 cycles
+     - The crossbar proof (Rosella-MFE testbench plan, section Crossbar proof), and a random search outside the bench, 18,600 cases of 12,000 cycles, with runs of up to 19 cycles. The bench's traffic holds ``tready`` low for at most 6 cycles
    * - P2
      - A boosted write stream that asks for one word in its last boosted cycle holds its next bank unused, then takes that bank as word 0 in the next cycle, so a writer waiting there loses two cycles to it.
      - minor

@@ -389,7 +389,7 @@ Each bank grants one request a cycle. Requests are ranked by class: first word 0
 
 A stream whose word 1 has been refused 8 times since it last moved two words is boosted: from the next cycle its banks are held for it, and both its words are granted ahead of every class, until a cycle in which it asks for no word 1. The held banks are decoded from registers alone, the bank pointer and the request count, so that no late request reaches the other streams' grants. For a write stream that count is ``write_request_held``, the words held in its request slots. Words that bypass the slots are neither held nor boosted, so a boosted stream takes every bank that it holds. One stream is boosted at a time, and when both kinds wait the turn passes between read and write streams. Without the boost, a stream that runs one bank behind another is refused word 1 for as long as both stream, and cannot work off a backlog.
 
-A write stream whose word 0 has been refused 4 cycles in a row is urgent. From the next cycle its word 0 is granted ahead of every other request at that bank, a boosted stream's included, and urgent streams at one bank are ranked by the rotation. A refused word stays in the write stream's slots, so the stream keeps asking for it, and the rotation gives it rank 0 within 4 cycles. A write word 0 is therefore refused at most 7 cycles in a row and granted by the 8th cycle in which it asks. The crossbar's model check (testbench plan, section Crossbar proof) proves this bound and a single grant for each bank, from the ports of ``u_xbar`` with any read requests.
+A write stream whose word 0 has been refused 4 cycles in a row is urgent. From the next cycle its word 0 is granted ahead of every other request at that bank, a boosted stream's included, and urgent streams at one bank are ranked by the rotation. A refused word stays in the write stream's slots, so the stream keeps asking for it, and the rotation gives it rank 0 within 4 cycles. A write word 0 is therefore refused at most 7 cycles in a row and granted by the 8th cycle in which it asks. The crossbar's model check (Rosella-MFE testbench plan, section Crossbar proof) proves this bound and a single grant for each bank, from the ports of ``u_xbar`` with any read requests.
 
 Write stream to buffer manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
