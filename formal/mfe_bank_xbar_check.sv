@@ -8,6 +8,7 @@ module mfe_bank_xbar_check (
   input  logic [3:0][1:0][7:0]  write_request_cell,
   input  logic [3:0][1:0][63:0] write_request_data,
   input  logic [3:0][1:0]       read_request_count,
+  input  logic [3:0]            read_request_low,
   input  logic [3:0][3:0]       read_request_bank,
   input  logic [3:0][1:0][7:0]  read_request_cell
 );
@@ -15,6 +16,7 @@ module mfe_bank_xbar_check (
   localparam int BANKS = mfe_pkg::BANKS;
 
   logic [3:0][1:0]       write_grant_count;
+  logic [3:0][3:0]       write_open_bank;
   logic [3:0][1:0]       read_grant_count;
   logic [3:0][1:0]       read_data_count;
   logic [3:0][1:0][63:0] read_data;
@@ -29,7 +31,9 @@ module mfe_bank_xbar_check (
     .write_request_cell  (write_request_cell),
     .write_request_data  (write_request_data),
     .write_grant_count   (write_grant_count),
+    .write_open_bank     (write_open_bank),
     .read_request_count  (read_request_count),
+    .read_request_low    (read_request_low),
     .read_request_bank   (read_request_bank),
     .read_request_cell   (read_request_cell),
     .read_grant_count    (read_grant_count),

@@ -152,12 +152,14 @@ module mfe
   logic [3:0][1:0]   write_request_count;
   logic [3:0][1:0]   write_request_held;
   logic [3:0][3:0]   write_request_bank;
+  logic [3:0][3:0]   write_open_bank;
   logic [3:0][15:0]  write_request_cell;
   logic [3:0][127:0] write_request_data;
   logic [3:0][1:0]   write_grant_count;
 
   // read streams to crossbar
   logic [3:0][1:0]   read_request_count;
+  logic [3:0]        read_request_low;
   logic [3:0][3:0]   read_request_bank;
   logic [3:0][15:0]  read_request_cell;
   logic [3:0][1:0]   read_grant_count;
@@ -239,7 +241,7 @@ module mfe
   logic [3:0][7:0]   read_item_last_cell;
   logic [3:0][11:0]  read_item_length;
   logic [3:0]        read_done_valid;
-  logic [3:0]        read_last_request;
+  logic [3:0][1:0]   read_near_end;
   logic [3:0][4:0]   read_done_cells;
   logic [3:0]        read_final_valid;
   logic [3:0][11:0]  read_final_length;
@@ -510,6 +512,7 @@ module mfe
     .write_request_count   (write_request_count[0]),
     .write_request_held    (write_request_held[0]),
     .write_request_bank    (write_request_bank[0]),
+    .write_open_bank       (write_open_bank[0]),
     .write_request_cell    (write_request_cell[0]),
     .write_request_data    (write_request_data[0]),
     .write_grant_count     (write_grant_count[0]),
@@ -553,6 +556,7 @@ module mfe
     .write_request_count   (write_request_count[1]),
     .write_request_held    (write_request_held[1]),
     .write_request_bank    (write_request_bank[1]),
+    .write_open_bank       (write_open_bank[1]),
     .write_request_cell    (write_request_cell[1]),
     .write_request_data    (write_request_data[1]),
     .write_grant_count     (write_grant_count[1]),
@@ -596,6 +600,7 @@ module mfe
     .write_request_count   (write_request_count[2]),
     .write_request_held    (write_request_held[2]),
     .write_request_bank    (write_request_bank[2]),
+    .write_open_bank       (write_open_bank[2]),
     .write_request_cell    (write_request_cell[2]),
     .write_request_data    (write_request_data[2]),
     .write_grant_count     (write_grant_count[2]),
@@ -639,6 +644,7 @@ module mfe
     .write_request_count   (write_request_count[3]),
     .write_request_held    (write_request_held[3]),
     .write_request_bank    (write_request_bank[3]),
+    .write_open_bank       (write_open_bank[3]),
     .write_request_cell    (write_request_cell[3]),
     .write_request_data    (write_request_data[3]),
     .write_grant_count     (write_grant_count[3]),
@@ -682,7 +688,7 @@ module mfe
     .read_item_length         (read_item_length[0]),
     .read_done_valid          (read_done_valid[0]),
     .read_done_cells          (read_done_cells[0]),
-    .read_last_request        (read_last_request[0]),
+    .read_near_end            (read_near_end[0]),
     .read_final_valid         (read_final_valid[0]),
     .read_final_length        (read_final_length[0]),
     .read_final_truncated     (read_final_truncated[0]),
@@ -695,6 +701,7 @@ module mfe
     .egress_word_ttl_high     (egress_word_ttl_high[0]),
     .egress_word_ttl_low      (egress_word_ttl_low[0]),
     .read_request_count       (read_request_count[0]),
+    .read_request_low         (read_request_low[0]),
     .read_request_bank        (read_request_bank[0]),
     .read_request_cell        (read_request_cell[0]),
     .read_grant_count         (read_grant_count[0]),
@@ -731,7 +738,7 @@ module mfe
     .read_item_length         (read_item_length[1]),
     .read_done_valid          (read_done_valid[1]),
     .read_done_cells          (read_done_cells[1]),
-    .read_last_request        (read_last_request[1]),
+    .read_near_end            (read_near_end[1]),
     .read_final_valid         (read_final_valid[1]),
     .read_final_length        (read_final_length[1]),
     .read_final_truncated     (read_final_truncated[1]),
@@ -744,6 +751,7 @@ module mfe
     .egress_word_ttl_high     (egress_word_ttl_high[1]),
     .egress_word_ttl_low      (egress_word_ttl_low[1]),
     .read_request_count       (read_request_count[1]),
+    .read_request_low         (read_request_low[1]),
     .read_request_bank        (read_request_bank[1]),
     .read_request_cell        (read_request_cell[1]),
     .read_grant_count         (read_grant_count[1]),
@@ -780,7 +788,7 @@ module mfe
     .read_item_length         (read_item_length[2]),
     .read_done_valid          (read_done_valid[2]),
     .read_done_cells          (read_done_cells[2]),
-    .read_last_request        (read_last_request[2]),
+    .read_near_end            (read_near_end[2]),
     .read_final_valid         (read_final_valid[2]),
     .read_final_length        (read_final_length[2]),
     .read_final_truncated     (read_final_truncated[2]),
@@ -793,6 +801,7 @@ module mfe
     .egress_word_ttl_high     (egress_word_ttl_high[2]),
     .egress_word_ttl_low      (egress_word_ttl_low[2]),
     .read_request_count       (read_request_count[2]),
+    .read_request_low         (read_request_low[2]),
     .read_request_bank        (read_request_bank[2]),
     .read_request_cell        (read_request_cell[2]),
     .read_grant_count         (read_grant_count[2]),
@@ -829,7 +838,7 @@ module mfe
     .read_item_length         (read_item_length[3]),
     .read_done_valid          (read_done_valid[3]),
     .read_done_cells          (read_done_cells[3]),
-    .read_last_request        (read_last_request[3]),
+    .read_near_end            (read_near_end[3]),
     .read_final_valid         (read_final_valid[3]),
     .read_final_length        (read_final_length[3]),
     .read_final_truncated     (read_final_truncated[3]),
@@ -842,6 +851,7 @@ module mfe
     .egress_word_ttl_high     (egress_word_ttl_high[3]),
     .egress_word_ttl_low      (egress_word_ttl_low[3]),
     .read_request_count       (read_request_count[3]),
+    .read_request_low         (read_request_low[3]),
     .read_request_bank        (read_request_bank[3]),
     .read_request_cell        (read_request_cell[3]),
     .read_grant_count         (read_grant_count[3]),
@@ -908,7 +918,7 @@ module mfe
     .read_item_length         (read_item_length[0]),
     .read_done_valid          (read_done_valid[0]),
     .read_done_cells          (read_done_cells[0]),
-    .read_last_request        (read_last_request[0]),
+    .read_near_end            (read_near_end[0]),
     .read_final_valid         (read_final_valid[0]),
     .read_final_length        (read_final_length[0]),
     .read_final_truncated     (read_final_truncated[0]),
@@ -966,7 +976,7 @@ module mfe
     .read_item_length         (read_item_length[1]),
     .read_done_valid          (read_done_valid[1]),
     .read_done_cells          (read_done_cells[1]),
-    .read_last_request        (read_last_request[1]),
+    .read_near_end            (read_near_end[1]),
     .read_final_valid         (read_final_valid[1]),
     .read_final_length        (read_final_length[1]),
     .read_final_truncated     (read_final_truncated[1]),
@@ -1024,7 +1034,7 @@ module mfe
     .read_item_length         (read_item_length[2]),
     .read_done_valid          (read_done_valid[2]),
     .read_done_cells          (read_done_cells[2]),
-    .read_last_request        (read_last_request[2]),
+    .read_near_end            (read_near_end[2]),
     .read_final_valid         (read_final_valid[2]),
     .read_final_length        (read_final_length[2]),
     .read_final_truncated     (read_final_truncated[2]),
@@ -1082,7 +1092,7 @@ module mfe
     .read_item_length         (read_item_length[3]),
     .read_done_valid          (read_done_valid[3]),
     .read_done_cells          (read_done_cells[3]),
-    .read_last_request        (read_last_request[3]),
+    .read_near_end            (read_near_end[3]),
     .read_final_valid         (read_final_valid[3]),
     .read_final_length        (read_final_length[3]),
     .read_final_truncated     (read_final_truncated[3]),
@@ -1228,7 +1238,9 @@ module mfe
     .write_request_cell  (write_request_cell),
     .write_request_data  (write_request_data),
     .write_grant_count   (write_grant_count),
+    .write_open_bank     (write_open_bank),
     .read_request_count  (read_request_count),
+    .read_request_low    (read_request_low),
     .read_request_bank   (read_request_bank),
     .read_request_cell   (read_request_cell),
     .read_grant_count    (read_grant_count),

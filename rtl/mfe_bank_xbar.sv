@@ -10,9 +10,11 @@ module mfe_bank_xbar (
   input  logic [3:0][1:0][7:0]  write_request_cell,
   input  logic [3:0][1:0][63:0] write_request_data,
   output logic [3:0][1:0]       write_grant_count,
+  output logic [3:0][3:0]       write_open_bank,
 
   // read streams
   input  logic [3:0][1:0]       read_request_count,
+  input  logic [3:0]            read_request_low,
   input  logic [3:0][3:0]       read_request_bank,
   input  logic [3:0][1:0][7:0]  read_request_cell,
   output logic [3:0][1:0]       read_grant_count,
@@ -56,6 +58,55 @@ module mfe_bank_xbar (
       for (int b = 0; b < BANKS; b++) begin
         read_first_mask[s][b] = (|read_request_count[s]) & (read_request_bank[s] == 4'(b));
         write_first_mask[s][b] = (|write_request_count[s]) & (write_request_bank[s] == 4'(b));
+      end
+    end
+  end
+
+  // open bank: a write stream starts each item on a bank of its own class,
+  // bank mod 4 equal to its port, so that streams opening items together do
+  // not meet. It takes the first such bank from its pointer with both
+  // neighbors clear of other streams, else the first one clear, else the
+  // first one. Positions are those requested in the cycle before, one bank on.
+  logic [7:0][BANKS-1:0] position;
+  logic [3:0][BANKS-1:0] others;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        position[s][b] <= read_first_mask[s][(b + BANKS - 1) % BANKS];
+        position[s + 4][b] <= write_first_mask[s][(b + BANKS - 1) % BANKS];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic [BANKS-1:0] clear;
+      logic [BANKS-1:0] free;
+      logic [3:0]       bank;
+      logic [1:0]       found;
+      others[s] = '0;
+      for (int t = 0; t < 8; t++) begin
+        if (t != s + 4) begin
+          others[s] = others[s] | position[t];
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        free[b] = ~others[s][b];
+        clear[b] = ~others[s][(b + BANKS - 1) % BANKS] & ~others[s][b] & ~others[s][(b + 1) % BANKS];
+      end
+      write_open_bank[s] = '0;
+      found = 2'd0;
+      for (int d = 0; d < BANKS; d += 4) begin
+        bank = 4'({write_request_bank[s][3:2], 2'(s)} + 4'(d) + ((write_request_bank[s][1:0] > 2'(s)) ? 4'd4 : 4'd0));
+        if (found == 2'd0) begin
+          write_open_bank[s] = bank;
+          found = 2'd1;
+        end
+        if (found != 2'd3 && free[bank] && (clear[bank] || found == 2'd1)) begin
+          write_open_bank[s] = bank;
+          found = clear[bank] ? 2'd3 : 2'd2;
+        end
       end
     end
   end
@@ -120,6 +171,18 @@ module mfe_bank_xbar (
   logic [7:0] hold_first;
   logic [7:0] hold_second;
 
+  // a read stream low on words takes its bank ahead of a boosted stream
+  logic [BANKS-1:0] low_bank;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      low_bank[b] = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        low_bank[b] = low_bank[b] | (read_first_mask[s][b] & read_request_low[s] & ~boost[s]);
+      end
+    end
+  end
+
   // streams 0 to 3 read, 4 to 7 write
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -152,9 +215,10 @@ module mfe_bank_xbar (
     for (int s = 0; s < 8; s++) begin
       stuck[s] = refused[s] == 4'(STUCK_REFUSALS);
       for (int b = 0; b < BANKS; b++) begin
-        boost_first_mask[s][b] = boost[s] & hold_first[s] & (stream_bank[s] == 4'(b)) & ~urgent_bank[b];
+        boost_first_mask[s][b] = boost[s] & hold_first[s] & (stream_bank[s] == 4'(b)) & ~urgent_bank[b] & ~low_bank[b];
         boost_second_mask[s][b] = boost[s] & hold_second[s] & (stream_bank[s] == 4'((b + BANKS - 1) % BANKS))
-                                  & ~urgent_bank[b] & ~urgent_bank[(b + BANKS - 1) % BANKS];
+                                  & ~urgent_bank[b] & ~urgent_bank[(b + BANKS - 1) % BANKS]
+                                  & ~low_bank[b] & ~low_bank[(b + BANKS - 1) % BANKS];
       end
     end
     pick_write = (|stuck[7:4]) & (~|stuck[3:0] | write_turn);
@@ -226,6 +290,7 @@ module mfe_bank_xbar (
 
     mfe_bank_arbiter u_arbiter (
       .read_first         (read_first),
+      .read_low           (read_request_low),
       .read_second        (read_second),
       .write_first        (write_first),
       .write_second       (write_second),
@@ -235,6 +300,7 @@ module mfe_bank_xbar (
       .boost_write_second (boost_write_second),
       .urgent_write_first (urgent_first[i]),
       .reserved           (reserved[i] | urgent_bank[i]),
+      .urgent             (urgent_bank[i]),
       .ahead              (ahead),
       .grant_read_first   (grant_read_first[i]),
       .grant_read_second  (grant_read_second[i]),

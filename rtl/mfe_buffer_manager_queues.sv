@@ -48,16 +48,21 @@ module mfe_buffer_manager_queues
   descriptor_t [15:0] head;
   logic [15:0] head_ready;
   logic [15:0] head_fetching;
+  descriptor_t [15:0] second;
+  logic [15:0] second_ready;
   logic [15:0][7:0] tail_cell;
   logic [15:0][7:0] count;
   logic [15:0] fetch_pending;
+  logic [15:0] fetch_flight;
   logic [15:0] occupied;
   logic [15:0] single;
+  logic [15:0] more_than_two;
 
   always_comb begin
     for (int q = 0; q < 16; q++) begin
       occupied[q] = |count[q];
       single[q] = (count[q] == 8'd1);
+      more_than_two[q] = (count[q] > 8'd2);
       head_valid[q / 4][q % 4] = head_ready[q];
       head_waiting[q / 4][q % 4] = head_fetching[q];
       head_descriptor[q / 4][q % 4] = head[q];
@@ -155,7 +160,7 @@ module mfe_buffer_manager_queues
   end
 
   // write register; an append is written in the even cycle after it is
-  // taken, and a pop of the old tail sets its fetch in that cycle at the
+  // taken, and a fetch from the old tail's cell is set in that cycle at the
   // earliest, which reads in an odd cycle after it, so the fetch sees the word
   logic write_valid;
   logic [7:0] write_cell;
@@ -325,12 +330,25 @@ module mfe_buffer_manager_queues
   logic [15:0] answer_hot;
   logic [15:0][7:0] count_up;
   logic [15:0][7:0] count_down;
+  logic [15:0] head_from_second;
+  logic [15:0] head_from_answer;
+  logic [15:0] second_from_answer;
+  logic [15:0] fetch_want;
 
   always_comb begin
     for (int q = 0; q < 16; q++) begin
       answer_hot[q] = answer_fetch & (answer_queue == 4'(q));
       count_up[q] = count[q] + 8'd1;
       count_down[q] = count[q] - 8'd1;
+      head_from_second[q] = pop[q] & second_ready[q];
+      head_from_answer[q] = answer_hot[q] & (~head_ready[q] | pop[q]);
+      second_from_answer[q] = answer_hot[q] & head_ready[q] & ~pop[q];
+      // the second descriptor is read ahead, so that a pop finds the next head
+      // at once; the link word of the last descriptor held names the item after it
+      fetch_want[q] = ~fetch_pending[q] & ~fetch_flight[q]
+                      & ((pop[q] & ~single[q] & ~second_ready[q])
+                         | (pop[q] & more_than_two[q] & second_ready[q])
+                         | (~pop[q] & head_ready[q] & ~second_ready[q] & occupied[q] & ~single[q]));
     end
   end
 
@@ -338,8 +356,10 @@ module mfe_buffer_manager_queues
     if (reset) begin
       head_ready <= '0;
       head_fetching <= '0;
+      second_ready <= '0;
       count <= '0;
       fetch_pending <= '0;
+      fetch_flight <= '0;
       held <= '0;
     end else begin
       for (int q = 0; q < 16; q++) begin
@@ -351,21 +371,30 @@ module mfe_buffer_manager_queues
         if (append[q] ^ pop[q]) begin
           count[q] <= append[q] ? count_up[q] : count_down[q];
         end
-        if (append_head[q] | answer_hot[q]) begin
+        if (append_head[q] | head_from_answer[q] | head_from_second[q]) begin
           head_ready[q] <= 1'b1;
         end else if (pop[q]) begin
           head_ready[q] <= 1'b0;
         end
-        // the next head is in the link word of the popped item's last cell
-        if (pop[q] & ~single[q]) begin
+        if (second_from_answer[q]) begin
+          second_ready[q] <= 1'b1;
+        end else if (pop[q]) begin
+          second_ready[q] <= 1'b0;
+        end
+        if (fetch_want[q]) begin
           fetch_pending[q] <= 1'b1;
         end else if (fetch_taken[q]) begin
           fetch_pending[q] <= 1'b0;
         end
-        if (pop[q] & ~single[q]) begin
-          head_fetching[q] <= 1'b1;
+        if (fetch_taken[q]) begin
+          fetch_flight[q] <= 1'b1;
         end else if (answer_hot[q]) begin
+          fetch_flight[q] <= 1'b0;
+        end
+        if (append_head[q] | head_from_answer[q] | head_from_second[q]) begin
           head_fetching[q] <= 1'b0;
+        end else if (pop[q] & ~single[q]) begin
+          head_fetching[q] <= 1'b1;
         end
       end
     end
@@ -375,8 +404,13 @@ module mfe_buffer_manager_queues
     for (int q = 0; q < 16; q++) begin
       if (append_head[q]) begin
         head[q] <= append_descriptor;
-      end else if (answer_hot[q]) begin
+      end else if (head_from_answer[q]) begin
         head[q] <= link_read_data[55:0];
+      end else if (head_from_second[q]) begin
+        head[q] <= second[q];
+      end
+      if (second_from_answer[q]) begin
+        second[q] <= link_read_data[55:0];
       end
       if (append[q]) begin
         tail_cell[q] <= append_descriptor.last_cell;

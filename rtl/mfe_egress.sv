@@ -54,7 +54,7 @@ module mfe_egress
   output logic [11:0]       read_item_length,
   input  logic              read_done_valid,
   input  logic [4:0]        read_done_cells,
-  input  logic              read_last_request,
+  input  logic [1:0]        read_near_end,
   input  logic              read_final_valid,
   input  logic [11:0]       read_final_length,
   input  logic              read_final_truncated,
@@ -68,7 +68,7 @@ module mfe_egress
   input  logic [1:0]        egress_word_ttl_low
 );
 
-  localparam int EGRESS_WORDS = 8;
+  localparam int EGRESS_WORDS = 12;
   localparam int INFO_ITEMS = 8;
   localparam logic HOST = (PORT == HOST_PORT);
 
@@ -114,6 +114,7 @@ module mfe_egress
   logic [7:0]  frame_station;
 
   logic [1:0]  read_count;
+  logic [2:0]  state;
   logic        header_waiting;
   logic        header_slot;
 
@@ -187,9 +188,10 @@ module mfe_egress
     fits = round_up4(frame_bytes) + {1'b0, tail_head.length} <= {1'b0, max_amsdu};
     appendable = tail_head.kind == KIND_SUBFRAME && key_match && fits;
     room = info_count < 4'(INFO_ITEMS) && read_count < 2'd2;
-    // the next frame is chosen once the read stream asks for the last word of
-    // the frame before it, late enough for items stored meanwhile to take part
-    read_ending = read_count == 2'd0 || (read_count == 2'd1 && (read_last_request || read_done_valid));
+    // the next frame is chosen once at most 18 words of the frame before are
+    // left, late enough for items stored meanwhile to take part; the near-end
+    // flag is a cycle old, so it is not used while the read stream takes an item
+    read_ending = read_count == 2'd0 || (read_count == 2'd1 && !read_item_valid && read_near_end[state == STATE_BODY]);
     // an open frame whose queue is empty then gives way to another queue
     give_way = read_ending && ((eligible | head_waiting) & frame_queue) == 4'd0 && (eligible | head_waiting) != 4'd0;
     can_start = init_done && (!frame_open || give_way) && read_ending && record_count < 2'd2 && room
@@ -386,14 +388,20 @@ module mfe_egress
   logic [EGRESS_WORDS-1:0]       fifo_last;
   logic [EGRESS_WORDS-1:0][3:0]  fifo_bytes;
   logic [EGRESS_WORDS-1:0]       fifo_abort;
-  logic [2:0]                    fifo_write;
-  logic [2:0]                    fifo_read;
+  logic [3:0]                    fifo_write;
+  logic [3:0]                    fifo_read;
   logic [3:0]                    fifo_count;
   logic [1:0]                    consume;
   logic                          bypass;
   logic [1:0]                    consume_total;
 
   logic [1:0][63:0] bus_word;
+
+  function automatic logic [3:0] fifo_step(input logic [3:0] index, input logic [1:0] count);
+    logic [4:0] sum;
+    sum = {1'b0, index} + {3'd0, count};
+    return (sum >= 5'(EGRESS_WORDS)) ? 4'(sum - 5'(EGRESS_WORDS)) : sum[3:0];
+  endfunction
 
   // ttl decrement and zeroed bytes past the end of an item
   always_comb begin
@@ -417,13 +425,13 @@ module mfe_egress
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      fifo_write <= 3'd0;
-      fifo_read <= 3'd0;
+      fifo_write <= 4'd0;
+      fifo_read <= 4'd0;
       fifo_count <= 4'd0;
       egress_credit <= 2'd0;
     end else begin
-      fifo_write <= fifo_write + {1'b0, egress_word_count};
-      fifo_read <= fifo_read + {1'b0, consume_total};
+      fifo_write <= fifo_step(fifo_write, egress_word_count);
+      fifo_read <= fifo_step(fifo_read, consume_total);
       fifo_count <= fifo_count + {2'b00, egress_word_count} - {2'b00, consume_total};
       egress_credit <= consume_total;
     end
@@ -432,17 +440,16 @@ module mfe_egress
   always_ff @(posedge clk) begin
     for (int j = 0; j < 2; j++) begin
       if (egress_word_count > 2'(j)) begin
-        fifo_data[fifo_write + 3'(j)] <= bus_word[j];
-        fifo_last[fifo_write + 3'(j)] <= egress_word_last[j];
-        fifo_bytes[fifo_write + 3'(j)] <= egress_word_bytes[j*4 +: 4];
-        fifo_abort[fifo_write + 3'(j)] <= egress_word_abort[j];
+        fifo_data[fifo_step(fifo_write, 2'(j))] <= bus_word[j];
+        fifo_last[fifo_step(fifo_write, 2'(j))] <= egress_word_last[j];
+        fifo_bytes[fifo_step(fifo_write, 2'(j))] <= egress_word_bytes[j*4 +: 4];
+        fifo_abort[fifo_step(fifo_write, 2'(j))] <= egress_word_abort[j];
       end
     end
   end
 
   // frame assembly: header, ttl-adjusted body, 4-byte realignment
 
-  logic [2:0]  state;
   logic        pending_valid;
   logic [31:0] pending;
   logic [7:0]  flush_keep;
@@ -471,9 +478,9 @@ module mfe_egress
 
   always_comb begin
     head_word = fifo_data[fifo_read];
-    next_word = fifo_data[fifo_read + 3'd1];
+    next_word = fifo_data[fifo_step(fifo_read, 2'd1)];
     head_last = fifo_last[fifo_read];
-    next_last = fifo_last[fifo_read + 3'd1];
+    next_last = fifo_last[fifo_step(fifo_read, 2'd1)];
     head_bytes = fifo_bytes[fifo_read];
     head_abort = fifo_abort[fifo_read];
     head_small = head_bytes <= 4'd4;

@@ -18,7 +18,7 @@ module mfe_read_stream
   input  logic [11:0]                read_item_length,
   output logic                       read_done_valid,
   output logic [4:0]                 read_done_cells,
-  output logic                       read_last_request,
+  output logic [1:0]                 read_near_end,
   output logic                       read_final_valid,
   output logic [11:0]                read_final_length,
   output logic                       read_final_truncated,
@@ -35,6 +35,7 @@ module mfe_read_stream
 
   // bank crossbar
   output logic [1:0]                 read_request_count,
+  output logic                       read_request_low,
   output logic [3:0]                 read_request_bank,
   output logic [15:0]                read_request_cell,
   input  logic [1:0]                 read_grant_count,
@@ -61,7 +62,14 @@ module mfe_read_stream
   input  logic [PORTS-1:0]           writer_done_truncated
 );
 
-  localparam int EGRESS_WORDS = 8;
+  localparam int EGRESS_WORDS = 12;
+  // the next frame may be chosen with this many words of the frame before in
+  // the read stream and the input buffer, four more in the egress and four of
+  // MAC header when the header is still going out
+  localparam int NEAR_END_WORDS = 14;
+  // a stream with this many words or fewer on their way to its egress asks
+  // ahead of other streams
+  localparam int LOW_WORDS = 5;
   localparam logic RADIO = (PORT != HOST_PORT);
 
   typedef struct packed {
@@ -344,9 +352,31 @@ module mfe_read_stream
     if (reset) begin
       request <= '0;
       credits <= 4'(EGRESS_WORDS);
+      read_request_low <= 1'b0;
     end else begin
       request <= request_next;
       credits <= credit_sum - {2'b00, grant};
+      read_request_low <= credit_sum - {2'b00, grant} >= 4'(EGRESS_WORDS - LOW_WORDS);
+    end
+  end
+
+  // words of the frame before still in the read stream and the input buffer,
+  // once the stream holds no other item; the count only falls until a new
+  // item arrives, so a value a cycle old is never below the true one
+  logic [9:0] words_ahead;
+  logic       ahead_known;
+
+  always_comb begin
+    words_ahead = (item_valid ? {1'b0, left} : 10'd0) + 10'(4'(EGRESS_WORDS) - credits);
+    ahead_known = (!item_valid || complete) && !pending_valid && !read_item_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_near_end <= 2'b00;
+    end else begin
+      read_near_end[0] <= ahead_known && words_ahead <= 10'(NEAR_END_WORDS - 4);
+      read_near_end[1] <= ahead_known && words_ahead <= 10'(NEAR_END_WORDS);
     end
   end
 
@@ -553,7 +583,6 @@ module mfe_read_stream
   end
 
   always_comb begin
-    read_last_request = |request.last;
     read_request_count = request.count;
     read_request_bank = request.bank;
     read_request_cell = {request.cell1, request.cell0};

@@ -19,6 +19,7 @@ module mfe_write_stream
   output logic [15:0]  write_request_cell,
   output logic [127:0] write_request_data,
   input  logic [1:0]   write_grant_count,
+  input  logic [3:0]   write_open_bank,
 
   output logic         allocate_request,
   input  logic         allocate_grant,
@@ -88,6 +89,7 @@ module mfe_write_stream
   logic [1:0]  held;
   logic [1:0]  request_count;
   logic [3:0]  bank;
+  logic        between;
   logic [7:0]  slot_cell [2];
 
   // loader
@@ -382,10 +384,20 @@ module mfe_write_stream
       held <= 2'd0;
       request_count <= 2'd0;
       bank <= 4'd0;
+      between <= 1'b1;
     end else begin
       held <= held_next;
       request_count <= count_next;
-      bank <= bank + {2'd0, grant};
+      if (grant_last | (between & ~grant_first)) begin
+        bank <= write_open_bank;
+      end else begin
+        bank <= bank + {2'd0, grant};
+      end
+      if (grant_last) begin
+        between <= 1'b1;
+      end else if (grant_first) begin
+        between <= 1'b0;
+      end
     end
   end
 
