@@ -226,7 +226,7 @@ The buffer holds 256 cells of 128 bytes. An item needs ceil(bytes / 128) cells, 
 2. Otherwise it is admitted on the shared pool if the queue's shared cells in use plus the item's cells do not exceed ``QUEUE_LIMIT[q]`` and all shared cells in use plus the item's cells do not exceed ``SHARED_POOL``.
 3. Otherwise it is dropped whole and counted on its ingress port, and the port goes on accepting words.
 
-In all cases the block also refuses an item when all cells reserved by admitted items and not yet returned would exceed 252, so that a misprogrammed set of thresholds cannot overrun the buffer. When an item's storing ends, the cells that it reserved but did not use are returned to its pool. Its other cells are returned once the egress has read the item from the buffer into its pipeline, which holds up to 11 words ahead of the port (an 8-word input buffer, the two-word skid and the output register). Note that relays from port 2 to port 2 therefore always find their queue's reserve, whatever the access ports send to the backhaul, as long as the reserve holds at least the relay's cells (a 1,500-byte subframe takes 12).
+In all cases the block also refuses an item when all cells reserved by admitted items and not yet returned would exceed 252, so that a misprogrammed set of thresholds cannot overrun the buffer. When an item's storing ends, the cells that it reserved but did not use are returned to its pool. Its other cells are returned once the egress has read the item from the buffer into its pipeline, which holds up to 15 words ahead of the port (a 12-word input buffer, the two-word skid and the output register). Note that relays from port 2 to port 2 therefore always find their queue's reserve, whatever the access ports send to the backhaul, as long as the reserve holds at least the relay's cells (a 1,500-byte subframe takes 12).
 
 Egress frames
 -------------
@@ -307,7 +307,7 @@ Where requests meet on one resource, the outcome is as follows.
    * - sequence entry, a register write and traffic
      - the register write changes only its 16-bit entry, in its slot. Traffic before it sees the old value, and traffic after it the new one
    * - packet bank, a read and a write in one cycle
-     - the read is served first and the write waits, except that a stream refused its second word 8 times since it last moved two words is served ahead of both until it stops asking for two, and a write refused 4 cycles in a row is served ahead of every other request. The order among readers, and among writers, rotates
+     - the read is served first and the write waits, except that a stream refused its second word 8 times since it last moved two words is served ahead of both until it stops asking for two, unless a read for an egress that is low on words asks for that bank, and a write refused 4 cycles in a row is served ahead of every other request. Readers for egress ports low on words go first, and the order among readers, and among writers, rotates
    * - admission, several ports in one cycle
      - one admission a cycle, each seeing the pools as left by the one before. Ports that ask in the same cycle are taken starting with the first port after the one taken last, in the order 0, 1, 2, 3, 0, and a refused item counts as taken
    * - egress queue, an item arriving as the egress starts a frame

@@ -346,6 +346,10 @@ Write stream to bank crossbar
      - 2
      - crossbar to write stream, combinational
      - words written at the end of this cycle (0 to the count requested), word 0 first
+   * - ``write_open_bank``
+     - 4
+     - crossbar to write stream, from registers
+     - bank on which the stream opens its next item (see Bank schedule)
 
 Read stream to bank crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -365,6 +369,10 @@ Read stream to bank crossbar
      - 4
      - read stream to crossbar
      - bank of word 0, with word 1 coming from the next bank
+   * - ``read_request_low``
+     - 1
+     - read stream to crossbar
+     - at most 5 words granted and not yet out of the egress input buffer
    * - ``read_request_cell``
      - 2 x 8
      - read stream to crossbar
@@ -385,11 +393,11 @@ Read stream to bank crossbar
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
-Each bank grants one request a cycle. Requests are ranked by class: first word 0 of each read stream, then word 1 of each read stream, then word 0 of each write stream, then word 1 of each write stream. Within a class the streams rotate, and in cycle n stream (n + k) mod 4 has rank k. Word 1 of a stream can be granted only if its word 0 is granted, and a word 1 that is refused leaves its bank to the next class. The grant counts are 0, 1 or 2 accordingly.
+Each bank grants one request a cycle. Requests are ranked by class: first word 0 of each read stream that is low on words (``read_request_low``), then word 0 of the other read streams, then word 1 of each read stream, then word 0 of each write stream, then word 1 of each write stream. Within a class the streams rotate, and in cycle n stream (n + k) mod 4 has rank k. Word 1 of a stream can be granted only if its word 0 is granted, and a word 1 that is refused leaves its bank to the next class. The grant counts are 0, 1 or 2 accordingly.
 
-A stream whose word 1 has been refused 8 times since it last moved two words is boosted: from the next cycle its banks are held for it, and both its words are granted ahead of every class, until a cycle in which it asks for no word 1. The held banks are decoded from registers alone, the bank pointer and the request count, so that no late request reaches the other streams' grants. For a write stream that count is ``write_request_held``, the words held in its request slots. Words that bypass the slots are neither held nor boosted, so a boosted stream takes every bank that it holds. One stream is boosted at a time, and when both kinds wait the turn passes between read and write streams. Without the boost, a stream that runs one bank behind another is refused word 1 for as long as both stream, and cannot work off a backlog.
+A stream whose word 1 has been refused 8 times since it last moved two words is boosted: from the next cycle its banks are held for it, and both its words are granted ahead of every class, until a cycle in which it asks for no word 1. The held banks are decoded from registers alone, the bank pointer and the request count, so that no late request reaches the other streams' grants. For a write stream that count is ``write_request_held``, the words held in its request slots. Words that bypass the slots are neither held nor boosted, so a boosted stream takes every bank that it holds. One stream is boosted at a time, and when both kinds wait the turn passes between read and write streams. Without the boost, a stream that runs one bank behind another is refused word 1 for as long as both stream, and cannot work off a backlog. A read stream low on words takes its bank ahead of a boosted stream, whose words at that bank and the next are then refused, because its egress is close to running dry while the boosted stream only catches up.
 
-A write stream whose word 0 has been refused 4 cycles in a row is urgent. From the next cycle its word 0 is granted ahead of every other request at that bank, a boosted stream's included, and urgent streams at one bank are ranked by the rotation. A refused word stays in the write stream's slots, so the stream keeps asking for it, and the rotation gives it rank 0 within 4 cycles. A write word 0 is therefore refused at most 7 cycles in a row and granted by the 8th cycle in which it asks. The crossbar's model check (Rosella-MFE testbench plan, section Crossbar proof) proves this bound and a single grant for each bank, from the ports of ``u_xbar`` with any read requests.
+A write stream whose word 0 has been refused 4 cycles in a row is urgent. From the next cycle its word 0 is granted ahead of every other request at that bank, a boosted stream's and a low read stream's included, and urgent streams at one bank are ranked by the rotation. A refused word stays in the write stream's slots, so the stream keeps asking for it, and the rotation gives it rank 0 within 4 cycles. A write word 0 is therefore refused at most 7 cycles in a row and granted by the 8th cycle in which it asks. The crossbar's model check (Rosella-MFE testbench plan, section Crossbar proof) proves this bound and a single grant for each bank, from the ports of ``u_xbar`` with any read requests and any low flags.
 
 Write stream to buffer manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -465,7 +473,7 @@ A read stream that follows a handed-over item keeps a list of the cells of the i
 Buffer manager to egress
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cell returns of the write streams and read streams are ``write_free_valid``, ``write_free_cell`` and ``read_free_valid``, ``read_free_cell`` at the buffer manager. Link reads are taken in even cycles and answered 3 cycles later. A new head is ready 4 to 5 cycles after a pop when nothing competes.
+The cell returns of the write streams and read streams are ``write_free_valid``, ``write_free_cell`` and ``read_free_valid``, ``read_free_cell`` at the buffer manager. Link reads are taken in even cycles and answered 3 cycles later. Each queue holds the descriptors of its first two items. The second is read ahead from the link word in the head's last cell, so that a pop makes it the head at once, and the read of the next second starts with the pop. A head that has no second yet (a queue that has just grown to two items, or a second still being read) is ready 4 to 5 cycles after a pop when nothing competes.
 
 .. list-table::
    :header-rows: 1
@@ -515,12 +523,12 @@ The cell returns of the write streams and read streams are ``write_free_valid``,
      - buffer manager to read stream
      - the successor
 
-The buffer manager hands an item over only when the egress is idle, its four queues are empty, it was not handed an item in the cycle before (``egress_idle`` lags the hand-over by a cycle), and no admitted item for it is still being stored. The last condition keeps the items of one MPDU in order. The egress releases an item's cells when the read stream has been granted its last word. A freed cell that is the last cell of a taken item is held out of the free map until the next head has been read from it, which keeps it from being relinked first. Cells returned to a pool count for admissions 3 cycles later, and a change of a threshold register 1 cycle later. The link memory is written in even cycles and read in odd ones. Queue linking uses the link word in the last cell of the previous item. Appending item Y behind tail X writes {Y's first cell, Y's descriptor} to X's last cell, and taking X reads that word to find the next head. Each queue keeps its head descriptor, its tail's last cell and a count in registers.
+The buffer manager hands an item over only when the egress is idle, its four queues are empty, it was not handed an item in the cycle before (``egress_idle`` lags the hand-over by a cycle), and no admitted item for it is still being stored. The last condition keeps the items of one MPDU in order. The egress releases an item's cells when the read stream has been granted its last word. A freed cell that is the last cell of a taken item is held out of the free map until the link word in it has been read, which keeps it from being relinked first. Cells returned to a pool count for admissions 3 cycles later, and a change of a threshold register 1 cycle later. The link memory is written in even cycles and read in odd ones. Queue linking uses the link word in the last cell of the previous item. Appending item Y behind tail X writes {Y's first cell, Y's descriptor} to X's last cell, and taking X reads that word to find the next head. Each queue keeps its head descriptor, its tail's last cell and a count in registers.
 
 Read stream to egress
 ~~~~~~~~~~~~~~~~~~~~~
 
-The egress tells its read stream which item to read next, and the read stream returns the words with their marks through the egress input buffer of 8 words, which is the station of the egress read bus. The egress returns a credit for each word that leaves the buffer.
+The egress tells its read stream which item to read next, and the read stream returns the words with their marks through the egress input buffer of 12 words, which is the station of the egress read bus. The egress returns a credit for each word that leaves the buffer.
 
 .. list-table::
    :header-rows: 1
@@ -541,10 +549,10 @@ The egress tells its read stream which item to read next, and the read stream re
      - 2, 8, 4, 8, 12
      - egress to read stream
      - descriptor fields of a queued item
-   * - ``read_last_request``
-     - 1
+   * - ``read_near_end``
+     - 2
      - read stream to egress
-     - the read stream is asking for the last word of its current item
+     - the read stream holds no item of a later frame, and its current item's words not yet granted and the words not yet out of the input buffer are at most 10 (bit 0) or 14 (bit 1), a cycle old
    * - ``read_done_valid``, ``read_done_cells``
      - 1, 5
      - read stream to egress
@@ -556,7 +564,7 @@ The egress tells its read stream which item to read next, and the read stream re
    * - ``egress_credit``
      - 2
      - egress to read stream
-     - words that left the egress input buffer (8 credits after reset)
+     - words that left the egress input buffer (12 credits after reset)
    * - ``egress_word_count``, ``egress_word_data``
      - 2, 2 x 64
      - read stream to egress
@@ -570,7 +578,7 @@ The egress tells its read stream which item to read next, and the read stream re
      - read stream to egress
      - decrement byte 7 or byte 1 of this word (radio ports only)
 
-The egress chooses its next frame in the first cycle in which the read stream holds no other item of the frame before and asks for, or has just been granted, that frame's last word. It takes the highest queue whose head is valid, and while a higher queue holds items whose head is still being read (``head_waiting``) it waits instead. An open frame whose queue shows no head and reads none is closed in that cycle when another queue holds an item. With ``tready`` high the choice comes 1 to 7 cycles before the last word of the frame before leaves, and 7 while the port streams. That covers the header request and its answer of 4 to 6 cycles without contention, and on the host port the read of the next item's first word. Under a stalling ``tready`` the words still to leave at the choice are at most 2 not yet granted, 8 in the input buffer or on the bus, 1 in the realigner, 4 of MAC header and 3 in the skid and the output register, which bounds the choice at 18 cycles with ``tready`` high before that last word.
+The egress chooses its next frame in the first cycle in which the read stream holds no item but one of the frame before and ``read_near_end`` shows few words of that frame left, bit 1 while the egress sends a frame body and bit 0 while it sends a MAC header. The flag is a cycle old, so it is not used in the cycle in which the read stream takes an item. The egress takes the highest queue whose head is valid, and while a higher queue holds items whose head is still being read (``head_waiting``) it waits instead. An open frame whose queue shows no head and reads none is closed in that cycle when another queue holds an item. The words still to leave at the choice are at most 14 in the read stream and the input buffer or on the bus, 1 in the realigner and 3 in the skid and the output register, or 10, 1, 3 and 4 of MAC header. This bounds the choice at 18 cycles with ``tready`` high before the last word of the frame before. While the port streams, the input buffer is nearly full and the choice comes 15 to 18 cycles before that word. The header answer, 4 cycles after the request is taken when nothing competes, may then wait up to 10 cycles in all for the sequence table (up to 6 behind the other two radio egress ports and the register port) and for a lookup slot, and still reach the port without an idle cycle.
 
 Egress to lookup and sequence remap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -609,7 +617,9 @@ Register port and configuration
 Bank schedule
 -------------
 
-Four write streams and four read streams move about one word a cycle each against 16 banks. Each stream keeps a bank pointer that advances by one for each word it moves. A write stream opens a cell at the bank under its pointer and records it as the first bank of the item. One ingress stream therefore fills consecutive banks across cells and items. Each cycle a stream asks for the bank under its pointer, and for the next bank too when it has a second word ready (write) or room for one (read), because a 68-byte subframe takes 9 cell words for 8.5 port words. Two streams that collide are one bank apart afterwards, and the one behind gets no second word until its boost (see Bank arbitration). Until then a write stream one bank behind another stores about one word a cycle, fewer than its port brings, and the words wait in its station buffer of 16 words, which is sized for that backlog. Over 100 random workloads the parser FIFO and the station together held at most 26 words, against about 30 at which ``tready`` falls. A read stream that follows a write stream in cut-through asks only for words reported written, which keeps it from passing or blocking the writer.
+Four write streams and four read streams move about one word a cycle each against 16 banks. Each stream keeps a bank pointer that advances by one for each word it moves. Each cycle a stream asks for the bank under its pointer, and for the next bank too when it has a second word ready (write) or room for one (read), because a 68-byte subframe takes 9 cell words for 8.5 port words. Two streams that collide are one bank apart afterwards, and the one behind gets no second word until the one ahead moves two or until its boost (see Bank arbitration).
+
+A write stream therefore chooses where each item starts. Between items its pointer follows ``write_open_bank``, and the item's first word goes to that bank, which is recorded as the first bank of the item. The crossbar offers write stream p only the banks b with b mod 4 = p, so that write streams opening items in the same cycle never pick the same bank. Of these it takes the first from the pointer onwards whose two neighbors and itself are clear of the other streams, else the first that is clear itself, else the first. A stream is placed at the bank after the one it asked for in the cycle before. A write stream that trails another thus leaves it at its next item, every 8.5 cycles or more at line rate, and works off its backlog with two words a cycle on clear banks. A read stream cannot choose its banks, so a read stream that runs low on words is ranked ahead instead, and the 12-word input buffer of its egress rides out the cycles it loses to other read streams at the same bank. A read stream that follows a write stream in cut-through asks only for words reported written, which keeps it from passing or blocking the writer.
 
 Bus plan
 --------
