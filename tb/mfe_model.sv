@@ -6,7 +6,7 @@ package mfe_model;
 
   localparam int RECEIVER_ABSENT = -1;
   localparam int ADMISSION_CEILING = 252;
-  localparam int EGRESS_PIPELINE_WORDS = 11;
+  localparam int EGRESS_PIPELINE_WORDS = 15;
 
   function automatic int round_up4(input int value);
     return (value + 3) / 4 * 4;
