@@ -1168,7 +1168,87 @@ module mfe_tb;
     $display("FIGURE line_rate_pct %0.3f", lowest);
     check_counters(1'b0);
     clear_counters();
+
+    // ingress tready at line rate from an empty block, after the figure so that its window stays as it was
+    ingress_ready_rounds(48, 1'b0);
+    ingress_ready_rounds(8, 1'b1);
     finish_bench();
+  endtask
+
+  // rounds of eight back-to-back A-MSDUs a port, each round started on all four ports at once on an empty block
+  // subframes of Length 54, or in mixed rounds Length 54 or 50 to 200 at even odds
+  task automatic ingress_ready_rounds(input int rounds, input bit mixed);
+    int next_hops[PORTS][$];
+    ingress_job job;
+    mac_header_t header;
+    int station;
+    int tid;
+    int count;
+    int length;
+    logic [47:0] da;
+    longint first_words[PORTS];
+    int drops_before[PORTS];
+    longint round_start;
+    longint offered;
+    string mix;
+
+    if (mixed) mix = "mixed";
+    else mix = "68-byte";
+
+    // next hops of egress 2, local delivery, egress 1 and egress 0
+    next_hops[0] = '{0, 9, 10, 11, 12};
+    next_hops[1] = '{LOCAL_NEIGHBOR, LOCAL_NEIGHBOR + 2};
+    next_hops[2] = '{5, 6, 7, 8};
+    next_hops[3] = '{1, 2, 3, 4};
+    watchdog_cycles = cycle + 4000 * rounds + 20000;
+    for (int p = 0; p < PORTS; p++) begin
+      ready_drops[p] = 0;
+      first_words[p] = words_accepted[p];
+    end
+    ready_strict = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      // reseed for each round, so that the traffic of a round depends on the seed alone and not on the timing before it
+      void'($urandom(1000 * seed + 500 * mixed + round + 1));
+      barrier_open = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        station = 20 * p + 3;
+        for (int m = 0; m < 8; m++) begin
+          tid = $urandom_range(7, 0);
+          da = da_of(next_hops[p][$urandom_range(next_hops[p].size() - 1, 0)], $urandom_range(1, 0));
+          job = new_job(station);
+          header = qos_header(1'b1, tid, take_sequence(station, tid));
+          put_header(job.bytes, header);
+          count = $urandom_range(30, 10);
+          for (int i = 0; i < count; i++) begin
+            length = mixed && $urandom_range(1, 0) == 1 ? $urandom_range(200, 50) : 54;
+            put_subframe(job.bytes, da, source_of(p, i), length, 20, i % 3, new_tag(), i + 1 < count);
+          end
+          job.wait_barrier = m == 0;
+          send(p, job);
+        end
+        drops_before[p] = ready_drops[p];
+      end
+      @(posedge clk);
+      round_start = cycle;
+      barrier_open = 1'b1;
+      while (!ingress_idle()) @(posedge clk);
+      barrier_open = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (ready_drops[p] > drops_before[p]) begin
+          fail($sformatf("ingress %0d: tready low with tvalid high in %0d cycles of round %0d of %s subframes (cycles %0d to %0d)",
+                         p, ready_drops[p] - drops_before[p], round, mix, round_start, cycle));
+        end
+      end
+      drain(10000);
+    end
+    ready_strict = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      offered = words_accepted[p] - first_words[p] + ready_drops[p];
+      $display("ingress %0d: %0d rounds of %s subframes, tready low with tvalid high in %0d of %0d offered cycles", p, rounds,
+               mix, ready_drops[p], offered);
+    end
+    check_counters(1'b0);
+    clear_counters();
   endtask
 
   // cell words of a job's items, by which its write stream's bank pointer advances
