@@ -192,6 +192,11 @@ module mfe_tb;
   longint gap_cycles[PORTS][$];
   longint between_cycles[PORTS][$];
   longint between_previous[PORTS][$];
+  // every lost cycle of the window: egress, cycle, inside a frame or between frames, and the item judged stored
+  int lost_egress[$];
+  longint lost_cycle_of[$];
+  bit lost_inside[$];
+  expected_item lost_item[$];
 
   // register port
   register_request register_queue[$];
@@ -359,6 +364,10 @@ module mfe_tb;
   function automatic void count_lost(input int e, input longint lost_cycle, input expected_item item, input string where);
     window_lost[e]++;
     if (where == "between frames") window_lost_between[e]++;
+    lost_egress.push_back(e);
+    lost_cycle_of.push_back(lost_cycle);
+    lost_inside.push_back(where != "between frames");
+    lost_item.push_back(item);
     if (window_lost[e] <= 4) begin
       $display("egress %0d: cycle %0d lost %s, item %0d stored since cycle %0d", e, lost_cycle, where, item.id,
                item.last_accept + STORED_LAG + 1);
@@ -2664,6 +2673,206 @@ module mfe_tb;
     end
   endtask
 
+  // line rate inside the aggregation run (issue 29, items 1 and 2)
+  // A case opens the window of the line-rate machinery for itself alone: idle cycles with tready high are
+  // collected as in the workload run, and count_lost judges them from STORED_LAG once their items have left.
+  function automatic void open_case_window();
+    measure_from = cycle;
+    measure_to = 64'h7fff_ffff_ffff_ffff;
+    for (int e = 0; e < PORTS; e++) begin
+      window_lost[e] = 0;
+      window_lost_between[e] = 0;
+      window_sent[e] = 0;
+      window_offered[e] = 0;
+      window_accepted[e] = 0;
+      between_cycles[e].delete();
+      between_previous[e].delete();
+      ready_drops[e] = 0;
+    end
+    lost_egress.delete();
+    lost_cycle_of.delete();
+    lost_inside.delete();
+    lost_item.delete();
+  endfunction
+
+  // wait until every expected item has left its egress, checking every 8 cycles
+  task automatic wait_items_left(input string what, input int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!(ingress_idle() && egress_idle() && scoreboard.pending_count() == 0)) begin
+      wait_cycles(8);
+      if (cycle > deadline) begin
+        fail($sformatf("%s: %0d items still expected after %0d cycles", what, scoreboard.pending_count(), limit));
+        break;
+      end
+    end
+  endtask
+
+  // close the window once every item of the case has left, settle the idle cycles between frames, and fail on
+  // every lost cycle, with its egress, its cycle and where it fell
+  task automatic close_case_window(input string what);
+    int shown;
+    int late;
+    measure_to = cycle;
+    settle_between_frames();
+    for (int e = 0; e < PORTS; e++) begin
+      $display("%s, egress %0d: %0d words sent, %0d cycles lost (%0d inside frames, %0d between frames)", what, e,
+               window_sent[e], window_lost[e], window_lost[e] - window_lost_between[e], window_lost_between[e]);
+    end
+    shown = 0;
+    late = 0;
+    foreach (lost_egress[i]) begin
+      if (lost_cycle_of[i] - lost_item[i].last_accept > 2 * STORED_LAG) late++;
+      if (shown < 16) begin
+        fail($sformatf("%s: egress %0d idle with tready high in cycle %0d %s, item %0d stored since cycle %0d (last ingress word %0d cycles before)",
+                       what, lost_egress[i], lost_cycle_of[i], lost_inside[i] ? "inside a frame" : "between frames",
+                       lost_item[i].id, lost_item[i].last_accept + STORED_LAG + 1, lost_cycle_of[i] - lost_item[i].last_accept));
+      end
+      shown++;
+    end
+    if (shown > 0) begin
+      fail($sformatf("%s: %0d egress cycles lost, %0d of them judged from an item whose last ingress word came more than %0d cycles before",
+                     what, shown, late, 2 * STORED_LAG));
+    end
+    measure_from = -1;
+    measure_to = -1;
+  endtask
+
+  // a random next hop of an egress, as a mesh DA
+  function automatic logic [47:0] hop_da(input int egress, input int hop);
+    if (egress == HOST_PORT) return da_of(LOCAL_NEIGHBOR + 2 * (hop % 2), $urandom_range(1, 0));
+    return da_of(4 * egress + 1 + hop % 4, $urandom_range(1, 0));
+  endfunction
+
+  // issue 29, item 1: egress ports 0 to 2 are held while every port stores, for each of them, two A-MSDUs of 6
+  // subframes of 64 to 120 bytes with a random TID, whose subframes go in turn to four next hops, so that most
+  // frames hold one item and each needs its own MAC header. Once all is stored, the three tready rise in one cycle
+  // and stay high, and the three egress ports ask for headers together at every frame change. No egress may
+  // idle while it holds a stored item.
+  task automatic header_contention_case(input int rounds);
+    string what;
+    int station;
+    int tid;
+    int egress;
+    int first_hop;
+    int frames_before[PORTS];
+    int changes;
+    ingress_job job;
+    mac_header_t header;
+
+    what = "stored frames released together";
+    drain(4000);
+    void'($urandom(seed * 7919 + 291));
+    reg_write(16'h005, 252);
+    for (int q = 0; q < QUEUES; q++) reg_write(16'h020 + q, 252);
+    changes = 0;
+    open_case_window();
+    for (int round = 0; round < rounds; round++) begin
+      for (int e = 0; e < HOST_PORT; e++) ready_hold[e] = 1'b1;
+      wait_cycles(4);
+      for (int p = 0; p < PORTS; p++) begin
+        station = 20 * p + 9;
+        for (int m = 0; m < 6; m++) begin
+          egress = (m + p) % 3;
+          tid = $urandom_range(7, 0);
+          job = new_job(station);
+          header = qos_header(1'b1, tid, take_sequence(station, tid));
+          put_header(job.bytes, header);
+          first_hop = $urandom_range(3, 0);
+          for (int i = 0; i < 6; i++) begin
+            put_subframe(job.bytes, hop_da(egress, first_hop + i), source_of(p, i), $urandom_range(106, 50), 20, i % 3,
+                         new_tag(), i < 5);
+          end
+          send(p, job);
+        end
+      end
+      while (!ingress_idle()) @(posedge clk);
+      wait_cycles(200);
+      for (int e = 0; e < HOST_PORT; e++) frames_before[e] = egress_frames[e];
+      for (int e = 0; e < HOST_PORT; e++) ready_hold[e] = 1'b0;
+      wait_items_left(what, 6000);
+      for (int e = 0; e < HOST_PORT; e++) changes += egress_frames[e] - frames_before[e] - 1;
+    end
+    close_case_window(what);
+    $display("%s: %0d rounds, %0d frame changes on egress ports 0 to 2, %0d cycles lost", what, rounds, changes,
+             lost_egress.size());
+    drain(10000);
+    reg_write(16'h005, 172);
+    for (int q = 0; q < QUEUES; q++) reg_write(16'h020 + q, 96);
+    check_counters(1'b1);
+    clear_counters();
+  endtask
+
+  // an MPDU of the full-rate cases: an A-MSDU of 10 to 30 subframes of 64 to 214 bytes, each to a random next hop
+  // of the port's egress, or an MSDU without A-MSDU of 64 to 400 bytes; the TID is random
+  function automatic ingress_job full_rate_job(input int port, input int egress, input bit msdu);
+    ingress_job job;
+    mac_header_t header;
+    int station;
+    int tid;
+    int count;
+    station = 20 * port + 10;
+    tid = $urandom_range(7, 0);
+    if (msdu) return msdu_job(station, tid, take_sequence(station, tid), hop_da(egress, $urandom_range(3, 0)),
+                              $urandom_range(400, 64));
+    job = new_job(station);
+    header = qos_header(1'b1, tid, take_sequence(station, tid));
+    put_header(job.bytes, header);
+    count = $urandom_range(30, 10);
+    for (int i = 0; i < count; i++) begin
+      put_subframe(job.bytes, hop_da(egress, $urandom_range(3, 0)), source_of(port, i), $urandom_range(200, 50), 20,
+                   i % 3, new_tag(), i + 1 < count);
+    end
+    return job;
+  endfunction
+
+  // issue 29, items 1 and 2: every port sends at full rate, port 0 to egress 1, 1 to 2, 2 to 0 and 3 to the host.
+  // Every egress is held for the first cycles of each round, as in the workload run, and then ready for the rest
+  // of it, so that each egress stays backlogged with items stored long before and must send a word in every
+  // cycle, between frames and inside them. A radio egress falls further behind with A-MSDUs, since most of its
+  // frames hold one subframe behind a MAC header of their own. Each round is followed by a drain, so that the
+  // backlog stays within the buffer. Ingress tready must never fall.
+  task automatic full_rate_case(input string what, input bit msdu, input int rounds, input int cycles, input int hold,
+                                input int salt);
+    int egress_of[PORTS];
+    longint start;
+    longint stop;
+
+    drain(4000);
+    void'($urandom(seed * 7919 + salt));
+    egress_of = '{1, 2, 0, HOST_PORT};
+    reg_write(16'h005, 252);
+    for (int q = 0; q < QUEUES; q++) reg_write(16'h020 + q, 252);
+    open_case_window();
+    for (int round = 0; round < rounds; round++) begin
+      ready_strict = 1'b1;
+      for (int e = 0; e < PORTS; e++) ready_hold[e] = 1'b1;
+      start = cycle;
+      stop = start + cycles;
+      while (cycle < stop) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (jobs[p].size() < 2) send(p, full_rate_job(p, egress_of[p], msdu));
+        end
+        @(posedge clk);
+        if (cycle == start + hold) for (int e = 0; e < PORTS; e++) ready_hold[e] = 1'b0;
+      end
+      while (!ingress_idle()) @(posedge clk);
+      ready_strict = 1'b0;
+      wait_items_left(what, 10000);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (ready_drops[p] > 0) fail($sformatf("%s: ingress %0d tready low with tvalid high in %0d cycles", what, p, ready_drops[p]));
+    end
+    close_case_window(what);
+    $display("%s: %0d rounds of %0d cycles, egress held for the first %0d, ingress tready low with tvalid high in %0d, %0d, %0d and %0d cycles, %0d egress cycles lost",
+             what, rounds, cycles, hold, ready_drops[0], ready_drops[1], ready_drops[2], ready_drops[3], lost_egress.size());
+    drain(10000);
+    reg_write(16'h005, 172);
+    for (int q = 0; q < QUEUES; q++) reg_write(16'h020 + q, 96);
+    check_counters(1'b1);
+    clear_counters();
+  endtask
+
   task automatic test_aggregation();
     ingress_job job;
     mac_header_t header;
@@ -2673,7 +2882,7 @@ module mfe_tb;
     ingress_job cases[$];
     logic [47:0] held_da[3];
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
     set_ready_all(100);
     start_block();
 
@@ -2809,6 +3018,14 @@ module mfe_tb;
     while (!ingress_idle()) @(posedge clk);
     wait_cycles(100);
     ready_hold[3] = 1'b0;
+    drain(10000);
+    check_counters(1'b1);
+    clear_counters();
+
+    // line rate of backlogged egress ports (issue 29, items 1 and 2)
+    header_contention_case(4);
+    full_rate_case("A-MSDUs at full rate", 1'b0, 2, 2000, 200, 292);
+    full_rate_case("MSDUs at full rate", 1'b1, 2, 2000, 200, 293);
     end_test(1'b1);
   endtask
 
