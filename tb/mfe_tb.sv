@@ -2673,9 +2673,7 @@ module mfe_tb;
     end
   endtask
 
-  // line rate inside the aggregation run (issue 29, items 1 and 2)
-  // A case opens the window of the line-rate machinery for itself alone: idle cycles with tready high are
-  // collected as in the workload run, and count_lost judges them from STORED_LAG once their items have left.
+  // line-rate cases of the aggregation run, each judged in a window of its own
   function automatic void open_case_window();
     measure_from = cycle;
     measure_to = 64'h7fff_ffff_ffff_ffff;
@@ -2744,11 +2742,8 @@ module mfe_tb;
     return da_of(4 * egress + 1 + hop % 4, $urandom_range(1, 0));
   endfunction
 
-  // issue 29, item 1: egress ports 0 to 2 are held while every port stores, for each of them, two A-MSDUs of 6
-  // subframes of 64 to 120 bytes with a random TID, whose subframes go in turn to four next hops, so that most
-  // frames hold one item and each needs its own MAC header. Once all is stored, the three tready rise in one cycle
-  // and stay high, and the three egress ports ask for headers together at every frame change. No egress may
-  // idle while it holds a stored item.
+  // egress 0 to 2 held until every item is stored, with most frames of one item, so that the three egress
+  // ports ask for headers together at each frame change once released
   task automatic header_contention_case(input int rounds);
     string what;
     int station;
@@ -2826,12 +2821,8 @@ module mfe_tb;
     return job;
   endfunction
 
-  // issue 29, items 1 and 2: every port sends at full rate, port 0 to egress 1, 1 to 2, 2 to 0 and 3 to the host.
-  // Every egress is held for the first cycles of each round, as in the workload run, and then ready for the rest
-  // of it, so that each egress stays backlogged with items stored long before and must send a word in every
-  // cycle, between frames and inside them. A radio egress falls further behind with A-MSDUs, since most of its
-  // frames hold one subframe behind a MAC header of their own. Each round is followed by a drain, so that the
-  // backlog stays within the buffer. Ingress tready must never fall.
+  // every port at full rate, port 0 to egress 1, 1 to 2, 2 to 0 and 3 to the host, with every egress held for
+  // the first cycles of each round so that it stays backlogged
   task automatic full_rate_case(input string what, input bit msdu, input int rounds, input int cycles, input int hold,
                                 input int salt);
     int egress_of[PORTS];
@@ -3022,7 +3013,7 @@ module mfe_tb;
     check_counters(1'b1);
     clear_counters();
 
-    // line rate of backlogged egress ports (issue 29, items 1 and 2)
+    // line rate of backlogged egress ports
     header_contention_case(4);
     full_rate_case("A-MSDUs at full rate", 1'b0, 2, 2000, 200, 292);
     full_rate_case("MSDUs at full rate", 1'b1, 2, 2000, 200, 293);
