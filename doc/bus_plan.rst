@@ -199,7 +199,7 @@ The check can also run on the global-route guides (``--guides``). Each guide box
 Routed result
 -------------
 
-The table compares the final layout of run 020 (commit e453f7d, after the ECO stage) with the plan. The figures are the output of the check on the DEF of the ECO stage. Eleven of the 15 buses pass. Ingress write 0, 1 and 3 fail the detour bound on a few nets each, such as ``u_ingress1.stream_count[1]`` (109.9 um routed to a load 15.6 um away), and one station register of ingress write 2 (``u_write2.station[0][0]``, at x = 279.7 um) lies outside the east strip. They were not mended.
+The table compares the final layout of run 021 (commit 8215eee's RTL, after the ECO stage) with the plan. The figures are the output of the check on the DEF of the ECO stage. Ten of the 15 buses pass. Ingress write 0 to 3 fail the detour bound on a few nets each, such as ``u_ingress0.stream_first[0]`` (101.7 um routed to a load 47.1 um away). The east strip of port 2 reaches 2.8 um into the array's span, and 160 station registers of write stream 2 stand there, outside the east strip, and one hub register (``u_xbar.read_data[358]``, at x = 280.3 um) lies just outside the spine. They were not mended in the flow. The record "Run 022: bus plan trials on the layout of run 021" gives what each remedy tried gave.
 
 .. list-table::
    :header-rows: 1
@@ -211,78 +211,78 @@ The table compares the final layout of run 020 (commit e453f7d, after the ECO st
      - Result
    * - ingress write 0
      - 216
-     - 30 / 94
-     - M4 28%, M2 21%, M6 20%, M3 17%, M5 13%
+     - 33 / 102
+     - M4 26%, M6 20%, M5 20%, M2 18%, M3 14%
      - fail
    * - ingress write 1
      - 216
-     - 68 / 148
-     - M5 34%, M6 18%, M4 15%, M3 12%, M7 12%, M2 10%
+     - 79 / 179
+     - M5 32%, M6 21%, M7 13%, M4 13%, M3 11%, M2 9%
      - fail
    * - ingress write 2
      - 216
-     - 37 / 82
-     - M4 25%, M5 22%, M3 18%, M2 17%, M6 13%, M7 5%
+     - 26 / 79
+     - M3 25%, M4 23%, M2 19%, M5 15%, M6 14%
      - fail
    * - ingress write 3
      - 216
-     - 36 / 196
-     - M3 22%, M4 19%, M6 19%, M5 18%, M2 15%, M7 6%
+     - 52 / 174
+     - M6 31%, M4 19%, M3 18%, M5 14%, M2 12%, M7 6%
      - fail
    * - bank write
      - 1024
-     - 36 / 46
-     - M7 50%, M5 40%, M3 5%
+     - 37 / 46
+     - M7 56%, M5 34%, M3 5%
      - pass
    * - bank read
      - 1024
-     - 124 / 268
-     - M5 29%, M6 27%, M3 13%, M7 12%, M4 11%, M2 8%
-     - pass
+     - 126 / 260
+     - M5 27%, M6 24%, M7 13%, M4 13%, M3 12%, M2 10%
+     - fail
    * - egress read 0
      - 128
-     - 149 / 230
-     - M4 33%, M2 30%, M6 17%, M3 11%, M5 7%
+     - 145 / 222
+     - M4 36%, M6 25%, M2 21%, M5 9%, M3 7%
      - pass
    * - egress read 1
      - 128
-     - 130 / 227
-     - M4 39%, M2 28%, M6 19%, M3 7%, M5 5%
+     - 122 / 208
+     - M4 39%, M6 26%, M2 21%, M5 7%, M3 5%
      - pass
    * - egress read 2
      - 128
-     - 66 / 136
-     - M4 34%, M5 23%, M6 15%, M2 14%, M3 12%
+     - 53 / 114
+     - M4 34%, M5 27%, M3 14%, M6 12%, M2 11%
      - pass
    * - egress read 3
      - 128
-     - 108 / 159
-     - M5 48%, M3 16%, M7 15%, M4 10%, M2 6%
+     - 103 / 164
+     - M5 51%, M3 19%, M7 16%, M4 6%
      - pass
    * - lookup request 0
      - 49
-     - 46 / 239
-     - M6 48%, M5 29%, M4 21%
+     - 74 / 107
+     - M5 58%, M7 19%, M6 13%, M4 9%
      - pass
    * - lookup request 1
      - 49
-     - 129 / 323
-     - M5 56%, M7 18%, M6 17%, M4 8%
+     - 78 / 139
+     - M5 55%, M7 17%, M6 16%, M4 11%
      - pass
    * - lookup request 2
      - 49
-     - 230 / 262
-     - M6 66%, M4 23%, M5 7%
+     - 232 / 268
+     - M4 51%, M6 36%, M5 9%
      - pass
    * - lookup request 3
      - 49
-     - 135 / 158
-     - M5 62%, M7 30%
+     - 91 / 128
+     - M5 71%, M7 21%
      - pass
    * - table read
      - 161
-     - 24 / 83
-     - M5 37%, M3 32%, M4 16%, M7 11%
+     - 24 / 77
+     - M3 34%, M5 33%, M4 16%, M7 12%
      - pass
 
 The detours of run 011 were not routing detours. The repair on global routes had hung loads beside the source on the far end of a repeater chain, and the path to them therefore ran out to the far loads and back. The route stage now moves such loads back up their chains (run 012).

@@ -3,7 +3,7 @@ Rosella-MFE integration
 
 The ``mfe`` block is the mesh backhaul forwarding engine of the tri-band Wi-Fi 7 access point SoC. It is one hardened ASAP7 level of 317.628 x 211.680 um with one clock at 1.0 GHz, one supply pair and 23 SRAMs. Its final layout (run 020, RTL and flow of commit e453f7d) contains 160,624 cells. Each figure below names the run it comes from.
 
-The layout of run 020 holds the mends of the ports made after release 1.1 and the urgent write streams of the bank arbitration. It is not signed off: the whole sign-off run on it (run 020) ended SIGNOFF OPEN, with every group passed but the line-rate goal, and its line rate (99.780% against 100%), its bus plan check (11 of 15 buses) and its starting utilization (53.6% of the fixed outline) stand in ``signoff/pending``. Its pins keep the edges and segments of release 1.1 and moved within their segments, so a top level must read the new abstract and timing models. Release 1.1 (tag ``v1.1``, commit dc48ecc, release run 017) is the last signed-off release, and release 1.0 (tag ``v1.0``, commit d184066, release run 014) the one before it.
+The layout of run 021 holds the mends of the ports made after release 1.1, the urgent write streams and the line-rate mends of the bank schedule, the queue heads and the egress. The whole sign-off run on it (run 021) ended SIGNOFF PASS, with the line-rate goal at 100%. It is not released, because the project's bus plan check passes only 10 of its 15 buses, and that and the starting utilization (55.7% of the fixed outline) stand in ``signoff/pending``. Its pins keep the edges and segments of release 1.1 and moved within their segments, so a top level must read the new abstract and timing models. Its egress input buffers hold 12 words, so an egress holds up to 15 words ahead of its port. Release 1.1 (tag ``v1.1``, commit dc48ecc, release run 017) is the last signed-off release, and release 1.0 (tag ``v1.0``, commit d184066, release run 014) the one before it.
 
 The abstract and the two timing models are committed. ``make views`` writes the rest to ``build/mfe/views`` from the final layout and reads the abstract and models back in a fresh session.
 
@@ -337,14 +337,14 @@ The share of the block in the IR-drop budget is 3% of static drop on each rail, 
      - Run
    * - ``VDD``
      - 3%
-     - 1.68% (11.8 mV)
-     - link memory (``u_bufmgr.u_link.u_macro``)
-     - 020
+     - 1.67% (11.7 mV)
+     - not read from run 021's report
+     - 021
    * - ``VSS``
      - 3%
      - 1.25% (8.75 mV)
-     - neighbor table (``u_lookup.u_neighbor_hi.u_macro``)
-     - 020
+     - not read from run 021's report
+     - 021
 
 The analysis is static. Its power comes from the workload of the sign-off command on the final netlist, with the SRAM power figures below. The drop is therefore an estimate as well.
 
@@ -377,7 +377,7 @@ The sign-off adds a fixed figure at 1 GHz for each SRAM to what the SRAM librari
      - 1.0
      - 2.0
 
-The split below is that of the sign-off run 019 on the layout of run 018, from its workload at TT in the func mode. The sign-off run 020 on the present layout gave a total of 213.2 mW, and its split was not taken.
+The split below is that of the sign-off run 019 on the layout of run 018, from its workload at TT in the func mode. The sign-off run 021 on the present layout gave a total of 216.7 mW, and its split was not taken.
 
 .. list-table::
    :header-rows: 1
@@ -407,23 +407,23 @@ Timing results
      - Value
      - Run
    * - setup WNS, func, SS
-     - +19.3 ps, TNS 0
-     - 020
+     - +9.2 ps, TNS 0
+     - 021
    * - hold WNS, func, SS
-     - +29.9 ps
-     - 020
+     - +28.7 ps
+     - 021
    * - hold WNS, func, FF
-     - +12.3 ps
-     - 020
+     - +11.9 ps
+     - 021
    * - slew and capacitance violations
      - 0
-     - 020
+     - 021
    * - worst setup slack of the sign-off, func, SS
-     - +16.7 ps
-     - 020
+     - +9.0 ps
+     - 021
    * - worst hold slack of the sign-off, func, FF
-     - +12.0 ps
-     - 020
+     - +11.7 ps
+     - 021
 
 The flow's figures are those of the router's extraction after the post-route ECO stage. The sign-off figures are the worst over both modes and every corner.
 

@@ -4,46 +4,45 @@ Rosella-MFE is the mesh backhaul forwarding engine of a tri-band Wi-Fi 7 access 
 
 ![Routed block](doc/images/mfe_routed.png)
 
-The picture shows the final layout of run 020: two rows of SRAMs about the spine, the 16 packet banks in facing pairs with their write multiplexers on a line at the middle of the spine, the neighbor tables under the top M8 straps by the north edge, each port's logic and write station in a strip along its pins (ports 0 and 1 west, port 2 east, port 3 south), and the signal wiring on M2 to M7 under the M8 and M9 grid. `doc/images/mfe_placed.png` is the placed block.
+The picture shows the final layout of run 021: two rows of SRAMs about the spine, the 16 packet banks in facing pairs with their write multiplexers on a line at the middle of the spine, the neighbor tables under the top M8 straps by the north edge, each port's logic and write station in a strip along its pins (ports 0 and 1 west, port 2 east, port 3 south), and the signal wiring on M2 to M7 under the M8 and M9 grid. `doc/images/mfe_placed.png` is the placed block.
 
 ## Status
 
-The RTL at the head of main mends four defects at the ports of release 1.1 (a header window of 64 bytes, strict priority at the start of an egress frame, idle cycles of a backlogged egress between frames, and single lost ingress cycles at line rate), and makes a write stream urgent once its word 0 has been refused 4 cycles in a row, which bounds a held ingress `tready` at 246 cycles (`doc/specification.rst`, section Throughput). Its layout (run 020) went through the whole sign-off command in both modes at every corner (`runs/020_urgent_write_streams.rst`). The verdict is SIGNOFF OPEN: 28 groups passed, and the one open item is the line-rate goal, which `signoff/pending` lists. The layout is therefore not signed off. Three items stand in `signoff/pending`:
+The RTL at the head of main keeps every port at line rate for subframes and MSDUs of 64 bytes or more. A write stream opens each item on a clear bank of its own class, a read stream that runs low on words is ranked first at its bank, each queue holds its second descriptor, the egress input buffer holds 12 words, and the egress chooses its next frame once at most 18 words of the frame before are left (Rosella-MFE specification, sections Bank arbitration, Bank schedule, Buffer manager to egress and Read stream to egress). A held ingress `tready` stays bounded at 246 cycles (same, section Throughput). Its layout (run 021) went through the whole sign-off command in both modes at every corner (record "Run 021: line rate at every port, its layout and the whole sign-off"). The verdict is SIGNOFF PASS: 29 groups passed, the line-rate goal among them at 100%. The layout is therefore signed off by the sign-off command, but the project's own bus plan check still fails, so no release was made. Two items stand in `signoff/pending`:
 
-- the line rate (`bench_line_rate_pct`) is 99.780%, against 100.0: every ingress port takes every word, but the backlogged host egress loses 11 of 5,000 cycles;
-- the bus plan check passes 11 of the 15 buses, because ingress write 0, 1 and 3 each have a few nets routed beyond the detour bound and one station register of write stream 2 lies outside its strip;
-- the starting utilization is 53.6% of the outline fixed at RTL freeze at 50.0%, because the mends added cells to the fixed outline; the floorplan check reports it apart as listed.
+- the bus plan check passes 10 of the 15 buses, because ingress write 0 to 3 each have a few nets routed beyond the detour bound, 160 station registers of write stream 2 stand inside the array's span, and one hub register stands just outside the spine; trials of remedies are recorded in "Run 022: bus plan trials on the layout of run 021", and none met setup, slew and the bus plan at once;
+- the starting utilization is 55.7% of the outline fixed at RTL freeze at 50.0%, because the mends added cells to the fixed outline; the floorplan check reports it apart as listed.
 
-The pins keep their edges and segments but moved within their segments, so the abstract and timing models in `views/` differ from those of release 1.1. The own checks other than the bus plan pass on the layout of run 020 (`make own-checks`, run 020).
+The abstract and timing models in `views/` are those of run 021 and differ from those of release 1.1. The own checks other than the bus plan pass on the layout of run 021 (`make own-checks`, run 021).
 
 Release 1.1 (commit `dc48ecc`, tag `v1.1`, release run 017) is the last signed-off release: SIGNOFF PASS in both modes at every corner with every own check passing. Release 1.0 (commit `d184066`, tag `v1.0`, release run 014) holds the earlier layout of run 012.
 
 ## Targets and results
 
-Each figure names its run and commit. Run 020 laid out the RTL with urgent write streams with the flow of release 1.1 unchanged and ran the whole sign-off on that layout (commit `e453f7d`). Release 1.1 (run 017) holds the last signed-off figures.
+Each figure names its run and commit. Run 021 laid out the RTL of the line-rate mends with the flow of release 1.1 unchanged and ran the whole sign-off on that layout (commit `dd9b7e2`). Release 1.1 (run 017) holds the last signed-off figures.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF OPEN: 28 groups passed, the line-rate goal is open and listed in `signoff/pending` | 020 | `e453f7d` |
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | worst setup slack +16.7 ps (func, SS) in the sign-off's slack check (36 of 36 items), and +19.3 ps at SS in the flow after the ECO stage | 020 | `e453f7d` |
-| Hold at SS and FF | 8 ps uncertainty | worst hold slack +12.0 ps (FF) in the sign-off, and +29.9 ps at SS and +12.3 ps at FF in the flow after the ECO stage | 020 | `e453f7d` |
-| Cells | about 50,000, with 118,000 planned in the limits as the size of the frozen synthesis | 134,013 cells and 25,098 flops after synthesis, 160,624 in the final layout | 020 | `e453f7d` |
+| Sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS: 29 groups passed, the line-rate goal at 100% | 021 | `dd9b7e2` |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | worst setup slack +9.0 ps (func, SS) in the sign-off's slack check (36 of 36 items), and +9.2 ps at SS in the flow after the ECO stage | 021 | `dd9b7e2` |
+| Hold at SS and FF | 8 ps uncertainty | worst hold slack +11.7 ps (FF) in the sign-off, and +28.7 ps at SS and +11.9 ps at FF in the flow after the ECO stage | 021 | `dd9b7e2` |
+| Cells | about 50,000, with 118,000 planned in the limits as the size of the frozen synthesis | 140,359 cells and 27,154 flops after synthesis, 24,406 um2 of cells in the final layout | 021 | `dd9b7e2` |
 | Header window | 48 to 64 bytes, nearest 50,000 cells | 48 bytes (116,736 cells at the first synthesis, against 118,168 at 56 and 117,784 at 64); the parser cases pass at 56 and 64 (`make bench-window`) | 001, 018 | `18ad0d8`, `d4a419e` |
-| Outline and utilization | 3:2 at 50% starting utilization, fixed at RTL freeze | die 317.628 x 211.680 um (67,236 um2), fixed at RTL freeze at 50.0%; the present RTL fills it to 53.6% at the floorplan and 57.5% final | 020 | `e453f7d` |
-| Routing | no overflow, no violations, signals on M1 to M7 | 0 violations after detailed route and the ECO | 020 | `e453f7d` |
-| Clock tree | skew and insertion delay measured at every corner | SS 314.2 to 334.9 ps (skew 20.6 ps), FF 190.4 to 211.3 ps (skew 20.9 ps) over 25,121 clock pins | 020 | `e453f7d` |
-| Line rate | 100% on every port, in each direction | 99.780% (`line_rate_pct`, the host egress with 11 of 5,000 cycles lost while backlogged); every ingress port 100.000%. Listed in `signoff/pending` | 020 | `e453f7d` |
-| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`) on the RTL, and 17 in each of the four seeds of `+test=latency` on the final netlist | 020 | `e453f7d` |
-| SLVT share | at most 35% of cells | 16.5% of the cells of the final layout | 020 | `e453f7d` |
-| IR drop | at most 3% per rail | 1.68% VDD (11.8 mV) and 1.25% VSS (8.75 mV), static, at 213.2 mW | 020 | `e453f7d` |
-| DRC and LVS | no error class beyond a stock block's | DRC passed on 141 of 704 windows with the default draw, LVS passed | 020 | `e453f7d` |
-| Bus plan | every bus between the port edges, tables and bank array checked against the layout | 11 of 15 buses pass; ingress write 0, 1 and 3 fail the detour bound and ingress write 2 has a station register outside its strip (`doc/bus_plan.rst`). Listed in `signoff/pending` | 020 | `e453f7d` |
+| Outline and utilization | 3:2 at 50% starting utilization, fixed at RTL freeze | die 317.628 x 211.680 um (67,236 um2), fixed at RTL freeze at 50.0%; the present RTL fills it to 55.7% at the floorplan and 58.4% placed | 021 | `dd9b7e2` |
+| Routing | no overflow, no violations, signals on M1 to M7 | 0 violations after detailed route and the ECO | 021 | `dd9b7e2` |
+| Clock tree | skew and insertion delay measured at every corner | not measured on the layout of run 021, whose targets check had not run; run 020 gave skew 20.6 ps at SS and 20.9 ps at FF | 020 | `e453f7d` |
+| SLVT share | at most 35% of cells | not measured on the layout of run 021; 16.5% of the cells of run 020's final layout | 020 | `e453f7d` |
+| Line rate | 100% on every port, in each direction | 100% (`bench_line_rate_pct`) in the sign-off's bench, and the bench's cases of lost cycles at the ports pass | 021 | `dd9b7e2` |
+| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`) on the RTL | 021 | `dd9b7e2` |
+| IR drop | at most 3% per rail | 1.67% VDD (11.7 mV) and 1.25% VSS (8.75 mV), static, at 216.7 mW | 021 | `dd9b7e2` |
+| DRC and LVS | no error class beyond a stock block's | DRC passed on 141 of 704 windows with the default draw, LVS passed | 021 | `dd9b7e2` |
+| Bus plan | every bus between the port edges, tables and bank array checked against the layout | 10 of 15 buses pass; ingress write 0 to 3 fail the detour bound, and station registers of write stream 2 and one hub register lie on the wrong side of the array's edge (Bus plan, section Routed result). Listed in `signoff/pending` | 021 | `dd9b7e2` |
 
 ## Closed and open
 
 Closed: the specification, the Murphi models of the sequence remap, the model check of the bank crossbar, the RTL of every unit, the testbench and reference model, the constraints in both modes, synthesis, the fixed outline, floorplan and placement with 16 stitched and balanced scan chains and a scan enable buffer tree, the clock tree with the SRAM clock pins on the register tree, global and detailed routing, the post-route ECO stage, fill and the GDS, the hand-off views, equivalence of the placed netlist with the RTL, and release 1.1 (run 017).
 
-Open: the three rows of `signoff/pending` (line rate, bus plan and starting utilization), and a release of the layout of run 020, which needs them closed. The bound of 246 cycles on a held ingress `tready` is a sum of worst cases, of which the crossbar proof covers the bank wait only; the longest run seen is 19 cycles. The SRAMs have typical timing views only, so every path that touches them is an estimate, and power and IR drop rest on estimated SRAM figures (`doc/integration.rst`).
+Open: the two rows of `signoff/pending` (bus plan and starting utilization), and a release of the layout of run 021, which needs them closed. The bound of 246 cycles on a held ingress `tready` is a sum of worst cases, of which the crossbar proof covers the bank wait only; the longest run seen is 19 cycles. The SRAMs have typical timing views only, so every path that touches them is an estimate, and power and IR drop rest on estimated SRAM figures (`doc/integration.rst`).
 
 ## Hand-off views
 
