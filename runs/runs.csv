@@ -17,4 +17,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,cell_a
 018,d4a419e,eco,17.5,0,12.6,0,0,156339,,57.0,018_port_mends.rst
 019,e076891,signoff,13.0,0,12.0,,0,156339,22554,57.0,019_closing_signoff_run.rst
 020,e453f7d,signoff,16.7,0,12.0,,0,160624,22853,57.5,020_urgent_write_streams.rst
-021,dd9b7e2,signoff,9.0,0,11.7,,0,,24406,58.4,021_line_rate_mends.rst
+021,dd9b7e2,signoff,9.0,0,11.7,,0,169425,24406,59.9,021_line_rate_mends.rst

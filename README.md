@@ -28,10 +28,10 @@ Each figure names its run and commit. Run 021 laid out the RTL of the line-rate 
 | Hold at SS and FF | 8 ps uncertainty | worst hold slack +11.7 ps (FF) in the sign-off, and +28.7 ps at SS and +11.9 ps at FF in the flow after the ECO stage | 021 | `dd9b7e2` |
 | Cells | about 50,000, with 118,000 planned in the limits as the size of the frozen synthesis | 140,359 cells and 27,154 flops after synthesis, 24,406 um2 of cells in the final layout | 021 | `dd9b7e2` |
 | Header window | 48 to 64 bytes, nearest 50,000 cells | 48 bytes (116,736 cells at the first synthesis, against 118,168 at 56 and 117,784 at 64); the parser cases pass at 56 and 64 (`make bench-window`) | 001, 018 | `18ad0d8`, `d4a419e` |
-| Outline and utilization | 3:2 at 50% starting utilization, fixed at RTL freeze | die 317.628 x 211.680 um (67,236 um2), fixed at RTL freeze at 50.0%; the present RTL fills it to 55.7% at the floorplan and 58.4% placed | 021 | `dd9b7e2` |
+| Outline and utilization | 3:2 at 50% starting utilization, fixed at RTL freeze | die 317.628 x 211.680 um (67,236 um2), fixed at RTL freeze at 50.0%; the present RTL fills it to 55.7% at the floorplan and 59.9% final | 021 | `dd9b7e2` |
 | Routing | no overflow, no violations, signals on M1 to M7 | 0 violations after detailed route and the ECO | 021 | `dd9b7e2` |
-| Clock tree | skew and insertion delay measured at every corner | not measured on the layout of run 021, whose targets check had not run; run 020 gave skew 20.6 ps at SS and 20.9 ps at FF | 020 | `e453f7d` |
-| SLVT share | at most 35% of cells | not measured on the layout of run 021; 16.5% of the cells of run 020's final layout | 020 | `e453f7d` |
+| Clock tree | skew and insertion delay measured at every corner | SS 332.6 to 351.6 ps (skew 19.0 ps), FF 198.3 to 215.9 ps (skew 17.6 ps) over 27,177 clock pins | 021 | `dd9b7e2` |
+| SLVT share | at most 35% of cells | 13.4% of the 169,425 cells of the final layout | 021 | `dd9b7e2` |
 | Line rate | 100% on every port, in each direction | 100% (`bench_line_rate_pct`) in the sign-off's bench, and the bench's cases of lost cycles at the ports pass | 021 | `dd9b7e2` |
 | Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`) on the RTL | 021 | `dd9b7e2` |
 | IR drop | at most 3% per rail | 1.67% VDD (11.7 mV) and 1.25% VSS (8.75 mV), static, at 216.7 mW | 021 | `dd9b7e2` |
