@@ -13,7 +13,7 @@ The RTL at the head of main keeps every port at line rate for subframes and MSDU
 - the bus plan check passes 10 of the 15 buses, because ingress write 0 to 3 each have a few nets routed beyond the detour bound, 160 station registers of write stream 2 stand inside the array's span, and one hub register stands just outside the spine; trials of remedies are recorded in "Run 022: bus plan trials on the layout of run 021", and none met setup, slew and the bus plan at once;
 - the starting utilization is 55.7% of the outline fixed at RTL freeze at 50.0%, because the mends added cells to the fixed outline; the floorplan check reports it apart as listed.
 
-The abstract and timing models in `views/` are those of run 021 and differ from those of release 1.1. The own checks other than the bus plan pass on the layout of run 021 (`make own-checks`, run 021).
+The abstract and timing models in `views/` are those of run 021 and differ from those of release 1.1. On the layout of run 021 the scan shift, the reset simulations and the targets check of `make own-checks` pass, and the bus plan check fails as listed.
 
 Release 1.1 (commit `dc48ecc`, tag `v1.1`, release run 017) is the last signed-off release: SIGNOFF PASS in both modes at every corner with every own check passing. Release 1.0 (commit `d184066`, tag `v1.0`, release run 014) holds the earlier layout of run 012.
 
