@@ -204,6 +204,9 @@ module mfe_tb;
   int register_gap;
   int register_idle;
   int register_latency_max;
+  bit table_reads_on;
+  bit table_reads_busy;
+  int table_reads_done[3];
 
   // reset observation
   localparam int RESET_LAG = 2;
@@ -2864,6 +2867,133 @@ module mfe_tb;
     clear_counters();
   endtask
 
+  // an A-MSDU of 10 to 30 subframes of Length 50 with a random TID, each subframe to a random next hop of the
+  // egress other than the one before, so that every radio frame holds one item of 12 words
+  function automatic ingress_job frame_change_job(input int port, input int egress);
+    ingress_job job;
+    mac_header_t header;
+    int station;
+    int tid;
+    int count;
+    int hop;
+    station = 20 * port + 11;
+    tid = $urandom_range(7, 0);
+    job = new_job(station);
+    header = qos_header(1'b1, tid, take_sequence(station, tid));
+    put_header(job.bytes, header);
+    count = $urandom_range(30, 10);
+    hop = $urandom_range(3, 0);
+    for (int i = 0; i < count; i++) begin
+      hop = (hop + $urandom_range(3, 1)) % 4;
+      put_subframe(job.bytes, hop_da(egress, hop), source_of(port, i), 50, 20, i % 3, new_tag(), i + 1 < count);
+    end
+    return job;
+  endfunction
+
+  // register reads of the sequence and neighbor tables while table_reads_on is set
+  // kinds picks SEND (bit 0), RECEIVED (bit 1) and neighbor entries (bit 2), and with an interval of 0 each read
+  // follows the one before
+  task automatic table_reads(input int kinds, input int interval);
+    register_request request;
+    longint next_start;
+    int kind;
+    int neighbor;
+    int address;
+    logic [31:0] expected;
+
+    next_start = cycle;
+    while (table_reads_on) begin
+      if (cycle < next_start) begin
+        @(posedge clk);
+        continue;
+      end
+      next_start = cycle + interval;
+      do kind = $urandom_range(2, 0); while (!kinds[kind]);
+      neighbor = $urandom_range(15, 0);
+      case (kind)
+        0: address = 16'ha00 + 8 * neighbor + $urandom_range(7, 0);
+        1: address = 16'h800 + 8 * neighbor + $urandom_range(7, 0);
+        default: address = 16'h200 + 2 * neighbor;
+      endcase
+      request = queue_request(1'b0, address, 32'h0);
+      while (!request.done) @(posedge clk);
+      table_reads_done[kind]++;
+
+      // sequence entries move with the traffic, so only their unstored bits are judged
+      case (kind)
+        0: if (request.read_data[31:12] !== 0) fail($sformatf("SEND entry %03x reads %08x under traffic", address, request.read_data));
+        1: if (request.read_data[31:16] !== 0 || request.read_data[14:12] !== 0) begin
+          fail($sformatf("RECEIVED entry %03x reads %08x under traffic", address, request.read_data));
+        end
+        default: begin
+          expected = model.read_register(address);
+          if (request.read_data !== expected) begin
+            fail($sformatf("neighbor entry %03x reads %08x under traffic, expected %08x", address, request.read_data, expected));
+          end
+        end
+      endcase
+    end
+    table_reads_busy = 1'b0;
+  endtask
+
+  // every port at full rate as in full_rate_case, with one item to a radio frame, while the register port reads
+  // the tables that the egress headers, the lookup and the duplicate check use
+  // every egress is held for the first cycles of each window, because an egress that has just caught up may take
+  // the time a new frame needs, and only a backlogged one is judged here
+  task automatic table_read_case(input string what, input int kinds, input int interval, input int windows,
+                                 input int cycles, input int hold, input int salt);
+    int egress_of[PORTS];
+    longint start;
+    int changes;
+    int frames_before[PORTS];
+
+    drain(4000);
+    void'($urandom(seed * 7919 + salt));
+    egress_of = '{1, 2, 0, HOST_PORT};
+    reg_write(16'h005, 252);
+    for (int q = 0; q < QUEUES; q++) reg_write(16'h020 + q, 252);
+    foreach (table_reads_done[k]) table_reads_done[k] = 0;
+    changes = 0;
+    open_case_window();
+    for (int window = 0; window < windows; window++) begin
+      for (int e = 0; e < HOST_PORT; e++) frames_before[e] = egress_frames[e];
+      ready_strict = 1'b1;
+      for (int e = 0; e < PORTS; e++) ready_hold[e] = hold > 0;
+      start = cycle;
+      table_reads_on = 1'b1;
+      table_reads_busy = 1'b1;
+      fork
+        table_reads(kinds, interval);
+      join_none
+      while (cycle < start + cycles) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (jobs[p].size() == 0) send(p, frame_change_job(p, egress_of[p]));
+        end
+        @(posedge clk);
+        if (cycle == start + hold) for (int e = 0; e < PORTS; e++) ready_hold[e] = 1'b0;
+      end
+      while (!ingress_idle()) @(posedge clk);
+      ready_strict = 1'b0;
+
+      // the reads go on until the backlog has left
+      wait_items_left(what, 10000);
+      table_reads_on = 1'b0;
+      while (table_reads_busy) @(posedge clk);
+      for (int e = 0; e < HOST_PORT; e++) changes += egress_frames[e] - frames_before[e] - 1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (ready_drops[p] > 0) fail($sformatf("%s: ingress %0d tready low with tvalid high in %0d cycles", what, p, ready_drops[p]));
+    end
+    close_case_window(what);
+    $display("%s: %0d windows of %0d cycles, %0d frame changes on egress ports 0 to 2, %0d SEND, %0d RECEIVED and %0d neighbor reads, %0d egress cycles lost",
+             what, windows, cycles, changes, table_reads_done[0], table_reads_done[1], table_reads_done[2], lost_egress.size());
+    drain(10000);
+    reg_write(16'h005, 172);
+    for (int q = 0; q < QUEUES; q++) reg_write(16'h020 + q, 96);
+    check_counters(1'b1);
+    clear_counters();
+  endtask
+
   task automatic test_aggregation();
     ingress_job job;
     mac_header_t header;
@@ -3017,6 +3147,8 @@ module mfe_tb;
     header_contention_case(4);
     full_rate_case("A-MSDUs at full rate", 1'b0, 2, 2000, 200, 292);
     full_rate_case("MSDUs at full rate", 1'b1, 2, 2000, 200, 293);
+    table_read_case("table reads one after another", 7, 0, 3, 1200, 200, 294);
+    table_read_case("SEND reads every 10 cycles", 1, 10, 2, 1200, 200, 295);
     end_test(1'b1);
   endtask
 
@@ -3064,6 +3196,8 @@ module mfe_tb;
     register_gap = 1;
     register_idle = 0;
     register_latency_max = 0;
+    table_reads_on = 1'b0;
+    table_reads_busy = 1'b0;
     reset_low_cycles = 0;
     rise_edges = 0;
     reset_seen = 1'b0;
