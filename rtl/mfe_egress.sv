@@ -115,20 +115,19 @@ module mfe_egress
 
   logic [1:0]  read_count;
   logic [2:0]  state;
-  logic        header_waiting;
-  logic        header_slot;
+  logic [1:0]  answer_slot;
 
-  // frame records, one being sent and one collected
+  // frame records, one being sent and up to two collected
   logic [1:0]        record_count;
-  logic              record_write;
-  logic              record_read;
-  logic [1:0][14:0]  record_user;
-  logic [1:0][2:0]   record_tid;
-  logic [1:0]        record_amsdu;
-  logic [1:0]        record_msdu;
-  logic [1:0][47:0]  record_address;
-  logic [1:0][11:0]  record_sequence;
-  logic [1:0]        record_ready;
+  logic [1:0]        record_write;
+  logic [1:0]        record_read;
+  logic [2:0][14:0]  record_user;
+  logic [2:0][2:0]   record_tid;
+  logic [2:0]        record_amsdu;
+  logic [2:0]        record_msdu;
+  logic [2:0][47:0]  record_address;
+  logic [2:0][11:0]  record_sequence;
+  logic [2:0]        record_ready;
 
   // items issued and not yet sent, first of a frame or appended
   logic [INFO_ITEMS-1:0] info_first;
@@ -167,6 +166,7 @@ module mfe_egress
   logic        appendable;
   logic        room;
   logic        read_ending;
+  logic        third_record;
   logic        give_way;
   logic        can_start;
   logic        start_queued;
@@ -194,8 +194,14 @@ module mfe_egress
     read_ending = read_count == 2'd0 || (read_count == 2'd1 && !read_item_valid && read_near_end[state == STATE_BODY]);
     // an open frame whose queue is empty then gives way to another queue
     give_way = read_ending && ((eligible | head_waiting) & frame_queue) == 4'd0 && (eligible | head_waiting) != 4'd0;
-    can_start = init_done && (!frame_open || give_way) && read_ending && record_count < 2'd2 && room
-                && (HOST || (!header_request_valid && !header_waiting));
+    // a radio egress may also choose while a collected frame waits behind the
+    // one being sent, so that a header answer has more than one short frame to
+    // arrive in; only once the frame being sent is in its body, since neither
+    // MAC header is in the word count
+    third_record = !HOST && record_count == 2'd2 && state == STATE_BODY && !read_item_valid && read_count != 2'd2
+                   && read_near_end[1];
+    can_start = init_done && (!frame_open || give_way) && room && (HOST || !header_request_valid)
+                && ((read_ending && record_count < 2'd2) || third_record);
     start_queued = can_start && !egress_idle && pick_ready;
     start = start_queued || handover_valid;
     append = frame_open && !frame_waiting && eligible[frame_ac] && appendable && room && !close_now;
@@ -295,17 +301,11 @@ module mfe_egress
   always_ff @(posedge clk) begin
     if (reset) begin
       header_request_valid <= 1'b0;
-      header_waiting <= 1'b0;
     end else begin
       if (start && !HOST) begin
         header_request_valid <= 1'b1;
       end else if (header_request_ready) begin
         header_request_valid <= 1'b0;
-      end
-      if (header_request_valid && header_request_ready) begin
-        header_waiting <= 1'b1;
-      end else if (header_response_valid) begin
-        header_waiting <= 1'b0;
       end
     end
   end
@@ -314,30 +314,40 @@ module mfe_egress
     if (start) begin
       header_request_neighbor <= chosen.neighbor;
       header_request_tid <= chosen.tid;
-      header_slot <= record_write;
     end
   end
 
   // frame records
   logic frame_end;
 
+  // answers return in the order of the requests, so each belongs to the
+  // oldest record still without one
+  always_comb begin
+    answer_slot = record_read;
+    for (int step = 0; step < 2; step++) begin
+      if (record_ready[answer_slot]) begin
+        answer_slot = answer_slot == 2'd2 ? 2'd0 : answer_slot + 2'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       record_count <= 2'd0;
-      record_write <= 1'b0;
-      record_read <= 1'b0;
-      record_ready <= 2'b00;
+      record_write <= 2'd0;
+      record_read <= 2'd0;
+      record_ready <= 3'b000;
     end else begin
       record_count <= record_count + {1'b0, start} - {1'b0, frame_end};
       if (start) begin
-        record_write <= !record_write;
+        record_write <= record_write == 2'd2 ? 2'd0 : record_write + 2'd1;
         record_ready[record_write] <= HOST;
       end
       if (frame_end) begin
-        record_read <= !record_read;
+        record_read <= record_read == 2'd2 ? 2'd0 : record_read + 2'd1;
       end
       if (header_response_valid) begin
-        record_ready[header_slot] <= 1'b1;
+        record_ready[answer_slot] <= 1'b1;
       end
     end
   end
@@ -354,8 +364,8 @@ module mfe_egress
       record_msdu[record_write] <= chosen.kind == KIND_MSDU;
     end
     if (header_response_valid) begin
-      record_address[header_slot] <= header_response_address;
-      record_sequence[header_slot] <= header_response_sequence;
+      record_address[answer_slot] <= header_response_address;
+      record_sequence[answer_slot] <= header_response_sequence;
     end
   end
 

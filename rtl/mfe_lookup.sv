@@ -12,7 +12,7 @@ module mfe_lookup (
   output logic [4*2-1:0]  lookup_response_port,
   output logic [4*6-1:0]  lookup_response_neighbor,
 
-  // receiver address for egress headers, answered 3 cycles after it is taken
+  // receiver address for egress headers, answered 2 cycles after it is taken
   input  logic            address_request_valid,
   output logic            address_request_ready,
   input  logic [5:0]      address_request_neighbor,
@@ -49,34 +49,36 @@ module mfe_lookup (
     end
   end
 
-  // arbiter: parsers 0 to 3, header addresses 4, register port 5
-  logic [5:0] request;
-  logic [5:0] request_masked;
-  logic [5:0] grant;
-  logic [5:0] priority_mask;
+  // arbiter: parsers 0 to 3, register port 4
+  // header addresses stay out of the rotation, so that a parser waits behind
+  // at most four others and keeps up with its port; they take the neighbor
+  // table in the cycles that the request before leaves it free (stage 1)
+  logic [4:0] request;
+  logic [4:0] request_masked;
+  logic [4:0] grant;
+  logic [4:0] priority_mask;
   logic       take;
 
-  assign request = {register_request_valid, address_request_valid, lookup_request_valid} & {6{walk_done}};
+  assign request = {register_request_valid, lookup_request_valid} & {5{walk_done}};
   assign request_masked = request & priority_mask;
 
   always_comb begin
     if (|request_masked) begin
-      grant = request_masked & (~request_masked + 6'd1);
+      grant = request_masked & (~request_masked + 5'd1);
     end else begin
-      grant = request & (~request + 6'd1);
+      grant = request & (~request + 5'd1);
     end
   end
 
   assign take = |grant;
   assign lookup_request_ready = grant[3:0];
-  assign address_request_ready = grant[4];
-  assign register_request_ready = grant[5];
+  assign register_request_ready = grant[4];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       priority_mask <= '1;
     end else if (take) begin
-      priority_mask <= ~(grant | (grant - 6'd1));
+      priority_mask <= ~(grant | (grant - 5'd1));
     end
   end
 
@@ -113,15 +115,15 @@ module mfe_lookup (
   logic [63:0] way1_read;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign register_path = grant[5] & (register_request_table != TABLE_NEIGHBOR);
+  assign register_path = grant[4] & (register_request_table != TABLE_NEIGHBOR);
   assign way0_enable = !walk_done | (|grant[3:0]) | (register_path & (register_request_table != TABLE_WAY1));
   assign way1_enable = !walk_done | (|grant[3:0]) | (register_path & (register_request_table == TABLE_WAY1));
-  assign path_write = !walk_done | (grant[5] & register_request_write);
+  assign path_write = !walk_done | (grant[4] & register_request_write);
 
   always_comb begin
     if (!walk_done) begin
       path_address = walk_count;
-    end else if (grant[5]) begin
+    end else if (grant[4]) begin
       path_address = register_request_index;
     end else begin
       path_address = parser_set;
@@ -160,7 +162,6 @@ module mfe_lookup (
   // stage 1: tag compare, neighbor table access
   logic        stage1_valid;
   logic        stage1_lookup;
-  logic        stage1_address;
   logic        stage1_register;
   logic        stage1_write;
   logic [1:0]  stage1_table;
@@ -178,13 +179,12 @@ module mfe_lookup (
 
   always_ff @(posedge clk) begin
     stage1_lookup <= |grant[3:0];
-    stage1_address <= grant[4];
-    stage1_register <= grant[5];
+    stage1_register <= grant[4];
     stage1_write <= register_request_write;
     stage1_table <= register_request_table;
     stage1_port <= parser_port;
     stage1_da <= parser_da;
-    stage1_neighbor <= grant[4] ? address_request_neighbor : register_request_index[5:0];
+    stage1_neighbor <= register_request_index[5:0];
   end
 
   logic       way0_hit;
@@ -208,16 +208,20 @@ module mfe_lookup (
   logic        stage1_register_neighbor;
 
   assign stage1_register_neighbor = stage1_register & (stage1_table == TABLE_NEIGHBOR);
-  assign neighbor_enable = !walk_done | (stage1_valid & (stage1_lookup | stage1_address | stage1_register_neighbor));
+  assign address_request_ready = walk_done & !(stage1_valid & (stage1_lookup | stage1_register_neighbor));
+  assign neighbor_enable = !walk_done | (stage1_valid & (stage1_lookup | stage1_register_neighbor))
+                           | (address_request_valid & address_request_ready);
   assign neighbor_write = !walk_done | (stage1_valid & stage1_register_neighbor & stage1_write);
 
   always_comb begin
     if (!walk_done) begin
       neighbor_address = walk_count[5:0];
-    end else if (stage1_lookup) begin
+    end else if (stage1_valid & stage1_lookup) begin
       neighbor_address = hit_neighbor;
-    end else begin
+    end else if (stage1_valid & stage1_register_neighbor) begin
       neighbor_address = stage1_neighbor;
+    end else begin
+      neighbor_address = address_request_neighbor;
     end
   end
 

@@ -409,41 +409,36 @@ module mfe_seq_remap (
   end
 
   // header answer follows the lookup's address by its fixed latency
-  logic        flight1_valid;
-  logic [1:0]  flight1_port;
-  logic        flight2_valid;
-  logic [1:0]  flight2_port;
+  logic        flight_valid;
+  logic [1:0]  flight_port;
   logic [11:0] answer_sequence;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      flight1_valid <= 1'b0;
-      flight2_valid <= 1'b0;
+      flight_valid <= 1'b0;
       header_response_valid <= '0;
     end else begin
-      flight1_valid <= address_request_valid & address_request_ready;
-      flight2_valid <= flight1_valid;
+      flight_valid <= address_request_valid & address_request_ready;
       for (int port = 0; port < 3; port++) begin
-        header_response_valid[port] <= flight2_valid & (flight2_port == 2'(port));
+        header_response_valid[port] <= flight_valid & (flight_port == 2'(port));
       end
     end
   end
 
-  logic [11:0] flight2_sequence;
+  logic [11:0] flight_sequence;
 
   always_comb begin
-    flight2_sequence = '0;
+    flight_sequence = '0;
     for (int port = 0; port < 3; port++) begin
-      if (flight2_port == 2'(port)) begin
-        flight2_sequence = slot_sequence[port];
+      if (flight_port == 2'(port)) begin
+        flight_sequence = slot_sequence[port];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    flight1_port <= address_port;
-    flight2_port <= flight1_port;
-    answer_sequence <= flight2_sequence;
+    flight_port <= address_port;
+    answer_sequence <= flight_sequence;
   end
 
   assign header_response_sequence = {3{answer_sequence}};
