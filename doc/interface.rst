@@ -289,7 +289,7 @@ Bits 14:0 are constant over a frame. A frame with the abort bit set must be drop
 Order
 -----
 
-Items of one queue leave in the order in which their storing ended, except that an item handed to an idle egress (cut-through) leaves as soon as it is admitted. Items of one ingress MPDU for one queue therefore keep their order. There is no order between queues. An egress serves its queues by strict priority (AC 3 first) at the start of each frame and finishes the frame from the queue it started. It chooses the next frame at most 18 cycles with ``tready`` high before the last beat of the frame before it transfers, and every item stored by then takes part. A frame whose queue then holds no further item ends there if another queue holds an item, and otherwise stays open for subframes appended later.
+Items of one queue leave in the order in which their storing ended, except that an item handed to an idle egress (cut-through) leaves as soon as it is admitted. Items of one ingress MPDU for one queue therefore keep their order. There is no order between queues. An egress serves its queues by strict priority (AC 3 first) at the start of each frame and finishes the frame from the queue it started. It chooses the next frame at most 22 cycles with ``tready`` high before the last beat of the frame before it transfers, and every item stored by then takes part. A frame whose queue then holds no further item ends there if another queue holds an item, and otherwise stays open for subframes appended later.
 
 Where requests meet on one resource, the outcome is as follows.
 
