@@ -195,9 +195,9 @@ Ingress parser to lookup
      - lookup to parser
      - neighbor index
 
-A parser has at most one lookup outstanding. The arbiter takes at most one request a cycle from the four parsers and the register port, by rotating priority, so a request waits at most 4 cycles. A parser needs that bound, because at 64-byte subframes a fifth cycle of waiting stalls its port for a cycle. A request is taken in cycle t, and both path ways are read at the edge ending t. The tags are compared in t+1, and the neighbor table is read at the edge ending t+1. The answer is registered at the edge ending t+2 and is valid in t+3.
+A parser has at most one lookup outstanding. The arbiter rotates among the four parsers and a shared turn, so a parser waits at most 4 cycles. A parser needs that bound, because at 64-byte subframes a fifth cycle of waiting stalls its port for a cycle. The shared turn goes to the register port when it asks, which then also waits at most 4 cycles. A request is taken in cycle t, and both path ways are read at the edge ending t. The tags are compared in t+1, and the neighbor table is read at the edge ending t+1. The answer is registered at the edge ending t+2 and is valid in t+3.
 
-Receiver addresses for egress headers do not pass the arbiter. The sequence remap presents one at a time, and the lookup reads the neighbor table for it at the edge ending any cycle u in which the request taken in u-1 does not use that table (a parser's lookup or a register access to the neighbor table). The address is registered at the edge ending u+1 and is valid in u+2.
+Receiver addresses for egress headers take the neighbor table outside the rotation. The sequence remap presents one at a time, and the lookup reads the neighbor table for it at the edge ending any cycle u in which the request taken in u-1 does not use that table (a parser's lookup or a register access to the neighbor table). The address is registered at the edge ending u+1 and is valid in u+2. A shared turn that comes while an address waits and the register port does not ask grants nothing, which frees the table in the next cycle. The register port asks at most once in 7 cycles, so an address waits at most 10 cycles: up to 4 parser lookups, a register access, 4 more lookups and the turn.
 
 Ingress parser to sequence remap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -580,9 +580,9 @@ The egress tells its read stream which item to read next, and the read stream re
      - read stream to egress
      - decrement byte 7 or byte 1 of this word (radio ports only)
 
-The egress keeps a record for the frame it sends and for up to two frames chosen after it. With one record it chooses its next frame in the first cycle in which the read stream holds no item but one of the frame before and ``read_near_end`` shows few words of that frame left, bit 1 while the egress sends a frame body and bit 0 while it sends a MAC header. A radio egress with two records, the second of which has not begun, chooses once bit 1 is set while it sends the body of the first. The flag is a cycle old, so it is not used in the cycle in which the read stream takes an item. The egress takes the highest queue whose head is valid, and while a higher queue holds items whose head is still being read (``head_waiting``) it waits instead. An open frame whose queue shows no head and reads none is closed in that cycle when another queue holds an item. The words still to leave at the choice are at most 14 in the read stream and the input buffer or on the bus, 1 in the realigner, 3 in the skid and the output register and 4 of MAC header of the frame that has not begun, or 10, 1, 3 and 4 of MAC header of the frame being sent. This bounds the choice at 22 cycles with ``tready`` high before the last word of the frame before. A 12-word radio frame (4 words of MAC header and one 64-byte subframe) is thus chosen while the frame two ahead of it is still being sent.
+The egress keeps a record for the frame it sends and for up to two frames chosen after it. With one record it chooses its next frame in the first cycle in which the read stream holds no item but one of the frame before and ``read_near_end`` shows few words of that frame left, bit 1 while the egress sends a frame body and bit 0 while it sends a MAC header. A radio egress with two records, the second of which has not begun, chooses once bit 1 is set while it sends the body of the first. A radio egress chooses only once the answer to its last header request has come. The flag is a cycle old, so it is not used in the cycle in which the read stream takes an item. The egress takes the highest queue whose head is valid, and while a higher queue holds items whose head is still being read (``head_waiting``) it waits instead. An open frame whose queue shows no head and reads none is closed in that cycle when another queue holds an item. The words still to leave at the choice are at most 14 in the read stream and the input buffer or on the bus, 1 in the realigner, 3 in the skid and the output register and 4 of MAC header of the frame that has not begun, or 10, 1, 3 and 4 of MAC header of the frame being sent. This bounds the choice at 22 cycles with ``tready`` high before the last word of the frame before. A 12-word radio frame (4 words of MAC header and one 64-byte subframe) is thus chosen while the frame two ahead of it is still being sent.
 
-A radio egress raises its header request in the cycle after the choice, and may raise it before the answer to the request before has come. The send table takes it within 6 cycles, behind the other two radio egress ports and the register port at 2 cycles each, and the answer comes 2 cycles after the receiver address is read in a free cycle of the neighbor table (Ingress parser to lookup). It reaches the egress 4 cycles after the choice when nothing competes, and while the port streams 12-word frames the choice comes 16 or 17 cycles before the last word of the frame before. The free cycles of the neighbor table have no bound that holds for every arrival pattern. When all four parsers, the register port and the other radio egress ports ask within the same few cycles, an answer can come after the frame before has ended, and the port then idles.
+A radio egress raises its header request in the cycle after the choice. The send table takes it within 6 cycles, behind the other two radio egress ports and the register port at 2 cycles each, and the answer comes 2 cycles after the receiver address is read in a free cycle of the neighbor table, within 10 cycles (Ingress parser to lookup). The answer therefore reaches the egress 4 cycles after the choice when nothing competes and at most 20 cycles after it. While the port streams 12-word frames, the choice comes 12 to 17 cycles before the last word of the frame before, and 16 or more when the answer for the frame before came early. A port can therefore still idle before a frame when the other two radio egress ports, the register port and all four parsers ask in the cycles that delay its answer most. The line-rate cases of the testbench, with table reads of the register port one after another, show no such idle cycle.
 
 Egress to lookup and sequence remap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -597,7 +597,7 @@ Egress to lookup and sequence remap
    * - ``header_request_valid``, ``header_request_ready``
      - 1, 1
      - egress to sequence remap, ready combinational
-     - one request for each outgoing frame of a radio egress, which may come before the answer to the request before
+     - one request for each outgoing frame of a radio egress
    * - ``header_request_neighbor``, ``header_request_tid``
      - 6, 3
      - egress to sequence remap
@@ -611,7 +611,7 @@ Egress to lookup and sequence remap
      - sequence remap to egress
      - receiver address and sequence number
 
-The sequence remap takes the sequence number from the send table and the receiver address from the lookup, which reads the neighbor table for it in a free cycle. The answer is valid 3 cycles after the request was taken when the neighbor table is free. Each radio egress has one slot in the sequence remap, and its next request is taken once the address of the one before has been read, so answers return in the order of the requests.
+The sequence remap takes the sequence number from the send table and the receiver address from the lookup, which reads the neighbor table for it in a free cycle. The answer is valid 3 cycles after the request was taken when the neighbor table is free.
 
 Register port and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -702,7 +702,7 @@ Throughput
 
 All four ports move one word a cycle in each direction at once for subframes of 64 bytes or more and MSDUs without A-MSDU of 64 bytes or more. The lookup takes one request a cycle, twice the one decision every two cycles that the ports need, and reads receiver addresses for the radio egress ports, one each 12 cycles or more from each, in the cycles that leave the neighbor table free. Each sequence table serves one request every two cycles, against one request each 12 cycles or more from each port. A write or read stream may move two words a cycle, which covers the 9 cell words of a 68-byte subframe against its 8.5 port words. The link memory serves one write and one read every two cycles, against at most one of each for each item on each port. An egress that falls behind aggregates more subframes a frame, up to ``MAX_AMSDU``, and its header overhead therefore does not exceed that of the ingress.
 
-A parser holds a beat, and its port keeps ``tready`` low, only while that beat waits. Because ``tready`` is registered from the number of beats held, a run of low ``tready`` ends in the cycle after the held beat is taken, and it is never longer than the wait of that one beat. While a beat waits, nothing enters the FIFO, the lookup entry takes no new item and no duplicate check starts. Each cause of the wait can therefore only clear, and the beat waits for the longest cause, not for their sum. A decision beat waits at most 4 cycles for the duplicate check of the MPDU before it. A beat that needs the single lookup entry waits until the entry's item is admitted or dropped. The entry takes the next item's DA 2 beats after it was loaded at the earliest, and until then waits up to 9 cycles for the lookup (1 to raise the request, up to 5 behind the other requesters, of which a register access is one, and 3 for the answer), up to 9 for a new MPDU's sequence verdict (up to 6 behind the three other users of a table that serves one request every two cycles, and 3) and up to 5 for the answer to the admission before.
+A parser holds a beat, and its port keeps ``tready`` low, only while that beat waits. Because ``tready`` is registered from the number of beats held, a run of low ``tready`` ends in the cycle after the held beat is taken, and it is never longer than the wait of that one beat. While a beat waits, nothing enters the FIFO, the lookup entry takes no new item and no duplicate check starts. Each cause of the wait can therefore only clear, and the beat waits for the longest cause, not for their sum. A decision beat waits at most 4 cycles for the duplicate check of the MPDU before it. A beat that needs the single lookup entry waits until the entry's item is admitted or dropped. The entry takes the next item's DA 2 beats after it was loaded at the earliest, and until then waits up to 8 cycles for the lookup (1 to raise the request, up to 4 behind the other parsers and the shared turn, and 3 for the answer), up to 9 for a new MPDU's sequence verdict (up to 6 behind the three other users of a table that serves one request every two cycles, and 3) and up to 5 for the answer to the admission before.
 
 The admission also waits for storing, in parallel with those waits, while three admitted items are storing or two answered items have words left in the FIFO. An item is admitted only when at most one answered item has words left in the FIFO, so with three items storing the oldest has left the FIFO whole, and its last word is among the 16 words that the write stream holds or has been sent. With two answered items in the FIFO, the older one's last word leaves once at most 12 more words are written, because the FIFO also holds the newer item and the entry's item, of at least 2 words each. A beat that finds the FIFO full waits for the same storing, then up to 5 cycles for the admission of the entry's item and for 2 more words to be written. The storing wait therefore ends 1 cycle after the write stream has written at most 16 more words, which hold at most one item's first word, one cell boundary and one item's last word. The first word and the boundary wait for a spare cell. While the free map holds a free cell, it gives one 3 cycles after the previous one was taken, or up to 3 cycles later when only one quarter of the map holds free cells. The boundary also waits up to 8 cycles (four turns of the link slot) for the link write of the cell before, and the last word waits up to 16 cycles (two rounds of four turns) for the completion report of the item before when that report needs a link write first. Each word then waits for its bank, and as word 0 it is granted by the 8th cycle in which it asks, because an urgent write stream takes its bank (Bank arbitration). The 16 words are therefore written within 16 x 8 = 128 cycles of bank waits and grants, 6 cycles for the first word's spare cell, 14 for the boundary's spare cell and link write, and 16 for the last word's report, so the storing wait ends at most 165 cycles after it begins. A beat that finds the FIFO full then waits up to 5 cycles more for the admission and for 2 more words. Each of these may be a boundary that is also an item's last word, which waits at most 6 + 8 + 16 + 8 = 38 cycles. No beat is held longer than 165 + 5 + 2 x 38 = 246 cycles, and ``tready`` is low for at most 246 cycles in a row.
 

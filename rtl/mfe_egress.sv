@@ -115,7 +115,8 @@ module mfe_egress
 
   logic [1:0]  read_count;
   logic [2:0]  state;
-  logic [1:0]  answer_slot;
+  logic        header_waiting;
+  logic [1:0]  header_slot;
 
   // frame records, one being sent and up to two collected
   logic [1:0]        record_count;
@@ -188,9 +189,9 @@ module mfe_egress
     fits = round_up4(frame_bytes) + {1'b0, tail_head.length} <= {1'b0, max_amsdu};
     appendable = tail_head.kind == KIND_SUBFRAME && key_match && fits;
     room = info_count < 4'(INFO_ITEMS) && read_count < 2'd2;
-    // the next frame is chosen once at most 18 words of the frame before are
-    // left, late enough for items stored meanwhile to take part; the near-end
-    // flag is a cycle old, so it is not used while the read stream takes an item
+    // the next frame is chosen once few words of the frame before are left,
+    // late enough for items stored meanwhile to take part; the near-end flag is
+    // a cycle old, so it is not used while the read stream takes an item
     read_ending = read_count == 2'd0 || (read_count == 2'd1 && !read_item_valid && read_near_end[state == STATE_BODY]);
     // an open frame whose queue is empty then gives way to another queue
     give_way = read_ending && ((eligible | head_waiting) & frame_queue) == 4'd0 && (eligible | head_waiting) != 4'd0;
@@ -200,7 +201,7 @@ module mfe_egress
     // MAC header is in the word count
     third_record = !HOST && record_count == 2'd2 && state == STATE_BODY && !read_item_valid && read_count != 2'd2
                    && read_near_end[1];
-    can_start = init_done && (!frame_open || give_way) && room && (HOST || !header_request_valid)
+    can_start = init_done && (!frame_open || give_way) && room && (HOST || (!header_request_valid && !header_waiting))
                 && ((read_ending && record_count < 2'd2) || third_record);
     start_queued = can_start && !egress_idle && pick_ready;
     start = start_queued || handover_valid;
@@ -301,11 +302,17 @@ module mfe_egress
   always_ff @(posedge clk) begin
     if (reset) begin
       header_request_valid <= 1'b0;
+      header_waiting <= 1'b0;
     end else begin
       if (start && !HOST) begin
         header_request_valid <= 1'b1;
       end else if (header_request_ready) begin
         header_request_valid <= 1'b0;
+      end
+      if (header_request_valid && header_request_ready) begin
+        header_waiting <= 1'b1;
+      end else if (header_response_valid) begin
+        header_waiting <= 1'b0;
       end
     end
   end
@@ -314,22 +321,12 @@ module mfe_egress
     if (start) begin
       header_request_neighbor <= chosen.neighbor;
       header_request_tid <= chosen.tid;
+      header_slot <= record_write;
     end
   end
 
   // frame records
   logic frame_end;
-
-  // answers return in the order of the requests, so each belongs to the
-  // oldest record still without one
-  always_comb begin
-    answer_slot = record_read;
-    for (int step = 0; step < 2; step++) begin
-      if (record_ready[answer_slot]) begin
-        answer_slot = answer_slot == 2'd2 ? 2'd0 : answer_slot + 2'd1;
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -347,7 +344,7 @@ module mfe_egress
         record_read <= record_read == 2'd2 ? 2'd0 : record_read + 2'd1;
       end
       if (header_response_valid) begin
-        record_ready[answer_slot] <= 1'b1;
+        record_ready[header_slot] <= 1'b1;
       end
     end
   end
@@ -364,8 +361,8 @@ module mfe_egress
       record_msdu[record_write] <= chosen.kind == KIND_MSDU;
     end
     if (header_response_valid) begin
-      record_address[answer_slot] <= header_response_address;
-      record_sequence[answer_slot] <= header_response_sequence;
+      record_address[header_slot] <= header_response_address;
+      record_sequence[header_slot] <= header_response_sequence;
     end
   end
 

@@ -49,17 +49,21 @@ module mfe_lookup (
     end
   end
 
-  // arbiter: parsers 0 to 3, register port 4
-  // header addresses stay out of the rotation, so that a parser waits behind
-  // at most four others and keeps up with its port; they take the neighbor
-  // table in the cycles that the request before leaves it free (stage 1)
+  // arbiter: parsers 0 to 3 and a shared turn 4
+  // a header address takes the neighbor table in any cycle that the request
+  // before leaves it free (stage 1). The shared turn goes to the register port
+  // when it asks, else to an address still waiting, and then grants nothing,
+  // which frees the table for it. A parser thus waits behind at most four
+  // others and keeps up with its port, and no address starves.
   logic [4:0] request;
   logic [4:0] request_masked;
   logic [4:0] grant;
   logic [4:0] priority_mask;
+  logic       register_grant;
   logic       take;
 
-  assign request = {register_request_valid, lookup_request_valid} & {5{walk_done}};
+  assign request = {register_request_valid | (address_request_valid & !address_request_ready), lookup_request_valid}
+                   & {5{walk_done}};
   assign request_masked = request & priority_mask;
 
   always_comb begin
@@ -70,14 +74,15 @@ module mfe_lookup (
     end
   end
 
-  assign take = |grant;
+  assign register_grant = grant[4] & register_request_valid;
+  assign take = (|grant[3:0]) | register_grant;
   assign lookup_request_ready = grant[3:0];
-  assign register_request_ready = grant[4];
+  assign register_request_ready = register_grant;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       priority_mask <= '1;
-    end else if (take) begin
+    end else if (|grant) begin
       priority_mask <= ~(grant | (grant - 5'd1));
     end
   end
@@ -115,15 +120,15 @@ module mfe_lookup (
   logic [63:0] way1_read;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign register_path = grant[4] & (register_request_table != TABLE_NEIGHBOR);
+  assign register_path = register_grant & (register_request_table != TABLE_NEIGHBOR);
   assign way0_enable = !walk_done | (|grant[3:0]) | (register_path & (register_request_table != TABLE_WAY1));
   assign way1_enable = !walk_done | (|grant[3:0]) | (register_path & (register_request_table == TABLE_WAY1));
-  assign path_write = !walk_done | (grant[4] & register_request_write);
+  assign path_write = !walk_done | (register_grant & register_request_write);
 
   always_comb begin
     if (!walk_done) begin
       path_address = walk_count;
-    end else if (grant[4]) begin
+    end else if (register_grant) begin
       path_address = register_request_index;
     end else begin
       path_address = parser_set;
@@ -179,7 +184,7 @@ module mfe_lookup (
 
   always_ff @(posedge clk) begin
     stage1_lookup <= |grant[3:0];
-    stage1_register <= grant[4];
+    stage1_register <= register_grant;
     stage1_write <= register_request_write;
     stage1_table <= register_request_table;
     stage1_port <= parser_port;

@@ -22,7 +22,7 @@ module mfe_seq_remap (
   output logic [3*48-1:0] header_response_address,
   output logic [3*12-1:0] header_response_sequence,
 
-  // receiver address from the lookup, 3 cycles after it is taken
+  // receiver address from the lookup, 2 cycles after it is taken
   output logic            address_request_valid,
   input  logic            address_request_ready,
   output logic [5:0]      address_request_neighbor,
