@@ -198,6 +198,23 @@ module mfe_tb;
   bit lost_inside[$];
   expected_item lost_item[$];
 
+  // choice of the next frame
+  // a frame start may not pass over an item of a higher queue that was stored more than CHOICE_BOUND cycles with
+  // tready high before the last beat of the frame before
+  // an item joins its queue when its completion report is taken, which under contention comes up to JOIN_LAG
+  // cycles after its last ingress word, so the choice counts it as stored only from then
+  localparam int CHOICE_BOUND = 22;
+  localparam int JOIN_LAG = 51;
+  longint ready_origin;
+  longint ready_total[PORTS][$];
+  longint frame_before_beat[PORTS];
+  longint choice_start[PORTS][$];
+  longint choice_before[PORTS][$];
+  int choice_category[PORTS][$];
+  int choices_judged[PORTS];
+  longint choice_closest[PORTS];
+  int choice_misses;
+
   // register port
   register_request register_queue[$];
   register_request register_current;
@@ -415,6 +432,42 @@ module mfe_tb;
     gap_cycles[e].delete();
   endfunction
 
+  // cycles with tready high on an egress after cycle from, up to and including cycle to
+  function automatic longint ready_cycles(input int e, input longint from, input longint to);
+    return ready_total[e][to - ready_origin] - ready_total[e][from - ready_origin];
+  endfunction
+
+  // frame starts that passed over an item of a higher access category, judged when that item leaves
+  // only frames between the item's storing and its own frame are looked at, so refused and cut-through items are
+  // never judged
+  function automatic void judge_choice(input int e, input longint start, input int category);
+    expected_item item;
+    longint stored_from;
+    longint count;
+    foreach (scoreboard.frame_items[i]) begin
+      item = scoreboard.frame_items[i];
+      if (item.truncated || item.destinations != 1 || item.last_accept < 0) continue;
+      stored_from = item.last_accept + JOIN_LAG;
+      for (int f = choice_start[e].size() - 1; f >= 0 && choice_before[e][f] > stored_from; f--) begin
+        if (choice_category[e][f] >= category) continue;
+        count = ready_cycles(e, stored_from, choice_before[e][f]);
+        if (count > choice_closest[e]) choice_closest[e] = count;
+        if (count <= CHOICE_BOUND) continue;
+        choice_misses++;
+        if (choice_misses <= 8) begin
+          fail($sformatf("egress %0d: frame of access category %0d started in cycle %0d while item %0d of queue %0d, stored by cycle %0d, waited %0d cycles with tready high before the last beat of the frame before (cycle %0d)",
+                         e, choice_category[e][f], choice_start[e][f], item.id, item.queue[0], stored_from, count,
+                         choice_before[e][f]));
+        end
+        break;
+      end
+    end
+    if (frame_before_beat[e] >= 0) choices_judged[e]++;
+    choice_start[e].push_back(start);
+    choice_before[e].push_back(frame_before_beat[e]);
+    choice_category[e].push_back(category);
+  endfunction
+
   // idle cycles between frames
   // such a cycle is lost when an item still to be sent was stored by the last beat before it, or had been stored
   // for more than STORED_LAG cycles
@@ -451,6 +504,7 @@ module mfe_tb;
         beat_cycles[e].delete();
         gap_beats[e].delete();
         gap_cycles[e].delete();
+        frame_before_beat[e] = -1;
       end else begin
         if ($isunknown(m_tvalid[e])) fail($sformatf("egress %0d: tvalid unknown", e));
 
@@ -496,6 +550,8 @@ module mfe_tb;
             frame_access_category[e].push_back(scoreboard.last_access_category[e]);
             frame_first_cycle[e].push_back(beat_cycles[e][0]);
             if (e == HOST_PORT) host_frame_ports.push_back(egress_user[e][12:11]);
+            judge_choice(e, beat_cycles[e][0], scoreboard.last_access_category[e]);
+            frame_before_beat[e] = cycle;
             settle_frame(e);
             frame_idle[e].push_back(idle_cycles[e]);
             idle_cycles[e] = 0;
@@ -507,6 +563,8 @@ module mfe_tb;
         egress_held[e] = m_tvalid[e] === 1'b1 && !m_tready[e];
         egress_held_beat[e] = {m_tdata[e], m_tkeep[e], m_tuser[e], m_tlast[e]};
       end
+      if (ready_total[e].size() == 0) ready_origin = cycle;
+      ready_total[e].push_back((ready_total[e].size() > 0 ? ready_total[e][$] : 0) + m_tready[e]);
       m_tready[e] <= !ready_hold[e] && ($urandom_range(99) < ready_pct[e]);
     end
     // scan_out is defined only while shifting (interface, port table), so functional runs do not judge it
@@ -999,6 +1057,12 @@ module mfe_tb;
   task automatic finish_bench();
     $display("ingress tready low with tvalid high: longest run %0d, %0d, %0d and %0d cycles on ports 0 to 3", stall_max[0],
              stall_max[1], stall_max[2], stall_max[3]);
+    for (int e = 0; e < PORTS; e++) begin
+      $display("frame choice, egress %0d: %0d frame starts judged, at most %0d cycles with tready high from the storing of a passed-over item to the last beat of the frame before",
+               e, choices_judged[e], choice_closest[e]);
+    end
+    if (choice_misses > 8) fail($sformatf("%0d frame starts in all passed over an item stored more than %0d cycles with tready high before the last beat of the frame before",
+                                          choice_misses, CHOICE_BOUND));
     if (scoreboard.errors == 0) begin
       $display("test %s: %0d frames, %0d items checked, %0d overtakes", test_name,
                egress_frames[0] + egress_frames[1] + egress_frames[2] + egress_frames[3],
@@ -2867,9 +2931,10 @@ module mfe_tb;
     clear_counters();
   endtask
 
-  // an A-MSDU of 10 to 30 subframes of Length 50 with a random TID, each subframe to a random next hop of the
-  // egress other than the one before, so that every radio frame holds one item of 12 words
-  function automatic ingress_job frame_change_job(input int port, input int egress);
+  // an A-MSDU of fewest to most subframes of one Length with a random TID, each subframe to a random next hop of
+  // the egress other than the one before, so that every radio frame holds one item
+  function automatic ingress_job frame_change_job(input int port, input int egress, input int length, input int fewest,
+                                                  input int most);
     ingress_job job;
     mac_header_t header;
     int station;
@@ -2881,11 +2946,11 @@ module mfe_tb;
     job = new_job(station);
     header = qos_header(1'b1, tid, take_sequence(station, tid));
     put_header(job.bytes, header);
-    count = $urandom_range(30, 10);
+    count = $urandom_range(most, fewest);
     hop = $urandom_range(3, 0);
     for (int i = 0; i < count; i++) begin
       hop = (hop + $urandom_range(3, 1)) % 4;
-      put_subframe(job.bytes, hop_da(egress, hop), source_of(port, i), 50, 20, i % 3, new_tag(), i + 1 < count);
+      put_subframe(job.bytes, hop_da(egress, hop), source_of(port, i), length, 20, i % 3, new_tag(), i + 1 < count);
     end
     return job;
   endfunction
@@ -2967,7 +3032,7 @@ module mfe_tb;
       join_none
       while (cycle < start + cycles) begin
         for (int p = 0; p < PORTS; p++) begin
-          if (jobs[p].size() == 0) send(p, frame_change_job(p, egress_of[p]));
+          if (jobs[p].size() == 0) send(p, frame_change_job(p, egress_of[p], 50, 10, 30));
         end
         @(posedge clk);
         if (cycle == start + hold) for (int e = 0; e < PORTS; e++) ready_hold[e] = 1'b0;
@@ -2992,6 +3057,58 @@ module mfe_tb;
     for (int q = 0; q < QUEUES; q++) reg_write(16'h020 + q, 96);
     check_counters(1'b1);
     clear_counters();
+  endtask
+
+  // every port sends back-to-back A-MSDUs of short subframes with every egress ready, port 0 to egress 1, 1 to 2,
+  // and 2 and 3 to egress 0, while the parsers keep the lookup busy
+  // a radio frame of one short subframe takes more words than its item at the ingress, so the queues of every
+  // access category fill and admission refuses items
+  task automatic choice_case(input string what, input int length, input int kinds, input int cycles, input int salt);
+    int egress_of[PORTS];
+    int first_item;
+    int admitted;
+    longint start;
+
+    drain(4000);
+    void'($urandom(seed * 7919 + salt));
+    egress_of = '{1, 2, 0, 0};
+    reg_write(16'h005, 252);
+    for (int q = 0; q < QUEUES; q++) reg_write(16'h020 + q, 252);
+    model.allow_refusal = 1'b1;
+    first_item = scoreboard.items.size();
+    foreach (table_reads_done[k]) table_reads_done[k] = 0;
+    table_reads_on = kinds != 0;
+    table_reads_busy = kinds != 0;
+    if (kinds != 0) begin
+      fork
+        table_reads(kinds, 0);
+      join_none
+    end
+
+    start = cycle;
+    while (cycle < start + cycles) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (jobs[p].size() == 0) send(p, frame_change_job(p, egress_of[p], length, 20, 40));
+      end
+      @(posedge clk);
+    end
+    while (!ingress_idle()) @(posedge clk);
+    table_reads_on = 1'b0;
+    while (table_reads_busy) @(posedge clk);
+    drain(20000);
+
+    admitted = 0;
+    for (int i = first_item; i < scoreboard.items.size(); i++) admitted += scoreboard.items[i].received;
+    $display("%s: %0d items, %0d of them sent, %0d neighbor reads", what, scoreboard.items.size() - first_item, admitted,
+             table_reads_done[2]);
+    model.allow_refusal = 1'b0;
+    reg_write(16'h005, 172);
+    for (int q = 0; q < QUEUES; q++) reg_write(16'h020 + q, 96);
+    check_counters(1'b1);
+    clear_counters();
+
+    // refused items would otherwise count again against REFUSED of the next case
+    scoreboard.clear();
   endtask
 
   task automatic test_aggregation();
@@ -3149,6 +3266,11 @@ module mfe_tb;
     full_rate_case("MSDUs at full rate", 1'b1, 2, 2000, 200, 293);
     table_read_case("table reads one after another", 7, 0, 3, 1200, 200, 294);
     table_read_case("SEND reads every 10 cycles", 1, 10, 2, 1200, 200, 295);
+
+    // frame choice under short subframes
+    choice_case("6-byte subframes", 6, 0, 3000, 296);
+    choice_case("6-byte subframes with neighbor reads", 6, 4, 3000, 297);
+    choice_case("34-byte subframes with neighbor reads", 34, 4, 1500, 298);
     end_test(1'b1);
   endtask
 
@@ -3210,6 +3332,7 @@ module mfe_tb;
     measure_from = -1;
     measure_to = -1;
     ready_strict = 1'b0;
+    choice_misses = 0;
     for (int p = 0; p < PORTS; p++) begin
       current[p] = null;
       beat[p] = 0;
@@ -3235,6 +3358,9 @@ module mfe_tb;
       egress_first_beat[p] = -1;
       egress_frames[p] = 0;
       first_ready_edge[p] = -1;
+      frame_before_beat[p] = -1;
+      choices_judged[p] = 0;
+      choice_closest[p] = 0;
     end
     for (int n = 0; n < 256; n++) begin
       for (int t = 0; t < 8; t++) next_sequence[n][t] = 0;
