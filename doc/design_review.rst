@@ -132,3 +132,28 @@ The mends of the ports changed the architecture in three places: the bank arbitr
      - moderate
      - The Interface ties the choice to the end of storing, as it ties the order of items. The bench judges an egress's idle cycles only while it holds a backlog of older items.
      - ``workload``: every egress holds stored items of at least two TIDs through the window
+
+Review of the header path
+-------------------------
+
+The mend of the header path changed the architecture of the egress and the lookup: a radio egress keeps three frame records, header addresses read the neighbor table outside the lookup's rotation, and the bound on the choice of the next frame rose from 18 to 22 cycles. It was reviewed in the same way, against an earlier form of the mend in which a radio egress could raise a second header request before the first was answered. Cases that found nothing: an answer filed in the wrong frame record (with frame ends, starts, cut-through hand-overs and resets in the same cycle), a neighbor table read in the same cycle as a write or for another entry, a receiver address half old and half new after a register write, a sequence number overwritten in the sequence remap, a register access longer than 12 cycles, a parser waiting more than 4 cycles for its lookup, and the word count of 22 when answers come in time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - H1
+     - With two header requests outstanding, a third record was chosen while the frame before it still waited for its answer. All four ports sent A-MSDUs of 20 to 40 subframes of Length 6, each to another next hop, and frames of egress 2 were chosen up to 147 cycles with ``tready`` high before the last beat of the frame before. An access category 0 frame left ahead of an access category 1 item stored 86 such cycles earlier.
+     - high
+     - A radio egress raises one header request at a time and chooses its next frame only once the answer to the last one has come, so the frame before can start as soon as its predecessor ends.
+     - ``aggregation``: its check of the choice bound fails on the earlier form (commit 6ad5453) at seeds 1 to 5 in the cases of 6-byte subframes, with frames chosen up to 152 cycles early, and passes on the mended RTL
+   * - H2
+     - Under the same traffic the parsers' lookups held the neighbor table in almost every cycle, and a header address, served only in free cycles, waited up to 102 cycles (201 with all traffic sent to egress 0). The radio egress ports sent 1,107 frames in 6,000 cycles, against 1,792 on the RTL of run 021.
+     - high
+     - The lookup's rotation holds a turn that the register port shares with a waiting address. A turn given to the address grants nothing, so the table is free for it in the next cycle, and an address waits at most 10 cycles.
+     - The same traffic with a probe inside the RTL, outside the bench: an address waited at most 9 cycles with Length 6, 20, 34 and 50 and register reads, and the radio egress ports sent 1,795 frames in the window of the case above
