@@ -10,6 +10,7 @@ read_db $::env(ROUTED_ODB)
 set block [ord::get_db_block]
 source $flow_dir/checks.tcl
 source $flow_dir/corners.tcl
+source $flow_dir/near_loads.tcl
 
 # as in flow/route.tcl
 worst_slack -max
@@ -84,6 +85,17 @@ set start [clock seconds]
 global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+
+# the setup repair hangs near loads on far repeaters again, so they are
+# pulled back as in flow/route.tcl and their nets held through the next repair
+if {$::env(PULL_NEAR_LOADS)} {
+  set pulled [pull_near_loads $reports/near_loads.log]
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+  hold_nets $pulled 1
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+  hold_nets $pulled 0
+  detailed_placement
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

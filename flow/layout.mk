@@ -32,7 +32,12 @@ STATION_GUIDES ?= ports banks hub
 STATION_REGION_TYPE ?= INCLUSIVE
 STATION_DENSITY ?= 0.65
 PORT_STRIP_LENGTH ?= 120
+# gap between a side strip or the hub bands and the array's side, in um, so
+# that legalization leaves no station register on the wrong side (run 021)
+STRIP_MARGIN ?= 2
 STATION_PORTS ?= 0 2 3
+# ports whose write station stands in a band beside the array instead
+STATION_BAND_PORTS ?= 1
 BANK_REACH ?= 48
 BANK_MUX_DEPTH ?= 16
 # cells that the hub guide holds beside the multiplexer line
@@ -55,6 +60,20 @@ ROUTE_SLEW_MARGIN ?= 20
 ROUTE_SETUP_MARGIN ?= 15
 # loads beside a driver that the repair left at the far end of a repeater chain are moved back up it
 PULL_NEAR_LOADS ?= 1
+# slack of the near-load bound on pin distances, in um, and the chains it
+# judges. The route stage judges every chain with the bus plan's 30 um. The
+# ECO stage judges only the ingress write buses, whose routed lengths ran up
+# to 15 um above the pins' distances, with 15 um, since pulling every load
+# that near cost 170 ps of setup slack (run 022)
+ROUTE_NEAR_LOAD_SLACK ?= 30
+ROUTE_NEAR_LOAD_SOURCES ?= .
+ECO_NEAR_LOAD_SLACK ?= 15
+ECO_NEAR_LOAD_SOURCES ?= ^u_ingress[0-9][.]stream_
+# whether the top driver's net may take loads: the ECO stage keeps them off
+# it, since the registers there cannot be resized and slowed by 20 ps under
+# the added loads (run 022)
+ROUTE_NEAR_LOAD_TOP ?= 1
+ECO_NEAR_LOAD_TOP ?= 0
 # layers that hold the lookup requests, which cross the die without a station
 BUS_LAYERS ?= M4-M7
 
@@ -92,7 +111,7 @@ PLACE_ENV = FLOORPLAN_ODB=$(FLOORPLAN_DIR)/floorplan.odb SDC=$(LAYOUT_SDC) THREA
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) STATION_GUIDES="$(STATION_GUIDES)" \
   STATION_REGION_TYPE=$(STATION_REGION_TYPE) STATION_DENSITY=$(STATION_DENSITY) \
-  PORT_STRIP_LENGTH=$(PORT_STRIP_LENGTH) STATION_PORTS="$(STATION_PORTS)" BANK_REACH=$(BANK_REACH) BANK_MUX_DEPTH=$(BANK_MUX_DEPTH) \
+  PORT_STRIP_LENGTH=$(PORT_STRIP_LENGTH) STRIP_MARGIN=$(STRIP_MARGIN) STATION_PORTS="$(STATION_PORTS)" STATION_BAND_PORTS="$(STATION_BAND_PORTS)" BANK_REACH=$(BANK_REACH) BANK_MUX_DEPTH=$(BANK_MUX_DEPTH) \
   HUB_CELLS="$(HUB_CELLS)"
 CTS_ENV = PLACED_ODB=$(PLACE_DIR)/mfe_placed.odb SDC=$(LAYOUT_SDC) THREADS=$(THREADS) \
   RESULTS_DIR=$(CTS_DIR) REPORTS_DIR=$(CTS_DIR)/reports \
@@ -105,12 +124,13 @@ ROUTE_ENV = CTS_ODB=$(CTS_DIR)/mfe_cts.odb SDC=$(LAYOUT_SDC) THREADS=$(THREADS) 
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) \
   HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
-  PULL_NEAR_LOADS=$(PULL_NEAR_LOADS) BUS_LAYERS=$(BUS_LAYERS) PNR_HOOKS=$(PNR_HOOKS)
+  PULL_NEAR_LOADS=$(PULL_NEAR_LOADS) NEAR_LOAD_SLACK=$(ROUTE_NEAR_LOAD_SLACK) NEAR_LOAD_SOURCES='$(ROUTE_NEAR_LOAD_SOURCES)' NEAR_LOAD_TOP=$(ROUTE_NEAR_LOAD_TOP) BUS_LAYERS=$(BUS_LAYERS) PNR_HOOKS=$(PNR_HOOKS)
 ECO_ENV = ROUTED_ODB=$(ROUTE_DIR)/mfe_routed.odb SDC=$(LAYOUT_SDC) THREADS=$(THREADS) \
   RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) \
-  HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN)
+  HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
+  PULL_NEAR_LOADS=$(PULL_NEAR_LOADS) NEAR_LOAD_SLACK=$(ECO_NEAR_LOAD_SLACK) NEAR_LOAD_SOURCES='$(ECO_NEAR_LOAD_SOURCES)' NEAR_LOAD_TOP=$(ECO_NEAR_LOAD_TOP)
 FINAL_ENV = ECO_ODB=$(ECO_DIR)/mfe_eco.odb RESULTS_DIR=$(FINAL_DIR) FILL_CELLS="$(FILL_CELLS)"
 GDS_ARGUMENTS = --top mfe --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) \
   --cells $(GDS_CELLS) --abstract $(GDS_ABSTRACT)
@@ -169,7 +189,7 @@ $(ROUTE_DIR)/mfe_routed.odb: $(ROUTE_DIR)/inputs.sha256
 eco: $(ECO_DIR)/mfe_eco.odb
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/mfe_routed.odb FORCE
-	$(call layout_stamp,$(ROUTE_DIR)/mfe_routed.odb $(LAYOUT_SDC) flow/eco.tcl flow/checks.tcl flow/corners.tcl,$(ECO_ENV) $(PNR))
+	$(call layout_stamp,$(ROUTE_DIR)/mfe_routed.odb $(LAYOUT_SDC) flow/eco.tcl flow/near_loads.tcl flow/checks.tcl flow/corners.tcl,$(ECO_ENV) $(PNR))
 
 $(ECO_DIR)/mfe_eco.odb: $(ECO_DIR)/inputs.sha256
 	env $(ECO_ENV) $(PNR) -exit flow/eco.tcl < /dev/null > $(ECO_DIR)/eco.log 2>&1 \

@@ -1,10 +1,12 @@
 # near loads behind far repeaters
 # the repair hangs slack-rich loads on the far end of a critical net's
 # repeater chain, even where they stand beside the driver. A load is taken
-# as detoured when the chain to it runs more than 1.5 times its distance plus
-# 30 um, the bus plan's bound; it moves to the nearest net up the chain that
-# carries its value within 40 um, or through a new inverter where only the
-# inverse passes that near.
+# as detoured when the chain to it, from pin to pin, runs more than 1.5 times
+# its distance plus NEAR_LOAD_SLACK um. The load moves to the nearest net up
+# the chain that carries its value within 40 um, or through a new inverter
+# where only the inverse passes that near. Only chains whose top driver's
+# name matches NEAR_LOAD_SOURCES are judged, and the top driver's own net
+# takes loads only with NEAR_LOAD_TOP at 1.
 
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
@@ -75,7 +77,7 @@ proc chain_above {driver} {
 
 proc detoured_loads {} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set slack [expr {30 * $units}]
+  set slack [expr {$::env(NEAR_LOAD_SLACK) * $units}]
   set near [expr {40 * $units}]
   set moves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -97,11 +99,16 @@ proc detoured_loads {} {
         if {$chain eq {}} {
           break
         }
+        set top [[driver_of [lindex $chain end 0]] getInst]
+        if {![regexp $::env(NEAR_LOAD_SOURCES) [string map {\\ {}} [$top getName]]]} {
+          break
+        }
       }
       set load_xy [pin_xy $load]
       set own [distance $driver_xy $load_xy]
       set best {0 {} 1 {}}
-      foreach link $chain {
+      set links [expr {$::env(NEAR_LOAD_TOP) ? $chain : [lrange $chain 0 end-1]}]
+      foreach link $links {
         lassign $link upper upper_xy inverted path
         set reach [distance $upper_xy $load_xy]
         set found [dict get $best $inverted]
@@ -154,6 +161,7 @@ proc pull_near_loads {log} {
   set emptied {}
   set gained {}
   set inverters [dict create]
+  set serial 0
   foreach move $moves {
     lassign $move load upper reach path inverted
     set net [$load getNet]
@@ -164,7 +172,12 @@ proc pull_near_loads {log} {
       [expr {$reach / double([$block getDbUnitsPerMicron])}] [$upper getName] [expr {$inverted ? ", inverted" : ""}]]
     if {$inverted} {
       if {![dict exists $inverters [$upper getName]]} {
-        set index [dict size $inverters]
+        # an earlier stage's inverters keep their names
+        while {[$block findInst near_load_inverter_$serial] ne "NULL"} {
+          incr serial
+        }
+        set index $serial
+        incr serial
         set inst [odb::dbInst_create $block $inverter near_load_inverter_$index]
         set output [odb::dbNet_create $block near_load_inverter_${index}_net]
         [$inst findITerm A] connect $upper

@@ -190,8 +190,10 @@ for {set index 0} {$index < 16} {incr index} {
 # the whole spine pushed the units around it out of the array (run 015).
 set hub_cells [regexp -all -inline {\S+} $::env(HUB_CELLS)]
 set hub_depth [expr {round([cell_area $hub_cells] / $::env(STATION_DENSITY) / ($array_x1 - $array_x0) / 2)}]
-guide hub hub $hub_cells [list $array_x0 [expr {$mux_y0 - $hub_depth}] $array_x1 $mux_y0] \
-  [list $array_x0 $mux_y1 $array_x1 [expr {$mux_y1 + $hub_depth}]]
+set hub_x0 [expr {$array_x0 + [um $::env(STRIP_MARGIN)]}]
+set hub_x1 [expr {$array_x1 - [um $::env(STRIP_MARGIN)]}]
+guide hub hub $hub_cells [list $hub_x0 [expr {$mux_y0 - $hub_depth}] $hub_x1 $mux_y0] \
+  [list $hub_x0 $mux_y1 $hub_x1 [expr {$mux_y1 + $hub_depth}]]
 
 # port strips
 # a port's ingress and egress share one strip along its pins, at least
@@ -257,6 +259,23 @@ foreach strip $strips {
     lappend units "u_write$port.station\\\[*"
   }
   set depth [expr {round([cell_area $units] / $::env(STATION_DENSITY) / ($high - $low))}]
+
+  # a west or east strip stops a margin short of the array, and grows along
+  # its edge instead, so that no member is left inside the spine's span
+  if {$edge in {west east}} {
+    if {$edge eq "west"} {
+      set room [expr {$array_x0 - [$core xMin] - [um $::env(STRIP_MARGIN)]}]
+    } else {
+      set room [expr {[$core xMax] - $array_x1 - [um $::env(STRIP_MARGIN)]}]
+    }
+    if {$depth > $room} {
+      set length [expr {round([cell_area $units] / $::env(STATION_DENSITY) / $room)}]
+      set low [expr {max($lower, round($middle - $length / 2))}]
+      set high [expr {min($upper, $low + $length)}]
+      set low [expr {max($lower, $high - $length)}]
+      set depth $room
+    }
+  }
   switch $edge {
     west {set box [list [$core xMin] $low [expr {[$core xMin] + $depth}] $high]}
     east {set box [list [expr {[$core xMax] - $depth}] $low [$core xMax] $high]}
@@ -264,6 +283,28 @@ foreach strip $strips {
     north {set box [list $low [expr {[$core yMax] - $depth}] $high [$core yMax]]}
   }
   guide ports port$port $units $box
+}
+
+# station bands
+# the write station of a port in STATION_BAND_PORTS stands in a band beside
+# the array on its port's side, a margin short of it, over the spine's
+# height. Its registers then sit by the multiplexers they feed but outside
+# the array, where a strip of their own crowded the wires leaving port 1's
+# strip (run 022).
+foreach strip $strips {
+  lassign $strip port edge
+  if {$port ni $::env(STATION_BAND_PORTS)} {
+    continue
+  }
+  set units [list "u_write$port.station\\\[*"]
+  set depth [expr {round([cell_area $units] / $::env(STATION_DENSITY) / ($spine_y1 - $spine_y0))}]
+  set margin [um $::env(STRIP_MARGIN)]
+  switch $edge {
+    west {set box [list [expr {$array_x0 - $margin - $depth}] $spine_y0 [expr {$array_x0 - $margin}] $spine_y1]}
+    east {set box [list [expr {$array_x1 + $margin}] $spine_y0 [expr {$array_x1 + $margin + $depth}] $spine_y1]}
+    default {error "stations: port $port is on the $edge edge, where no band is drawn"}
+  }
+  guide ports band$port $units $box
 }
 
 # the enable gets its own tree after placement, so the repairs inside
