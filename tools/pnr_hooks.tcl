@@ -5,3 +5,9 @@
 proc keep_to_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
+
+# price of one percent of the period in percent of area, which decides how
+# far the setup repair goes on sizing and buffering (1.2 unless set)
+proc set_repair_area_price {percent} {
+  set_opt_config -area_per_period $percent
+}
