@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 source $flow_dir/checks.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/near_loads.tcl
+source $::env(PNR_HOOKS)
 
 # as in flow/route.tcl
 worst_slack -max
@@ -82,24 +83,41 @@ set wires_before [wires]
 
 # repairs, with the margins of the repair on global routes
 set start [clock seconds]
+set_repair_area_price $::env(ECO_AREA_PRICE)
 global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 
 # the setup repair hangs near loads on far repeaters again, so they are
-# pulled back as in flow/route.tcl and their nets held through the next repair
+# pulled back as in flow/route.tcl. The repair after a pull rebuffers other
+# nets of the same buses (run 022), so the pull is repeated up to three
+# times, and every net that took loads is held in the later passes too.
 if {$::env(PULL_NEAR_LOADS)} {
-  set pulled [pull_near_loads $reports/near_loads.log]
-  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
-  hold_nets $pulled 1
-  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-  hold_nets $pulled 0
-  detailed_placement
+  set held {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set pulled [pull_near_loads $reports/near_loads_$pass.log]
+    if {$pulled eq {}} {
+      break
+    }
+    lappend held {*}$pulled
+    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+    hold_nets $held 1
+    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+    hold_nets $held 0
+    detailed_placement
+  }
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# the setup repair's buffers are sized for delay, not slew, and left long
+# nets over the slew limit (run 022), so slew and load are repaired last
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
+if {$::env(PULL_NEAR_LOADS)} {
+  puts "near loads: [llength [detoured_loads]] left after repair"
+}
 puts "time: repairs [expr {[clock seconds] - $start}] s"
 
 set cells_after [cells]

@@ -74,6 +74,9 @@ ECO_NEAR_LOAD_SOURCES ?= ^u_ingress[0-9][.]stream_
 # the added loads (run 022)
 ROUTE_NEAR_LOAD_TOP ?= 1
 ECO_NEAR_LOAD_TOP ?= 0
+# percent of area that the ECO stage's setup repair may spend for one
+# percent of the period; the default stopped it short of the margin (run 022)
+ECO_AREA_PRICE ?= 10
 # layers that hold the lookup requests, which cross the die without a station
 BUS_LAYERS ?= M4-M7
 
@@ -130,7 +133,8 @@ ECO_ENV = ROUTED_ODB=$(ROUTE_DIR)/mfe_routed.odb SDC=$(LAYOUT_SDC) THREADS=$(THR
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) \
   HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
-  PULL_NEAR_LOADS=$(PULL_NEAR_LOADS) NEAR_LOAD_SLACK=$(ECO_NEAR_LOAD_SLACK) NEAR_LOAD_SOURCES='$(ECO_NEAR_LOAD_SOURCES)' NEAR_LOAD_TOP=$(ECO_NEAR_LOAD_TOP)
+  PULL_NEAR_LOADS=$(PULL_NEAR_LOADS) NEAR_LOAD_SLACK=$(ECO_NEAR_LOAD_SLACK) NEAR_LOAD_SOURCES='$(ECO_NEAR_LOAD_SOURCES)' NEAR_LOAD_TOP=$(ECO_NEAR_LOAD_TOP) \
+  ECO_AREA_PRICE=$(ECO_AREA_PRICE) PNR_HOOKS=$(PNR_HOOKS)
 FINAL_ENV = ECO_ODB=$(ECO_DIR)/mfe_eco.odb RESULTS_DIR=$(FINAL_DIR) FILL_CELLS="$(FILL_CELLS)"
 GDS_ARGUMENTS = --top mfe --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) \
   --cells $(GDS_CELLS) --abstract $(GDS_ABSTRACT)
@@ -189,7 +193,7 @@ $(ROUTE_DIR)/mfe_routed.odb: $(ROUTE_DIR)/inputs.sha256
 eco: $(ECO_DIR)/mfe_eco.odb
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/mfe_routed.odb FORCE
-	$(call layout_stamp,$(ROUTE_DIR)/mfe_routed.odb $(LAYOUT_SDC) flow/eco.tcl flow/near_loads.tcl flow/checks.tcl flow/corners.tcl,$(ECO_ENV) $(PNR))
+	$(call layout_stamp,$(ROUTE_DIR)/mfe_routed.odb $(LAYOUT_SDC) flow/eco.tcl flow/near_loads.tcl $(PNR_HOOKS) flow/checks.tcl flow/corners.tcl,$(ECO_ENV) $(PNR))
 
 $(ECO_DIR)/mfe_eco.odb: $(ECO_DIR)/inputs.sha256
 	env $(ECO_ENV) $(PNR) -exit flow/eco.tcl < /dev/null > $(ECO_DIR)/eco.log 2>&1 \

@@ -5,8 +5,10 @@
 # its distance plus NEAR_LOAD_SLACK um. The load moves to the nearest net up
 # the chain that carries its value within 40 um, or through a new inverter
 # where only the inverse passes that near. Only chains whose top driver's
-# name matches NEAR_LOAD_SOURCES are judged, and the top driver's own net
-# takes loads only with NEAR_LOAD_TOP at 1.
+# name matches NEAR_LOAD_SOURCES are judged. With NEAR_LOAD_TOP at 0 a load
+# whose nearest fit is the top driver's own net goes to a new buffer or
+# inverter beside that driver instead, so the driver sees one more input
+# and not the loads' wire.
 
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
@@ -107,13 +109,14 @@ proc detoured_loads {} {
       set load_xy [pin_xy $load]
       set own [distance $driver_xy $load_xy]
       set best {0 {} 1 {}}
-      set links [expr {$::env(NEAR_LOAD_TOP) ? $chain : [lrange $chain 0 end-1]}]
-      foreach link $links {
+      set top_net [lindex $chain end 0]
+      foreach link $chain {
         lassign $link upper upper_xy inverted path
         set reach [distance $upper_xy $load_xy]
         set found [dict get $best $inverted]
         if {$reach <= $near && $path + $own > 1.5 * $reach + $slack && ($found eq "" || $reach < [lindex $found 1])} {
-          dict set best $inverted [list $upper $reach [expr {($path + $own) / double($units)}] $inverted]
+          set beside [expr {!$::env(NEAR_LOAD_TOP) && $upper eq $top_net}]
+          dict set best $inverted [list $upper $reach [expr {($path + $own) / double($units)}] $inverted $beside]
         }
       }
       if {[dict get $best 0] ne ""} {
@@ -158,18 +161,47 @@ proc pull_near_loads {log} {
   set file [open $log w]
   set block [ord::get_db_block]
   set inverter [[ord::get_db] findMaster INVx2_ASAP7_75t_R]
+  set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set emptied {}
   set gained {}
   set inverters [dict create]
+  set repeaters [dict create]
   set serial 0
+  set repeater_serial 0
   foreach move $moves {
-    lassign $move load upper reach path inverted
+    lassign $move load upper reach path inverted beside
     set net [$load getNet]
     lappend emptied [$net getName]
-    lappend gained [$upper getName]
-    puts $file [format "%s/%s: %.1f um through the chain, %.1f um from the driver of %s%s" \
+    puts $file [format "%s/%s: %.1f um through the chain, %.1f um from the driver of %s%s%s" \
       [[$load getInst] getName] [[$load getMTerm] getName] $path \
-      [expr {$reach / double([$block getDbUnitsPerMicron])}] [$upper getName] [expr {$inverted ? ", inverted" : ""}]]
+      [expr {$reach / double([$block getDbUnitsPerMicron])}] [$upper getName] [expr {$inverted ? ", inverted" : ""}] \
+      [expr {$beside ? ", through a repeater beside it" : ""}]]
+
+    # top driver's net: one repeater for each polarity beside the driver
+    if {$beside} {
+      set key [list [$upper getName] $inverted]
+      if {![dict exists $repeaters $key]} {
+        while {[$block findInst near_load_repeater_$repeater_serial] ne "NULL"} {
+          incr repeater_serial
+        }
+        set name near_load_repeater_$repeater_serial
+        incr repeater_serial
+        set inst [odb::dbInst_create $block [expr {$inverted ? $inverter : $buffer}] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        [$inst findITerm A] connect $upper
+        [$inst findITerm Y] connect $output
+        $inst setLocation {*}[pin_xy [driver_of $upper]]
+        $inst setPlacementStatus PLACED
+        dict set repeaters $key $output
+      }
+      set upper [dict get $repeaters $key]
+      lappend gained [$upper getName]
+      $load disconnect
+      $load connect $upper
+      continue
+    }
+
+    lappend gained [$upper getName]
     if {$inverted} {
       if {![dict exists $inverters [$upper getName]]} {
         # an earlier stage's inverters keep their names
@@ -201,7 +233,7 @@ proc pull_near_loads {log} {
       incr removed [remove_idle_repeater $net]
     }
   }
-  puts "near loads: [llength $moves] loads moved up their repeater chains, [dict size $inverters] inverters added, $removed idle repeaters removed (list in $log)"
+  puts "near loads: [llength $moves] loads moved up their repeater chains, [dict size $inverters] inverters and [dict size $repeaters] repeaters beside top drivers added, $removed idle repeaters removed (list in $log)"
   return [lsort -unique $gained]
 }
 
