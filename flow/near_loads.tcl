@@ -3,12 +3,12 @@
 # repeater chain, even where they stand beside the driver. A load is taken
 # as detoured when the chain to it, from pin to pin, runs more than 1.5 times
 # its distance plus NEAR_LOAD_SLACK um. The load moves to the nearest net up
-# the chain that carries its value within 40 um, or through a new inverter
-# where only the inverse passes that near. Only chains whose top driver's
-# name matches NEAR_LOAD_SOURCES are judged. With NEAR_LOAD_TOP at 0 a load
-# whose nearest fit is the top driver's own net goes to a new buffer or
-# inverter beside that driver instead, so the driver sees one more input
-# and not the loads' wire.
+# the chain that carries its value within NEAR_LOAD_REACH um, or through a
+# new inverter where only the inverse passes that near. Only chains whose
+# top driver's name matches NEAR_LOAD_SOURCES are judged. With NEAR_LOAD_TOP
+# at 0 a load whose nearest fit is the top driver's own net goes to a new
+# buffer or inverter beside that driver instead, so the driver sees one more
+# input and not the loads' wire.
 
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
@@ -80,7 +80,7 @@ proc chain_above {driver} {
 proc detoured_loads {} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set slack [expr {$::env(NEAR_LOAD_SLACK) * $units}]
-  set near [expr {40 * $units}]
+  set near [expr {$::env(NEAR_LOAD_REACH) * $units}]
   set moves {}
   foreach net [[ord::get_db_block] getNets] {
     if {![movable $net]} {

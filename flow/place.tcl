@@ -287,7 +287,7 @@ foreach strip $strips {
 
 # station bands
 # the write station of a port in STATION_BAND_PORTS stands in a band beside
-# the array on its port's side, a margin short of it, over the spine's
+# the array on its port's side, BAND_MARGIN short of it, over the spine's
 # height. Its registers then sit by the multiplexers they feed but outside
 # the array, where a strip of their own crowded the wires leaving port 1's
 # strip (run 022).
@@ -298,7 +298,7 @@ foreach strip $strips {
   }
   set units [list "u_write$port.station\\\[*"]
   set depth [expr {round([cell_area $units] / $::env(STATION_DENSITY) / ($spine_y1 - $spine_y0))}]
-  set margin [um $::env(STRIP_MARGIN)]
+  set margin [um $::env(BAND_MARGIN)]
   switch $edge {
     west {set box [list [expr {$array_x0 - $margin - $depth}] $spine_y0 [expr {$array_x0 - $margin}] $spine_y1]}
     east {set box [list [expr {$array_x1 + $margin}] $spine_y0 [expr {$array_x1 + $margin + $depth}] $spine_y1]}
