@@ -81,6 +81,33 @@ set before [figures routed]
 set cells_before [cells]
 set wires_before [wires]
 
+# route what changed; a pin of an untouched net that the new cells leave
+# without access (DRT-1231) has that net's wire taken off, then all is
+# routed again
+proc route_changes {} {
+  set cleared {}
+  while {[catch {detailed_route -output_drc $::reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]} {
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      fail "eco: detailed route: $message"
+    }
+    set iterm [$::block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL" ||
+        [llength $cleared] >= 20} {
+      fail "eco: detailed route: $message (nets cleared so far: $cleared)"
+    }
+    set net [$iterm getNet]
+    puts "eco: $pin has no access point, so the wire of [$net getName] is taken off"
+    lappend cleared [$net getName]
+    odb::dbWire_destroy [$net getWire]
+  }
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    write_db $::results/mfe_eco_failed.odb
+    fail "eco: detailed route: $violations violations left, listed in $::reports/eco_drc.rpt"
+  }
+  return $cleared
+}
+
 # repairs, with the margins of the repair on global routes
 set start [clock seconds]
 set_repair_area_price $::env(ECO_AREA_PRICE)
@@ -92,8 +119,8 @@ repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 # pulled back as in flow/route.tcl. The repair after a pull rebuffers other
 # nets of the same buses (run 022), so the pull is repeated up to three
 # times, and every net that took loads is held in the later passes too.
+set held {}
 if {$::env(PULL_NEAR_LOADS)} {
-  set held {}
   for {set pass 1} {$pass <= 3} {incr pass} {
     set pulled [pull_near_loads $reports/near_loads_$pass.log]
     if {$pulled eq {}} {
@@ -120,6 +147,58 @@ if {$::env(PULL_NEAR_LOADS)} {
 }
 puts "time: repairs [expr {[clock seconds] - $start}] s"
 
+set start [clock seconds]
+set changed [expr {[cells] ne $cells_before}]
+if {!$changed} {
+  detailed_route -check_only -output_drc $reports/eco_drc.rpt
+  set routing "skipped, since the repairs changed nothing; the router's check of the wires found [detailed_route_num_drvs] violations"
+} else {
+  set cleared [route_changes]
+  set routing "incremental"
+}
+puts "time: detailed route [expr {[clock seconds] - $start}] s"
+extract $results/mfe_eco.spef
+set after [figures eco]
+
+# later rounds
+# the router takes some of the repair's new nets around the crowded rows
+# beside the bank array, at twice the pins' distance, which cost 27 ps of
+# setup slack on two weak inverters. While setup fails at SS, it is
+# repaired once more on the extracted wires, with the nets that took near
+# loads held, and the changes are routed, up to two more times.
+set rounds 1
+while {$changed && $rounds < 3 && [worst_slack -max -corner slow] < 0} {
+  incr rounds
+  set start [clock seconds]
+  global_route -start_incremental
+  hold_nets $held 1
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+  hold_nets $held 0
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  if {$::env(PULL_NEAR_LOADS)} {
+    puts "near loads: [llength [detoured_loads]] left after round $rounds"
+  }
+  lappend cleared {*}[route_changes]
+  puts "time: round $rounds [expr {[clock seconds] - $start}] s"
+  extract $results/mfe_eco.spef
+  set after [figures "eco round $rounds"]
+}
+if {$changed} {
+  append routing " in $rounds rounds"
+  if {[llength $cleared] > 0} {
+    append routing ", and the wires of [llength $cleared] nets taken off for DRT-1231: [join $cleared {, }]"
+  }
+}
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  fail "eco: detailed route: $violations violations left, listed in $reports/eco_drc.rpt"
+}
+global_connect
+
 set cells_after [cells]
 set added {}
 set buffers 0
@@ -143,39 +222,6 @@ dict for {name cell} $cells_before {
     incr removed
   }
 }
-set changed [expr {[llength $added] + $removed + $resized + $moved}]
-
-# route what changed; a pin of an untouched net that the new cells leave
-# without access (DRT-1231) has that net's wire taken off, then all is
-# routed again
-set start [clock seconds]
-if {$changed == 0} {
-  detailed_route -check_only -output_drc $reports/eco_drc.rpt
-  set routing "skipped, since the repairs changed nothing; the router's check of the wires found [detailed_route_num_drvs] violations"
-} else {
-  set cleared {}
-  while {[catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]} {
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-      fail "eco: detailed route: $message"
-    }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL" ||
-        [llength $cleared] >= 20} {
-      fail "eco: detailed route: $message (nets cleared so far: $cleared)"
-    }
-    set net [$iterm getNet]
-    puts "eco: $pin has no access point, so the wire of [$net getName] is taken off"
-    lappend cleared [$net getName]
-    odb::dbWire_destroy [$net getWire]
-  }
-  set routing "incremental"
-  if {[llength $cleared] > 0} {
-    append routing ", and the wires of [llength $cleared] nets taken off for DRT-1231: [join $cleared {, }]"
-  }
-}
-puts "time: detailed route [expr {[clock seconds] - $start}] s"
-set violations [detailed_route_num_drvs]
-global_connect
 
 set wires_after [wires]
 set rerouted 0
@@ -189,14 +235,7 @@ dict for {name wire} $wires_after {
 }
 set unwired [expr {[llength [$block getNets]] - [dict size $wires_after]}]
 
-if {$violations > 0} {
-  write_db $results/mfe_eco_failed.odb
-  fail "eco: detailed route: $violations violations left, listed in $reports/eco_drc.rpt"
-}
-
 # after
-extract $results/mfe_eco.spef
-set after [figures eco]
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded > $reports/setup_$corner.rpt
   report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded > $reports/hold_$corner.rpt

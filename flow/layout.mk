@@ -84,7 +84,8 @@ ECO_NEAR_LOAD_TOP ?= 0
 ROUTE_NEAR_LOAD_REACH ?= 40
 ECO_NEAR_LOAD_REACH ?= 50
 # percent of area that the ECO stage's setup repair may spend for one
-# percent of the period; the default stopped it short of the margin (run 022)
+# percent of the period. The router's default stopped it well short of the
+# margin (run 022).
 ECO_AREA_PRICE ?= 10
 # layers that hold the lookup requests, which cross the die without a station
 BUS_LAYERS ?= M4-M7
