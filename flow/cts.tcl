@@ -173,6 +173,87 @@ global_connect
 check_supplies
 puts "time: detailed placement [expr {[clock seconds] - $start}] s"
 
+# write stations
+# legalization after the tree and its repairs follows the repairs toward the
+# array and moved station registers of the west and east ports up to 9.4 um
+# into it (run 023). A station register past the array's side goes back to
+# it, and the station registers of those ports are then held in place for
+# the later stages.
+set array {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {g_bank} [$inst getName]]} {
+    lappend array $inst
+  }
+}
+set array_x0 [tcl::mathfunc::min {*}[lmap inst $array {[$inst getBBox] xMin}]]
+set array_x1 [tcl::mathfunc::max {*}[lmap inst $array {[$inst getBBox] xMax}]]
+set core [$block getCoreArea]
+set sides {}
+for {set port 0} {$port < 4} {incr port} {
+  set xs {}
+  foreach bterm [$block getBTerms] {
+    if {[string match "s${port}_axis_*" [$bterm getName]]} {
+      foreach pin [$bterm getBPins] {
+        lappend xs [[$pin getBBox] xMin]
+      }
+    }
+  }
+  if {[tcl::mathfunc::max {*}$xs] <= [$core xMin]} {
+    dict set sides $port west
+  } elseif {[tcl::mathfunc::min {*}$xs] >= [$core xMax]} {
+    dict set sides $port east
+  }
+}
+set stations {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_write([0-9])\.station\[} [string map {\\ {}} [$inst getName]] -> port]
+      && [dict exists $sides $port]} {
+    lappend stations [list $inst [dict get $sides $port]]
+  }
+}
+# a register goes STRIP_MARGIN short of the array on the site grid, each
+# further one of a row beside the one before, and is held there before the
+# others are legalized around it
+set units [$block getDbUnitsPerMicron]
+set margin [expr {round($::env(STRIP_MARGIN) * $units)}]
+set row [lindex [$block getRows] 0]
+set site [[$row getSite] getWidth]
+set origin [lindex [$row getOrigin] 0]
+set west_next [dict create]
+set east_next [dict create]
+set moved 0
+foreach entry $stations {
+  lassign $entry inst side
+  set box [$inst getBBox]
+  set y [$box yMin]
+  if {$side eq "west" && [$box xMax] > $array_x0} {
+    set limit [expr {[dict exists $west_next $y] ? [dict get $west_next $y] : $array_x0 - $margin}]
+    set x [expr {$origin + ($limit - [$box dx] - $origin) / $site * $site}]
+    dict set west_next $y $x
+  } elseif {$side eq "east" && [$box xMin] < $array_x1} {
+    set limit [expr {[dict exists $east_next $y] ? [dict get $east_next $y] : $array_x1 + $margin}]
+    set x [expr {$origin + ($limit - $origin + $site - 1) / $site * $site}]
+    dict set east_next $y [expr {$x + [$box dx]}]
+  } else {
+    continue
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  incr moved
+}
+puts "stations: $moved station registers moved back out of the array"
+detailed_placement
+foreach entry $stations {
+  lassign $entry inst side
+  set box [$inst getBBox]
+  if {($side eq "west" && [$box xMax] > $array_x0) || ($side eq "east" && [$box xMin] < $array_x1)} {
+    fail "stations: [$inst getName] stands inside the array after legalization"
+  }
+  $inst setPlacementStatus FIRM
+}
+check_placement -verbose
+puts "stations: [llength $stations] station registers of the west and east ports held in place"
+
 estimate_parasitics -placement
 timing_summary repaired
 write_db $results/mfe_cts.odb

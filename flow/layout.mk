@@ -21,7 +21,10 @@ SCAN_CHAINS ?= 16
 
 # placement
 PLACE_DENSITY ?= 0.55
-CROSSBAR_PADDING ?= 2
+# free sites each side of a crossbar cell; with 2 the repair buffers of the
+# bank buses filled the middle of the spine to 150% of its tracks and 227
+# router violations stayed on M2 (run 023)
+CROSSBAR_PADDING ?= 3
 SCAN_ENABLE_FANOUT ?= 32
 SCAN_ENABLE_BRANCHING ?= 8
 SCAN_ENABLE_BUFFERS ?= BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
@@ -38,9 +41,9 @@ STRIP_MARGIN ?= 2
 STATION_PORTS ?= 0 2 3
 # ports whose write station stands in a band beside the array instead
 STATION_BAND_PORTS ?= 1
-# gap between a station band and the array, in um. The repairs after global
-# placement moved band members up to 3.6 um toward the array, and one past
-# its side, with the strips' 2 um.
+# gap between a station band and the array, in um. Legalization after the
+# clock tree still pushes a few station registers into the array, which the
+# clock tree stage moves back (run 023).
 BAND_MARGIN ?= 5
 BANK_REACH ?= 48
 BANK_MUX_DEPTH ?= 16
@@ -85,8 +88,9 @@ ROUTE_NEAR_LOAD_REACH ?= 40
 ECO_NEAR_LOAD_REACH ?= 50
 # percent of area that the ECO stage's setup repair may spend for one
 # percent of the period. The router's default stopped it well short of the
-# margin (run 022).
-ECO_AREA_PRICE ?= 10
+# margin (run 022), and at 10 three rounds stopped at -11 ps on the bank
+# grants (run 023).
+ECO_AREA_PRICE ?= 20
 # layers that hold the lookup requests, which cross the die without a station
 BUS_LAYERS ?= M4-M7
 
@@ -126,7 +130,7 @@ PLACE_ENV = FLOORPLAN_ODB=$(FLOORPLAN_DIR)/floorplan.odb SDC=$(LAYOUT_SDC) THREA
   STATION_REGION_TYPE=$(STATION_REGION_TYPE) STATION_DENSITY=$(STATION_DENSITY) \
   PORT_STRIP_LENGTH=$(PORT_STRIP_LENGTH) STRIP_MARGIN=$(STRIP_MARGIN) STATION_PORTS="$(STATION_PORTS)" STATION_BAND_PORTS="$(STATION_BAND_PORTS)" BAND_MARGIN=$(BAND_MARGIN) BANK_REACH=$(BANK_REACH) BANK_MUX_DEPTH=$(BANK_MUX_DEPTH) \
   HUB_CELLS="$(HUB_CELLS)"
-CTS_ENV = PLACED_ODB=$(PLACE_DIR)/mfe_placed.odb SDC=$(LAYOUT_SDC) THREADS=$(THREADS) \
+CTS_ENV = PLACED_ODB=$(PLACE_DIR)/mfe_placed.odb SDC=$(LAYOUT_SDC) THREADS=$(THREADS) STRIP_MARGIN=$(STRIP_MARGIN) \
   RESULTS_DIR=$(CTS_DIR) REPORTS_DIR=$(CTS_DIR)/reports \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) MACRO_CLOCK_PIN=$(MACRO_CLOCK_PIN) MACRO_CLOCK_BUFFER=$(MACRO_CLOCK_BUFFER) \

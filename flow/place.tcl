@@ -579,6 +579,7 @@ check_placement -verbose
 puts "time: detailed placement [expr {[clock seconds] - $start}] s"
 save_stage 3_detail
 
+
 # place-stage repair
 set start [clock seconds]
 estimate_parasitics -placement
