@@ -7,7 +7,8 @@ import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 BUFFER_CELL = re.compile(r"^(BUFx|HB\dx)")
-INVERTER_CELL = re.compile(r"^INVx")
+# the repair also takes the library's clock inverters (CKINVDC) as plain inverters
+INVERTER_CELL = re.compile(r"^(INVx|CKINVDCx)")
 SCAN_CELL = re.compile(r"^SDFHx")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
