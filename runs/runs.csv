@@ -18,3 +18,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,cell_a
 019,e076891,signoff,13.0,0,12.0,,0,156339,22554,57.0,019_closing_signoff_run.rst
 020,e453f7d,signoff,16.7,0,12.0,,0,160624,22853,57.5,020_urgent_write_streams.rst
 021,dd9b7e2,signoff,9.0,0,11.7,,0,169425,24406,59.9,021_line_rate_mends.rst
+023,c8926a2,final,2.9,0,12.4,0,,174571,24962,60.7,023_header_path.rst
