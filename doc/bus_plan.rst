@@ -29,7 +29,7 @@ The spine is the box between the two bank rows, as wide as the array (99.5 to 27
 
 A write station counts as in its port strip when it lies west of the array for a west port, east of it for an east port, and below the spine for the south port. The multiplexers of a bank lie at most 48 um from the bank, the sum of half the spine height (43 um) and half a channel (5 um).
 
-The placement guides (``STATION_GUIDES`` in ``flow/layout.mk``) find their members by name and hold them to a region during global placement. The flow uses all three: the port strips (``ports``), the multiplexer line (``banks``) and the read data bands (``hub``), from run 015 on. The strips of the ports in ``STATION_PORTS`` (0, 2 and 3) also hold their write station registers. Left free, some station registers of these ports settle outside their strip, drawn to the multiplexers that read them (runs 012 and 015); those of port 1 stay in its strip unaided.
+The placement guides (``STATION_GUIDES`` in ``flow/layout.mk``) find their members by name and hold them to a region during global placement. The flow uses all three: the port strips (``ports``), the multiplexer line (``banks``) and the read data bands (``hub``), from run 015 on. The strips of the ports in ``STATION_PORTS`` (0, 2 and 3) also hold their write station registers. Left free, some station registers of these ports settle outside their strip, drawn to the multiplexers that read them (runs 012 and 015). The write station of port 1 (``STATION_BAND_PORTS``) stands in a band of its own beside the array's west side over the spine's height, 5 um short of it (``BAND_MARGIN``), because in port 1's strip it crowded the wires that leave the strip (run 022). A west or east strip and the read data bands stop 2 um short of the array's side (``STRIP_MARGIN``), so that legalization leaves no member on the wrong side of it (run 021). Legalization after the clock tree still pushes a few station registers of the west and east ports toward the bank grants that load them, up to 9.4 um into the array (run 023). The clock tree stage therefore moves any such register back to 2 um short of the array's side and then holds every station register of those ports in place.
 
 Each bank's multiplexers are held in a box 16 um deep that starts at the middle of the spine and reaches toward the bank, as wide as the bank and half the channel on its pin side (``BANK_MUX_DEPTH``). The read data registers are held in two bands along the line, one each side, each only as deep as their area at the station density of 0.65 needs (0.8 um). The placer keeps all other cells out of a guide's region. With the read data registers held in the whole spine, as run 010 had it, the other units of the spine moved out of the array, and the crossbar's read multiplexers went to the south-east corner, 350 um from the far banks. With a line 8 um deep, the broadcasts along it did not finish detailed routing (run 015).
 
@@ -126,7 +126,7 @@ The reach that one cycle allows is (1000 - 30 - launch - setup - logic) / 1.06 p
 
 The die is 317.6 x 211.7 um, and its longest run in x plus y is therefore about 530 um. Every bus reaches 330 um or more in one cycle, which covers any run from a port strip to the far end of the array. The lookup request has the least reach at the mean delay, since its logic takes 447 to 458 ps, and the longest runs: its longest path runs 341 um with 116 ps to spare, because the repair gives it SLVT repeaters (73 ps per 100 um on that path, and a reach of 560 to 612 um at the SLVT mean). The check's reach of 400 um for the lookup request rests on those repeaters. The path tables stay beside the lookup logic (111 um runs), since the tag compare takes most of the path-way read's cycle.
 
-Each bus crossing takes one cycle of the 17 in the cut-through latency, against the bound of 18 in the Specification, section Cut-through latency. The testbench measures 17 cycles (``cut_through_cycles``) on the RTL and on the final netlist of the layout of run 020, in each of the four seeds of the gate-level runs of its sign-off run, as it did on the layouts of runs 012, 015 and 018. The lookup request is taken in cycle 6, the path ways are read and their tags compared in cycle 7, and the neighbor table answers in cycle 8. The data words cross three buses after admission: the ingress write and the bank write share one cycle through the bypass of an empty station, the bank read carries a word to its read data register, and the egress read carries it to the egress. Because no bus needs a second cycle for reach, no station adds a cycle.
+Each bus crossing takes one cycle of the 17 in the cut-through latency, against the bound of 18 in the Specification, section Cut-through latency. The testbench measures 17 cycles (``cut_through_cycles``, the host egress) on the RTL and on the final netlist of the layout of run 021, in each of the four seeds of the gate-level runs of its sign-off run, as it did on the layouts of runs 012, 015, 018 and 020. On the RTL at the head a radio egress takes 16. The lookup request is taken in cycle 6, the path ways are read and their tags compared in cycle 7, and the neighbor table answers in cycle 8. The data words cross three buses after admission: the ingress write and the bank write share one cycle through the bypass of an empty station, the bank read carries a word to its read data register, and the egress read carries it to the egress. Because no bus needs a second cycle for reach, no station adds a cycle.
 
 Stations
 --------
@@ -199,7 +199,7 @@ The check can also run on the global-route guides (``--guides``). Each guide box
 Routed result
 -------------
 
-The table compares the final layout of run 021 (commit 8215eee's RTL, after the ECO stage) with the plan. The figures are the output of the check on the DEF of the ECO stage. Ten of the 15 buses pass. Ingress write 0 to 3 fail the detour bound on a few nets each, such as ``u_ingress0.stream_first[0]`` (101.7 um routed to a load 47.1 um away). The east strip of port 2 reaches 2.8 um into the array's span, and 160 station registers of write stream 2 stand there, outside the east strip, and one hub register (``u_xbar.read_data[358]``, at x = 280.3 um) lies just outside the spine. They were not mended in the flow. The record "Run 022: bus plan trials on the layout of run 021" gives what each remedy tried gave.
+The table compares the final layout of run 023 (the RTL of commit 448081e, after the ECO stage) with the plan. The figures are the output of the check on the DEF of the ECO stage, and all 15 buses pass. Every station register and hub register stands on its side of the array. The clock tree stage moved 1 station register of a west or east port back out of the array. The route stage pulled detoured loads back up their repeater chains with the bus plan's bound, and the ECO stage pulled those of the ingress write buses with a bound 15 um tighter, hanging loads whose nearest fit was a register's own net on a new repeater beside that register. The record "Run 023: header answers under register traffic, and the layout of the bus plan flow" gives the trials that led there.
 
 .. list-table::
    :header-rows: 1
@@ -211,78 +211,78 @@ The table compares the final layout of run 021 (commit 8215eee's RTL, after the 
      - Result
    * - ingress write 0
      - 216
-     - 33 / 102
-     - M4 26%, M6 20%, M5 20%, M2 18%, M3 14%
-     - fail
+     - 33 / 109
+     - M4 26%, M2 20%, M6 19%, M5 17%, M3 16%
+     - pass
    * - ingress write 1
      - 216
-     - 79 / 179
-     - M5 32%, M6 21%, M7 13%, M4 13%, M3 11%, M2 9%
-     - fail
+     - 90 / 197
+     - M5 29%, M6 20%, M7 17%, M4 15%, M3 10%, M2 9%
+     - pass
    * - ingress write 2
      - 216
-     - 26 / 79
-     - M3 25%, M4 23%, M2 19%, M5 15%, M6 14%
-     - fail
+     - 23 / 64
+     - M3 24%, M4 22%, M2 21%, M5 15%, M6 12%, M7 5%
+     - pass
    * - ingress write 3
      - 216
-     - 52 / 174
-     - M6 31%, M4 19%, M3 18%, M5 14%, M2 12%, M7 6%
-     - fail
+     - 45 / 159
+     - M6 23%, M3 20%, M5 19%, M4 19%, M2 13%, M7 5%
+     - pass
    * - bank write
      - 1024
-     - 37 / 46
-     - M7 56%, M5 34%, M3 5%
+     - 35 / 46
+     - M7 51%, M5 39%, M3 6%
      - pass
    * - bank read
      - 1024
-     - 126 / 260
-     - M5 27%, M6 24%, M7 13%, M4 13%, M3 12%, M2 10%
-     - fail
+     - 129 / 284
+     - M5 26%, M6 24%, M3 14%, M4 13%, M7 12%, M2 10%
+     - pass
    * - egress read 0
      - 128
-     - 145 / 222
-     - M4 36%, M6 25%, M2 21%, M5 9%, M3 7%
+     - 152 / 222
+     - M4 33%, M2 26%, M6 17%, M3 11%, M5 10%
      - pass
    * - egress read 1
      - 128
-     - 122 / 208
-     - M4 39%, M6 26%, M2 21%, M5 7%, M3 5%
+     - 129 / 196
+     - M4 38%, M2 31%, M6 14%, M3 10%, M5 6%
      - pass
    * - egress read 2
      - 128
-     - 53 / 114
-     - M4 34%, M5 27%, M3 14%, M6 12%, M2 11%
+     - 65 / 163
+     - M4 34%, M5 24%, M3 15%, M2 14%, M6 11%
      - pass
    * - egress read 3
      - 128
-     - 103 / 164
-     - M5 51%, M3 19%, M7 16%, M4 6%
+     - 110 / 169
+     - M5 51%, M3 21%, M7 12%, M4 7%
      - pass
    * - lookup request 0
      - 49
-     - 74 / 107
-     - M5 58%, M7 19%, M6 13%, M4 9%
+     - 88 / 126
+     - M5 56%, M6 23%, M4 12%, M7 8%
      - pass
    * - lookup request 1
      - 49
-     - 78 / 139
-     - M5 55%, M7 17%, M6 16%, M4 11%
+     - 101 / 140
+     - M5 58%, M6 19%, M7 13%, M4 9%
      - pass
    * - lookup request 2
      - 49
-     - 232 / 268
-     - M4 51%, M6 36%, M5 9%
+     - 221 / 305
+     - M4 51%, M6 34%, M5 10%
      - pass
    * - lookup request 3
      - 49
-     - 91 / 128
-     - M5 71%, M7 21%
+     - 101 / 127
+     - M5 78%, M7 13%, M4 6%
      - pass
    * - table read
      - 161
-     - 24 / 77
-     - M3 34%, M5 33%, M4 16%, M7 12%
+     - 26 / 96
+     - M5 42%, M3 29%, M4 15%, M7 10%
      - pass
 
 The detours of run 011 were not routing detours. The repair on global routes had hung loads beside the source on the far end of a repeater chain, and the path to them therefore ran out to the far loads and back. The route stage now moves such loads back up their chains (run 012).

@@ -1,9 +1,9 @@
 Rosella-MFE integration
 =======================
 
-The ``mfe`` block is the mesh backhaul forwarding engine of the tri-band Wi-Fi 7 access point SoC. It is one hardened ASAP7 level of 317.628 x 211.680 um with one clock at 1.0 GHz, one supply pair and 23 SRAMs. Its final layout (run 020, RTL and flow of commit e453f7d) contains 160,624 cells. Each figure below names the run it comes from.
+The ``mfe`` block is the mesh backhaul forwarding engine of the tri-band Wi-Fi 7 access point SoC. It is one hardened ASAP7 level of 317.628 x 211.680 um with one clock at 1.0 GHz, one supply pair and 23 SRAMs. Its final layout (run 023, RTL of commit 448081e and flow of commit c8926a2) contains 174,571 cells and 27,483 flops. Each figure below names the run it comes from.
 
-The layout of run 021 holds the mends of the ports made after release 1.1, the urgent write streams and the line-rate mends of the bank schedule, the queue heads and the egress. The whole sign-off run on it (run 021) ended SIGNOFF PASS, with the line-rate goal at 100%. It is not released, because the project's bus plan check passes only 10 of its 15 buses, and that and the starting utilization (55.7% of the fixed outline) stand in ``signoff/pending``. Its pins keep the edges and segments of release 1.1 and moved within their segments, so a top level must read the new abstract and timing models. Its egress input buffers hold 12 words, so an egress holds up to 15 words ahead of its port. Release 1.1 (tag ``v1.1``, commit dc48ecc, release run 017) is the last signed-off release, and release 1.0 (tag ``v1.0``, commit d184066, release run 014) the one before it.
+The layout of run 023 holds the mends of the ports made after release 1.1 and the mend of the egress header path (three frame records, and receiver addresses read outside the lookup's rotation), and passes the project's bus plan check on all 15 buses. The whole sign-off command has not yet run on it. The sign-off figures below (views, power, IR drop, DRC, LVS and equivalence) are those of the layout of run 021, on the RTL before the header path mend, whose whole sign-off ended SIGNOFF PASS with the line-rate goal at 100%, and they name that run. It is not released, because the project's bus plan check passes only 10 of its 15 buses, and that and the starting utilization (55.7% of the fixed outline) stand in ``signoff/pending``. Its pins keep the edges and segments of release 1.1 and moved within their segments, so a top level must read the new abstract and timing models. Its egress input buffers hold 12 words, so an egress holds up to 15 words ahead of its port. Release 1.1 (tag ``v1.1``, commit dc48ecc, release run 017) is the last signed-off release, and release 1.0 (tag ``v1.0``, commit d184066, release run 014) the one before it.
 
 The abstract and the two timing models are committed. ``make views`` writes the rest to ``build/mfe/views`` from the final layout and reads the abstract and models back in a fresh session.
 
@@ -25,7 +25,7 @@ The abstract and the two timing models are committed. ``make views`` writes the 
    * - ``mfe.gds``, ``mfe.v``, ``mfe.def``
      - layout, netlist and DEF of the final layout
 
-The timing models are written in the func mode, with ``scan_en`` at 0, and each in a session with its corner alone. They leave out the driving cell that the constraints put on every input, because the model would otherwise count that driver into each arc, including those from ``clk``, and the top level would count its real driver a second time. The sign-off run 020 on the layout of run 020 found them equal to the views that ``make views`` built (``rebuilt``, 3 of 3).
+The timing models are written in the func mode, with ``scan_en`` at 0, and each in a session with its corner alone. They leave out the driving cell that the constraints put on every input, because the model would otherwise count that driver into each arc, including those from ``clk``, and the top level would count its real driver a second time. The sign-off run 021 on the layout of run 021 found them equal to the views that ``make views`` built (``rebuilt``, 3 of 3).
 
 Pins
 ----
@@ -192,21 +192,21 @@ Clock
      - Clock pins
      - Run
    * - SS
-     - 314.2
-     - 334.9
-     - 20.6
-     - 25,121
-     - 020
+     - 287.4
+     - 319.9
+     - 32.5
+     - 27,506
+     - 023
    * - FF
-     - 190.4
-     - 211.3
-     - 20.9
-     - 25,121
-     - 020
+     - 173.0
+     - 196.2
+     - 23.2
+     - 27,506
+     - 023
 
-The insertion delays are the late arrivals at all register and SRAM clock pins, with the clock gates left out. The latest pin is a register of the crossbar's read hub (``u_xbar.returning_second_bank[11]``) at SS and at FF.
+The insertion delays are the late arrivals at all register and SRAM clock pins, with the clock gates left out. The earliest pin is a register of ingress 0 (``u_ingress0.u_fifo.even_words[305]``) at both corners, and the latest a register of ingress 3 (``u_ingress3.window[159]``) at SS and of write stream 1 (``u_write1.station[3][4]``) at FF.
 
-The port budgets count from the mean clock arrival at the registers, taken midway between early and late and without the SRAMs and clock gates. The constraints of ``make views`` stand for that mean with the register nearest to it, which is ``u_ingress3.u_fifo.even_words[503]`` on the layout of run 020.
+The port budgets count from the mean clock arrival at the registers, taken midway between early and late and without the SRAMs and clock gates. The constraints of ``make views`` stand for that mean with the register nearest to it, which is ``u_egress2.fifo_data[346]`` on the layout of run 023.
 
 Reset and table walk
 --------------------
@@ -229,7 +229,7 @@ After reset a table walk writes all path, neighbor and sequence table words to z
 
 A reset in the middle of traffic discards all stored frames. A frame partly sent on an egress is not completed, and the receiving MAC or host sees it end without ``tlast``. The packet banks and the link memory are not cleared. The Interface, section Reset, gives the rules in full.
 
-A simulation in four-state mode starts the final netlist of run 020 from an unknown state and requires all ``tready``, ``tvalid``, ``tlast`` and ``reg_ack`` outputs to be known from the third edge after ``rst_n`` falls to the 300th. This simulation passed.
+A simulation in four-state mode starts the final netlist of run 023 from an unknown state and requires all ``tready``, ``tvalid``, ``tlast`` and ``reg_ack`` outputs to be known from the third edge after ``rst_n`` falls to the 300th. This simulation passed, with the ports ready 260 cycles after ``rst_n`` rose.
 
 Register port
 -------------
@@ -239,7 +239,7 @@ The register port is a request and acknowledge port on the north edge with a 12-
 Scan
 ----
 
-The block has 16 scan chains of mux-D scan flops. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are stitched by placement and hold all 25,098 flops of the block and no SRAM.
+The block has 16 scan chains of mux-D scan flops. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are stitched by placement and hold all 27,483 flops of the block and no SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -247,18 +247,18 @@ The block has 16 scan chains of mux-D scan flops. Chain n runs from ``scan_in[n]
    * - Chains
      - Flops in each
      - Value at ``scan_out``
-   * - 0, 2, 5, 8, 10, 13
-     - 1,568
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 15
+     - 1,718
      - as shifted in
-   * - 1, 3, 4, 6, 7, 9, 11, 12, 14, 15
-     - 1,569
+   * - 0, 3, 6, 9, 12
+     - 1,717
      - inverted
 
-The only output of each scan flop is QN, and a bit is therefore inverted once for each flop it passes. The lengths and polarities are those of the final netlist of run 020.
+The only output of each scan flop is QN, and a bit is therefore inverted once for each flop it passes. The lengths and polarities are those of the final netlist of run 023.
 
 To shift, ``scan_en`` is held at 1 for the whole shift and ``clk`` runs at 100 MHz. The scan mode gives every pin 4,000 ps (40% of the shift period) outside the block. While ``scan_en`` is 1 each SRAM wrapper holds its macro's enable low, so that shifting writes no table. Capture cycles run with ``scan_en`` at 0, which the func mode times. Each ``scan_out`` is the last flop of its chain. Because that flop can be a data register without reset, the output is defined only while shifting.
 
-The shift simulation of the final netlist of run 020 traced each chain and then shifted a walking one, an alternating run and a pseudo-random run through all 16 at a 10 ns period. All chains passed.
+The shift simulation of the final netlist of run 023 traced each chain and then shifted a walking one, an alternating run and a pseudo-random run through all 16 at a 10 ns period. All chains passed.
 
 Supply pins and grid
 --------------------
@@ -338,12 +338,12 @@ The share of the block in the IR-drop budget is 3% of static drop on each rail, 
    * - ``VDD``
      - 3%
      - 1.67% (11.7 mV)
-     - not read from run 021's report
+     - link memory (``u_bufmgr.u_link``), at x 83.0, y 41.9 um
      - 021
    * - ``VSS``
      - 3%
      - 1.25% (8.75 mV)
-     - not read from run 021's report
+     - neighbor table (``u_lookup.u_neighbor_hi``), at x 86.0, y 200.3 um
      - 021
 
 The analysis is static. Its power comes from the workload of the sign-off command on the final netlist, with the SRAM power figures below. The drop is therefore an estimate as well.
@@ -377,7 +377,7 @@ The sign-off adds a fixed figure at 1 GHz for each SRAM to what the SRAM librari
      - 1.0
      - 2.0
 
-The split below is that of the sign-off run 019 on the layout of run 018, from its workload at TT in the func mode. The sign-off run 021 on the present layout gave a total of 216.7 mW, and its split was not taken.
+The split below is that of the sign-off run 021 on the layout of run 021, from its workload at TT in the func mode.
 
 .. list-table::
    :header-rows: 1
@@ -385,15 +385,15 @@ The split below is that of the sign-off run 019 on the layout of run 018, from i
    * - Group
      - Power (mW)
    * - SRAMs (estimate)
-     - 149.3
+     - 149.4
    * - sequential
-     - 31.6
+     - 33.9
    * - combinational
-     - 19.8
+     - 20.2
    * - clock
-     - 13.0
+     - 13.2
    * - total
-     - 213.7
+     - 216.7
 
 The SRAM group holds the fixed figures above and what the SRAM libraries state, and both it and the total are therefore estimates. The activity comes from a simulation without cell delays, and glitch power is therefore left out.
 
@@ -407,17 +407,17 @@ Timing results
      - Value
      - Run
    * - setup WNS, func, SS
-     - +9.2 ps, TNS 0
-     - 021
+     - +2.9 ps, TNS 0
+     - 023
    * - hold WNS, func, SS
-     - +28.7 ps
-     - 021
+     - +31.3 ps
+     - 023
    * - hold WNS, func, FF
-     - +11.9 ps
-     - 021
+     - +12.4 ps
+     - 023
    * - slew and capacitance violations
      - 0
-     - 021
+     - 023
    * - worst setup slack of the sign-off, func, SS
      - +9.0 ps
      - 021
@@ -425,7 +425,7 @@ Timing results
      - +11.7 ps
      - 021
 
-The flow's figures are those of the router's extraction after the post-route ECO stage. The sign-off figures are the worst over both modes and every corner.
+The flow's figures are those of the router's extraction after the post-route ECO stage of run 023. The sign-off figures are the worst over both modes and every corner of the whole sign-off of run 021, on the RTL before the header path mend.
 
 Figures on typical SRAM models
 ------------------------------
@@ -434,17 +434,17 @@ The SRAMs have a timing view at the typical corner only, and the same view serve
 
 * every setup and hold slack of a path that starts or ends at an SRAM, at SS and FF
 * the clock arrival at the SRAM clock pins, among them the latest pins of the clock tree
-* the SRAM power and the total power of runs 019 and 020
-* the IR drop of run 020, which uses the same SRAM figures
+* the SRAM power and the total power of run 021
+* the IR drop of run 021, which uses the same SRAM figures
 
 Not checked
 -----------
 
-* DRC judges 141 of the 704 windows of 10 um of the die for each seed. Run 020 used the default draw only and found no judged violation. Markers in the rules that stock ASAP7 blocks also break (111,994 in 15 rules in run 020) are not judged.
-* The PDK has no LVS deck and no antenna rules. LVS traced the metal and vias to the cell pins without extracting devices, with the SRAMs as black boxes taken from their LEF pins (run 020).
+* DRC judges 141 of the 704 windows of 10 um of the die for each seed. Run 021 used the default draw only and found no judged violation. Markers in the rules that stock ASAP7 blocks also break (108,963 in run 021) are not judged.
+* The PDK has no LVS deck and no antenna rules. LVS traced the metal and vias to the cell pins without extracting devices, with the SRAMs as black boxes taken from their LEF pins (run 021).
 * One set of RC rules serves the slow and the fast corner, and ``mfe_slow.spef`` and ``mfe_fast.spef`` are therefore one extraction.
 * Power and IR drop are estimates, and IR drop is static only. Dynamic drop was not analyzed.
 * No timing model is delivered at TT.
 * A change of ``scan_en`` between shift and capture is timed in neither mode, because each mode holds it constant.
 * No test patterns were generated, and the fault coverage of the scan chains is therefore not measured. Only the shift was simulated.
-* Equivalence of the netlist with the RTL was checked with ``scan_en`` at 0, and ``scan_out`` was not compared (run 020).
+* Equivalence of the netlist with the RTL was checked with ``scan_en`` at 0, and ``scan_out`` was not compared (run 021).

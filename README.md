@@ -8,41 +8,41 @@ The picture shows the final layout of run 021: two rows of SRAMs about the spine
 
 ## Status
 
-The RTL at the head of main keeps every port at line rate for subframes and MSDUs of 64 bytes or more. A write stream opens each item on a clear bank of its own class, a read stream that runs low on words is ranked first at its bank, each queue holds its second descriptor, the egress input buffer holds 12 words, and the egress chooses its next frame once at most 18 words of the frame before are left (Rosella-MFE specification, sections Bank arbitration, Bank schedule, Buffer manager to egress and Read stream to egress). A held ingress `tready` stays bounded at 246 cycles (same, section Throughput). Its layout (run 021) went through the whole sign-off command in both modes at every corner (record "Run 021: line rate at every port, its layout and the whole sign-off"). The verdict is SIGNOFF PASS: 29 groups passed, the line-rate goal among them at 100%. The layout is therefore signed off by the sign-off command, but the project's own bus plan check still fails, so no release was made. Two items stand in `signoff/pending`:
+The RTL at the head of main keeps every port at line rate for subframes and MSDUs of 64 bytes or more, also while the register port reads table entries one after another. A radio egress keeps three frame records and chooses its next frame while a collected frame waits behind the one being sent, and receiver addresses for its MAC headers read the neighbor table outside the lookup's rotation, in the cycles that the lookup leaves free (Rosella-MFE specification, sections Ingress parser to lookup and Read stream to egress). The lookup's rotation holds a parser's wait to 4 cycles. A held ingress `tready` stays bounded at 246 cycles (same, section Throughput). On this RTL every entry of the testbench passes, and so do the sign-off command's groups on the sources (lock, design, bench, coverage and mutants, run on commit `4f070cd`).
 
-- the bus plan check passes 10 of the 15 buses, because ingress write 0 to 3 each have a few nets routed beyond the detour bound, 160 station registers of write stream 2 stand inside the array's span, and one hub register stands just outside the spine; trials of remedies are recorded in "Run 022: bus plan trials on the layout of run 021", and none met setup, slew and the bus plan at once;
-- the starting utilization is 55.7% of the outline fixed at RTL freeze at 50.0%, because the mends added cells to the fixed outline; the floorplan check reports it apart as listed.
+Its layout (run 023, record "Run 023: header answers under register traffic, and the layout of the bus plan flow") meets setup and hold in the flow after the ECO stage, +2.9 ps at SS and +12.4 ps at FF, and the project's bus plan check passes all 15 buses. The whole sign-off command has not yet run on it, so the layout is not signed off. Of the project's own checks on this layout the bus plan check, the scan shift and the reset simulations pass, and the targets check fails on the final utilization (60.7% against its bound of 60%). The abstract and timing models in `views/` are those of run 023.
 
-The abstract and timing models in `views/` are those of run 021 and differ from those of release 1.1. On the layout of run 021 the scan shift, the reset simulations and the targets check of `make own-checks` pass, and the bus plan check fails as listed.
+The layout of run 021, on the RTL before the header path mend, went through the whole sign-off command (record "Run 021: line rate at every port, its layout and the whole sign-off"), with the verdict SIGNOFF PASS, 29 groups passed, the line-rate goal among them at 100%, while its bus plan check passed 10 of 15 buses. The sign-off figures below are those of run 021. Two items stand in `signoff/pending`, both from the cells that the mends added to the outline fixed at RTL freeze: the starting utilization (56.3% against 50.0%), which the floorplan check reports apart as listed, and the final utilization.
 
 Release 1.1 (commit `dc48ecc`, tag `v1.1`, release run 017) is the last signed-off release: SIGNOFF PASS in both modes at every corner with every own check passing. Release 1.0 (commit `d184066`, tag `v1.0`, release run 014) holds the earlier layout of run 012.
 
 ## Targets and results
 
-Each figure names its run and commit. Run 021 laid out the RTL of the line-rate mends with the flow of release 1.1 unchanged and ran the whole sign-off on that layout (commit `dd9b7e2`). Release 1.1 (run 017) holds the last signed-off figures.
+Each figure names its run and commit. Run 023 laid out the RTL of the header path mend (commit `448081e`) with the flow of commit `c8926a2`, and the sign-off command has not yet run on it. Run 021 laid out the RTL before that mend and ran the whole sign-off on it (commit `dd9b7e2`). Release 1.1 (run 017) holds the last released figures.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS: 29 groups passed, the line-rate goal at 100% | 021 | `dd9b7e2` |
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | worst setup slack +9.0 ps (func, SS) in the sign-off's slack check (36 of 36 items), and +9.2 ps at SS in the flow after the ECO stage | 021 | `dd9b7e2` |
-| Hold at SS and FF | 8 ps uncertainty | worst hold slack +11.7 ps (FF) in the sign-off, and +28.7 ps at SS and +11.9 ps at FF in the flow after the ECO stage | 021 | `dd9b7e2` |
-| Cells | about 50,000, with 118,000 planned in the limits as the size of the frozen synthesis | 140,359 cells and 27,154 flops after synthesis, 24,406 um2 of cells in the final layout | 021 | `dd9b7e2` |
+| Sign-off | SIGNOFF PASS in both modes at every corner | not run on the layout of run 023; SIGNOFF PASS with 29 groups passed and the line-rate goal at 100% on the layout of run 021 | 023, 021 | `c8926a2`, `dd9b7e2` |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | +2.9 ps at SS in the flow after the ECO stage | 023 | `c8926a2` |
+| Clock, signed off | as above | worst setup slack +9.0 ps (func, SS) in the sign-off's slack check (36 of 36 items) | 021 | `dd9b7e2` |
+| Hold at SS and FF | 8 ps uncertainty | +31.3 ps at SS and +12.4 ps at FF in the flow after the ECO stage; worst hold slack +11.7 ps (FF) in the sign-off of run 021 | 023, 021 | `c8926a2`, `dd9b7e2` |
+| Cells | about 50,000, with 118,000 planned in the limits as the size of the frozen synthesis | 144,680 cells and 27,483 flops after synthesis, 24,962 um2 of cells in the final layout | 023 | `c8926a2` |
 | Header window | 48 to 64 bytes, nearest 50,000 cells | 48 bytes (116,736 cells at the first synthesis, against 118,168 at 56 and 117,784 at 64); the parser cases pass at 56 and 64 (`make bench-window`) | 001, 018 | `18ad0d8`, `d4a419e` |
-| Outline and utilization | 3:2 at 50% starting utilization, fixed at RTL freeze | die 317.628 x 211.680 um (67,236 um2), fixed at RTL freeze at 50.0%; the present RTL fills it to 55.7% at the floorplan and 59.9% final | 021 | `dd9b7e2` |
-| Routing | no overflow, no violations, signals on M1 to M7 | 0 violations after detailed route and the ECO | 021 | `dd9b7e2` |
-| Clock tree | skew and insertion delay measured at every corner | SS 332.6 to 351.6 ps (skew 19.0 ps), FF 198.3 to 215.9 ps (skew 17.6 ps) over 27,177 clock pins | 021 | `dd9b7e2` |
-| SLVT share | at most 35% of cells | 13.4% of the 169,425 cells of the final layout | 021 | `dd9b7e2` |
-| Line rate | 100% on every port, in each direction | 100% (`bench_line_rate_pct`) in the sign-off's bench, and the bench's cases of lost cycles at the ports pass | 021 | `dd9b7e2` |
-| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`) on the RTL | 021 | `dd9b7e2` |
+| Outline and utilization | 3:2 at 50% starting utilization, fixed at RTL freeze | die 317.628 x 211.680 um (67,236 um2), fixed at RTL freeze at 50.0%; the present RTL fills it to 56.3% at the floorplan and 60.7% final. Both listed in `signoff/pending` | 023 | `c8926a2` |
+| Routing | no overflow, no violations, signals on M1 to M7 | no overflow, 0 violations after detailed route and the ECO | 023 | `c8926a2` |
+| Clock tree | skew and insertion delay measured at every corner | SS 287.4 to 319.9 ps (skew 32.5 ps), FF 173.0 to 196.2 ps (skew 23.2 ps) over 27,506 clock pins | 023 | `c8926a2` |
+| SLVT share | at most 35% of cells | 15.1% of the 174,571 cells of the final layout | 023 | `c8926a2` |
+| Line rate | 100% on every port, in each direction | 100% (`bench_line_rate_pct`) in the sign-off's bench on the RTL, and the bench's cases of lost cycles at the ports pass, those with register reads among them | 023 | `4f070cd` |
+| Cut-through latency | at most 18 cycles | 17 cycles (`cut_through_cycles`) on the RTL and on the final netlist, in the sign-off's gate-level runs from seeds 1 to 3 and from all ones; on the RTL at the head, 16 cycles on a radio egress and 17 on the host egress | 021, 023 | `dd9b7e2`, `448081e` |
 | IR drop | at most 3% per rail | 1.67% VDD (11.7 mV) and 1.25% VSS (8.75 mV), static, at 216.7 mW | 021 | `dd9b7e2` |
 | DRC and LVS | no error class beyond a stock block's | DRC passed on 141 of 704 windows with the default draw, LVS passed | 021 | `dd9b7e2` |
-| Bus plan | every bus between the port edges, tables and bank array checked against the layout | 10 of 15 buses pass; ingress write 0 to 3 fail the detour bound, and station registers of write stream 2 and one hub register lie on the wrong side of the array's edge (Bus plan, section Routed result). Listed in `signoff/pending` | 021 | `dd9b7e2` |
+| Bus plan | every bus between the port edges, tables and bank array checked against the layout | 15 of 15 buses pass (Bus plan, section Routed result) | 023 | `c8926a2` |
 
 ## Closed and open
 
 Closed: the specification, the Murphi models of the sequence remap, the model check of the bank crossbar, the RTL of every unit, the testbench and reference model, the constraints in both modes, synthesis, the fixed outline, floorplan and placement with 16 stitched and balanced scan chains and a scan enable buffer tree, the clock tree with the SRAM clock pins on the register tree, global and detailed routing, the post-route ECO stage, fill and the GDS, the hand-off views, equivalence of the placed netlist with the RTL, and release 1.1 (run 017).
 
-Open: the two rows of `signoff/pending` (bus plan and starting utilization), and a release of the layout of run 021, which needs them closed. The bound of 246 cycles on a held ingress `tready` is a sum of worst cases, of which the crossbar proof covers the bank wait only; the longest run seen is 19 cycles. The SRAMs have typical timing views only, so every path that touches them is an estimate, and power and IR drop rest on estimated SRAM figures (`doc/integration.rst`).
+Open: the whole sign-off of the layout of run 023, the two rows of `signoff/pending` (starting and final utilization), and a release. The header answer of a radio egress has no bound that holds for every arrival pattern (Rosella-MFE specification, section Read stream to egress). The bound of 246 cycles on a held ingress `tready` is a sum of worst cases, of which the crossbar proof covers the bank wait only; the longest run seen is 19 cycles. The SRAMs have typical timing views only, so every path that touches them is an estimate, and power and IR drop rest on estimated SRAM figures (`doc/integration.rst`).
 
 ## Hand-off views
 
@@ -90,4 +90,4 @@ The scan shift simulation traces each chain in the netlist from `scan_out` back 
 - `doc/design_review.rst`: the review findings and the test or run of each.
 - `doc/sequence_model.rst`: the Murphi models and what they found.
 - `tb/test_plan.rst`: the testbench runs.
-- `runs/`: the run table (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures of the closing run 019 on the layout of run 018, generated by the sign-off command (`make signoff SIGNOFF_FLAGS=--record`) and compared by its record check in every later run.
+- `runs/`: the run table (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures of the sign-off run 021, generated by the sign-off command (`make signoff SIGNOFF_FLAGS=--record`) and compared by its record check in every later run. `runs/022_bus_plan_trials.patch` holds the last bus plan trial of run 022 as a change to the flow of commit `dd9b7e2` (`git apply` there); the flow of the head holds it and what followed, so it stays outside the build and CI.
