@@ -418,14 +418,20 @@ Timing results
    * - slew and capacitance violations
      - 0
      - 023
-   * - worst setup slack of the sign-off, func, SS
+   * - worst setup slack of the sign-off's slack group run alone
+     - +10.2 ps
+     - 023
+   * - worst hold slack of the sign-off's slack group run alone
+     - +12.2 ps
+     - 023
+   * - worst setup slack of the whole sign-off, func, SS
      - +9.0 ps
      - 021
-   * - worst hold slack of the sign-off, func, FF
+   * - worst hold slack of the whole sign-off, func, FF
      - +11.7 ps
      - 021
 
-The flow's figures are those of the router's extraction after the post-route ECO stage of run 023. The sign-off figures are the worst over both modes and every corner of the whole sign-off of run 021, on the RTL before the header path mend.
+The flow's figures are those of the router's extraction after the post-route ECO stage of run 023. The sign-off figures are the worst over both modes and every corner, from the slack group run alone on the layout of run 023 and from the whole sign-off of run 021, on the RTL before the header path mend.
 
 Figures on typical SRAM models
 ------------------------------

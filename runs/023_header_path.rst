@@ -112,4 +112,12 @@ On the final layout of this run the bus plan check passed 15 of 15 buses and its
 Not run
 -------
 
-The whole sign-off command did not run on this layout, so DRC, LVS, power, IR drop, equivalence of the final netlist, the gate-level bench and the sign-off's own slack are unknown for it.
+The slack and electrical groups of the sign-off command ran alone on this layout (``signoff run signoff/mfe.toml --only slack,electrical``, 3,347 s with 8 jobs) and passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 3345 s
+   PASS  slack        36 of 36 items passed, 3347 s
+   figures: period_ns=1 setup_slack_ns=0.010197 hold_slack_ns=0.012197
+
+The whole sign-off command did not run on this layout, so DRC, LVS, power, IR drop, equivalence of the final netlist, the gate-level bench on it, the views check and the other groups are unknown for it.

@@ -10,7 +10,7 @@ The picture shows the final layout of run 023: two rows of SRAMs about the spine
 
 The RTL at the head of main keeps every port at line rate for subframes and MSDUs of 64 bytes or more, also while the register port reads table entries one after another. A radio egress keeps three frame records and chooses its next frame while a collected frame waits behind the one being sent, and receiver addresses for its MAC headers read the neighbor table outside the lookup's rotation, in the cycles that the lookup leaves free (Rosella-MFE specification, sections Ingress parser to lookup and Read stream to egress). The lookup's rotation holds a parser's wait to 4 cycles. A held ingress `tready` stays bounded at 246 cycles (same, section Throughput). On this RTL every entry of the testbench passes, and so do the sign-off command's groups on the sources (lock, design, bench, coverage and mutants, run on commit `4f070cd`).
 
-Its layout (run 023, record "Run 023: header answers under register traffic, and the layout of the bus plan flow") meets setup and hold in the flow after the ECO stage, +2.9 ps at SS and +12.4 ps at FF, and the project's bus plan check passes all 15 buses. The whole sign-off command has not yet run on it, so the layout is not signed off. Of the project's own checks on this layout the bus plan check, the scan shift and the reset simulations pass, and the targets check fails on the final utilization (60.7% against its bound of 60%). The abstract and timing models in `views/` are those of run 023.
+Its layout (run 023, record "Run 023: header answers under register traffic, and the layout of the bus plan flow") meets setup and hold in the flow after the ECO stage, +2.9 ps at SS and +12.4 ps at FF, and the project's bus plan check passes all 15 buses. The whole sign-off command has not yet run on it, so the layout is not signed off. Its slack and electrical groups alone (`signoff run --only slack,electrical`) passed on it, 36 of 36 and 13 of 13 items, with a worst setup slack of +10.2 ps and a worst hold slack of +12.2 ps over both modes and every corner. Of the project's own checks on this layout the bus plan check, the scan shift and the reset simulations pass, and the targets check fails on the final utilization (60.7% against its bound of 60%). The abstract and timing models in `views/` are those of run 023.
 
 The layout of run 021, on the RTL before the header path mend, went through the whole sign-off command (record "Run 021: line rate at every port, its layout and the whole sign-off"), with the verdict SIGNOFF PASS, 29 groups passed, the line-rate goal among them at 100%, while its bus plan check passed 10 of 15 buses. The sign-off figures below are those of run 021. Two items stand in `signoff/pending`, both from the cells that the mends added to the outline fixed at RTL freeze: the starting utilization (56.3% against 50.0%), which the floorplan check reports apart as listed, and the final utilization.
 
@@ -23,9 +23,9 @@ Each figure names its run and commit. Run 023 laid out the RTL of the header pat
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS in both modes at every corner | not run on the layout of run 023; SIGNOFF PASS with 29 groups passed and the line-rate goal at 100% on the layout of run 021 | 023, 021 | `c8926a2`, `dd9b7e2` |
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | +2.9 ps at SS in the flow after the ECO stage | 023 | `c8926a2` |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | worst setup slack +10.2 ps in the sign-off's slack group run alone (36 of 36 items), and +2.9 ps at SS in the flow after the ECO stage | 023 | `c8926a2` |
 | Clock, signed off | as above | worst setup slack +9.0 ps (func, SS) in the sign-off's slack check (36 of 36 items) | 021 | `dd9b7e2` |
-| Hold at SS and FF | 8 ps uncertainty | +31.3 ps at SS and +12.4 ps at FF in the flow after the ECO stage; worst hold slack +11.7 ps (FF) in the sign-off of run 021 | 023, 021 | `c8926a2`, `dd9b7e2` |
+| Hold at SS and FF | 8 ps uncertainty | worst hold slack +12.2 ps in the sign-off's slack group run alone, and +31.3 ps at SS and +12.4 ps at FF in the flow after the ECO stage | 023 | `c8926a2` |
 | Cells | about 50,000, with 118,000 planned in the limits as the size of the frozen synthesis | 144,680 cells and 27,483 flops after synthesis, 24,962 um2 of cells in the final layout | 023 | `c8926a2` |
 | Header window | 48 to 64 bytes, nearest 50,000 cells | 48 bytes (116,736 cells at the first synthesis, against 118,168 at 56 and 117,784 at 64); the parser cases pass at 56 and 64 (`make bench-window`) | 001, 018 | `18ad0d8`, `d4a419e` |
 | Outline and utilization | 3:2 at 50% starting utilization, fixed at RTL freeze | die 317.628 x 211.680 um (67,236 um2), fixed at RTL freeze at 50.0%; the present RTL fills it to 56.3% at the floorplan and 60.7% final. Both listed in `signoff/pending` | 023 | `c8926a2` |
